@@ -1,0 +1,230 @@
+==========================
+Spree-OC Design Review
+==========================
+
+1. Findings
+===========
+
+The architecture of Spree-OC was reviewed before design work against the
+requirements alone, and a second review then worked further cases through the
+corrected plan. Each finding below was shown with a concrete failing case. The
+specification and the interface specification carry every fix. A bench run is
+named by its plusarg (``+test=NAME``), and ``make model`` runs the Murphi
+models of the register port and of one bank. A covering test or run listed
+here is the one that must show the case, and its result is recorded with that
+run, not here.
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 1
+     - A collector freed at DS in cycle 5 could only be reused in cycle 6, so
+       it turned over every 5 cycles. Four collectors peaked at 0.8, and the
+       mixed workload came to an estimated 0.65 to 0.70.
+     - high
+     - fixed
+     - DS decides from registered state through a 2-entry skid, and BC
+       allocates the collector that DS empties in the same cycle. The
+       collector count is chosen by the measured rate (default 5).
+     - ``+test=uncontended``, ``+test=workload``, the reference model's
+       table over ``COLLECTORS``
+   * - 2
+     - The budget window counted grants for W cycles after the grant, but the
+       ALU write lands about 10 cycles after BC, so it was never counted. One
+       bank could be asked for 14 accesses in 7 cycles within budget.
+     - high
+     - fixed
+     - The window looks ahead on a per-bank timeline that holds the granted
+       reads and reserves each ALU write at its write cycle (offsets 11 and
+       13).
+     - ``+test=conflicts``
+   * - 3
+     - A read issued in the cycle of an ALU bus handshake to its register
+       reached the bank two cycles later, after the bus register had moved
+       on, so the ALU bypass could only fire on an illegal issue.
+     - medium
+     - fixed
+     - The sources are compared at BC with the ALU bus register and the load
+       buffer head, and a full-mask match fills the slot at allocation.
+     - ``+test=hazards``
+   * - 4
+     - A load return waiting behind reads was overtaken by a later ALU write
+       to the same register, which then kept the older load data, or lost
+       lanes with complementary partial masks.
+     - high
+     - fixed
+     - Each write records the older writes to its register and waits for
+       them. A write queue head held by an older load gives the load the
+       cycle. A read-merge-write under way counts as a pending write.
+     - ``make model`` (bank), ``+test=loads``
+   * - 5
+     - A core reset in mid-handshake cleared the core side of the register
+       port while ``cfg_req`` was high. The request was performed twice, and
+       every later acknowledge answered the request before it.
+     - high
+     - fixed
+     - The core side of the handshake is reset by ``rst_cfg_n`` in the
+       ``clk_core`` domain. No access is performed during a core reset, and an
+       acknowledge falls only after the request falls.
+     - ``make model`` (register port), ``+test=core_reset``, ``+test=cfg``
+   * - 6
+     - After a one-cycle core reset, results of instructions dispatched before
+       it were written and returned credits that had never been taken, which
+       overflowed the credit count or stopped issue.
+     - high
+     - fixed
+     - ``alu_wb_valid`` is ignored during the core reset and for the 4 cycles
+       after it.
+     - ``+test=core_reset``
+   * - 7
+     - A write queue of 2 entries against 4 credits overflowed on three
+       back-to-back partial writes to one bank, and the ALU bus cannot stall.
+     - medium
+     - fixed
+     - The write queue has exactly Q = 4 entries, one for each credit.
+     - ``+test=partial``, ``+test=backpressure``
+   * - 8
+     - A synchronous reset could not clear a valid bit behind a closed clock
+       gate. ``dispatch_valid`` stayed high through a core reset under
+       back-pressure, and gated valid bits could survive scan shift as phantom
+       writes.
+     - medium
+     - fixed
+     - Control state is never gated, only payload.
+     - ``+test=core_reset`` under back-pressure, the scan shift simulation,
+       the four-state reset simulation
+   * - 9
+     - The planned reset values W = 8 and B = 7 were estimated to stall about
+       a third of instructions at their first try and to keep the workload
+       under 0.7.
+     - medium
+     - fixed
+     - The reset values are chosen with the reference model, W = 13 and
+       B = 7, at which the model gives 0.749. ``dispatch_ipc`` is measured at
+       them.
+     - the reference model's sweep, ``+test=workload``
+   * - 10
+     - 46.8 um is exactly 975 M4 pitches, so a mirrored macro abutting an
+       upright one has its pins half a pitch off track. The west column's
+       orientation was also misnamed and left its pins against the core edge.
+     - medium
+     - fixed
+     - The seam gap is 0.024 um plus whole pitches. The east column is R0 and
+       MX, the west column MY and R180.
+     - the CI floorplan check, pin access at global routing in the layout run
+   * - 11
+     - An allowance of 3% banned cells could use the whole 4% ECO limit,
+       because 20 of the 28 AOI and OAI families have a single drive and each
+       of their cells costs two or more changed instances.
+     - medium
+     - fixed
+     - The frozen flow uses no SLVT sequential cell and no lowest-drive AOI or
+       OAI cell, so the banned count is zero and the 4% is left for repair.
+     - the banned-cell count in every layout run and in the ECO's sign-off
+   * - 12
+     - The 55 ps derated hold of 2,112 macro inputs, each driven from a nearby
+       register on the same clock, would need about 4 delay buffers each at
+       FF.
+     - medium
+     - fixed
+     - The macro clock pins take an early tap about 60 ps ahead of the
+       registers that drive them.
+     - hold at FF and the hold-buffer count in the first routed layout run
+
+The cases of the second review are listed below. All four held for the
+architecture as corrected after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 13
+     - With W = 16, a load return to R waited in the load buffer on a busy
+       bank. An ALU write to R, issued legally after the load's handshake,
+       waited in the write queue behind it. A later read of R matched only the
+       load buffer head at BC and was given the load's older value.
+     - high
+     - fixed
+     - The bypass takes only the newest pending write to the register.
+       Otherwise the slot waits and reads the bank after the last pending
+       write has been performed.
+     - ``+test=hazards``
+   * - 14
+     - A load dispatched before a core reset returned after it and overwrote a
+       register that a new instruction had written, and the partition cannot
+       tell a stale load return from a new one.
+     - high
+     - fixed
+     - Interface rule: the load/store unit cancels or drains every load
+       dispatched before a core reset before issue resumes.
+     - ``+test=core_reset`` with loads outstanding
+   * - 15
+     - An ALU instruction with an all-zero mask whose writeback the lanes
+       suppressed never returned its write credit, and repeated cases left a
+       bank without credits, which stopped issue.
+     - high
+     - fixed
+     - Interface rule: exactly one ``alu_wb_valid`` for each ALU-destination
+       instruction, zero mask included. A zero-mask write is retired without
+       a bank access and returns its credit.
+     - ``+test=partial`` with zero masks
+   * - 16
+     - A partial load return read its register, and an ALU write took the
+       bank in the cycle of the merged write. The merged write moved to a
+       later cycle, in which the bank output register could hold another
+       register's word, and the load's lanes were merged into that word.
+     - high
+     - fixed
+     - The merged write of every started read-merge-write has absolute
+       priority two cycles after its read.
+     - ``+test=loads``
+
+2. Noted and not shown
+======================
+
+Two points were raised without a failing case. They stay open until the run
+named below has measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Case
+     - Severity
+     - Status
+     - Reason for no fix
+     - Covered by
+   * - 17
+     - The static drop at the macros depends on the V4 cuts between each
+       macro's M4 supply straps and the M5 straps over it, and the via
+       resistance used by the IR check was not examined.
+     - not shown
+     - open
+     - No failing case. The first power-grid run reports the drop at each
+       macro.
+     - static IR drop in the first layout run
+   * - 18
+     - Port registers whose clock gate enable comes straight from a port
+       (the ALU bus register, the load buffer entries) may be clocked later
+       than the mean arrival by the gate's delay.
+     - not shown
+     - open
+     - No failing case. The port budgets count from the mean arrival, and the
+       sign-off clock check bounds the skew of port registers from it.
+     - the clock and port-skew checks of the layout run's sign-off

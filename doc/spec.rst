@@ -1,0 +1,897 @@
+=======================
+Spree-OC Specification
+=======================
+
+1. Design
+=========
+
+Spree-OC is the register-file and operand-collector partition of a mobile GPU
+shader core. It holds the registers of sixteen warps, reads the source operands
+of one decoded instruction per cycle under a per-bank access budget, gathers
+them in operand collectors and dispatches three 256-bit operands to the lanes.
+ALU results and load returns are written back into the same register file. The
+partition is one hardened level, ``spree_oc``, built on ASAP7 at 800 MHz. A GPU
+contains twelve cores of four partitions, so the block is placed 48 times and
+its density sets die cost.
+
+A warp is 8 lanes of 32 bits, and a register holds one 32-bit word per lane
+(256 bits). Each warp has 32 registers, spread over four banks of 8 by a
+compiler-assigned bank number. A bank holds the registers of all sixteen warps
+(128 registers) in two 64 x 256 single-port SRAM macros stacked by address.
+
+The main figures of the block are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Process                        ASAP7, 7.5-track cells, signals on M1 to M7
+Core clock                     ``clk_core``, 800 MHz (1.25 ns)
+Register port clock            ``clk_cfg``, 100 MHz, asynchronous
+Register file                  512 registers of 256 bits in 8 macros
+Issue and dispatch rate        1 instruction per cycle peak
+Sustained rate                 at least 0.7 dispatches per cycle (mixed workload)
+Issue to dispatch              6 cycles without contention
+Operand collectors             ``COLLECTORS`` = 5 (3 to 5 legal), 3 slots each
+Planned size                   about 50,000 cells and 8 macros (estimate)
+=============================  ==============================================
+
+A register is named by ``{warp[3:0], bank[1:0], index[2:0]}``. Inside bank
+``bank`` its address is ``{warp, index}`` (7 bits). Address bit 6
+(``warp[3]``) selects the macro of the pair (0 for ``u_sram_lo``, 1 for
+``u_sram_hi``) and bits 5:0 are the macro address. Lane k occupies bits
+32k+31:32k of every 256-bit field, and mask bit k enables lane k.
+
+The ports, handshakes, register map and interface rules are given in the
+Spree-OC interface specification. This document describes the inside of the
+block and the derivation of its sizes and margins.
+
+2. Units
+========
+
+The RTL has one module per file. The units are listed below in data-flow
+order.
+
+=====================  ======================  ===============================================
+Module                 Instances               Function
+=====================  ======================  ===============================================
+``issue_buffer``       ``u_issue_buffer``      2-entry skid buffer at the issue port, registered ``issue_ready``
+``budget_scoreboard``  ``u_scoreboard``        window counts, write credits, grant and split, collector allocation
+``bank_arbiter``       ``u_bank0`` to          one access per bank per cycle, write queue, read-merge-write,
+                       ``u_bank3``             hazard holds, pair read mux, bank output register
+``rf_sram``            ``u_sram_lo``,          wrapper of ``fakeram7_64x256`` (``u_macro``), with its own clock input
+                       ``u_sram_hi`` per bank
+``operand_crossbar``   ``u_crossbar``          6 sources (4 banks, ALU bus, load bus) into 3 x ``COLLECTORS`` slots
+``operand_collector``  ``g_collector[i]``      3 operand slots, instruction fields, ready tracking
+                       ``.u_collector``
+``dispatch_stage``     ``u_dispatch``          choice of the collector to dispatch, 2-entry dispatch skid
+``alu_wb_register``    ``u_alu_wb``            port register of the ALU writeback bus
+``load_buffer``        ``u_load_buffer``       2-entry buffer of load returns, registered ``load_ready``
+``cfg_port``           ``u_cfg_port``          ``clk_cfg`` side of the register port
+``cfg_registers``      ``u_cfg_registers``     ``clk_core`` register file and its side of the handshake
+``reset_sync``         ``u_reset_core``,       reset synchronizers
+                       ``u_reset_cfg``,
+                       ``u_reset_cfg_core``
+``clock_gate``         many                    wrapper of ``ICGx2_ASAP7_75t_L``
+``sync_cell``          2                       wrapper of the 2-flop synchronizer
+=====================  ======================  ===============================================
+
+Every port is registered at the boundary. The issue buffer, the load buffer,
+the ALU bus register and the input registers of ``cfg_port`` capture the
+inputs, and the dispatch output register and the ``cfg_port`` output flops
+drive the outputs. No input reaches an output through logic alone.
+
+3. Pipeline
+===========
+
+An instruction that meets no contention moves through the stages below. Cycle
+numbers count from the issue handshake in cycle 0.
+
+=====  =====  ==================================================================
+Cycle  Stage  Work
+=====  =====  ==================================================================
+0      IS     handshake, and the instruction enters the issue buffer at the end
+              of the cycle
+1      BC     budget check on the issue buffer head, and at the end of the cycle
+              a grant allocates a collector, registers the read requests, takes
+              the write credit, places the reservations and updates the counters
+2      RA     each bank arbiter picks one access from registered state and drives
+              address, ``ce_in``, ``we_in`` and write data to the macro pins
+3      RD     macro read (about 240 ps derated), pair mux, bank output register
+4      XB     crossbar from the bank output registers into the collector slots
+5      DS     the dispatch stage picks a complete collector from registered state
+              and loads the dispatch output register
+6      --     ``dispatch_valid`` high
+=====  =====  ==================================================================
+
+The latency from the issue handshake to ``dispatch_valid`` is 6 cycles, which
+is the specification's limit, so the pipeline has no spare cycle. A timing fix
+that adds a register must remove one elsewhere. An instruction with no source,
+or with all its sources served by the bypass of Section 6, can reach dispatch
+sooner.
+
+An ALU result is written as follows. The ALU bus handshake in cycle h is
+captured by ``alu_wb_register``, which holds the result in cycle h+1. The
+result is pushed into its bank's write queue at the end of h+1, and the earliest
+bank write is in h+2. A full-mask write is one bank access. A partial write
+(any mask other than 8'hFF) is a read in cycle c and a merged write in cycle
+c+2, in which the bank output register is merged with the queued data by mask.
+A zero-mask ALU write is the exception. It is retired from the queue head
+without any bank access, and its credit returns then.
+
+4. Budget scoreboard
+====================
+
+4.1 Window count
+----------------
+
+The scoreboard limits the accesses planned for each bank over a window of the
+coming W cycles (register ``WINDOW``, 1 to 16). For each bank b it keeps:
+
+* R[b], the operand reads granted to b and not yet performed. A bank works them
+  off at most one per cycle from the next cycle on, so at most W of them fall
+  in the window.
+* A timeline of the coming cycles. Slot k holds the number of ALU write
+  accesses reserved on b for cycle now+k, and the timeline moves by one slot
+  every cycle. Reservations are made at offsets 11 and 13 (Section 4.2) and
+  have moved by one slot when the next cycle begins, so slots 1 to 12 hold
+  them all and later slots are always empty.
+* A[b], the sum of slots 1 to W, which is the number of reserved writes in the
+  window.
+
+The window count is C[b] = min(R[b], W) + A[b].
+
+A[b] is kept incrementally. Each cycle the slot that becomes the current cycle
+leaves it and the slot that enters the window joins it. A new reservation made
+at offset k joins the next cycle's A[b] when k is at most W + 1, because it is
+then at slot k - 1. After every write to
+``WINDOW``, the scoreboard grants nothing for one cycle and recomputes every
+A[b] by a full sum, so that the new window starts from an exact count.
+
+4.2 Reservation offsets
+-----------------------
+
+An ALU destination is reserved at the cycle in which an uncontended
+instruction's result is written. Counted from the BC cycle (offset 0), the
+offsets follow from the pipeline table and the ALU latency of 4 cycles, as
+listed below.
+
+===========================================  ===========  ======
+Event                                        Issue cycle  Offset
+===========================================  ===========  ======
+Issue handshake (IS)                         0            -1
+Grant (BC)                                   1            0
+``dispatch_valid`` high, dispatch handshake  6            5
+ALU bus handshake (4 cycles later)           10           9
+Result held in ``alu_wb_register``           11           10
+Full-mask write, or read of a partial write  12           11
+Merged write of a partial write              14           13
+===========================================  ===========  ======
+
+A full-mask ALU destination therefore reserves offset 11. A partial mask
+reserves its read at offset 11 and its merged write at offset 13. The mask is
+known at issue, so a zero mask also reserves both, although its write will be
+retired without a bank access. Load returns are not reserved, because their
+latency is not fixed. They take the cycles that remain.
+
+4.3 Demand and grant
+--------------------
+
+The demand d[b] of the instruction at the head of the issue buffer is the
+number of distinct source registers in bank b that the bypass does not serve,
+plus its own reservations in bank b with an offset of W or less.
+
+The grant rules are applied in the order below.
+
+1. Bank b passes when C[b] + d[b] <= B[b], where B[b] is register
+   ``BUDGETb``, or when C[b] = 0. The second case lets a demand larger than the
+   budget through, so that no setting can deadlock.
+2. An ALU destination (``dst_valid`` and ``dst_alu``) needs a free write credit
+   of its bank. Each bank has Q = 4 credits and a write queue of exactly 4
+   entries. A credit is taken at grant and returned when that write is
+   performed, or when a zero-mask write is retired.
+3. A free collector is needed. The collector that the dispatch stage empties in
+   the same cycle counts as free, because the dispatch stage decides from
+   registered state only.
+4. With split disabled (``CONTROL`` bit 0 low), the instruction is granted
+   whole when every bank with demand passes and a credit and a collector are
+   free. Otherwise it waits whole.
+5. With split enabled, the instruction is granted when a credit and a collector
+   are free. The collector, the credit and the reservations are taken, and the
+   reads of the passing banks are granted. The reads of the failing banks stay
+   at BC as the remainder. The remainder is retried every cycle ahead of the
+   next instruction, and the reads of each bank are granted as soon as that
+   bank passes. The issue buffer pops when the last read has been granted.
+
+The path from the bank fields of the issue buffer head through C, the compare,
+the grant and the counter update closes in one cycle, because the next
+candidate depends on it. It is one of the two expected critical paths.
+
+5. Bank arbiter
+===============
+
+5.1 Priority
+------------
+
+Each bank performs one access per cycle, on the macro that address bit 6
+selects. The arbiter decides from registered state with the priority below,
+highest first.
+
+1. The merged write of a read-merge-write whose read was performed two cycles
+   before. It has absolute priority. Only one read-merge-write is in flight per
+   bank.
+2. The write queue head. ALU writes leave in arrival order. A full mask is
+   written, and a partial mask starts a read-merge-write. If an older load
+   return to the same register is in the load buffer, the head waits, and the
+   load buffer head takes the cycle if it targets this bank and can be
+   performed. Loads leave in order, so the older load is performed first. A head that cannot go, because its older load cannot go yet
+   or because it is partial while a read-merge-write is in flight, leaves the
+   cycle to the rules below.
+3. The load buffer head, if it targets this bank and has been the head for W
+   cycles or more.
+4. Operand reads, oldest collector first and lowest slot first, among the reads
+   whose register has no pending write.
+5. The load buffer head. A full mask is written, and a partial mask starts a
+   read-merge-write.
+
+The macros have no write mask, so every partial write is a read-merge-write.
+The read brings the old word into the bank output register, and the merged
+word is written two cycles after the read, which is the one cycle in which the
+bank output register holds the old word. Rule 1 guarantees that cycle, so no
+other access can delay the merged write onto another register's word. Rule 3
+bounds the wait of a load return behind operand reads. A load return can still
+wait behind writes (rules 1 and 2).
+
+5.2 Pending writes and write order
+----------------------------------
+
+A write to register R of bank b is pending while it is held in any of these
+places: an entry of b's write queue, the ALU bus register (if it targets b),
+or an entry of the load buffer (if it targets b). A read-merge-write under way
+still counts. An entry leaves the write queue or the load buffer when its final
+write is performed.
+
+Writes to one register are performed in the order of their handshakes at the
+ports, as follows.
+
+* When an ALU write is pushed into a write queue, the entry records how many
+  load buffer entries hold the same register. Those loads are older, and the
+  entry waits until that many loads to its register have been performed.
+* When a load return is accepted, the entry records how many write queue
+  entries and ALU bus register contents hold the same register. It waits until
+  that many of them have been performed.
+
+A load return and an ALU write with handshakes in the same cycle are ordered
+load first. Under the interface rules the two cannot meet on one register in
+one cycle (the Spree-OC interface specification, Section 6).
+
+One bank read of register R fills every slot of its collector that waits for
+R, so a register named by two sources of one instruction is read once.
+
+6. Bypass and ordering
+======================
+
+At BC each used source of the issue buffer head is compared with the ALU bus
+register and with the load buffer head. A match with a full mask fills the slot
+at allocation, through the crossbar's ALU-bus and load-bus inputs, and no bank
+read is made. The bypass takes only the newest pending write to the register:
+
+* The ALU bus register is always the newest write, because any other pending
+  write to the register is older.
+* The load buffer head is used only when no other write to the register is
+  pending, that is, no write queue entry, no ALU bus register content and not
+  the other load buffer entry.
+
+A partial write is never bypassed. The bypass is applied at the first grant of
+an instruction only, and reads left in a split remainder are bank reads. A slot
+that waits for a bank read is not filled by a later write. It reads the bank after the last pending write to its
+register has been performed, because rule 4 of Section 5.1 holds the read
+until then.
+
+With the scheduler rule of the interface, these rules give the ordering that
+the lanes see. A source read by an instruction issued in the same cycle as the
+handshake of a write to that register, or later, returns the written value.
+The bypass covers the ALU bus case at full speed, and every other case waits
+for the bank.
+
+7. Collectors and dispatch
+==========================
+
+The block has ``COLLECTORS`` collectors of 3 slots each. A collector is
+allocated at BC, the lowest free index first, and freed when the dispatch
+stage moves its instruction out. Collector ages follow allocation order and are
+kept in an age matrix.
+
+The dispatch stage picks the oldest complete collector that has no older
+allocated collector of the same warp, so the instructions of one warp dispatch
+in issue order and the instructions of different warps dispatch oldest ready
+first. It moves an instruction only when the dispatch skid has space, judged
+from registered state. The skid is the output register that drives the ports
+and one more register (2 entries). ``dispatch_ready`` steers only the skid, and
+``dispatch_valid`` and all dispatch payload come straight from flops. An unused
+source (its ``src_valid`` bit low) dispatches all zeros, and a used one
+dispatches all 8 lanes whatever the mask.
+
+Without contention a collector is held from the end of BC (cycle 1) to DS
+(cycle 5), and BC can reuse it in cycle 5. A collector therefore turns over
+every 4 cycles, and 4 collectors reach one dispatch per cycle. The fifth
+collector covers bank conflicts, split remainders and dispatch back-pressure.
+
+8. Clocks and modes
+===================
+
+``clk_core`` runs at 800 MHz and is locked 1:1 to the LPDDR5-6400 command
+clock. ``clk_cfg`` runs at 100 MHz and is asynchronous to ``clk_core``. It
+clocks only the outer side of the register port and scan chain 8. The modes
+are listed below.
+
+=========  ==========  =========  ===========  ===============================
+Mode       clk_core    clk_cfg    ``scan_en``  Use
+=========  ==========  =========  ===========  ===============================
+``func``   1.25 ns     10 ns      0            normal operation
+``shift``  10 ns       10 ns      1            scan shift at 100 MHz
+=========  ==========  =========  ===========  ===============================
+
+The clock uncertainty is 35 ps for setup and 10 ps for hold on both clocks in
+both modes. The register port crosses between the clocks by a 2-flop
+synchronizer on the request and another on the acknowledge. Address, write
+data and read data are qualified data, held stable by their sender from before
+the request rises until the acknowledge rises, so they need no synchronizer.
+
+The macros' clock pins are fed from an early tap of the ``clk_core`` tree,
+about 60 ps ahead of the registers that drive the macro inputs. The macro
+inputs have a hold time of 55 ps after the 10% derate, and 2,112 of them
+(8 x (256 + 6 + 2)) are driven from nearby registers. The early tap meets that
+hold without delay buffers. It costs the address and write paths 60 ps, which
+are short, and gives the read path the same 60 ps.
+
+9. Resets
+=========
+
+9.1 Reset domains
+-----------------
+
+Each reset pin is asynchronous at the boundary and enters through its own
+``reset_sync``, two flops on the destination clock. The synchronizers assert
+and release their output synchronously, and every flop behind them then resets
+synchronously. The three domains are listed below.
+
+=====================  ===========  ==========  ====================================================
+Synchronizer           Pin          Clock       Resets
+=====================  ===========  ==========  ====================================================
+``u_reset_core``       rst_core_n   clk_core    all control state of the core, including the
+                                                register values (``WINDOW``, ``BUDGET0`` to
+                                                ``BUDGET3``, ``CONTROL``)
+``u_reset_cfg``        rst_cfg_n    clk_cfg     the control state of ``cfg_port``
+``u_reset_cfg_core``   rst_cfg_n    clk_core    the core side of the register port handshake
+                                                (request synchronizer, acknowledge flop, done state)
+=====================  ===========  ==========  ====================================================
+
+Only control state is reset, meaning valid bits, pointers, counters, credits,
+order counts and state machines. Payload (data, addresses, masks and ``ctrl``)
+is not reset. Control state is never behind a clock gate, so a reset clears it
+even while the gate of its payload is closed.
+
+9.2 Core reset alone
+--------------------
+
+A core reset returns every control register and every register value of the
+register map to its reset value and drops all instructions and writes in
+flight. A write that was accepted at the ports and not yet performed may be
+lost, so its register holds either its old or its new value, lane by lane. The
+register contents survive otherwise. While the control state holds its reset
+values, ``issue_ready``, ``load_ready`` and ``dispatch_valid`` are low. The ALU
+bus is ignored while the internal core reset is asserted and for the 4 cycles
+after it, because only results of dropped instructions can arrive then. Credits
+return to Q, so a result of a dropped instruction must not be written.
+
+The register port keeps its handshake across a core reset, because its core
+side belongs to the ``rst_cfg_n`` domain. During a core reset no new request is
+performed or acknowledged, and an acknowledge already given falls only after
+the request falls. A request pending when the core reset ends is performed
+after it, against the reset values.
+
+A load dispatched before a core reset returns to a partition that no longer
+knows it and cannot tell it from a new one. The load/store unit must therefore
+cancel or drain every such load before issue resumes. This is an interface
+rule.
+
+9.3 Register port reset alone
+-----------------------------
+
+A reset of ``rst_cfg_n`` alone resets ``cfg_port`` and the core side of the
+handshake. ``cfg_ack`` and the request register fall, and the core side then
+sees the request low and finishes its handshake. The register values and all
+core traffic are not affected. A request that the reset abandons may or may not
+have been performed. A request raised in the first ``clk_cfg`` cycle after the
+reset ends is performed.
+
+The port-level timing of both resets is given in the Spree-OC interface
+specification, Section 7.
+
+10. Clock gating and scan
+=========================
+
+The wide payload registers are clocked through ``clock_gate``, a wrapper of
+``ICGx2_ASAP7_75t_L`` whose test enable is ``scan_en``. These are the collector
+slots, the dispatch skid, the bank output registers, the write queue entries,
+the load buffer entries and the ALU bus register. Each gate opens only in the
+cycle in which its register loads. Control state is never gated (Section 9.1).
+
+The block has full scan. The flops are replaced by scan flops after the
+floorplan and stitched by location after a first global placement, into 8
+chains on ``clk_core`` and 1 chain on ``clk_cfg`` (``scan_in[8]`` and
+``scan_out[8]``). No chain ends on the first stage of a synchronizer. In the RTL
+``scan_in`` is unread and ``scan_out`` is tied to 0. With ``scan_en`` high,
+every clock gate is open and the chains shift at 100 MHz. At about 12,400 flops
+(Section 17.1) a ``clk_core`` chain is about 1,550 flops long and shifts in
+about 16 us.
+
+11. Memories
+============
+
+Each bank is a pair of ``fakeram7_64x256`` macros, 8 in all. Their properties
+are listed below.
+
+=====================  ========================================================
+Property               Value
+=====================  ========================================================
+Organisation           64 words of 256 bits, single port, no write mask
+Size                   33.25 x 46.8 um
+Pins                   all on one 46.8 um edge, on M4, at 0.048 um pitch
+Pin groups             read data in the lowest 12.3 um of the edge, write data
+                       from 19.5 to 31.8 um, address at 39 um, ``we_in``,
+                       ``ce_in`` and ``clk`` in the top 0.3 um
+Obstructions           M1 to M4 over the whole macro
+Supply                 M4 straps across the macro
+Access time            218 ps typical, 240 ps with the 10% derate
+Setup and hold         50 ps each typical, 55 ps with the 10% derate
+=====================  ========================================================
+
+The kit gives a typical Liberty view only. Its delays and checks therefore
+carry a 10% derate (late and early), and every timing and power figure that
+rests on the macros is an estimate. The kit ships no behavioural model of this
+macro, so the project supplies its own behind ``rf_sram``. ``rf_sram`` also
+gives the macro its own clock input, for the early tap of Section 8.
+
+12. Floorplan and pins
+======================
+
+12.1 Outline
+------------
+
+The outline is a rectangle with its long edges east and west and a height of
+1.5 times its width (1.3 to 1.6 allowed). The core is sized so that standard
+cells and macros fill 48% of it at the floorplan, with the scan netlist.
+Section 17.2 derives a core of about 167 x 250 um.
+
+12.2 Macro placement
+--------------------
+
+The macros stand in two columns, against the west and the east core edges,
+with the logic channel between them. Every macro pin edge faces the channel.
+Each bank is a vertical pair mirrored about its seam, with ``u_sram_hi``
+above, so that the read data pins of both macros meet at the seam, where the
+pair mux and the bank output register are placed. Banks 0 and 2 stand against
+the north core edge and banks 1 and 3 against the south edge, so the spare
+height of each column lies between its two banks. The macros keep a halo of
+1 um. The orientations are listed below.
+
+=========  ======  ==============  ==============
+Column     Banks   Upper macro     Lower macro
+=========  ======  ==============  ==============
+West       0, 1    MY              R180
+East       2, 3    R0              MX
+=========  ======  ==============  ==============
+
+The macro pins are on M4 at 0.048 um pitch, and 46.8 um is exactly 975
+pitches. A mirrored macro abutting an upright one would put its pins half a
+pitch off the tracks. The seam gap is therefore 0.024 um plus a whole number
+of M4 pitches, which puts the pins of both macros on track. The floorplan
+places each upright macro with its lower edge on a whole M4 pitch and each
+flipped one half a pitch off.
+
+The logic channel holds, from north to south, the issue buffer and the
+scoreboard, the arbiters of banks 0 and 2 beside their seams, the crossbar,
+the collectors and the dispatch register (toward the east), the arbiters of
+banks 1 and 3 beside their seams, and the load buffer. The floorplan is
+sketched below.
+
+.. code-block:: text
+
+               north: issue_*, clk_core, rst_core_n
+      +--------+---------------------------------+--------+
+      | B0 hi  |  issue buffer, scoreboard       | B2 hi  |
+      |--seam--|  B0 arbiter        B2 arbiter   |--seam--|
+      | B0 lo  |                                 | B2 lo  |
+      |        |  crossbar, collectors,          |        |   east:
+      |        |  dispatch register (east side)  |        |   dispatch_*,
+      | B1 hi  |                                 | B3 hi  |   alu_wb_*
+      |--seam--|  B1 arbiter        B3 arbiter   |--seam--|
+      | B1 lo  |  load buffer                    | B3 lo  |
+      +--------+---------------------------------+--------+
+               south: load_*
+      west, between banks 0 and 1: cfg_*, clk_cfg, rst_cfg_n, scan_*
+
+12.3 Pins
+---------
+
+The pins are placed by side as listed below.
+
+======  =====================================================  =====  =====
+Side    Ports                                                  Pins   Layer
+======  =====================================================  =====  =====
+North   ``issue_*`` over the channel, with ``clk_core`` and    73     M5
+        ``rst_core_n`` at the centre
+East    ``dispatch_*``, ``alu_wb_*`` along the whole edge      1,095  M6
+South   ``load_*`` over the channel                            275    M5
+West    ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, ``scan_*``,     59     M6
+        between banks 0 and 1
+======  =====================================================  =====  =====
+
+M6 is the only horizontal signal layer that is free over the macro columns.
+The east pins are spread evenly along the edge, 2 um in from each corner, at a
+step of a whole number of M6 tracks (at least 2). The control fields of both
+interfaces come first at the north end. The lanes follow in order, lane 0 at
+the north. Within a lane, the mask bits of both interfaces come first, and then
+bit by bit the three dispatched sources and the ALU writeback word, so that one
+bit slice of the dispatch register and the ALU bus register shares its stretch
+of the edge. Section 17.3 compares the pins with the M6 tracks.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 belong to the
+chip's power grid.
+
+13. Power grid
+==============
+
+The grid carries VDD and VSS over the whole core. Each strap row holds one VDD
+and one VSS strap per pitch. The layers are listed below.
+
+=====  ==========  ========  ==========  ==========================================
+Layer  Direction   Width     Pair pitch  Use
+=====  ==========  ========  ==========  ==========================================
+M1     along rows  0.018 um  0.54 um     rails of the standard-cell rows
+M2     along rows  0.018 um  0.54 um     rails over the M1 rails
+M5     vertical    0.12 um   5.4 um      straps over the core and the macros
+M6     horizontal  0.288 um  5.4 um      straps
+M7     vertical    0.544 um  10.8 um     straps, which are the block's supply pins
+=====  ==========  ========  ==========  ==========================================
+
+Every M4 supply strap of each macro takes vias to the M5 straps over it. M8 and
+M9 are left to the chip, whose grid connects to the M7 pins.
+
+The static drop is at most 3% of the supply on each rail (VDD and VSS), with
+the power of the workload run and 3 mW added for each macro. The drop is
+measured with every M7 supply pin held at the supply. In a hierarchy the drop
+limit is divided between the levels, because their drops add. The share of this
+block and the chip's obligation are stated in the Spree-OC integration notes,
+Section 5. The first power-grid run reports the drop at each macro, which
+depends on the V4 cuts between the macro's M4 straps and the M5 straps.
+
+14. Timing budgets
+==================
+
+14.1 Port budgets
+-----------------
+
+The port budgets are the specification's and count from the mean clock arrival
+at the registers. Each ready takes its own port's figure, minimum delays are 0,
+outside drivers are ``BUFx4_ASAP7_75t_R`` and outside loads 10 fF. The room
+left inside is the period less the uncertainty (35 ps) and the outside delay,
+as listed below.
+
+==================  ==========  ==========  ======  ========================================
+Ports               Input max   Output max  Inside  Used for
+==================  ==========  ==========  ======  ========================================
+``issue_*``         500 ps      500 ps      715 ps  capture in the issue buffer,
+                                                    ``issue_ready`` from a flop
+``alu_wb_*``        625 ps      --          590 ps  capture in the ALU bus register
+``load_*``          680 ps      680 ps      535 ps  capture in the load buffer,
+                                                    ``load_ready`` from a flop
+``dispatch_*``      560 ps      560 ps      655 ps  outputs from flops, ``dispatch_ready``
+                                                    into the skid control only
+``cfg_*``           4 ns        4 ns        5.965   ``clk_cfg``, 10 ns period
+                                            ns
+all, ``shift``      4 ns        4 ns        5.965   10 ns period
+                                            ns
+==================  ==========  ==========  ======  ========================================
+
+The inside figure covers the wire from the pin, the clock-to-output or setup
+time of the port register and the skew of that register from the mean arrival.
+The tightest is the load port at 535 ps, whose register is placed at the south
+edge.
+
+14.2 Internal paths
+-------------------
+
+Two internal paths are expected to be critical. The first is the BC grant of
+Section 4.3. The second is the macro read into the bank output register, which
+takes about 240 ps of derated access and then the pair mux, and gains the 60 ps
+of the early macro clock. Setup is checked at SS (0.63 V, 100 C) with 5% OCV
+and hold at SS and FF. Placed timing at SS, with scan flops, clock gates, OCV
+and uncertainty, must be within about 5% of the period (62.5 ps) before
+routing starts. The first placement measures both paths.
+
+15. Kit-update readiness
+========================
+
+After the first sign-off, the foundry's kit update bans every SLVT flop and
+latch and the lowest drive strength of each AOI and OAI family, and raises the
+wire capacitance of M2 to M5 by 10%. The ECO that applies it may change at most
+4% of instances and must keep the macros, pins and power grid in place. Of the
+28 AOI and OAI families in the kit, 20 have a single drive, so the whole family
+is banned, and replacing one of their cells takes two or more changed
+instances.
+
+The frozen flow therefore follows these rules:
+
+* No SLVT sequential cell is used. This covers flops, latches and clock gates,
+  which are kept out for hold at FF and for leakage.
+* No AOI or OAI cell of the lowest drive of its family is used, in synthesis
+  and in every repair step.
+* Every layout report counts the cells of the banned classes, and that count
+  must be zero. The 4% of the ECO is then left for timing repair.
+* Setup at SS keeps at least 25 ps of slack for the added capacitance
+  (Section 17.5).
+
+SLVT cells remain allowed in combinational logic, within the specification's
+35% of cells.
+
+16. Protocol models
+===================
+
+The register port and the bank's write ordering are model-checked in Murphi
+(``make model``, run outside CI). The register port model covers the 4-phase handshake with either reset at any step. The bank
+model covers one bank with 2 registers, a 2-entry write queue, read-merge-write,
+the load buffer, the bypass and 2 collectors, cycle by cycle, and checks data,
+order and deadlock. Both are smaller than the design, so they leave out the
+budget scoreboard, split, more than one bank and the full queue depth. Each
+counterexample that they find becomes a directed test of the testbench.
+
+17. Sizes and margins
+=====================
+
+17.1 Cell estimate
+------------------
+
+The estimate below is made at ``COLLECTORS`` = 4 and checked at the first
+synthesis. The flop counts follow from the widths of Section 2 and the
+interface.
+
+=============================================================  =======
+Part                                                           Cells
+=============================================================  =======
+Collector slots (4 x 3 x 256)                                  3,072
+Dispatch skid (2 x (768 payload + 51 instruction bits))        1,638
+Bank output registers (4 x 256)                                1,024
+Write queues (16 entries of data, mask, address, order)        4,352
+Port registers (issue 138, load 546, ALU bus 274)              958
+Control, order counts, register port                           600
+Crossbar (12 slots x 256 bits of 6:1, about 3 cells a bit)     9,000
+Dispatch select, write data, merge and pair muxes              6,000
+Scoreboard, arbiters, hazard compares                          4,000
+Repair, clock tree and hold buffers (about 25%)                7,700
+**Total at 4 collectors**                                      **38,300**
+=============================================================  =======
+
+Each further collector adds 768 slot flops, 768 bits of 6:1 crossbar (about
+2,300 cells) and one input of the dispatch select, about 3,500 cells before
+repair buffers and 4,400 with them. Five collectors therefore come to about
+43,000 cells and about 12,400 flops. If five still fall short of 50,000, the
+planned size is corrected. Nothing is added to reach it. Synthesis measures the
+real count.
+
+17.2 Core size
+--------------
+
+The content at five collectors is estimated below from the cell sizes of the
+kit (row height 0.27 um).
+
+=================================================  ============
+Content                                            Area
+=================================================  ============
+8 macros of 33.25 x 46.8 um                        12,449 um²
+12,400 scan flops of about 0.36 um²                4,500 um²
+30,600 other cells of about 0.085 um²              2,600 um²
+Allowance for larger cells and taps                400 um²
+**Total**                                          **about 20,000 um²**
+=================================================  ============
+
+At 48% utilization the core is about 41,700 um², and at a height of 1.5 times
+the width it is about 167 x 250 um. The two macro columns take 2 x 33.25 um of
+the width, which leaves a channel of about 98 um inside the 1 um macro halos. Each
+column stacks two pairs of 93.6 um, 187.3 um in all, and the remaining 63 um of
+height lies between the two banks of each column. The floorplan sizes the real
+core from the synthesized netlist, with each flop counted at the area of its
+scan equivalent, and reports it.
+
+17.3 East pins and M6 tracks
+----------------------------
+
+The east side carries 821 dispatch pins and 274 ALU writeback pins, 1,095 in
+all. M6 has a pitch of 0.064 um, so the 187.3 um that the east macros cover
+hold about 2,930 M6 tracks, and the whole 250 um edge about 3,900. The M6
+straps of the grid (a VDD/VSS pair of 0.288 um straps every 5.4 um) block
+about 14% of the tracks, which leaves about 2,520 over the macros. If every
+east pin crossed the macros, the pins would take about 43% of them. Spread
+over the whole edge, the pins take one track in three. Global routing overflow
+on M6 over the east column is the check.
+
+17.4 Credits and write queue
+----------------------------
+
+A credit is held from the grant to the bank write, at least 11 cycles for a
+full mask and 13 for a partial one. In the mixed workload 70% of instructions
+write through the ALU bus, spread over four banks, so at 0.75 dispatches per
+cycle a bank receives about 0.13 ALU writes per cycle. By Little's law about
+1.5 credits of each bank are busy on average. ALU destinations come in bursts
+on one bank, however, and the reference model finds the issue buffer head
+waiting for a credit about as often as for a collector, as listed below (cycles
+without a grant per 20,000, by the first missing resource, mean of three
+seeds).
+
+===============================  ============  ======  =========  ======
+Point                            dispatch_ipc  Credit  Collector  Budget
+===============================  ============  ======  =========  ======
+C = 5, W = 13, B = 7, split on   0.749         2,274   2,051      0
+C = 5, W = 13, B = 7, split off  0.747         2,307   1,998      764
+C = 5, W = 13, B = 8, split on   0.756         2,426   2,286      0
+C = 4, W = 13, B = 7, split on   0.695         1,372   4,340      0
+C = 5, W = 13, B = 7, Q = 8      0.796         0       2,791      0
+===============================  ============  ======  =========  ======
+
+The last row, with 8 credits, is for comparison only. At Q = 4 the write
+queues never held more than 3 entries, because a credit is held mostly while
+its instruction is still in the pipeline. The write queue has exactly Q
+entries, because a write can only be in the queue with its credit, so the queue
+cannot overflow however long dispatch stalls, although the ALU bus is never
+stalled. Q = 4 keeps the queues at 4,352 flops (Section 17.1) and the rate
+above 0.7 with margin.
+
+17.5 Setup margin for the kit update
+------------------------------------
+
+Most signal wiring of this block is on M2 to M5. If wire capacitance accounts
+for about a fifth of the stage delays on the critical paths, 10% more of it
+adds about 2% of the 1.215 ns available, about 25 ps. That is the setup margin
+kept at SS (Section 15), and it is an estimate until the ECO's own timing run.
+
+17.6 Collector count
+--------------------
+
+``COLLECTORS`` is set within 3 to 5 after trial synthesis by two measured
+figures. The sustained rate of the model and of the testbench must reach 0.7
+with margin, and the placed cell count should come nearest 50,000. Four
+collectors give a peak of one dispatch per cycle (Section 7), and the
+reference model's conflict-free stream dispatches 1.0 per cycle at 4 and 5
+collectors and 0.75 at 3. On the mixed workload, 4 collectors reach only 0.695
+to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). ``COLLECTORS`` is
+therefore 5, which is also the default. The cell count at 5 comes from
+synthesis.
+
+17.7 Reference model and reset values
+-------------------------------------
+
+The figures of this section come from the reference model of the
+transactions. ``model/sweep.py`` runs the mixed workload of the testbench over
+``COLLECTORS``, W and B (one B for all four banks), with Q = 4, for 20,000
+cycles after a 1,000-cycle warm-up and with seeds 1, 2 and 3, and
+``model/ipc_table.py`` tabulates the mean ``dispatch_ipc``. The testbench's
+workload run measures the same figure on the RTL at the reset values.
+
+The reset values chosen from the model are listed below.
+
+=======================================  ==========================================
+Setting                                  Value
+=======================================  ==========================================
+``WINDOW`` at reset (W_RESET)            13
+``BUDGET0`` to ``BUDGET3`` (B_RESET)     7
+Split enable at reset                    1
+``COLLECTORS``                           5
+``dispatch_ipc``, split on               0.749 (seeds: 0.747, 0.750, 0.750)
+``dispatch_ipc``, split off              0.747 (seeds: 0.745, 0.743, 0.752)
+Uncontended latency                      6 cycles
+=======================================  ==========================================
+
+W = 13 is the smallest window that holds both reservation offsets (11 and 13),
+so every ALU write reservation is part of the demand at grant. With split
+disabled, the window count then never exceeded the budget in the model at
+W = 13, 14 or 16. At W = 6 to 12 the reservations entered the window
+unchecked, and C[b] exceeded B[b] in 20 to 1,600 bank-cycles of a run. B = 7 is
+the smallest budget with a clear margin over 0.7 at W = 13. B = 8 reaches the
+plateau of about 0.756, at which the budget never binds, and B = 6 falls to
+0.726. With split enabled, the reservations are placed whether or not the
+destination bank passes, so C[b] can exceed B[b] by the reservations. The
+model saw 8 and 9 against B = 7 in a few dozen bank-cycles.
+
+The rates are given below for each collector count, with split enabled and
+disabled. Rows are W, columns are B, and -- marks a point not run.
+
+The rate with 5 collectors and split enabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.724  0.748  0.754  0.754  0.752  0.752  0.752  0.752  0.752  0.752  0.752  0.752  0.752
+6     0.687  0.741  0.750  0.753  0.752  0.754  0.752  0.752  0.752  0.752  0.752  0.752  0.752
+8     0.634  0.722  0.746  0.753  0.754  0.753  0.751  0.753  0.753  0.753  0.753  0.753  0.753
+10    --     0.692  0.739  0.752  0.756  0.756  0.757  --     --     --     --     --     --
+12    0.552  0.668  0.724  0.752  0.757  0.758  0.755  0.758  0.752  0.752  0.752  0.752  0.752
+13    0.553  0.662  0.726  0.749  0.756  0.756  0.755  0.752  0.754  0.753  0.753  0.753  0.753
+14    --     0.661  0.727  0.748  0.755  0.758  0.758  --     --     --     --     --     --
+16    0.554  0.663  0.728  0.747  0.752  0.756  0.757  0.758  0.757  0.757  0.757  0.757  0.757
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rate with 5 collectors and split disabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.721  0.748  0.752  0.754  0.752  0.752  0.752  0.752  0.752  0.752  0.752  0.752  0.752
+6     0.684  0.736  0.754  0.751  0.754  0.754  0.752  0.752  0.752  0.752  0.752  0.752  0.752
+8     0.631  0.721  0.747  0.755  0.756  0.752  0.749  0.753  0.753  0.753  0.753  0.753  0.753
+10    --     0.690  0.740  0.752  0.756  0.755  0.757  --     --     --     --     --     --
+12    0.531  0.662  0.731  0.748  0.755  0.759  0.755  0.758  0.752  0.752  0.752  0.752  0.752
+13    0.511  0.652  0.726  0.746  0.757  0.757  0.755  0.752  0.754  0.753  0.753  0.753  0.753
+14    --     0.649  0.722  0.749  0.756  0.755  0.758  --     --     --     --     --     --
+16    0.511  0.651  0.724  0.752  0.755  0.758  0.757  0.758  0.757  0.757  0.757  0.757  0.757
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rate with 4 collectors and split enabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.679  0.692  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695
+6     0.647  0.689  0.696  0.698  0.698  0.701  0.701  0.701  0.701  0.701  0.701  0.701  0.701
+8     0.607  0.672  0.692  0.694  0.696  0.696  0.696  0.695  0.696  0.696  0.696  0.696  0.696
+10    --     0.653  0.684  0.694  0.697  0.698  0.697  --     --     --     --     --     --
+12    0.537  0.633  0.678  0.695  0.699  0.699  0.698  0.699  0.699  0.699  0.699  0.699  0.699
+13    0.532  0.627  0.676  0.695  0.695  0.696  0.698  0.699  0.699  0.699  0.699  0.699  0.699
+14    --     0.628  0.678  0.696  0.696  0.700  0.694  --     --     --     --     --     --
+16    0.532  0.627  0.676  0.692  0.696  0.695  0.696  0.697  0.697  0.697  0.697  0.697  0.697
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rate with 4 collectors and split disabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.676  0.688  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695  0.695
+6     0.642  0.685  0.694  0.697  0.698  0.701  0.701  0.701  0.701  0.701  0.701  0.701  0.701
+8     0.607  0.673  0.693  0.698  0.695  0.696  0.697  0.695  0.696  0.696  0.696  0.696  0.696
+10    --     0.654  0.686  0.696  0.699  0.698  0.697  --     --     --     --     --     --
+12    0.520  0.628  0.682  0.693  0.697  0.698  0.697  0.699  0.699  0.699  0.699  0.699  0.699
+13    0.495  0.619  0.671  0.692  0.697  0.697  0.698  0.699  0.699  0.699  0.699  0.699  0.699
+14    --     0.618  0.677  0.692  0.694  0.700  0.696  --     --     --     --     --     --
+16    0.495  0.619  0.675  0.693  0.695  0.695  0.696  0.697  0.697  0.697  0.697  0.697  0.697
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rate with 3 collectors and split enabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.580  0.587  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586
+6     0.567  0.584  0.587  0.588  0.586  0.587  0.587  0.587  0.587  0.587  0.587  0.587  0.587
+8     0.538  0.579  0.587  0.587  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588
+10    --     0.567  0.583  0.587  0.589  0.587  0.587  --     --     --     --     --     --
+12    0.491  0.555  0.579  0.587  0.587  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+13    0.484  0.554  0.580  0.586  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+14    --     0.554  0.580  0.586  0.588  0.588  0.589  --     --     --     --     --     --
+16    0.484  0.554  0.580  0.586  0.588  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rate with 3 collectors and split disabled is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W/B   4      5      6      7      8      9      10     11     12     13     14     15     16
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+4     0.580  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586  0.586
+6     0.565  0.584  0.587  0.588  0.586  0.587  0.587  0.587  0.587  0.587  0.587  0.587  0.587
+8     0.540  0.577  0.586  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588
+10    --     0.568  0.582  0.587  0.589  0.587  0.587  --     --     --     --     --     --
+12    0.481  0.554  0.581  0.587  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+13    0.465  0.548  0.578  0.586  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+14    --     0.548  0.578  0.586  0.587  0.588  0.589  --     --     --     --     --     --
+16    0.465  0.548  0.578  0.586  0.588  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
