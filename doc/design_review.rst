@@ -8,7 +8,7 @@ Spree-OC Design Review
 The architecture of Spree-OC was reviewed before design work against the
 requirements alone, and a second review then worked further cases through the
 corrected plan. Each finding below was shown with a concrete failing case. The
-specification and the interface specification carry every fix. A bench run is
+specification and the interface specification carry all fixes. A bench run is
 named by its plusarg (``+test=NAME``), and ``make model`` runs the Murphi
 models of the register port and of one bank. A covering test or run listed
 here is the one that must show the case, and its result is recorded with that
@@ -129,7 +129,7 @@ The findings of the first review are listed below.
      - fixed
      - The frozen flow uses no SLVT sequential cell and no lowest-drive AOI or
        OAI cell, so the banned count is zero and the 4% is left for repair.
-     - the banned-cell count in every layout run and in the ECO's sign-off
+     - the banned-cell count in each layout run and in the ECO's sign-off
    * - 12
      - The 55 ps derated hold of 2,112 macro inputs, each driven from a nearby
        register on the same clock, would need about 4 delay buffers each at
@@ -163,7 +163,7 @@ architecture as corrected after the first review.
      - The bypass takes only the newest pending write to the register.
        Otherwise the slot waits and reads the bank after the last pending
        write has been performed.
-     - ``+test=hazards``
+     - ``+test=hazards``, ``make model`` (bank)
    * - 14
      - A load dispatched before a core reset returned after it and overwrote a
        register that a new instruction had written, and the partition cannot
@@ -190,9 +190,9 @@ architecture as corrected after the first review.
        register's word, and the load's lanes were merged into that word.
      - high
      - fixed
-     - The merged write of every started read-merge-write has absolute
+     - The merged write of any started read-merge-write has absolute
        priority two cycles after its read.
-     - ``+test=loads``
+     - ``+test=loads``, ``make model`` (bank)
 
 2. Noted and not shown
 ======================

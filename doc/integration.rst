@@ -8,7 +8,7 @@ Spree-OC Integration Notes
 Spree-OC is the register-file and operand-collector partition of the shader
 core. It is delivered as one hard macro, ``spree_oc``, on ASAP7, and the GPU
 places it 48 times (twelve cores of four partitions). Its function, floorplan
-and sizes are given in the Spree-OC specification, and everything seen at its
+and sizes are given in the Spree-OC specification, and its behaviour at the
 ports in the Spree-OC interface specification. These notes give what the
 integrator of the shader core needs in addition.
 
@@ -33,13 +33,13 @@ Liberty          timing model of the ports, one file per corner: SS (0.63 V,
 Netlist          Verilog of the routed block, scan chains included
 SPEF             parasitics of the routed block, one file per corner
 SDC              the block's constraints for the ``func`` and ``shift`` modes
-Pin order        the side, layer and position of every pin (Section 3)
+Pin order        the side, layer and position of each pin (Section 3)
 ===============  ==============================================================
 
 Each corner's timing model is written in a session of its own, from the
 functional constraints without the outside driver, so that the model does not
 count the driver twice. Every port is registered at the boundary, so the
-model's arcs end or start at port registers and never pass through the
+model's arcs end or start at port registers and do not pass through the
 register file macros. A top level timed
 with the Liberty model alone does not see the paths inside the block. For
 flat timing, read the netlist with its SPEF under the instance path of each
@@ -90,23 +90,23 @@ Clock          Period      Source and relation
 
 The port budgets of the Spree-OC specification, Section 14, count from the
 mean clock arrival at the block's registers. The neighbours' budgets must be
-counted from the same point, so the top-level clock tree must deliver
+counted from the same point, and the top-level clock tree must deliver
 ``clk_core`` to the block's clock pin with the insertion delay of the block's
 timing model taken into account. The clock uncertainty is 35 ps for setup and
 10 ps for hold. In scan shift both clocks run at 10 ns with ``scan_en`` high.
-Both clocks must run while their resets are asserted, because every flop
-resets synchronously.
+Both clocks must run while their resets are asserted, because the flops
+reset synchronously.
 
 5. Power
 ========
 
 The supply pins are the block's M7 straps, vertical, 0.544 um wide, with one
-VDD and one VSS strap every 10.8 um across the whole block. M8 and M9 belong to
-the chip. The chip's grid must connect to every M7 supply strap, from M8 straps
+VDD and one VSS strap in each 10.8 um across the whole block. M8 and M9 belong to
+the chip. The chip's grid must connect to each M7 supply strap, from M8 straps
 that cross them.
 
 The block is held to its own static drop of at most 3% of the supply on each
-rail, with every M7 supply pin held at the supply as the source and 3 mW added
+rail, with all M7 supply pins held at the supply as the source and 3 mW added
 for each register file macro. That 3% is this block's share of the drop. The
 chip's drop, from its supply down to the block's M7 pins, including the drop
 along each M7 strap between the M8 straps that feed it, adds to it, and the
@@ -117,12 +117,12 @@ not only the limit, should be used when the shares are set.
 =========
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
-Each is synchronized inside the block, so no reset synchronizer is needed at
+Each is synchronized inside the block, and no reset synchronizer is needed at
 the top. Each must be held low for at least 2 cycles of its clock. The reset of
-each domain alone, its timing at every port and the first transfer after it
+each domain alone, its timing at the ports and the first transfer after it
 are given in the Spree-OC interface specification, Section 7.
 
-A core reset drops every instruction and write in flight. ALU results are
+A core reset drops all instructions and writes in flight. ALU results are
 ignored during the reset and for 4 cycles after it, because only results of
 dropped instructions can arrive then. After the reset the scheduler restarts
 with nothing outstanding, and the load/store unit must first cancel or drain
@@ -157,7 +157,7 @@ Register requester  The 4-phase handshake of the register port, with the
 
 The block has full scan in 9 chains. Chains 0 to 7 are on ``clk_core`` and
 chain 8 on ``clk_cfg``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en``
-selects shift for every chain and opens every clock gate. It must be 0 in
+selects shift for all chains and opens all clock gates. It must be 0 in
 functional mode, where ``scan_in`` is not used. The chains shift at 100 MHz.
 Their lengths are reported by the layout run (about 1,550 flops for each
 ``clk_core`` chain by estimate). The register file macros are not on the
@@ -184,4 +184,4 @@ The ECO delivers:
 
 The frozen flow already keeps the banned cells out (the Spree-OC
 specification, Section 15), so the ECO is expected to change cells only for
-timing repair. The counts above come from the ECO's own sign-off run.
+timing repair. The counts above come from the ECO's sign-off run.

@@ -30,7 +30,7 @@ Port clock, reset  ``clk_cfg``,    --           west   reset asynchronous at the
 
 A register is named by its warp (4 bits), its bank (2 bits) and its index
 within the bank (3 bits), 512 registers in all. Each register holds 8 lanes of
-32 bits. Lane k is bits 32k+31:32k of every 256-bit field, and mask bit k
+32 bits. Lane k is bits 32k+31:32k of each 256-bit field, and mask bit k
 enables lane k.
 
 2. Ports
@@ -230,8 +230,8 @@ and every input is captured in a register before it is used.
      - in
      - 1
      - both
-     - 0 in functional mode, 1 for scan shift; test enable of every clock
-       gate
+     - 0 in functional mode and 1 for scan shift, also the test enable of
+       the clock gates
    * - ``scan_in``
      - in
      - 9
@@ -261,7 +261,7 @@ until ready.
 
 Once ``dispatch_valid`` is high, it stays high and the dispatch payload stays
 unchanged until the handshake. After a handshake, the next instruction can be
-offered in the following cycle, so one dispatch per cycle is possible.
+offered in the following cycle, which allows one dispatch per cycle.
 ``dispatch_ready`` may change in any cycle.
 
 3.2 ALU writeback
@@ -269,7 +269,7 @@ offered in the following cycle, so one dispatch per cycle is possible.
 
 The ALU bus has no ready. A write takes place in every cycle in which
 ``alu_wb_valid`` is high, except in the window after a core reset given in
-Section 7.1. The partition keeps room for every ALU result that the rules of
+Section 7.1. The partition keeps room for all ALU results that the rules of
 Section 5 allow.
 
 3.3 Register port
@@ -289,7 +289,7 @@ The register port is a 4-phase handshake on ``clk_cfg``:
    ``cfg_ack`` has fallen.
 
 The request and acknowledge each cross between the clocks through a 2-flop
-synchronizer, so an access takes a few cycles of each clock. The requester must
+synchronizer, and an access takes a few cycles of each clock. The requester must
 not assume a fixed latency. ``cfg_rdata`` is not reset and holds no defined
 value before the first read.
 
@@ -352,7 +352,7 @@ d+4). No other ``alu_wb_valid`` is given.
 The partition takes a write credit for each such instruction at grant and
 returns it when the result is written, or retired for a zero mask. A missing
 result keeps its credit until the next core reset, and 4 of them on one bank
-stop every later ALU-destination instruction to that bank. The outcome of an
+stop all later ALU-destination instructions to that bank. The outcome of an
 extra result is not defined. The budget assumes the 4-cycle latency, and the
 ignore window after a core reset (Section 7.1) relies on it.
 
@@ -361,7 +361,7 @@ ignore window after a core reset (Section 7.1) relies on it.
 
 A load return writes the register that it names, with its mask, in the order
 of load handshakes. The partition does not match load returns with dispatched
-instructions. The load/store unit must therefore cancel or drain every load
+instructions. The load/store unit must therefore cancel or drain all loads
 dispatched before a core reset before the scheduler issues again after it. A
 drained load is one delivered on the load port before that first issue.
 
@@ -455,7 +455,7 @@ register map settings do not change any outcome in the table.
 
 ``clk_core`` must run while ``rst_core_n`` is low, and ``rst_core_n`` must be
 low for at least 2 cycles of ``clk_core``. The pin is synchronized by two
-flops, and every control flop then resets synchronously. In the table below,
+flops, and the control flops then reset synchronously. In the table below,
 the core is in reset from cycle A to cycle R, in which its control state holds
 the reset values. Cycle A begins at the third rising edge of ``clk_core`` after
 ``rst_core_n`` falls, and cycle R at the second rising edge after it rises.
@@ -479,8 +479,8 @@ setup window.
        reaches dispatch, at the earliest in R+7. A dispatch handshake before
        cycle A is a normal dispatch.
    * - ``alu_wb_valid``
-     - Ignored from cycle A-1 to cycle R+3, which covers the results of every
-       instruction dispatched before the reset. Honoured from R+4. A result
+     - Ignored from cycle A-1 to cycle R+3, which covers the results of all
+       instructions dispatched before the reset. Honoured from R+4. A result
        taken before cycle A-1 and not yet written may be lost.
    * - ``load_ready``
      - Low from cycle A to cycle R. High from R+1, so the first load

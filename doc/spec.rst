@@ -39,7 +39,7 @@ A register is named by ``{warp[3:0], bank[1:0], index[2:0]}``. Inside bank
 ``bank`` its address is ``{warp, index}`` (7 bits). Address bit 6
 (``warp[3]``) selects the macro of the pair (0 for ``u_sram_lo``, 1 for
 ``u_sram_hi``) and bits 5:0 are the macro address. Lane k occupies bits
-32k+31:32k of every 256-bit field, and mask bit k enables lane k.
+32k+31:32k of each 256-bit field, and mask bit k enables lane k.
 
 The ports, handshakes, register map and interface rules are given in the
 Spree-OC interface specification. This document describes the inside of the
@@ -78,7 +78,8 @@ Module                 Instances               Function
 Every port is registered at the boundary. The issue buffer, the load buffer,
 the ALU bus register and the input registers of ``cfg_port`` capture the
 inputs, and the dispatch output register and the ``cfg_port`` output flops
-drive the outputs. No input reaches an output through logic alone.
+drive the outputs. No input reaches an output through logic alone, and no
+input passes more than an enable or a 2:1 mux before its register.
 
 3. Pipeline
 ===========
@@ -104,7 +105,7 @@ Cycle  Stage  Work
 =====  =====  ==================================================================
 
 The latency from the issue handshake to ``dispatch_valid`` is 6 cycles, which
-is the specification's limit, so the pipeline has no spare cycle. A timing fix
+is the specification's limit. The pipeline has no spare cycle. A timing fix
 that adds a register must remove one elsewhere. An instruction with no source,
 or with all its sources served by the bypass of Section 6, can reach dispatch
 sooner.
@@ -128,13 +129,13 @@ The scoreboard limits the accesses planned for each bank over a window of the
 coming W cycles (register ``WINDOW``, 1 to 16). For each bank b it keeps:
 
 * R[b], the operand reads granted to b and not yet performed. A bank works them
-  off at most one per cycle from the next cycle on, so at most W of them fall
+  off at most one per cycle from the next cycle on, and at most W of them fall
   in the window.
 * A timeline of the coming cycles. Slot k holds the number of ALU write
   accesses reserved on b for cycle now+k, and the timeline moves by one slot
-  every cycle. Reservations are made at offsets 11 and 13 (Section 4.2) and
-  have moved by one slot when the next cycle begins, so slots 1 to 12 hold
-  them all and later slots are always empty.
+  cycle. Reservations are made at offsets 11 and 13 (Section 4.2) and have
+  moved by one slot when the next cycle begins. Slots 1 to 12 therefore hold
+  them all, and later slots are always empty.
 * A[b], the sum of slots 1 to W, which is the number of reserved writes in the
   window.
 
@@ -143,9 +144,9 @@ The window count is C[b] = min(R[b], W) + A[b].
 A[b] is kept incrementally. Each cycle the slot that becomes the current cycle
 leaves it and the slot that enters the window joins it. A new reservation made
 at offset k joins the next cycle's A[b] when k is at most W + 1, because it is
-then at slot k - 1. After every write to
-``WINDOW``, the scoreboard grants nothing for one cycle and recomputes every
-A[b] by a full sum, so that the new window starts from an exact count.
+then at slot k - 1. After a write to ``WINDOW``, the scoreboard grants nothing
+for one cycle and recomputes all A[b] by a full sum, which starts the new
+window from an exact count.
 
 4.2 Reservation offsets
 -----------------------
@@ -169,7 +170,7 @@ Merged write of a partial write              14           13
 
 A full-mask ALU destination therefore reserves offset 11. A partial mask
 reserves its read at offset 11 and its merged write at offset 13. The mask is
-known at issue, so a zero mask also reserves both, although its write will be
+known at issue, and a zero mask also reserves both, although its write will be
 retired without a bank access. Load returns are not reserved, because their
 latency is not fixed. They take the cycles that remain.
 
@@ -193,7 +194,7 @@ The grant rules are applied in the order below.
    the same cycle counts as free, because the dispatch stage decides from
    registered state only.
 4. With split disabled (``CONTROL`` bit 0 low), the instruction is granted
-   whole when every bank with demand passes and a credit and a collector are
+   whole when all banks with demand pass and a credit and a collector are
    free. Otherwise it waits whole.
 5. With split enabled, the instruction is granted when a credit and a collector
    are free. The collector, the credit and the reservations are taken, and the
@@ -201,6 +202,13 @@ The grant rules are applied in the order below.
    at BC as the remainder. The remainder is retried every cycle ahead of the
    next instruction, and the reads of each bank are granted as soon as that
    bank passes. The issue buffer pops when the last read has been granted.
+
+With split disabled and W of 13 or more, each access planned for a bank was
+part of a demand at its grant, and C[b] stays within B[b]. The exceptions are
+a grant through the C[b] = 0 case and a register write that lowers B[b] or
+raises W from below 13. With split enabled, the reservations are placed even
+when the destination bank fails, and C[b] can exceed B[b] by them
+(Section 17.7).
 
 The path from the bank fields of the issue buffer head through C, the compare,
 the grant and the counter update closes in one cycle, because the next
@@ -223,9 +231,10 @@ highest first.
    written, and a partial mask starts a read-merge-write. If an older load
    return to the same register is in the load buffer, the head waits, and the
    load buffer head takes the cycle if it targets this bank and can be
-   performed. Loads leave in order, so the older load is performed first. A head that cannot go, because its older load cannot go yet
-   or because it is partial while a read-merge-write is in flight, leaves the
-   cycle to the rules below.
+   performed. Loads leave in order, which brings the older load first. A head
+   that cannot go, because its older load cannot go yet or because it is
+   partial while a read-merge-write is in flight, leaves the cycle to the rules
+   below.
 3. The load buffer head, if it targets this bank and has been the head for W
    cycles or more.
 4. Operand reads, oldest collector first and lowest slot first, among the reads
@@ -233,10 +242,10 @@ highest first.
 5. The load buffer head. A full mask is written, and a partial mask starts a
    read-merge-write.
 
-The macros have no write mask, so every partial write is a read-merge-write.
+The macros have no write mask, and each partial write is a read-merge-write.
 The read brings the old word into the bank output register, and the merged
 word is written two cycles after the read, which is the one cycle in which the
-bank output register holds the old word. Rule 1 guarantees that cycle, so no
+bank output register holds the old word. Rule 1 guarantees that cycle. No
 other access can delay the merged write onto another register's word. Rule 3
 bounds the wait of a load return behind operand reads. A load return can still
 wait behind writes (rules 1 and 2).
@@ -257,15 +266,18 @@ ports, as follows.
   load buffer entries hold the same register. Those loads are older, and the
   entry waits until that many loads to its register have been performed.
 * When a load return is accepted, the entry records how many write queue
-  entries and ALU bus register contents hold the same register. It waits until
-  that many of them have been performed.
+  entries and ALU bus register contents hold the same register at its
+  handshake. It waits until that many of them have been performed. The count
+  is formed in the load's first cycle in the load buffer, over the same writes,
+  which keeps the load port a plain capture. A load is therefore written at the
+  earliest in its second cycle in the buffer.
 
 A load return and an ALU write with handshakes in the same cycle are ordered
 load first. Under the interface rules the two cannot meet on one register in
 one cycle (the Spree-OC interface specification, Section 6).
 
-One bank read of register R fills every slot of its collector that waits for
-R, so a register named by two sources of one instruction is read once.
+One bank read of register R fills all slots of its collector that wait for R.
+A register named by two sources of one instruction is therefore read once.
 
 6. Bypass and ordering
 ======================
@@ -290,7 +302,7 @@ until then.
 With the scheduler rule of the interface, these rules give the ordering that
 the lanes see. A source read by an instruction issued in the same cycle as the
 handshake of a write to that register, or later, returns the written value.
-The bypass covers the ALU bus case at full speed, and every other case waits
+The bypass covers the ALU bus case at full speed, and the other cases wait
 for the bank.
 
 7. Collectors and dispatch
@@ -302,8 +314,8 @@ stage moves its instruction out. Collector ages follow allocation order and are
 kept in an age matrix.
 
 The dispatch stage picks the oldest complete collector that has no older
-allocated collector of the same warp, so the instructions of one warp dispatch
-in issue order and the instructions of different warps dispatch oldest ready
+allocated collector of the same warp. The instructions of one warp therefore
+dispatch in issue order and the instructions of different warps dispatch oldest ready
 first. It moves an instruction only when the dispatch skid has space, judged
 from registered state. The skid is the output register that drives the ports
 and one more register (2 entries). ``dispatch_ready`` steers only the skid, and
@@ -335,7 +347,7 @@ The clock uncertainty is 35 ps for setup and 10 ps for hold on both clocks in
 both modes. The register port crosses between the clocks by a 2-flop
 synchronizer on the request and another on the acknowledge. Address, write
 data and read data are qualified data, held stable by their sender from before
-the request rises until the acknowledge rises, so they need no synchronizer.
+the request rises until the acknowledge rises, and need no synchronizer.
 
 The macros' clock pins are fed from an early tap of the ``clk_core`` tree,
 about 60 ps ahead of the registers that drive the macro inputs. The macro
@@ -352,7 +364,7 @@ are short, and gives the read path the same 60 ps.
 
 Each reset pin is asynchronous at the boundary and enters through its own
 ``reset_sync``, two flops on the destination clock. The synchronizers assert
-and release their output synchronously, and every flop behind them then resets
+and release their output synchronously, and the flops behind them then reset
 synchronously. The three domains are listed below.
 
 =====================  ===========  ==========  ====================================================
@@ -368,16 +380,17 @@ Synchronizer           Pin          Clock       Resets
 
 Only control state is reset, meaning valid bits, pointers, counters, credits,
 order counts and state machines. Payload (data, addresses, masks and ``ctrl``)
-is not reset. Control state is never behind a clock gate, so a reset clears it
-even while the gate of its payload is closed.
+is not reset. Control state is not behind a clock gate, which lets a reset
+clear it while the gate of its payload is closed.
 
 9.2 Core reset alone
 --------------------
 
-A core reset returns every control register and every register value of the
-register map to its reset value and drops all instructions and writes in
+A core reset returns the control state and the values of the register map to
+their reset values and drops all instructions and writes in
 flight. A write that was accepted at the ports and not yet performed may be
-lost, so its register holds either its old or its new value, lane by lane. The
+lost, and its register then holds either its old or its new value, lane by
+lane. The
 register contents survive otherwise. While the control state holds its reset
 values, ``issue_ready``, ``load_ready`` and ``dispatch_valid`` are low. The ALU
 bus is ignored while the internal core reset is asserted and for the 4 cycles
@@ -392,7 +405,7 @@ after it, against the reset values.
 
 A load dispatched before a core reset returns to a partition that no longer
 knows it and cannot tell it from a new one. The load/store unit must therefore
-cancel or drain every such load before issue resumes. This is an interface
+cancel or drain all such loads before issue resumes. This is an interface
 rule.
 
 9.3 Register port reset alone
@@ -415,14 +428,14 @@ The wide payload registers are clocked through ``clock_gate``, a wrapper of
 ``ICGx2_ASAP7_75t_L`` whose test enable is ``scan_en``. These are the collector
 slots, the dispatch skid, the bank output registers, the write queue entries,
 the load buffer entries and the ALU bus register. Each gate opens only in the
-cycle in which its register loads. Control state is never gated (Section 9.1).
+cycles in which its register may load. Control state is not gated (Section 9.1).
 
 The block has full scan. The flops are replaced by scan flops after the
 floorplan and stitched by location after a first global placement, into 8
 chains on ``clk_core`` and 1 chain on ``clk_cfg`` (``scan_in[8]`` and
 ``scan_out[8]``). No chain ends on the first stage of a synchronizer. In the RTL
 ``scan_in`` is unread and ``scan_out`` is tied to 0. With ``scan_en`` high,
-every clock gate is open and the chains shift at 100 MHz. At about 12,400 flops
+all clock gates are open and the chains shift at 100 MHz. At about 12,400 flops
 (Section 17.1) a ``clk_core`` chain is about 1,550 flops long and shifts in
 about 16 us.
 
@@ -448,9 +461,9 @@ Setup and hold         50 ps each typical, 55 ps with the 10% derate
 =====================  ========================================================
 
 The kit gives a typical Liberty view only. Its delays and checks therefore
-carry a 10% derate (late and early), and every timing and power figure that
-rests on the macros is an estimate. The kit ships no behavioural model of this
-macro, so the project supplies its own behind ``rf_sram``. ``rf_sram`` also
+carry a 10% derate (late and early), and the timing and power figures that
+rest on the macros are estimates. The kit ships no behavioural model of this
+macro, and the project supplies one behind ``rf_sram``. ``rf_sram`` also
 gives the macro its own clock input, for the early tap of Section 8.
 
 12. Floorplan and pins
@@ -468,11 +481,11 @@ Section 17.2 derives a core of about 167 x 250 um.
 --------------------
 
 The macros stand in two columns, against the west and the east core edges,
-with the logic channel between them. Every macro pin edge faces the channel.
+with the logic channel between them. All macro pin edges face the channel.
 Each bank is a vertical pair mirrored about its seam, with ``u_sram_hi``
 above, so that the read data pins of both macros meet at the seam, where the
 pair mux and the bank output register are placed. Banks 0 and 2 stand against
-the north core edge and banks 1 and 3 against the south edge, so the spare
+the north core edge and banks 1 and 3 against the south edge. The spare
 height of each column lies between its two banks. The macros keep a halo of
 1 um. The orientations are listed below.
 
@@ -556,12 +569,12 @@ M6     horizontal  0.288 um  5.4 um      straps
 M7     vertical    0.544 um  10.8 um     straps, which are the block's supply pins
 =====  ==========  ========  ==========  ==========================================
 
-Every M4 supply strap of each macro takes vias to the M5 straps over it. M8 and
+The M4 supply straps of each macro take vias to the M5 straps over them. M8 and
 M9 are left to the chip, whose grid connects to the M7 pins.
 
 The static drop is at most 3% of the supply on each rail (VDD and VSS), with
 the power of the workload run and 3 mW added for each macro. The drop is
-measured with every M7 supply pin held at the supply. In a hierarchy the drop
+measured with all M7 supply pins held at the supply. In a hierarchy the drop
 limit is divided between the levels, because their drops add. The share of this
 block and the chip's obligation are stated in the Spree-OC integration notes,
 Section 5. The first power-grid run reports the drop at each macro, which
@@ -598,7 +611,9 @@ all, ``shift``      4 ns        4 ns        5.965   10 ns period
 The inside figure covers the wire from the pin, the clock-to-output or setup
 time of the port register and the skew of that register from the mean arrival.
 The tightest is the load port at 535 ps, whose register is placed at the south
-edge.
+edge. Each input goes straight into its port register, with at most an enable
+or a 2:1 mux in front of it. Compares against an incoming load or ALU result
+are made one cycle later, from the port registers.
 
 14.2 Internal paths
 -------------------
@@ -627,8 +642,8 @@ The frozen flow therefore follows these rules:
 * No SLVT sequential cell is used. This covers flops, latches and clock gates,
   which are kept out for hold at FF and for leakage.
 * No AOI or OAI cell of the lowest drive of its family is used, in synthesis
-  and in every repair step.
-* Every layout report counts the cells of the banned classes, and that count
+  and in each repair step.
+* Each layout report counts the cells of the banned classes, and that count
   must be zero. The 4% of the ECO is then left for timing repair.
 * Setup at SS keeps at least 25 ps of slack for the added capacitance
   (Section 17.5).
@@ -640,12 +655,34 @@ SLVT cells remain allowed in combinational logic, within the specification's
 ===================
 
 The register port and the bank's write ordering are model-checked in Murphi
-(``make model``, run outside CI). The register port model covers the 4-phase handshake with either reset at any step. The bank
-model covers one bank with 2 registers, a 2-entry write queue, read-merge-write,
-the load buffer, the bypass and 2 collectors, cycle by cycle, and checks data,
-order and deadlock. Both are smaller than the design, so they leave out the
-budget scoreboard, split, more than one bank and the full queue depth. Each
-counterexample that they find becomes a directed test of the testbench.
+(``make model``, run outside CI). The two models are described below.
+
+The register port model has one rule for each edge of either clock, each move
+of the requester and each change of a reset pin. All interleavings of the
+two asynchronous clocks are explored, with either reset asserted at any step.
+It keeps the synchronizers, the request and acknowledge flops and the done
+state of both sides, and names each request by a tag that stands for its
+address and data. It checks that each request is performed at most once and
+acknowledged only after it has been performed, that ``cfg_rdata`` belongs to
+the request acknowledged, that no acknowledge comes without an open request,
+and that all requests complete once the resets stop.
+
+The bank model has one rule for each ``clk_core`` cycle, whose parameters are
+the inputs of that cycle (the instruction issued, the ALU and load returns,
+``dispatch_ready`` and the budget's verdict). It holds one bank with two
+registers of one warp, each of two lanes, the issue buffer, 2 collectors, the
+dispatch skid, the ALU bus register, a write queue of 2 entries with 2
+credits, the load buffer, read-merge-write and the bypass, with the load
+buffer head's wait set to 2 cycles. It checks that each dispatched operand is
+the newest write at issue, that writes are performed in handshake order, that
+an idle register holds its newest write, that credits match the ALU writes in
+flight, that no queue overflows, and that all instructions and writes
+drain. It leaves out the other banks, the window counts and budgets (the
+budget's verdict is a free input), split, the full queue depths and the data
+widths.
+
+Each counterexample that the models find becomes a directed test of the
+testbench.
 
 17. Sizes and margins
 =====================
@@ -677,8 +714,22 @@ Each further collector adds 768 slot flops, 768 bits of 6:1 crossbar (about
 2,300 cells) and one input of the dispatch select, about 3,500 cells before
 repair buffers and 4,400 with them. Five collectors therefore come to about
 43,000 cells and about 12,400 flops. If five still fall short of 50,000, the
-planned size is corrected. Nothing is added to reach it. Synthesis measures the
-real count.
+planned size is corrected. Nothing is added to reach it.
+
+Trial synthesis at the SS corner, before scan, clock tree and placement repair,
+gave the counts below.
+
+===========  ======  =========
+Collectors   Cells   Registers
+===========  ======  =========
+3            36,280  10,931
+4            43,019  11,797
+5            48,467  12,665
+===========  ======  =========
+
+The synthesized logic is larger than the estimate, which leaves less room for
+repair buffers. The placed count, with scan flops, the clock tree and repair,
+is measured by the layout run.
 
 17.2 Core size
 --------------
@@ -702,17 +753,18 @@ the width, which leaves a channel of about 98 um inside the 1 um macro halos. Ea
 column stacks two pairs of 93.6 um, 187.3 um in all, and the remaining 63 um of
 height lies between the two banks of each column. The floorplan sizes the real
 core from the synthesized netlist, with each flop counted at the area of its
-scan equivalent, and reports it.
+scan equivalent. At five collectors it found 7,502 um² of cells and
+12,449 um² of macros and set the core to 166.5 x 249.8 um.
 
 17.3 East pins and M6 tracks
 ----------------------------
 
 The east side carries 821 dispatch pins and 274 ALU writeback pins, 1,095 in
-all. M6 has a pitch of 0.064 um, so the 187.3 um that the east macros cover
+all. M6 has a pitch of 0.064 um, and the 187.3 um that the east macros cover
 hold about 2,930 M6 tracks, and the whole 250 um edge about 3,900. The M6
 straps of the grid (a VDD/VSS pair of 0.288 um straps every 5.4 um) block
-about 14% of the tracks, which leaves about 2,520 over the macros. If every
-east pin crossed the macros, the pins would take about 43% of them. Spread
+about 14% of the tracks, which leaves about 2,520 over the macros. If all
+east pins crossed the macros, the pins would take about 43% of them. Spread
 over the whole edge, the pins take one track in three. Global routing overflow
 on M6 over the east column is the check.
 
@@ -721,7 +773,7 @@ on M6 over the east column is the check.
 
 A credit is held from the grant to the bank write, at least 11 cycles for a
 full mask and 13 for a partial one. In the mixed workload 70% of instructions
-write through the ALU bus, spread over four banks, so at 0.75 dispatches per
+write through the ALU bus, spread over four banks. At 0.75 dispatches per
 cycle a bank receives about 0.13 ALU writes per cycle. By Little's law about
 1.5 credits of each bank are busy on average. ALU destinations come in bursts
 on one bank, however, and the reference model finds the issue buffer head
@@ -753,7 +805,7 @@ above 0.7 with margin.
 Most signal wiring of this block is on M2 to M5. If wire capacitance accounts
 for about a fifth of the stage delays on the critical paths, 10% more of it
 adds about 2% of the 1.215 ns available, about 25 ps. That is the setup margin
-kept at SS (Section 15), and it is an estimate until the ECO's own timing run.
+kept at SS (Section 15), and it is an estimate until the ECO's timing run.
 
 17.6 Collector count
 --------------------
@@ -764,9 +816,9 @@ with margin, and the placed cell count should come nearest 50,000. Four
 collectors give a peak of one dispatch per cycle (Section 7), and the
 reference model's conflict-free stream dispatches 1.0 per cycle at 4 and 5
 collectors and 0.75 at 3. On the mixed workload, 4 collectors reach only 0.695
-to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). ``COLLECTORS`` is
-therefore 5, which is also the default. The cell count at 5 comes from
-synthesis.
+to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). Trial synthesis
+gives 48,467 cells at 5 collectors, the count nearest 50,000 (Section 17.1).
+Both figures point to 5, which is also the default.
 
 17.7 Reference model and reset values
 -------------------------------------
@@ -793,14 +845,14 @@ Uncontended latency                      6 cycles
 =======================================  ==========================================
 
 W = 13 is the smallest window that holds both reservation offsets (11 and 13),
-so every ALU write reservation is part of the demand at grant. With split
+and each ALU write reservation is then part of the demand at grant. With split
 disabled, the window count then never exceeded the budget in the model at
 W = 13, 14 or 16. At W = 6 to 12 the reservations entered the window
 unchecked, and C[b] exceeded B[b] in 20 to 1,600 bank-cycles of a run. B = 7 is
 the smallest budget with a clear margin over 0.7 at W = 13. B = 8 reaches the
 plateau of about 0.756, at which the budget never binds, and B = 6 falls to
 0.726. With split enabled, the reservations are placed whether or not the
-destination bank passes, so C[b] can exceed B[b] by the reservations. The
+destination bank passes, and C[b] can then exceed B[b] by the reservations. The
 model saw 8 and 9 against B = 7 in a few dozen bank-cycles.
 
 The rates are given below for each collector count, with split enabled and
