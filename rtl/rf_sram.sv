@@ -1,0 +1,24 @@
+// =============================================================================
+// rf_sram.sv
+// Wrapper of one 64x256 register file macro
+// =============================================================================
+
+module rf_sram (
+  input  logic         clk_macro,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk_macro),
+    .ce_in   (enable)
+  );
+
+endmodule
