@@ -85,6 +85,7 @@ module budget_scoreboard #(
   logic [3:0][1:0]            own_demand;
   logic [3:0]                 pass;
   logic [3:0]                 bank_ok;
+  logic [3:0]                 own_ok;
   logic                       credit_ok;
   logic [COLLECTORS-1:0]      free;
   logic [COLLECTORS-1:0]      free_first;
@@ -198,6 +199,7 @@ module budget_scoreboard #(
                  | (fits[0] & (fits[1] | !reads_at_least[b][1]) & (fits[2] | !reads_at_least[b][2])
                     & (fits[3] | !reads_at_least[b][3]));
       bank_ok[b] = pass[b] | (!reads_at_least[b][1] & (own_demand[b] == 2'd0));
+      own_ok[b]  = ((capped[b] == 5'd0) & (reserved[b] == 5'd0)) | fits[0] | (own_demand[b] == 2'd0);
     end
   end
 
@@ -212,7 +214,9 @@ module budget_scoreboard #(
   // Nothing is granted in the two cycles after a window change, while the
   // reservation count is summed again.
   assign pause      = window_update | window_fix;
-  assign allocate   = first & !pause & credit_ok & (|free) & (split_enable | (&bank_ok));
+  // A split grant still needs room for the destination's own reservations, so
+  // that only reads are ever left behind and C stays within the budget.
+  assign allocate   = first & !pause & credit_ok & (|free) & (split_enable ? (&own_ok) : (&bank_ok));
   assign retry      = remainder & !pause;
   assign active     = allocate | retry;
   assign read_grant = {4{active}} & pass;
