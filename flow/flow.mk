@@ -1,0 +1,70 @@
+# ==============================================================================
+# flow.mk
+# Stage order and input hashes of the implementation flow
+# ==============================================================================
+
+FLOW_BUILD ?= build/flow
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_RTL   ?= rtl
+export FLOW_BUILD FLOW_HOME FLOW_RTL
+
+DESIGN     ?= spree_oc
+FUNC_SDC   := constraints/$(DESIGN)_func.sdc
+FLOW_BASE  := flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+INPUTS_synth     := $(FLOW_BASE) tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(FLOW_RTL)/*.sv))
+INPUTS_floorplan := $(FLOW_BASE) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC) \
+                    $(FLOW_BUILD)/synth/$(DESIGN).v
+INPUTS_scan      := $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+INPUTS_place     := $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
+INPUTS_cts       := $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(FUNC_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
+INPUTS_route     := $(FLOW_BASE) flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
+INPUTS_final     := $(FLOW_BASE) flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
+
+# A stage reruns when the content of its inputs changes, not their dates: the
+# hash file is rewritten only when the sums differ.
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan scan place cts route finish check-floorplan check-floorplan-cases early
+
+synth:     $(FLOW_BUILD)/synth/$(DESIGN).v
+floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+scan:      $(FLOW_BUILD)/scan/$(DESIGN).odb
+place:     $(FLOW_BUILD)/reports/place.txt $(FLOW_BUILD)/place.png
+cts:       $(FLOW_BUILD)/reports/cts.txt
+route:     $(FLOW_BUILD)/reports/route.txt
+finish:    $(FLOW_BUILD)/reports/final.txt
+
+# ------------------------------------------------------------------------------
+# Picture and checks
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+
+check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --chains \
+	    --def $(FLOW_BUILD)/place/$(DESIGN).def --scan-def $(FLOW_BUILD)/scan/$(DESIGN).def
+
+# The check must pass the good case and fail the one with a flipped macro.
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/good.def
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_orientation.def
+
+early: $(FLOW_BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early

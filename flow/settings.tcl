@@ -1,0 +1,155 @@
+# ==============================================================================
+# settings.tcl
+# Settings of the Spree-OC implementation flow
+# ==============================================================================
+
+# Every stage sources this file first. Paths count from the repository root,
+# which is the working folder of every stage.
+
+set design_top       spree_oc
+set design_params    {COLLECTORS 5}
+set flow_threads     6
+set build_dir        [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir          $platform_dir/lib/NLDM
+set lef_dir          $platform_dir/lef
+
+set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs        [list \
+                         $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+                         $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_master     fakeram7_64x256
+set macro_lef        $lef_dir/fakeram7_64x256.lef
+set macro_lib        $lib_dir/fakeram7_64x256.lib
+
+# Liberty by corner. Flops, latches and clock gates come from LVT alone, so the
+# SLVT sequential libraries are never read. The RVT buffers only model the
+# drivers outside the ports. The macro's view goes last, because the first file
+# sets the units (ps, fF).
+proc corner_libs {corner} {
+    set dir $::lib_dir
+    list \
+        $dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
+        $dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_AO_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_SLVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_AO_SLVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_OA_SLVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz \
+        $::macro_lib
+}
+set slow_libs        [corner_libs SS]
+set fast_libs        [corner_libs FF]
+
+# Cells that neither synthesis nor repair may use. The lowest drive of each AOI
+# and OAI family is added by query (flow/cell_rules.tcl).
+set dont_use_cells   {
+    DFFHQx4_*    DFFLQ*   DFFASRHQN*
+    SDF*         ICG*     DHL*        DLL*
+    *_ASAP7_75t_R
+}
+
+set tie_low          {TIELOx1_ASAP7_75t_L L}
+set tie_high         {TIEHIx1_ASAP7_75t_L H}
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set rtl_dir          [expr {[info exists ::env(FLOW_RTL)] ? $::env(FLOW_RTL) : "rtl"}]
+set rtl_files        [lsort [glob $rtl_dir/*.sv]]
+set func_sdc         constraints/spree_oc_func.sdc
+set shift_sdc        constraints/spree_oc_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set target_util      0.48
+set aspect_ratio     1.5
+set die_margin       1.08
+set seam_pitches     1
+set macro_halo       {3.0 1.0}
+set seam_blockage    {8.0 26.0}
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# pins
+set pin_layer_ns     M5
+set pin_layer_ew     M6
+set centre_span      4.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width       0.018
+set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m6_m7_cut_pitch  {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set grt_adjustment   0.15
+
+# M4 carries the macro pins to the channel, and M6 and M7 the east pins over the
+# east column. They keep nearly all their tracks, because the pin stubs already
+# use up the reserve that the adjustment would keep.
+set grt_layer_adjust {M4 0 M6 0.05 M7 0.05}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_core_chains 8
+set sync_first_stage {*first_stage*}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.62
+set place_seed       1
+set setup_margin     0
+set port_buffer      BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root       BUFx12_ASAP7_75t_L
+set clock_max_skew   40
+set macro_tap_ahead  60
+set macro_tap_window 20
+set macro_delay_cell BUFx2_ASAP7_75t_L
+set hold_margin      5
+
+# ------------------------------------------------------------------------------
+# Detailed routing and fill
+# ------------------------------------------------------------------------------
+
+set route_time_limit 2400
+
+# Each threshold flavour needs fill of its own, so that implants abut alike.
+set fill_cells       {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py
+# Floorplan, pin and scan targets of a placed DEF
+# ==============================================================================
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+MACRO_MASTER = "fakeram7_64x256"
+M4_PITCH = 0.048
+WIDE_M4_SPACING = 0.072
+
+# DEF orientation names of the macro orientations
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+# Column, orientation of the upper (hi) and lower (lo) macro
+COLUMN = {0: "west", 1: "west", 2: "east", 3: "east"}
+WANTED = {("west", "hi"): "MY", ("west", "lo"): "R180", ("east", "hi"): "R0", ("east", "lo"): "MX"}
+
+SIDES = [
+    ("clk_core", "north"), ("rst_core_n", "north"),
+    ("issue_", "north"), ("dispatch_", "east"), ("alu_wb_", "east"), ("load_", "south"),
+    ("cfg_", "west"), ("clk_cfg", "west"), ("rst_cfg_n", "west"), ("scan_", "west"),
+]
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, ok, message):
+        if not ok:
+            self.items.append(message)
+        return ok
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_settings(path):
+    """Plain 'set name value' lines of the flow settings."""
+    values = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}\"")
+    return values
+
+
+def read_lef(paths):
+    """Sizes of every macro, and the supply and signal pin shapes of the register file macro."""
+    sizes, pins = {}, {}
+    for path in paths:
+        with open(path) as file:
+            text = file.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if name != MACRO_MASTER:
+                continue
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
+                rects = []
+                for layer_block in re.finditer(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|END)", pin.group(2), re.S):
+                    for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", layer_block.group(2)):
+                        rects.append((layer_block.group(1), tuple(float(v) for v in rect.groups())))
+                pins[pin.group(1)] = rects
+    return sizes, pins
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END\s+\1", text, re.S | re.M):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    tracks = {}
+    for match in re.finditer(r"TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text):
+        tracks[(match.group(4), match.group(1))] = (float(match.group(2)) / units, float(match.group(3)) / units)
+    rows = [(float(x) / units, float(y) / units) for x, y in
+            re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.M)]
+    parts = sections(text)
+
+    components = []
+    for statement in parts.get("COMPONENTS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          statement, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components.append((name, master, float(x) / units, float(y) / units, orient))
+        elif re.search(r"-\s+\S+\s+\S+", statement):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
+            components.append((name, master, None, None, None))
+
+    pins = {}
+    for statement in parts.get("PINS", "").split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name or "SPECIAL" in statement:
+            continue
+        layer = re.search(r"LAYER\s+(\S+)", statement)
+        placed = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if layer and placed:
+            pins[name.group(1)] = (layer.group(1), float(placed.group(2)) / units, float(placed.group(3)) / units)
+        else:
+            pins[name.group(1)] = (None, None, None)
+
+    special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+|Pad)", parts.get("SPECIALNETS", "")))
+    supply_pin_layers = set(re.findall(r"LAYER\s+(\S+)",
+                                       "".join(s for s in parts.get("PINS", "").split(";") if "SPECIAL" in s)))
+    vias = [(float(x) / units, float(y) / units, name) for x, y, name in
+            re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(VIA45\S*|via4\S*)", parts.get("SPECIALNETS", ""))]
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", parts.get("NETS", "")))
+    nets = {}
+    for statement in parts.get("NETS", "").split(";"):
+        name = re.search(r"^\s*-\s+(\S+)", statement)
+        if name:
+            body = statement.split("+", 1)[0]
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+    return {"units": units, "die": die, "tracks": tracks, "rows": rows, "components": components, "pins": pins,
+            "special_layers": special_layers, "supply_pin_layers": supply_pin_layers, "vias45": vias,
+            "signal_layers": signal_layers, "nets": nets}
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+def place_rect(rect, x, y, width, height, orient):
+    """A rectangle of the macro's own frame in the die, for the DEF orientations without rotation."""
+    x1, y1, x2, y2 = rect
+    if orient in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def on_track(value, offset, pitch):
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) < 1e-3
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name)
+    return int(match.group(1)) if match else 99
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check(design, settings, sizes, macro_pins, failures, scan_design=None):
+    die = design["die"]
+    rows = design["rows"]
+    margin = float(settings.get("die_margin", 0))
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    centre_x = (core[0] + core[2]) / 2
+    figures = {}
+
+    # outline
+    aspect = core_h / core_w
+    figures["core_um"] = f"{core_w:.2f} x {core_h:.2f}"
+    figures["aspect"] = f"{aspect:.3f}"
+    failures.check(1.3 <= aspect <= 1.6, f"outline: aspect {aspect:.3f} is outside 1.3 to 1.6")
+    failures.check(core_h > core_w, "outline: the long edges are not east and west")
+    failures.check(abs(float(settings.get("target_util", 0)) - 0.48) < 1e-9, "settings: target_util is not 0.48")
+    failures.check(1.3 <= float(settings.get("aspect_ratio", 0)) <= 1.6, "settings: aspect_ratio outside 1.3 to 1.6")
+
+    # utilization of the scan netlist at the floorplan
+    if scan_design is not None:
+        area = 0.0
+        for name, master, *_ in scan_design["components"]:
+            if master is None or master.startswith("TAPCELL"):
+                continue
+            failures.check(master in sizes, f"utilization: no LEF size for {master}")
+            if master in sizes:
+                area += sizes[master][0] * sizes[master][1]
+        utilization = area / (core_w * core_h)
+        figures["floorplan_utilization_pct"] = f"{100 * utilization:.2f}"
+        failures.check(abs(utilization - 0.48) <= 0.01,
+                       f"utilization: scan netlist and macros fill {100 * utilization:.2f}% of the core, not 48%")
+
+    # macros
+    halo_x, halo_y = (float(v) for v in settings.get("macro_halo", "0 0").split())
+    macro_w, macro_h = sizes[MACRO_MASTER]
+    macros = [c for c in design["components"] if c[1] == MACRO_MASTER]
+    failures.check(len(macros) == 8, f"macros: {len(macros)} register file macros, not 8")
+    banks = {}
+    m4_offset, m4_pitch = design["tracks"].get(("M4", "Y"), (0.012, M4_PITCH))
+    for name, master, x, y, orient in macros:
+        match = re.search(r"u_bank([0-3])[./]u_sram_(lo|hi)[./]", name)
+        if not failures.check(match is not None, f"macros: no bank in {name}"):
+            continue
+        if not failures.check(x is not None, f"macros: {name} is not placed"):
+            continue
+        bank, half = int(match.group(1)), match.group(2)
+        side = COLUMN[bank]
+        banks.setdefault(bank, {})[half] = (x, y)
+        got = ORIENT.get(orient, orient)
+        failures.check(got == WANTED[(side, half)], f"macros: {name} is {got}, wanted {WANTED[(side, half)]}")
+        if side == "west":
+            failures.check(abs(x - core[0]) < 1e-3, f"macros: {name} is not against the west core edge")
+        else:
+            failures.check(abs(x + macro_w - core[2]) < 1e-3, f"macros: {name} is not against the east core edge")
+        failures.check(core[1] - 1e-3 <= y and y + macro_h <= core[3] + 1e-3, f"macros: {name} leaves the core")
+
+        # pin edge toward the channel, and every M4 pin on a track
+        edges, off_track = [], []
+        for pin, rects in macro_pins.items():
+            for layer, rect in rects:
+                if layer != "M4" or pin in ("VDD", "VSS"):
+                    continue
+                placed = place_rect(rect, x, y, macro_w, macro_h, orient)
+                edges.append((placed[0] + placed[2]) / 2)
+                if not on_track((placed[1] + placed[3]) / 2, m4_offset, m4_pitch):
+                    off_track.append(pin)
+        failures.check(not off_track, f"macros: {len(off_track)} M4 pins of {name} are off the tracks, such as "
+                                      f"{' '.join(off_track[:3])}")
+        if edges:
+            pin_x = sum(edges) / len(edges)
+            facing = (pin_x > x + macro_w / 2) == (side == "west")
+            failures.check(facing, f"macros: the pin edge of {name} does not face the channel")
+
+        # every M4 supply strap takes vias to the M5 straps over it
+        bare = []
+        for pin in ("VDD", "VSS"):
+            for layer, rect in macro_pins.get(pin, []):
+                if layer != "M4":
+                    continue
+                box = place_rect(rect, x, y, macro_w, macro_h, orient)
+                hits = sum(1 for vx, vy, _ in design["vias45"]
+                           if box[0] <= vx <= box[2] and box[1] <= vy <= box[3])
+                if hits == 0:
+                    bare.append(f"{pin}@{box[1]:.3f}")
+        failures.check(not bare, f"grid: {len(bare)} M4 supply straps of {name} take no via to M5, such as "
+                                 f"{' '.join(bare[:3])}")
+
+    for bank, halves in sorted(banks.items()):
+        if "hi" not in halves or "lo" not in halves:
+            failures.check(False, f"macros: bank {bank} lacks a macro")
+            continue
+        seam = halves["hi"][1] - (halves["lo"][1] + macro_h)
+        steps = (seam - M4_PITCH / 2) / M4_PITCH
+        failures.check(seam > 0 and abs(steps - round(steps)) < 1e-3 and steps > -1e-3,
+                       f"macros: bank {bank} seam is {seam:.3f} um, not 0.024 um plus whole M4 pitches")
+        # the supply straps on both sides of the seam are wide M4
+        failures.check(seam >= WIDE_M4_SPACING - 1e-6,
+                       f"macros: bank {bank} seam is {seam:.3f} um, under the {WIDE_M4_SPACING} um that wide M4 needs")
+    for upper, lower in ((0, 1), (2, 3)):
+        if upper in banks and lower in banks and "lo" in banks[upper] and "hi" in banks[lower]:
+            failures.check(banks[upper]["lo"][1] > banks[lower]["hi"][1], f"macros: bank {upper} is not above bank {lower}")
+
+    # keep-outs around macros
+    keep_outs = [(x - halo_x, y - halo_y, x + macro_w + halo_x, y + macro_h + halo_y) for _, _, x, y, _ in macros
+                 if x is not None]
+    row_height = 0.27
+    intruders = 0
+    for name, master, x, y, _ in design["components"]:
+        if master is None or master == MACRO_MASTER or master not in sizes or x is None:
+            continue
+        width, height = sizes[master]
+        for box in keep_outs:
+            if x < box[2] - 1e-6 and x + width > box[0] + 1e-6 and y < box[3] - 1e-6 and y + height > box[1] + 1e-6:
+                intruders += 1
+                break
+    failures.check(intruders == 0, f"keep-outs: {intruders} cells lie in a macro's halo")
+    unplaced = sum(1 for c in design["components"] if c[2] is None)
+    failures.check(unplaced == 0, f"placement: {unplaced} components are not placed")
+
+    # pins
+    wrong_side, not_m6 = [], []
+    for name, (layer, x, y) in design["pins"].items():
+        if layer is None:
+            failures.check(False, f"pins: {name} is not placed")
+            continue
+        want = next((side for prefix, side in SIDES if name == prefix or name.startswith(prefix)), None)
+        if want is None:
+            continue
+        distances = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]),
+                     "north": abs(die[3] - y)}
+        got = min(distances, key=distances.get)
+        if got != want:
+            wrong_side.append(f"{name} ({got})")
+        if want == "east" and layer != "M6":
+            not_m6.append(name)
+        if name in ("clk_core", "rst_core_n"):
+            failures.check(abs(x - centre_x) <= float(settings.get("centre_span", 4)),
+                           f"pins: {name} is not at the north centre")
+    failures.check(not wrong_side, f"pins: on the wrong side: {' '.join(wrong_side[:8])}")
+    failures.check(not not_m6, f"pins: east pins not on M6: {' '.join(not_m6[:8])}")
+
+    lane_y = {}
+    for name, (layer, x, y) in design["pins"].items():
+        match = re.match(r"(dispatch_src[0-2]_data|alu_wb_data)\[(\d+)\]$", name)
+        if match and y is not None:
+            lane_y.setdefault(int(match.group(2)) // 32, []).append(y)
+    for lane in range(7):
+        if lane in lane_y and lane + 1 in lane_y:
+            failures.check(min(lane_y[lane]) > max(lane_y[lane + 1]), f"pins: lane {lane} is not north of lane {lane + 1}")
+
+    # routing layers
+    top_signal = settings.get("signal_layers", "M2-M7").split("-")[-1]
+    top_clock = settings.get("clock_layers", "M4-M7").split("-")[-1]
+    failures.check(layer_number(top_signal) <= 7, f"layers: signals reach {top_signal}")
+    failures.check(layer_number(top_clock) <= 7, f"layers: clocks reach {top_clock}")
+    high = sorted(l for l in design["special_layers"] | design["signal_layers"] if layer_number(l) > 7)
+    failures.check(not high, f"layers: wires on {' '.join(high)}")
+    pin_layers = {layer for layer, _, _ in design["pins"].values() if layer}
+    failures.check(all(layer_number(l) <= 7 for l in pin_layers), "layers: a signal pin lies above M7")
+    failures.check(design["supply_pin_layers"] == {"M7"},
+                   f"grid: supply pins on {' '.join(sorted(design['supply_pin_layers'])) or 'no layer'}, not M7")
+
+    # scan
+    plain = sum(1 for c in design["components"] if c[1] and re.match(r"DFF|DHL|DLL", c[1]))
+    scan = sum(1 for c in design["components"] if c[1] and c[1].startswith("SDF"))
+    figures["scan_flops"] = str(scan)
+    failures.check(plain == 0, f"scan: {plain} flops or latches have no scan twin")
+    failures.check(scan > 0, "scan: no scan flops")
+    return figures
+
+
+def trace_chains(design, settings, failures, figures):
+    """Follow each scan input through scan flops and buffers to a scan output."""
+    masters = {name: master for name, master, *_ in design["components"]}
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    scan_inputs = sorted((p for p in design["pins"] if re.match(r"scan_in\[\d+\]$", p)),
+                         key=lambda p: int(re.search(r"\d+", p).group()))
+    first_stage = settings.get("sync_first_stage", "*first_stage*").replace("*", ".*")
+    seen, lengths, ends, chain_members = set(), [], [], []
+    for port in scan_inputs:
+        net = pin_net.get(("PIN", port))
+        length, last, out = 0, None, None
+        chain_members.append([])
+        while net is not None and out is None:
+            # search through buffers and inverters for the next scan input or a scan output
+            frontier, visited, next_flop = [net], {net}, None
+            for _ in range(8):
+                following = []
+                for current in frontier:
+                    for inst, pin in design["nets"].get(current, []):
+                        master = masters.get(inst, "")
+                        if inst == "PIN" and pin.startswith("scan_out"):
+                            out = pin
+                        elif pin == "SI" and master.startswith("SDF") and inst not in seen:
+                            next_flop = inst
+                        elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                            branch = pin_net.get((inst, "Y"))
+                            if branch and branch not in visited:
+                                visited.add(branch)
+                                following.append(branch)
+                if out or next_flop:
+                    break
+                frontier = following
+            if out or next_flop is None:
+                break
+            seen.add(next_flop)
+            chain_members[-1].append(next_flop)
+            length += 1
+            last = next_flop
+            net = pin_net.get((next_flop, "QN"))
+        failures.check(out is not None, f"scan: the chain from {port} reaches no scan output")
+        lengths.append(length)
+        ends.append(last)
+    scan_flops = {name for name, master, *_ in design["components"] if master and master.startswith("SDF")}
+    figures["scan_chains"] = " ".join(str(n) for n in lengths)
+
+    # each chain on one clock: 0 to 7 on clk_core, 8 on clk_cfg
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN" or (pin in ("Y", "GCLK") and re.match(r"(BUF|INV|HB|CKINV|ICG)", masters.get(inst, ""))):
+                drivers.setdefault(net, (inst, pin))
+
+    def clock_of(flop):
+        net = pin_net.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None or net not in drivers:
+                return None
+            inst, pin = drivers[net]
+            if inst == "PIN":
+                return pin
+            net = pin_net.get((inst, "CLK" if pin == "GCLK" else "A"))
+        return None
+
+    for index, members in enumerate(chain_members):
+        want = "clk_core" if index < 8 else "clk_cfg"
+        wrong = [flop for flop in members if clock_of(flop) != want]
+        failures.check(not wrong, f"scan: chain {index} holds {len(wrong)} flops not on {want}, such as "
+                                  f"{' '.join(wrong[:2])}")
+    failures.check(len(lengths) == 9, f"scan: {len(lengths)} chains, not 9")
+    failures.check(seen == scan_flops, f"scan: {len(scan_flops - seen)} scan flops are on no chain")
+    core = lengths[:8]
+    if core:
+        failures.check(max(core) - min(core) <= max(2, 0.01 * max(core)),
+                       f"scan: clk_core chains are not balanced ({min(core)} to {max(core)} flops)")
+    for port, last in zip(scan_inputs, ends):
+        failures.check(last is None or not re.fullmatch(first_stage, last.replace("\\", "")),
+                       f"scan: the chain from {port} ends on the synchronizer stage {last}")
+    enable_loads = len([c for c in design["nets"].get(pin_net.get(("PIN", "scan_en"), ""), []) if c[0] != "PIN"])
+    failures.check(enable_loads <= 64, f"scan: scan_en drives {enable_loads} pins without a buffer tree")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--scan-def", help="DEF of the scan netlist at the floorplan, for the utilization target")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--chains", action="store_true", help="trace the stitched scan chains too")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    failures = Failures()
+    lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
+    if not lefs:
+        print(f"FAIL no LEF files in {args.lef_dir}")
+        return 1
+    sizes, macro_pins = read_lef(lefs)
+    if MACRO_MASTER not in sizes or not macro_pins:
+        print(f"FAIL no LEF view of {MACRO_MASTER}")
+        return 1
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    scan_design = read_def(args.scan_def) if args.scan_def else None
+    figures = check(design, settings, sizes, macro_pins, failures, scan_design)
+    if args.chains:
+        trace_chains(design, settings, failures, figures)
+
+    for key, value in figures.items():
+        print(f"{key:28s} {value}")
+    for item in failures.items:
+        print(f"FAIL {item}")
+    print("PASS" if not failures.items else f"FAIL {len(failures.items)} findings")
+    return 0 if not failures.items else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
