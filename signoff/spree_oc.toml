@@ -44,6 +44,45 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken through a two-flop reset synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request"]
+reason = "register-port request from clk_cfg into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_registers.ack"]
+reason = "register-port acknowledge from clk_core back into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.write", "u_cfg_port.address", "u_cfg_port.write_data"]
+reason = "held stable by the requester from before the request rises until the acknowledge; used only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_registers.read_data"]
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata"]
+reason = "every register field fits in bits 4:0, so bits 15:5 of the write data are not read"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
