@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# __init__.py : Spree-OC reference and performance models
+# ----------------------------------------------------------------------------
+
+from .pipeline import Config, Pipeline
+from .workload import MixedWorkload, ScriptedWorkload, SparseWorkload, StreamWorkload
+from .regfile import RegisterFileReference
+
+__all__ = [
+    "Config",
+    "Pipeline",
+    "MixedWorkload",
+    "ScriptedWorkload",
+    "SparseWorkload",
+    "StreamWorkload",
+    "RegisterFileReference",
+]
