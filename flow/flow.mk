@@ -47,11 +47,15 @@ scan:      $(FLOW_BUILD)/scan/$(DESIGN).odb
 place:     $(FLOW_BUILD)/reports/place.txt $(FLOW_BUILD)/place.png
 cts:       $(FLOW_BUILD)/reports/cts.txt
 route:     $(FLOW_BUILD)/reports/route.txt
-finish:    $(FLOW_BUILD)/reports/final.txt
+finish:    $(FLOW_BUILD)/reports/final.txt $(FLOW_BUILD)/final/$(DESIGN).gds
 
 # ------------------------------------------------------------------------------
-# Picture and checks
+# GDS, picture and checks
 # ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/final/$(DESIGN).def -rd gds_file=$@ \
+	    > $(FLOW_BUILD)/final/gds_merge.log 2>&1
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \

@@ -24,6 +24,10 @@ set cell_lefs        [list \
                          $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                          $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
                          $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set cell_gds         [list \
+                         $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                         $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_tech       $platform_dir/KLayout/asap7.lyt
 set macro_master     fakeram7_64x256
 set macro_lef        $lef_dir/fakeram7_64x256.lef
 set macro_lib        $lib_dir/fakeram7_64x256.lib
