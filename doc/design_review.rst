@@ -7,12 +7,13 @@ Spree-OC Design Review
 
 The architecture of Spree-OC was reviewed before design work against the
 requirements alone, and a second review then worked further cases through the
-corrected plan. Each finding below was shown with a concrete failing case. The
-specification and the interface specification carry all fixes. A bench run is
-named by its plusarg (``+test=NAME``), and ``make model`` runs the Murphi
-models of the register port and of one bank. A covering test or run listed
-here is the one that must show the case, and its result is recorded with that
-run, not here.
+corrected plan. The reference model and the Murphi models found further cases
+in the design as built. Each finding below was shown with a concrete failing
+case. The specification and the interface specification carry all fixes. A
+bench run is named by its plusarg (``+test=NAME``), and ``make model`` runs
+the Murphi models of the register port and of one bank. A covering test or run
+listed here is the one that must show the case, and its result is recorded
+with that run, not here.
 
 The findings of the first review are listed below.
 
@@ -193,6 +194,71 @@ architecture as corrected after the first review.
      - The merged write of any started read-merge-write has absolute
        priority two cycles after its read.
      - ``+test=loads``, ``make model`` (bank)
+
+The findings of the model runs are listed below. A test named ``test_*`` is
+a test of the reference model (``make model-test``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 19
+     - With split enabled, the reservations were placed whenever a credit and
+       a collector were free, even when the destination bank failed. At
+       W = 13 and B = 3, bank 1 was filled so that C[1] = 3, and an
+       instruction with its source in bank 0 and a partial ALU destination in
+       bank 1 was granted with both reservations. C[1] plus those two came to
+       5 against a budget of 3, and C[1] was still 4 in the next cycle, after
+       one read had been performed. At B = 7 the mixed workload brought C[b]
+       to 8 and 9.
+     - medium
+     - fixed
+     - With split enabled, a grant also needs room in the destination bank for
+       the instruction's own reservations in the window (C[b] plus those
+       reservations at most B[b], or C[b] = 0). Only reads are split off. The
+       workload run gives a ``dispatch_ipc`` of 0.7478, and the model 0.750.
+     - ``test_window_count_never_exceeds_budget[True]``, ``+test=conflicts``,
+       ``+test=workload``
+   * - 20
+     - With W below 13, a reservation at offset 11 or 13 lies beyond the
+       window at grant and enters C[b] later without a check. At W = 8 and
+       B = 4 with split disabled, four instructions with a full-mask ALU
+       destination in bank 0, issued one a cycle, followed by eight with two
+       reads of bank 0 brought C[0] to 5 in cycle 6.
+     - low
+     - documented
+     - The window count is bounded at every cycle only for W of 13 or more.
+       Below 13 the bound is checked at grant only. W_RESET is 13.
+     - ``test_budget_holds_at_grant``, the reference model's sweep, which
+       counts the cycles with C[b] > B[b]
+   * - 21
+     - A register port reset pulse that the ``clk_cfg`` side saw and the
+       ``clk_core`` side did not left the core's acknowledge of the old
+       request standing. A new request after the release took that
+       acknowledge and the old read data.
+     - medium
+     - fixed
+     - Interface rule: each reset pin stays low for at least 3 rising edges of
+       every clock that it is synchronized to.
+     - ``make model`` (register port)
+   * - 22
+     - A requester that held ``cfg_req`` through a register port reset had
+       its request performed a second time after the release. A requester
+       that took ``cfg_ack`` in the two ``clk_cfg`` cycles after
+       ``rst_cfg_n`` fell took it for a request that no longer existed.
+     - low
+     - fixed
+     - Interface rule: the requester is reset by ``rst_cfg_n``, drops
+       ``cfg_req`` and ignores ``cfg_ack`` while in reset. A request repeated
+       by a requester that holds ``cfg_req`` is harmless here, because a write
+       stores the same value and a read has no side effect.
+     - ``make model`` (register port), ``+test=cfg_reset``
 
 2. Noted and not shown
 ======================

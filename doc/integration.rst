@@ -118,9 +118,12 @@ not only the limit, should be used when the shares are set.
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
 Each is synchronized inside the block, and no reset synchronizer is needed at
-the top. Each must be held low for at least 2 cycles of its clock. The reset of
-each domain alone, its timing at the ports and the first transfer after it
-are given in the Spree-OC interface specification, Section 7.
+the top. Each must be held low for at least 3 rising edges of every clock that
+it is synchronized to. For ``rst_core_n`` that is 3 cycles of ``clk_core``,
+and for ``rst_cfg_n`` 3 cycles of ``clk_cfg``, which also cover 3 edges of
+``clk_core``. The reset of each domain alone, its timing at the ports and the
+first transfer after it are given in the Spree-OC interface specification,
+Section 7.
 
 A core reset drops all instructions and writes in flight. ALU results are
 ignored during the reset and for 4 cycles after it, because only results of
@@ -149,7 +152,9 @@ Load/store unit     Every load dispatched before a core reset is cancelled or
                     drained before the scheduler issues again.
 Register requester  The 4-phase handshake of the register port, with the
                     address and data held from the request until the
-                    acknowledge.
+                    acknowledge. The requester is reset by ``rst_cfg_n``,
+                    drops ``cfg_req`` and ignores ``cfg_ack`` while in
+                    reset.
 ==================  ==========================================================
 
 8. Scan
@@ -159,9 +164,10 @@ The block has full scan in 9 chains. Chains 0 to 7 are on ``clk_core`` and
 chain 8 on ``clk_cfg``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en``
 selects shift for all chains and opens all clock gates. It must be 0 in
 functional mode, where ``scan_in`` is not used. The chains shift at 100 MHz.
-Their lengths are reported by the layout run (about 1,550 flops for each
-``clk_core`` chain by estimate). The register file macros are not on the
-chains.
+In the layout run recorded in runs/, chains 0 to 7 hold 1,617 or 1,618 flops
+each and chain 8 holds 31, so a full load takes 1,618 shift cycles. The
+delivered netlist gives the final lengths. The register file macros are not on
+the chains.
 
 9. Kit update
 =============

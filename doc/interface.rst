@@ -291,7 +291,23 @@ The register port is a 4-phase handshake on ``clk_cfg``:
 The request and acknowledge each cross between the clocks through a 2-flop
 synchronizer, and an access takes a few cycles of each clock. The requester must
 not assume a fixed latency. ``cfg_rdata`` is not reset and holds no defined
-value before the first read.
+value before the first read. It is loaded at every acknowledge, so after a
+write it repeats the data of the last read.
+
+The requester must also follow the rules below at a reset of the register
+port.
+
+* The requester is reset by ``rst_cfg_n`` and drops ``cfg_req``, which
+  abandons an open request.
+* ``cfg_ack`` can still rise in the first two ``clk_cfg`` cycles after
+  ``rst_cfg_n`` falls, before the synchronized reset reaches the port. The
+  requester ignores ``cfg_ack`` while it is in reset.
+
+A requester that holds ``cfg_req`` through a register port reset has its
+request performed again after the reset. This is harmless for this register
+map, because a write stores the same value again and a read has no side
+effect. The Murphi model of the register port (``make model``) checks the
+handshake under these rules and the reset pulse widths of Section 7.
 
 4. Register map
 ===============
@@ -313,12 +329,12 @@ Address  Name         Bits  Reset      Legal    Write
 =======  ===========  ====  =========  =======  ======================================
 
 Only bits 4:0 of ``cfg_wdata`` reach ``WINDOW`` and the budgets, so a write of
-16'h0025 to ``WINDOW`` stores 5 and a write of 16'h0020 stores 1. ``WINDOW``
-is the length W of the budget window in cycles, ``BUDGETb`` is the budget B of
+16'h0025 to ``WINDOW`` stores 5 and a write of 16'h0020 stores 1. ``WINDOW`` is
+the length W of the budget window in cycles, ``BUDGETb`` is the budget B of
 bank b, and split enable lets an instruction be granted with part of its reads
-(the Spree-OC specification, Section 4). W_RESET is 13 and B_RESET is 7,
-the values chosen with the reference model (the Spree-OC specification,
-Section 17.7).
+once its own write reservations fit (the Spree-OC specification, Section 4).
+W_RESET is 13 and B_RESET is 7, the values chosen with the reference model (the
+Spree-OC specification, Section 17.7).
 
 The registers change the timing of grants only. No setting changes the data
 dispatched or the order of writes, and no setting can stop the partition.
@@ -421,21 +437,23 @@ register map settings do not change any outcome in the table.
    * - A register write during traffic
      - The new value applies to every grant made after ``cfg_ack`` rises and
        to no grant made before ``cfg_req`` rises. Grants in between may use
-       either value. A write to ``WINDOW`` stops grants for one cycle.
+       either value. A write to ``WINDOW`` stops grants for two cycles.
        Reservations already placed stay at their cycles. An instruction already
        split when split enable falls finishes its remaining reads as a split
        instruction. Dispatched data and write order are not affected.
    * - A register read during traffic
      - Returns the stored value. Traffic does not delay the access.
    * - A register-port request during a core reset
-     - Not performed while the core is in reset. A request still pending when
-       the core reset ends is performed after it, against the reset values. An acknowledge given before the reset stays high
-       until ``cfg_req`` falls. A write performed before the reset is replaced
-       by the reset value.
+     - Not performed while the synchronized core reset is asserted (Section
+       7.1). A request can still be performed in the two ``clk_core`` cycles
+       after ``rst_core_n`` falls, and the reset then replaces what it wrote.
+       A request still pending when the core reset ends is performed after it,
+       against the reset values. An acknowledge given before the reset stays
+       high until ``cfg_req`` falls.
    * - A register-port request during a register port reset
      - Abandoned. It may or may not have been performed. ``cfg_ack`` is low
-       after the reset, and a request that is still or again high after the
-       reset is performed (again).
+       after the reset. A request that is still or again high after the reset
+       is performed (again), which is harmless (Section 3.3).
    * - Dispatch back-pressure (``dispatch_ready`` low)
      - ``dispatch_valid`` and the payload hold. The partition keeps accepting
        instructions until at most ``COLLECTORS`` + 4 are held (collectors,
@@ -453,14 +471,14 @@ register map settings do not change any outcome in the table.
 7.1 Core reset alone
 --------------------
 
-``clk_core`` must run while ``rst_core_n`` is low, and ``rst_core_n`` must be
-low for at least 2 cycles of ``clk_core``. The pin is synchronized by two
-flops, and the control flops then reset synchronously. In the table below,
-the core is in reset from cycle A to cycle R, in which its control state holds
-the reset values. Cycle A begins at the third rising edge of ``clk_core`` after
-``rst_core_n`` falls, and cycle R at the second rising edge after it rises.
-Each may come one edge later when the pin changes within the synchronizer's
-setup window.
+``clk_core`` must run while ``rst_core_n`` is low, and ``rst_core_n`` must
+stay low for at least 3 rising edges of ``clk_core``. The pin is synchronized
+by two flops, and the control flops then reset synchronously. In the table
+below, the core is in reset from cycle A to cycle R, in which its control
+state holds the reset values. Cycle A begins at the third rising edge of
+``clk_core`` after ``rst_core_n`` falls, and cycle R at the second rising edge
+after it rises. Each may come one edge later when the pin changes within the
+synchronizer's setup window.
 
 .. list-table::
    :header-rows: 1
@@ -487,9 +505,11 @@ setup window.
        handshake can be in R+1. A load return accepted before cycle A and not
        yet written may be lost.
    * - ``cfg_*``
-     - The handshake continues. No access is performed while the internal
+     - The handshake continues. No access is performed while the synchronized
        core reset is asserted, from cycle A-1 to cycle R-1. A request pending
-       then is performed from cycle R on, against the reset values.
+       then is performed from cycle R on, against the reset values. A write
+       performed in the two cycles before A-1 is replaced by the reset
+       value.
 
 After a core reset, the register values are the reset values of the register
 map, all credits are free and nothing is outstanding. Each register of the
@@ -501,12 +521,14 @@ cancels or drains its loads (Section 5.3).
 7.2 Register port reset alone
 -----------------------------
 
-``clk_cfg`` and ``clk_core`` must run while ``rst_cfg_n`` is low, and
-``rst_cfg_n`` must be low for at least 2 cycles of ``clk_cfg``. The pin is
-synchronized separately into each clock. On ``clk_cfg``, the port side is in
-reset from cycle A to cycle R, counted on ``clk_cfg`` as in Section 7.1. The
-core side of the handshake enters and leaves its reset within three
-``clk_core`` cycles of each pin edge.
+``clk_cfg`` and ``clk_core`` must run while ``rst_cfg_n`` is low. The pin is
+synchronized separately into each clock, and it must stay low for at least 3
+rising edges of each, which 3 cycles of the slower ``clk_cfg`` give. A shorter
+pulse can be seen on one side only and leave the core's acknowledge of the old
+request standing, which a new request would then take. On ``clk_cfg``, the
+port side is in reset from cycle A to cycle R, counted on ``clk_cfg`` as in
+Section 7.1. The core side of the handshake enters and leaves its reset within
+three ``clk_core`` cycles of each pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -515,13 +537,16 @@ core side of the handshake enters and leaves its reset within three
    * - Port
      - Behaviour
    * - ``cfg_ack``
-     - Low from cycle A until a new request is acknowledged.
+     - Low from cycle A until a new request is acknowledged. It can still rise
+       in the two cycles after ``rst_cfg_n`` falls, and the requester ignores
+       it while in reset (Section 3.3).
    * - ``cfg_rdata``
      - Not reset. It keeps its last value until the next read is acknowledged.
    * - ``cfg_req``
-     - A request abandoned by the reset may or may not have been performed. A
-       request raised in cycle R+1, the first cycle after the reset, or held
-       high through the reset, is performed and acknowledged.
+     - The requester drops ``cfg_req`` while in reset. A request abandoned by
+       the reset may or may not have been performed. A request raised in cycle
+       R+1, the first cycle after the reset, is performed and acknowledged. A
+       request held high through the reset is performed again.
    * - ``clk_core`` ports
      - Not affected. Transfers continue, and the register values are kept.
 

@@ -32,7 +32,8 @@ Issue and dispatch rate        1 instruction per cycle peak
 Sustained rate                 at least 0.7 dispatches per cycle (mixed workload)
 Issue to dispatch              6 cycles without contention
 Operand collectors             ``COLLECTORS`` = 5 (3 to 5 legal), 3 slots each
-Planned size                   about 50,000 cells and 8 macros (estimate)
+Core                           166.9 x 250.3 um
+Size                           about 58,800 cells without taps, and 8 macros
 =============================  ==============================================
 
 A register is named by ``{warp[3:0], bank[1:0], index[2:0]}``. Inside bank
@@ -144,9 +145,15 @@ The window count is C[b] = min(R[b], W) + A[b].
 A[b] is kept incrementally. Each cycle the slot that becomes the current cycle
 leaves it and the slot that enters the window joins it. A new reservation made
 at offset k joins the next cycle's A[b] when k is at most W + 1, because it is
-then at slot k - 1. After a write to ``WINDOW``, the scoreboard grants nothing
-for one cycle and recomputes all A[b] by a full sum, which starts the new
-window from an exact count.
+then at slot k - 1.
+
+The grant logic reads W through a registered mask (bit k set when k <= W),
+which is loaded together with ``WINDOW``. After a write to ``WINDOW`` the
+scoreboard grants nothing for two cycles, split remainders included. In the
+first cycle it sums all A[b] over the new window and registers the sums, and
+in the second it takes them in place of A[b], so the new window starts from an
+exact count. The same pause follows every core reset. It ends before an
+instruction issued after the reset can reach BC.
 
 4.2 Reservation offsets
 -----------------------
@@ -197,18 +204,21 @@ The grant rules are applied in the order below.
    whole when all banks with demand pass and a credit and a collector are
    free. Otherwise it waits whole.
 5. With split enabled, the instruction is granted when a credit and a collector
-   are free. The collector, the credit and the reservations are taken, and the
-   reads of the passing banks are granted. The reads of the failing banks stay
-   at BC as the remainder. The remainder is retried every cycle ahead of the
-   next instruction, and the reads of each bank are granted as soon as that
-   bank passes. The issue buffer pops when the last read has been granted.
+   are free and its destination bank b has room for the instruction's own
+   reservations in the window, that is, when C[b] plus those reservations is at
+   most B[b], or when C[b] = 0. Only reads are split off. The collector, the
+   credit and the reservations are taken, and the reads of the passing banks
+   are granted. The reads of the failing banks stay at BC as the remainder.
+   The remainder is retried every cycle ahead of the next instruction, and the
+   reads of each bank are granted as soon as that bank passes. The issue
+   buffer pops when the last read has been granted.
 
-With split disabled and W of 13 or more, each access planned for a bank was
-part of a demand at its grant, and C[b] stays within B[b]. The exceptions are
-a grant through the C[b] = 0 case and a register write that lowers B[b] or
-raises W from below 13. With split enabled, the reservations are placed even
-when the destination bank fails, and C[b] can exceed B[b] by them
-(Section 17.7).
+With W of 13 or more, both reservation offsets lie inside the window at grant,
+so each access planned for a bank was part of a demand at its grant, and C[b]
+stays within B[b] with split enabled or disabled. The exceptions are a grant
+through the C[b] = 0 case and a register write that lowers B[b] or raises W
+from below 13. With W below 13, a reservation beyond the window enters A[b]
+later without a check, and the bound holds at grant only (Section 17.7).
 
 The path from the bank fields of the issue buffer head through C, the compare,
 the grant and the counter update closes in one cycle, because the next
@@ -242,6 +252,13 @@ highest first.
 5. The load buffer head. A full mask is written, and a partial mask starts a
    read-merge-write.
 
+Each collector slot keeps a registered flag of the writes to its register that
+are pending inside the block. The writes that entered at the ports in the last
+cycle (the ALU bus register and a new load) are compared with the slots in the
+current cycle, and rule 5 looks at the waiting reads before that compare. If
+only those new writes hold back every waiting read of a bank, neither rule 4
+nor rule 5 takes the cycle, and the bank stays idle for one cycle.
+
 The macros have no write mask, and each partial write is a read-merge-write.
 The read brings the old word into the bank output register, and the merged
 word is written two cycles after the read, which is the one cycle in which the
@@ -270,7 +287,7 @@ ports, as follows.
   handshake. It waits until that many of them have been performed. The count
   is formed in the load's first cycle in the load buffer, over the same writes,
   which keeps the load port a plain capture. A load is therefore written at the
-  earliest in its second cycle in the buffer.
+  earliest one cycle after it enters the buffer, in its second cycle there.
 
 A load return and an ALU write with handshakes in the same cycle are ordered
 load first. Under the interface rules the two cannot meet on one register in
@@ -292,6 +309,9 @@ read is made. The bypass takes only the newest pending write to the register:
 * The load buffer head is used only when no other write to the register is
   pending, that is, no write queue entry, no ALU bus register content and not
   the other load buffer entry.
+* A load in its first cycle in the buffer has not yet been compared with the
+  write queues. In that cycle it is used only when no other write is pending
+  anywhere in its bank. The rule per register applies from the next cycle.
 
 A partial write is never bypassed. The bypass is applied at the first grant of
 an instruction only, and reads left in a split remainder are bank reads. A slot
@@ -356,6 +376,12 @@ inputs have a hold time of 55 ps after the 10% derate, and 2,112 of them
 hold without delay buffers. It costs the address and write paths 60 ps, which
 are short, and gives the read path the same 60 ps.
 
+In the layout run recorded in runs/, the macros have a clock tree of their own
+from the ``clk_core`` port, and their clock arrives 64 to 67 ps ahead of the
+registers that drive the macro inputs at SS. The worst hold slack at the macro
+inputs after detailed routing is +32 ps, with no hold buffer there. That slack
+rests on the macro's typical-only Liberty view and is an estimate.
+
 9. Resets
 =========
 
@@ -398,10 +424,13 @@ after it, because only results of dropped instructions can arrive then. Credits
 return to Q, so a result of a dropped instruction must not be written.
 
 The register port keeps its handshake across a core reset, because its core
-side belongs to the ``rst_cfg_n`` domain. During a core reset no new request is
-performed or acknowledged, and an acknowledge already given falls only after
-the request falls. A request pending when the core reset ends is performed
-after it, against the reset values.
+side belongs to the ``rst_cfg_n`` domain. While the synchronized core reset is
+asserted, no new request is performed or acknowledged, and an acknowledge
+already given falls only after the request falls. A request pending when the
+core reset ends is performed after it, against the reset values. A request can
+still be performed in the two ``clk_core`` cycles after ``rst_core_n`` falls,
+before the synchronizer asserts the reset, and the reset then replaces the
+value it wrote.
 
 A load dispatched before a core reset returns to a partition that no longer
 knows it and cannot tell it from a new one. The load/store unit must therefore
@@ -416,7 +445,10 @@ handshake. ``cfg_ack`` and the request register fall, and the core side then
 sees the request low and finishes its handshake. The register values and all
 core traffic are not affected. A request that the reset abandons may or may not
 have been performed. A request raised in the first ``clk_cfg`` cycle after the
-reset ends is performed.
+reset ends is performed. The requester is reset by ``rst_cfg_n`` as well and
+drops ``cfg_req``. A request held through the reset is performed again, which
+is harmless here, because a write stores the same value again and a read has no
+side effect.
 
 The port-level timing of both resets is given in the Spree-OC interface
 specification, Section 7.
@@ -433,11 +465,24 @@ cycles in which its register may load. Control state is not gated (Section 9.1).
 The block has full scan. The flops are replaced by scan flops after the
 floorplan and stitched by location after a first global placement, into 8
 chains on ``clk_core`` and 1 chain on ``clk_cfg`` (``scan_in[8]`` and
-``scan_out[8]``). No chain ends on the first stage of a synchronizer. In the RTL
-``scan_in`` is unread and ``scan_out`` is tied to 0. With ``scan_en`` high,
-all clock gates are open and the chains shift at 100 MHz. At about 12,400 flops
-(Section 17.1) a ``clk_core`` chain is about 1,550 flops long and shifts in
-about 16 us.
+``scan_out[8]``). Within the chains the flops are grouped by the clock-gate
+branch that clocks them, so that neighbours in a chain share a branch of the
+clock tree and shift hold needs few buffers. No chain ends on the first stage
+of a synchronizer. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
+to 0. With ``scan_en`` high, all clock gates are open and the chains shift at
+100 MHz.
+
+The chain lengths of the layout run recorded in runs/ are listed below.
+
+=========  ==========  ==========================
+Chains     Clock       Flops per chain
+=========  ==========  ==========================
+0 to 7     clk_core    1,617 or 1,618
+8          clk_cfg     31
+=========  ==========  ==========================
+
+The 12,971 scan flops are all the flops of the block. A ``clk_core`` chain
+shifts in about 16.2 us.
 
 11. Memories
 ============
@@ -502,6 +547,11 @@ pitch off the tracks. The seam gap is therefore 0.024 um plus a whole number
 of M4 pitches, which puts the pins of both macros on track. The floorplan
 places each upright macro with its lower edge on a whole M4 pitch and each
 flipped one half a pitch off.
+
+The seam gap is 0.072 um, which is 0.024 um plus one M4 pitch. With a gap of
+0.024 um, the 0.096 um M4 supply straps of the two macros broke the 0.072 um
+spacing of wide M4 at detailed routing. In the layout run recorded in runs/,
+every macro pin is on track.
 
 The logic channel holds, from north to south, the issue buffer and the
 scoreboard, the arbiters of banks 0 and 2 beside their seams, the crossbar,
@@ -570,7 +620,10 @@ M7     vertical    0.544 um  10.8 um     straps, which are the block's supply pi
 =====  ==========  ========  ==========  ==========================================
 
 The M4 supply straps of each macro take vias to the M5 straps over them. M8 and
-M9 are left to the chip, whose grid connects to the M7 pins.
+M9 are left to the chip, whose grid connects to the M7 pins. The layout run
+recorded in runs/ builds the grid with these pitches, with V4 vias from every
+M4 supply strap of each macro to the M5 straps over it and M6 to M7 vias at a
+cut pitch of 0.34 x 0.08 um.
 
 The static drop is at most 3% of the supply on each rail (VDD and VSS), with
 the power of the workload run and 3 mW added for each macro. The drop is
@@ -620,9 +673,9 @@ are made one cycle later, from the port registers.
 
 Two internal paths are expected to be critical. The first is the BC grant of
 Section 4.3. The second is the macro read into the bank output register, which
-takes about 240 ps of derated access and then the pair mux, and gains the 60 ps
-of the early macro clock. Setup is checked at SS (0.63 V, 100 C) with 5% OCV
-and hold at SS and FF. Placed timing at SS, with scan flops, clock gates, OCV
+takes about 240 ps of derated access and then the pair mux, and gains the 64
+to 67 ps of the early macro clock (Section 8). Setup is checked at SS (0.63 V,
+100 C) with 5% OCV and hold at SS and FF. Placed timing at SS, with scan flops, clock gates, OCV
 and uncertainty, must be within about 5% of the period (62.5 ps) before
 routing starts. The first placement measures both paths.
 
@@ -651,11 +704,101 @@ The frozen flow therefore follows these rules:
 SLVT cells remain allowed in combinational logic, within the specification's
 35% of cells.
 
-16. Protocol models
-===================
+16. Verification
+================
+
+16.1 Testbench
+--------------
+
+The testbench drives every port of the block and checks each dispatched
+operand, lane by lane, against a register file that it builds from the write
+handshakes at the ports. It also checks the dispatch order within each warp,
+the zero operands of unused sources, the port rules of the Spree-OC interface
+specification and forward progress. A run is selected by its plusarg
+(``+test=NAME``). Every run is made from zero state and from random state,
+and the ten runs take about 1 s together. The runs are listed below.
+
+================  ==============================================================
+Run               Coverage
+================  ==============================================================
+``workload``      mixed workload at the reset values, 20,000 cycles after 1,000
+                  cycles of warm-up, ``dispatch_ipc`` of at least 0.7
+``uncontended``   single instructions and conflict-free streams, latency of
+                  exactly 6 cycles and one dispatch per cycle
+``conflicts``     bank conflicts with split enabled and disabled, tight budgets
+                  and windows, ALU writes behind reads of one bank at W = 4 to
+                  16, one register named by every source, and the exact latency
+                  of an instruction at the budget limit on every bank
+``partial``       partial and zero masks, write queues filled with partial
+                  writes under dispatch back-pressure, partial loads beside
+                  partial ALU writes
+``hazards``       reads at the earliest legal cycle after a write, the bypass of
+                  the newest write, write-after-write chains, and a read issued
+                  in the handshake cycle of a partial ALU write for every bank,
+                  collector, slot and write queue entry
+``loads``         loads against a bank saturated by reads at W = 4, 10 and 16,
+                  read-merge-writes of loads, loads behind queued ALU writes to
+                  their register and the reverse, many loads in flight
+``cfg``           reset values, clamping, reserved addresses, settings changed
+                  under traffic, budgets of 1 against three-source instructions
+``core_reset``    core resets in mid-traffic with results and loads outstanding,
+                  results of dropped instructions in the ignore window,
+                  register-port requests at each phase and during the reset
+``cfg_reset``     register port resets alone in mid-traffic and in
+                  mid-handshake, and requests raised in the first cycle after
+                  the release
+``backpressure``  ``dispatch_ready`` low most of the time, stalls that fill the
+                  skid, the collectors and the issue buffer, and core resets
+                  under full back-pressure
+================  ==============================================================
+
+At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
+0.7478, and the ``uncontended`` run a latency of 6 cycles.
+
+16.2 Reference model
+--------------------
+
+The reference model is a cycle model of the pipeline and the budget
+scoreboard in Python, with a register-file reference that predicts every
+operand from the handshakes. It gives the rates of Section 17 and implements
+the grant rules of Section 4.3, including the split rule. Its tests
+(``make model-test``, run in CI) are listed below.
+
+====================================================  ==========================================
+Test                                                  Check
+====================================================  ==========================================
+``test_uncontended_latency_is_six``                   every instruction of a sparse stream
+                                                      dispatches in 6 cycles, at 3, 4 and 5
+                                                      collectors
+``test_conflict_free_stream_dispatches_every_cycle``  one dispatch per cycle and a latency of 6
+                                                      at 4 and 5 collectors
+``test_mixed_workload_rate_at_reset_values``          ``dispatch_ipc`` of at least 0.7 at W = 13
+                                                      and B = 7
+``test_operands_match_reference``                     every operand equals the reference, with
+                                                      split enabled and disabled, at B = 7 and
+                                                      B = 3
+``test_budget_holds_at_grant``                        C[b] + d[b] <= B[b] or C[b] = 0 at every
+                                                      grant
+``test_window_count_never_exceeds_budget``            C[b] reaches B[b] and never exceeds it at
+                                                      W = 13 and B = 5, with split enabled and
+                                                      disabled
+``test_alu_bypass_in_handshake_cycle``                a read issued in the ALU handshake cycle
+                                                      takes the bypass and dispatches in 6
+                                                      cycles
+``test_load_bypass_only_from_newest_write``           a load buffer head with a younger queued
+                                                      write is not bypassed, and the read gets
+                                                      the merged value
+====================================================  ==========================================
+
+Eight further tests check the register-file reference itself, for merges by
+lane, write order, the issue cycle of a read and a broken scheduler rule.
+
+16.3 Murphi models
+------------------
 
 The register port and the bank's write ordering are model-checked in Murphi
-(``make model``, run outside CI). The two models are described below.
+(``make model``, run outside CI). A model fails the check when it reports an
+error, crashes or runs past five minutes. The two models are described below.
 
 The register port model has one rule for each edge of either clock, each move
 of the requester and each change of a reset pin. All interleavings of the
@@ -665,21 +808,44 @@ state of both sides, and names each request by a tag that stands for its
 address and data. It checks that each request is performed at most once and
 acknowledged only after it has been performed, that ``cfg_rdata`` belongs to
 the request acknowledged, that no acknowledge comes without an open request,
-and that all requests complete once the resets stop.
+and that all requests complete once the resets stop. It passes only with the
+reset and requester rules of the Spree-OC interface specification, Sections
+3.3 and 7.
 
 The bank model has one rule for each ``clk_core`` cycle, whose parameters are
-the inputs of that cycle (the instruction issued, the ALU and load returns,
-``dispatch_ready`` and the budget's verdict). It holds one bank with two
-registers of one warp, each of two lanes, the issue buffer, 2 collectors, the
-dispatch skid, the ALU bus register, a write queue of 2 entries with 2
-credits, the load buffer, read-merge-write and the bypass, with the load
-buffer head's wait set to 2 cycles. It checks that each dispatched operand is
-the newest write at issue, that writes are performed in handshake order, that
-an idle register holds its newest write, that credits match the ALU writes in
-flight, that no queue overflows, and that all instructions and writes
-drain. It leaves out the other banks, the window counts and budgets (the
-budget's verdict is a free input), split, the full queue depths and the data
-widths.
+the inputs of that cycle (the instruction issued, the ALU and load returns
+and whether the load buffer head has waited its window). It holds one bank
+with two registers of one warp, each of two lanes, the issue buffer, 2
+collectors, the dispatch skid, the ALU bus register, a write queue of 2
+entries with 2 credits, the load buffer with its order counts, read-merge-write
+and the bypass. It checks that each operand is the newest write at issue where
+it is read, that writes are performed in handshake order, that an idle
+register holds its newest write, that credits match the ALU writes in flight,
+that no queue overflows, and that all instructions and writes drain. The
+model is cut as listed below, to finish within the time limit.
+
+* One source or none per instruction.
+* At most 3 writes per run, and at most one write between an instruction's
+  issue and its handshake.
+* A one-entry issue buffer and a one-entry dispatch skid, with
+  ``dispatch_ready`` high.
+* No budget stalls, and no RD or XB delay between the bank read and the slot.
+* ALU masks 11, 01 and 00 and load masks 11 and 10 only.
+* The other banks, the window counts, split and the data widths.
+* The load's first cycle in the buffer. The model lets a load be written then
+  and bypassed under the rule per register, where the RTL waits a cycle and
+  applies the rule per bank (Section 6), which only delays.
+
+A wider version, with two sources per instruction and no bound on the writes,
+reached 17.2 million states in 15 minutes without an error and was stopped.
+The results of ``make model`` are listed below.
+
+================  ==========  =================================
+Model             States      Run time
+================  ==========  =================================
+Register port     188,854     about 1 s
+Bank              1,892,142   164 s with 4 threads
+================  ==========  =================================
 
 Each counterexample that the models find becomes a directed test of the
 testbench.
@@ -713,8 +879,7 @@ Repair, clock tree and hold buffers (about 25%)                7,700
 Each further collector adds 768 slot flops, 768 bits of 6:1 crossbar (about
 2,300 cells) and one input of the dispatch select, about 3,500 cells before
 repair buffers and 4,400 with them. Five collectors therefore come to about
-43,000 cells and about 12,400 flops. If five still fall short of 50,000, the
-planned size is corrected. Nothing is added to reach it.
+43,000 cells and about 12,400 flops.
 
 Trial synthesis at the SS corner, before scan, clock tree and placement repair,
 gave the counts below.
@@ -727,9 +892,12 @@ Collectors   Cells   Registers
 5            48,467  12,665
 ===========  ======  =========
 
-The synthesized logic is larger than the estimate, which leaves less room for
-repair buffers. The placed count, with scan flops, the clock tree and repair,
-is measured by the layout run.
+The synthesized logic is larger than the estimate. Synthesis of the finished
+RTL with the flow's settings gives 49,606 cells and 12,971 flops at five
+collectors. In the layout run recorded in runs/, the routed block has about
+58,800 cells without taps, with scan flops, the clock trees and repair. That is
+above the planned 50,000, because the plan's estimate was low. Nothing was cut
+or added to reach the plan.
 
 17.2 Core size
 --------------
@@ -753,8 +921,9 @@ the width, which leaves a channel of about 98 um inside the 1 um macro halos. Ea
 column stacks two pairs of 93.6 um, 187.3 um in all, and the remaining 63 um of
 height lies between the two banks of each column. The floorplan sizes the real
 core from the synthesized netlist, with each flop counted at the area of its
-scan equivalent. At five collectors it found 7,502 um² of cells and
-12,449 um² of macros and set the core to 166.5 x 249.8 um.
+scan equivalent. In the layout run recorded in runs/, it sets the core to
+166.9 x 250.3 um (aspect 1.50), which the scan netlist and the macros fill to
+47.99% at the floorplan.
 
 17.3 East pins and M6 tracks
 ----------------------------
@@ -784,11 +953,11 @@ seeds).
 ===============================  ============  ======  =========  ======
 Point                            dispatch_ipc  Credit  Collector  Budget
 ===============================  ============  ======  =========  ======
-C = 5, W = 13, B = 7, split on   0.749         2,274   2,051      0
+C = 5, W = 13, B = 7, split on   0.750         2,233   2,043      77
 C = 5, W = 13, B = 7, split off  0.747         2,307   1,998      764
-C = 5, W = 13, B = 8, split on   0.756         2,426   2,286      0
-C = 4, W = 13, B = 7, split on   0.695         1,372   4,340      0
-C = 5, W = 13, B = 7, Q = 8      0.796         0       2,791      0
+C = 5, W = 13, B = 8, split on   0.754         2,464   2,233      18
+C = 4, W = 13, B = 7, split on   0.692         1,375   4,384      40
+C = 5, W = 13, B = 7, Q = 8      0.794         0       2,760      232
 ===============================  ============  ======  =========  ======
 
 The last row, with 8 credits, is for comparison only. At Q = 4 the write
@@ -810,15 +979,17 @@ kept at SS (Section 15), and it is an estimate until the ECO's timing run.
 17.6 Collector count
 --------------------
 
-``COLLECTORS`` is set within 3 to 5 after trial synthesis by two measured
-figures. The sustained rate of the model and of the testbench must reach 0.7
-with margin, and the placed cell count should come nearest 50,000. Four
+``COLLECTORS`` is set within 3 to 5 by two measured figures. The sustained
+rate of the model and of the testbench must reach 0.7 with margin, and the
+placed cell count should come near the planned 50,000. The rate decides. Four
 collectors give a peak of one dispatch per cycle (Section 7), and the
 reference model's conflict-free stream dispatches 1.0 per cycle at 4 and 5
-collectors and 0.75 at 3. On the mixed workload, 4 collectors reach only 0.695
-to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). Trial synthesis
-gives 48,467 cells at 5 collectors, the count nearest 50,000 (Section 17.1).
-Both figures point to 5, which is also the default.
+collectors and 0.75 at 3. On the mixed workload, 4 collectors top out at 0.695
+to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). ``COLLECTORS`` = 5
+is therefore kept, and it is also the default. At five collectors the routed
+block has about 58,800 cells without taps, above the planned 50,000
+(Section 17.1). The plan's estimate was low, and nothing was cut or added to
+reach it.
 
 17.7 Reference model and reset values
 -------------------------------------
@@ -839,21 +1010,30 @@ Setting                                  Value
 ``BUDGET0`` to ``BUDGET3`` (B_RESET)     7
 Split enable at reset                    1
 ``COLLECTORS``                           5
-``dispatch_ipc``, split on               0.749 (seeds: 0.747, 0.750, 0.750)
+``dispatch_ipc``, split on               0.750 (seeds: 0.749, 0.748, 0.753)
 ``dispatch_ipc``, split off              0.747 (seeds: 0.745, 0.743, 0.752)
+``dispatch_ipc``, testbench              0.7478 (split on)
 Uncontended latency                      6 cycles
 =======================================  ==========================================
 
-W = 13 is the smallest window that holds both reservation offsets (11 and 13),
-and each ALU write reservation is then part of the demand at grant. With split
-disabled, the window count then never exceeded the budget in the model at
-W = 13, 14 or 16. At W = 6 to 12 the reservations entered the window
-unchecked, and C[b] exceeded B[b] in 20 to 1,600 bank-cycles of a run. B = 7 is
-the smallest budget with a clear margin over 0.7 at W = 13. B = 8 reaches the
-plateau of about 0.756, at which the budget never binds, and B = 6 falls to
-0.726. With split enabled, the reservations are placed whether or not the
-destination bank passes, and C[b] can then exceed B[b] by the reservations. The
-model saw 8 and 9 against B = 7 in a few dozen bank-cycles.
+W = 13 is the smallest window that holds both reservation offsets (11 and 13)
+at grant. Each ALU write reservation is then part of the demand at grant, and
+the window count stays within the budget at every cycle (Section 4.3). In the
+model at W = 13, 14 and 16, C[b] exceeded B[b] only at B = 4, by a grant
+through the C[b] = 0 case, with split enabled or disabled. For W below 13, a
+reservation beyond the window enters the count later without a check, and the
+bound is checked at grant only (C[b] + d[b] <= B[b] or C[b] = 0). At W = 6 to
+12, C[b] exceeded B[b] in 20 to 1,600 bank-cycles of a run.
+
+B = 7 is the smallest budget with a clear margin over 0.7 at W = 13. B = 8
+comes near the plateau of about 0.756, at which the budget never binds, and
+B = 6 falls to 0.725.
+
+The first split rule placed the reservations whether or not the destination
+bank passed. The model then saw C[b] reach 8 and 9 against B = 7, and the rule
+of Section 4.3 now also requires room for the reservations in the destination
+bank. The rates with split enabled below are those of the current rule. At the
+reset values the change cost less than 0.005 of ``dispatch_ipc``.
 
 The rates are given below for each collector count, with split enabled and
 disabled. Rows are W, columns are B, and -- marks a point not run.
@@ -867,10 +1047,10 @@ W/B   4      5      6      7      8      9      10     11     12     13     14  
 6     0.687  0.741  0.750  0.753  0.752  0.754  0.752  0.752  0.752  0.752  0.752  0.752  0.752
 8     0.634  0.722  0.746  0.753  0.754  0.753  0.751  0.753  0.753  0.753  0.753  0.753  0.753
 10    --     0.692  0.739  0.752  0.756  0.756  0.757  --     --     --     --     --     --
-12    0.552  0.668  0.724  0.752  0.757  0.758  0.755  0.758  0.752  0.752  0.752  0.752  0.752
-13    0.553  0.662  0.726  0.749  0.756  0.756  0.755  0.752  0.754  0.753  0.753  0.753  0.753
-14    --     0.661  0.727  0.748  0.755  0.758  0.758  --     --     --     --     --     --
-16    0.554  0.663  0.728  0.747  0.752  0.756  0.757  0.758  0.757  0.757  0.757  0.757  0.757
+12    0.550  0.663  0.728  0.749  0.752  0.757  0.755  0.758  0.752  0.752  0.752  0.752  0.752
+13    0.537  0.660  0.725  0.750  0.754  0.756  0.755  0.752  0.754  0.753  0.753  0.753  0.753
+14    --     0.659  0.724  0.746  0.757  0.755  0.758  --     --     --     --     --     --
+16    0.537  0.663  0.727  0.748  0.755  0.758  0.757  0.758  0.757  0.757  0.757  0.757  0.757
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The rate with 5 collectors and split disabled is listed below.
@@ -897,10 +1077,10 @@ W/B   4      5      6      7      8      9      10     11     12     13     14  
 6     0.647  0.689  0.696  0.698  0.698  0.701  0.701  0.701  0.701  0.701  0.701  0.701  0.701
 8     0.607  0.672  0.692  0.694  0.696  0.696  0.696  0.695  0.696  0.696  0.696  0.696  0.696
 10    --     0.653  0.684  0.694  0.697  0.698  0.697  --     --     --     --     --     --
-12    0.537  0.633  0.678  0.695  0.699  0.699  0.698  0.699  0.699  0.699  0.699  0.699  0.699
-13    0.532  0.627  0.676  0.695  0.695  0.696  0.698  0.699  0.699  0.699  0.699  0.699  0.699
-14    --     0.628  0.678  0.696  0.696  0.700  0.694  --     --     --     --     --     --
-16    0.532  0.627  0.676  0.692  0.696  0.695  0.696  0.697  0.697  0.697  0.697  0.697  0.697
+12    0.532  0.634  0.682  0.692  0.698  0.699  0.698  0.699  0.699  0.699  0.699  0.699  0.699
+13    0.519  0.625  0.675  0.692  0.698  0.697  0.698  0.699  0.699  0.699  0.699  0.699  0.699
+14    --     0.624  0.675  0.694  0.698  0.700  0.694  --     --     --     --     --     --
+16    0.519  0.625  0.679  0.692  0.696  0.695  0.696  0.697  0.697  0.697  0.697  0.697  0.697
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The rate with 4 collectors and split disabled is listed below.
@@ -927,10 +1107,10 @@ W/B   4      5      6      7      8      9      10     11     12     13     14  
 6     0.567  0.584  0.587  0.588  0.586  0.587  0.587  0.587  0.587  0.587  0.587  0.587  0.587
 8     0.538  0.579  0.587  0.587  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588  0.588
 10    --     0.567  0.583  0.587  0.589  0.587  0.587  --     --     --     --     --     --
-12    0.491  0.555  0.579  0.587  0.587  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
-13    0.484  0.554  0.580  0.586  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
-14    --     0.554  0.580  0.586  0.588  0.588  0.589  --     --     --     --     --     --
-16    0.484  0.554  0.580  0.586  0.588  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+12    0.491  0.556  0.578  0.587  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+13    0.478  0.549  0.578  0.587  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589  0.589
+14    --     0.549  0.578  0.586  0.588  0.588  0.589  --     --     --     --     --     --
+16    0.478  0.549  0.578  0.587  0.588  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The rate with 3 collectors and split disabled is listed below.
