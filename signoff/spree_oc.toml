@@ -7,10 +7,14 @@ include = "signoff/spree_oc.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow's build folder, so that a trial layout can be judged with -D
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/spree_oc.v"
-def   = "build/flow/final/spree_oc.def"
-gds   = "build/flow/final/spree_oc.gds"
+synth = "$flow/synth/spree_oc.v"
+def   = "$flow/final/spree_oc.def"
+gds   = "$flow/final/spree_oc.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

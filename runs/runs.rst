@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst
+.. Table of the Spree-OC implementation runs
+.. ============================================================================
+
+Spree-OC runs
+=============
+
+Every run that decided something is listed below, failed ones too, with the
+stage it reached. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
+modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
+that touch the register file macros rest on its typical-only Liberty and are
+estimates.
+
+====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
+Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area um2   Cells   Record
+====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
+1     first synthesis, C = 5      synthesis    -181      -34.7     n/a        n/a       n/a    6,595      47,520  ``01_trial_synthesis.rst``
+2     first layout trial          clock tree   +117 (1)  0         n/a        n/a       n/a    9,065      67,178  ``02_scan_order_and_hold.rst``
+3     seam of 0.024 um            detailed     n.r.      n.r.      n.r.       0         4      n.r.       n.r.    ``03_macro_seam.rst``
+4     shift-mode hold             sign-off     n.r.      n.r.      -22        0         0      n.r.       n.r.    ``04_shift_hold.rst``
+5     RTL of 17:30, final flow    detailed     +203 (1)  0         +5.5       0         0      8,605      60,357  ``05_first_routed.rst``
+====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
+
+(1) No failing endpoint. The figure is the worst setup slack.
+
+n.r. marks a figure that the run's kept reports do not hold.
