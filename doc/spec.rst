@@ -766,6 +766,17 @@ Run               Coverage
 At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
 0.7478, and the ``uncontended`` run a latency of 6 cycles.
 
+Note that the ``core_reset``, ``cfg_reset`` and ``backpressure`` runs also
+apply reset pulses of one and two cycles, shorter than the three edges that
+the interface asks for, so that results of dropped instructions land in every
+cycle of the ignore window. The block handles them in simulation, but the
+interface does not promise it for pulses that short at an asynchronous pin.
+The bench reaches all 653 lines and 228 branches of the RTL, and catches 29 of
+the 30 mutants of the default draw (19 of 20 in control logic). The two
+survivors leave the clk_cfg side of the register port without reset, which
+shows at the ports only as an earlier acknowledge of a request held through a
+register-port reset, and the interface fixes no such latency.
+
 16.2 Reference model
 --------------------
 
