@@ -66,10 +66,11 @@ set core [at_mean_arrival clk_core]
 set cfg  [at_mean_arrival clk_cfg]
 
 # functional ports
-foreach prefix {issue_* alu_wb_* load_* dispatch_*} {
+foreach prefix {issue_* load_* dispatch_*} {
     port_budget $prefix input  $core 4000
     port_budget $prefix output $core 4000
 }
+port_budget alu_wb_* input $core 4000
 port_budget cfg_* input  $cfg 4000
 port_budget cfg_* output $cfg 4000
 

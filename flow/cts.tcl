@@ -53,7 +53,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_hold
+repair_limits
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,9 +31,15 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # Ports and electrical repair
 # ------------------------------------------------------------------------------
 
+# The scan enable is set free here, so that it gets a port buffer and its tree
+# is repaired. The port buffers stay as built for the rest of the flow.
 estimate_parasitics -placement
+free_scan_enable
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_port_buffers
+hold_scan_enable_tree 1
+read_constraints
 
 # ------------------------------------------------------------------------------
 # Setup repair and legalization
@@ -42,9 +48,31 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_limits
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Placement stops on an endpoint that nothing constrains, on a supply pin left
+# on no net and on a supply net that is not whole. A query in the constraints
+# that finds nothing has stopped it already, and check_placement stops it on an
+# illegal cell or macro.
+global_connect
+set unconstrained [unconstrained_endpoints]
+if {[llength $unconstrained] > 0} {
+    error "place: [llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
+}
+set open_supplies [open_supply_pins]
+if {[llength $open_supplies] > 0} {
+    error "place: [llength $open_supplies] supply pins on no net, such as [lindex $open_supplies 0]"
+}
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} { error "place: $net is not connected throughout" }
+}
 
 # ------------------------------------------------------------------------------
 # Reports and save

@@ -55,12 +55,22 @@ set slow_libs        [corner_libs SS]
 set fast_libs        [corner_libs FF]
 
 # Cells that neither synthesis nor repair may use. The lowest drive of each AOI
-# and OAI family is added by query (flow/cell_rules.tcl).
+# and OAI family is added by query (flow/cell_rules.tcl). The SLVT delay cells
+# are barred because they leak most for the delay that they are there to add,
+# and setup repair had put them where a buffer was wanted.
 set dont_use_cells   {
     DFFHQx4_*    DFFLQ*   DFFASRHQN*
     SDF*         ICG*     DHL*        DLL*
+    HB*_ASAP7_75t_SL
     *_ASAP7_75t_R
 }
+
+# Delay cells serve hold repair alone. The placer and electrical repair took
+# them as buffers, and built the scan enable's tree of them.
+set delay_cells      {HB*_ASAP7_75t_L}
+
+# The final report fails above this share of SLVT cells.
+set slvt_limit_pct   35
 
 set tie_low          {TIELOx1_ASAP7_75t_L L}
 set tie_high         {TIEHIx1_ASAP7_75t_L H}
@@ -132,6 +142,11 @@ set place_seed       1
 set setup_margin     0
 set port_buffer      BUFx4_ASAP7_75t_L
 
+# Electrical repair keeps a fifth of each slew and load limit in hand, because
+# estimates read well below extraction on long nets of many loads.
+set slew_margin      20
+set cap_margin       20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -142,7 +157,10 @@ set clock_max_skew   40
 set macro_tap_ahead  60
 set macro_tap_window 20
 set macro_delay_cell BUFx2_ASAP7_75t_L
-set hold_margin      5
+
+# Hold repair keeps 10 ps in hand. On an input port path, detailed routing and
+# sign-off's own extraction took 6.5 ps from the slack at global routing.
+set hold_margin      10
 
 # ------------------------------------------------------------------------------
 # Detailed routing and fill
