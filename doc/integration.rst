@@ -45,6 +45,52 @@ with the Liberty model alone does not see the paths inside the block. For
 flat timing, read the netlist with its SPEF under the instance path of each
 copy.
 
+2.1 View files
+--------------
+
+``make views`` writes the views into the ``views`` folder of the flow's build
+folder (``build/flow/views``), and ``make check-views`` checks them. The router
+writes every view from the routed database, in one session for the abstract,
+the netlists and the constraints, and in one further session for each corner.
+The GDS is the merged layout of the final stage, copied unchanged. The files
+are listed below.
+
+=========================  ==================  ====================================
+File                       Corner              Content
+=========================  ==================  ====================================
+``spree_oc.gds``           none                full layout, macros merged
+``spree_oc.lef``           none                abstract with M7 supply pins and
+                                               M1 to M7 closed over the die
+``spree_oc.v``             none                netlist without fill, decap and
+                                               tap cells
+``spree_oc_pg.v``          none                netlist of every cell with its
+                                               supply connections
+``spree_oc_func.sdc``      SS                  functional constraints as read on
+                                               the routed block
+``spree_oc_shift.sdc``     SS                  scan shift constraints as read on
+                                               the routed block
+``spree_oc_SS.spef``       SS                  extracted parasitics
+``spree_oc_TT.spef``       TT                  extracted parasitics
+``spree_oc_FF.spef``       FF                  extracted parasitics
+``spree_oc_SS.lib``        SS (0.63 V, 100 C)  timing model
+``spree_oc_TT.lib``        TT (0.70 V, 25 C)   timing model
+``spree_oc_FF.lib``        FF (0.77 V, 0 C)    timing model
+=========================  ==================  ====================================
+
+The constraints are written after the project's constraints of each mode have
+been read at SS, so each port budget names the register clock pin that the
+extracted clock tree gives as its reference. They keep the outside driver.
+The kit's extraction rules have a single interconnect corner, so the three
+SPEF files differ only in rounding. Each is the file that its corner's model
+was timed with.
+
+The check requires every file to be present and not empty. The netlist must
+have the ports of the RTL top, and the abstract and each timing model must
+have exactly the netlist's ports. The abstract must be the size of the die,
+and ``clk_core`` and ``clk_cfg`` must be clock pins of each model. The delay
+from ``clk_core`` to ``dispatch_valid`` must fall from SS to TT to FF, which
+fails a model that was written with several corners loaded.
+
 3. Pin order
 ============
 

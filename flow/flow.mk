@@ -10,23 +10,26 @@ export FLOW_BUILD FLOW_HOME FLOW_RTL
 
 DESIGN     ?= spree_oc
 FUNC_SDC   := constraints/$(DESIGN)_func.sdc
+MODE_SDC   := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
 FLOW_BASE  := flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl
 
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-INPUTS_synth     := $(FLOW_BASE) tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(FLOW_RTL)/*.sv))
+INPUTS_synth     := flow/settings.tcl flow/cell_rules.tcl tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(FLOW_RTL)/*.sv))
 INPUTS_floorplan := $(FLOW_BASE) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC) \
                     $(FLOW_BUILD)/synth/$(DESIGN).v
 INPUTS_scan      := $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DESIGN).odb
 INPUTS_place     := $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
-INPUTS_cts       := $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(FUNC_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
-INPUTS_route     := $(FLOW_BASE) flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
-INPUTS_final     := $(FLOW_BASE) flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
+INPUTS_cts       := $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(MODE_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
+INPUTS_route     := $(FLOW_BASE) flow/route.tcl $(MODE_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
+INPUTS_final     := $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
 
 # A stage reruns when the content of its inputs changes, not their dates: the
-# hash file is rewritten only when the sums differ.
+# hash file is rewritten only when the sums differ. A failed step leaves no
+# result behind, so that the next run repeats it.
+.DELETE_ON_ERROR:
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -72,3 +75,32 @@ check-floorplan-cases:
 
 early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR    := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v _pg.v _func.sdc _shift.sdc \
+                    $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+INPUTS_views := flow/settings.tcl flow/views.tcl $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc \
+                $(FLOW_BUILD)/final/$(DESIGN).odb
+
+.PHONY: views check-views check-views-cases
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_BUILD)/final/$(DESIGN).def --rtl $(FLOW_RTL)/$(DESIGN).sv
+
+# The check must pass the good set and fail the set whose corners share the
+# slow delays and the one whose abstract lacks a pin.
+check-views-cases:
+	python3 scripts/check_views.py tests/cases/views/good --def tests/cases/views/die.def
+	! python3 scripts/check_views.py tests/cases/views/bad_corners --def tests/cases/views/die.def
+	! python3 scripts/check_views.py tests/cases/views/bad_pin --def tests/cases/views/die.def

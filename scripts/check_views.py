@@ -1,0 +1,388 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_views.py
+# Completeness and corner order of the hand-off views
+# ==============================================================================
+
+import argparse
+import mmap
+import os
+import re
+import struct
+import sys
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+CLOCKS = ("clk_core", "clk_cfg")
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M7"
+OBSTRUCTED = ["M%d" % index for index in range(1, 8)]
+PROBE_OUTPUT = "dispatch_valid"
+PROBE_CLOCK = "clk_core"
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, ok, message):
+        if not ok:
+            self.items.append(message)
+        return ok
+
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if lsb >= msb else -1
+    return ["%s[%d]" % (name, index) for index in range(msb, lsb + step, step)]
+
+
+def missing_and_extra(wanted, found):
+    missing = sorted(set(wanted) - set(found))
+    extra = sorted(set(found) - set(wanted))
+    text = []
+    if missing:
+        text.append("missing %d (%s)" % (len(missing), ", ".join(missing[:5])))
+    if extra:
+        text.append("extra %d (%s)" % (len(extra), ", ".join(extra[:5])))
+    return "; ".join(text)
+
+
+# ------------------------------------------------------------------------------
+# Netlist and RTL ports
+# ------------------------------------------------------------------------------
+
+def read_netlist_ports(path, design):
+    """{bit: direction} of the design's module in a flat netlist."""
+    with open(path) as file:
+        text = file.read()
+    start = re.search(r"^\s*module\s+%s\b" % re.escape(design), text, re.M)
+    if not start:
+        raise ValueError("%s: no module %s" % (path, design))
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+    ports = {}
+    pattern = r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([\w$]+)\s*;"
+    for direction, msb, lsb, name in re.findall(pattern, body, re.M):
+        msb = int(msb) if msb else None
+        lsb = int(lsb) if lsb else None
+        for bit in bits(name, msb, lsb):
+            ports[bit] = direction
+    if not ports:
+        raise ValueError("%s: module %s has no ports" % (path, design))
+    return ports
+
+
+def read_rtl_ports(path, design):
+    """{bit: direction} from the ANSI port list of the RTL top."""
+    with open(path) as file:
+        text = file.read()
+    header = re.search(r"module\s+%s\b.*?\)\s*;" % re.escape(design), text, re.S)
+    if not header:
+        raise ValueError("%s: no module %s" % (path, design))
+    ports = {}
+    pattern = r"\b(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)"
+    for direction, msb, lsb, name in re.findall(pattern, header.group(0)):
+        msb = int(msb) if msb else None
+        lsb = int(lsb) if lsb else None
+        for bit in bits(name, msb, lsb):
+            ports[bit] = direction
+    return ports
+
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+def read_die(path):
+    """Die width and height in um, from a DEF header."""
+    units = None
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    raise ValueError("%s: no UNITS and DIEAREA" % path)
+
+
+def read_lef(path, design):
+    """Size, pins {name: (direction, use, layers)} and obstructed layers of the macro."""
+    macro = None
+    size = None
+    pins = {}
+    obstructed = set()
+    pin = None
+    in_obs = False
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro != design:
+                continue
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = ["", "SIGNAL", set()]
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and in_obs and len(words) == 1:
+                in_obs = False
+            elif words[0] == "DIRECTION" and pin:
+                pins[pin][0] = words[1]
+            elif words[0] == "USE" and pin:
+                pins[pin][1] = words[1]
+            elif words[0] == "LAYER" and pin:
+                pins[pin][2].add(words[1])
+            elif words[0] == "LAYER" and in_obs:
+                obstructed.add(words[1])
+    if macro is None or size is None:
+        raise ValueError("%s: no macro %s with a size" % (path, design))
+    return size, pins, obstructed
+
+
+def gds_has_structure(path, design):
+    """A GDS header, and a STRNAME record of exactly the design's name."""
+    with open(path, "rb") as file:
+        if file.read(4) != b"\x00\x06\x00\x02":
+            return False
+        name = design.encode()
+        if len(name) % 2:
+            name += b"\x00"
+        record = struct.pack(">HH", 4 + len(name), 0x0606) + name
+        with mmap.mmap(file.fileno(), 0, access=mmap.ACCESS_READ) as data:
+            return data.find(record) >= 0
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.children = []
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+    def walk(self):
+        yield self
+        for child in self.children:
+            yield from child.walk()
+
+
+LIBERTY_TOKEN = re.compile(
+    r"\s*(?:(?P<head>\w+)\s*\((?P<args>[^)]*)\)\s*(?P<end>[{;])"
+    r"|(?P<name>\w+)\s*:\s*(?P<value>\"[^\"]*\"|[^;]*?)\s*;"
+    r"|(?P<close>\}))",
+    re.S)
+
+
+def read_liberty(path):
+    with open(path) as file:
+        text = file.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\\\r?\n", " ", text)
+    root = Group("root", "")
+    stack = [root]
+    position = 0
+    length = len(text.rstrip())
+    while position < length:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise ValueError("%s: unparsed text near line %d" % (path, line))
+        position = match.end()
+        if match.group("close"):
+            stack.pop()
+            if not stack:
+                raise ValueError("%s: unbalanced braces" % path)
+        elif match.group("head"):
+            args = match.group("args").strip().strip('"')
+            if match.group("end") == "{":
+                group = Group(match.group("head"), args)
+                stack[-1].children.append(group)
+                stack.append(group)
+            else:
+                stack[-1].attributes.setdefault(match.group("head"), []).append(args)
+        else:
+            stack[-1].attributes[match.group("name")] = match.group("value").strip('"')
+    if len(stack) != 1:
+        raise ValueError("%s: unbalanced braces" % path)
+    return root
+
+
+def liberty_cell(root, design):
+    for library in root.find("library"):
+        for cell in library.find("cell"):
+            if cell.args == design:
+                return library, cell
+    return None, None
+
+
+def liberty_pins(library, cell):
+    """{bit: pin group} of the cell, bus bits included."""
+    types = {group.args: group.attributes for group in library.find("type")}
+    pins = {}
+    for pin in cell.find("pin"):
+        pins[pin.args] = pin
+    for bus in cell.find("bus"):
+        members = bus.find("pin")
+        for pin in members:
+            pins[pin.args] = pin
+        if not members:
+            kind = types.get(bus.attributes.get("bus_type"), {})
+            msb, lsb = int(kind.get("bit_from", 0)), int(kind.get("bit_to", 0))
+            for bit in bits(bus.args, msb, lsb):
+                pins[bit] = bus
+    return pins
+
+
+def clock_to_output(pin, clock):
+    """Least late rising delay of the pin's rising-edge arc from the clock."""
+    arcs = [arc for arc in pin.find("timing")
+            if arc.attributes.get("related_pin") == clock and arc.attributes.get("timing_type") == "rising_edge"]
+    # The early arc carries an sdf_cond, the late one none.
+    late = [arc for arc in arcs if "sdf_cond" not in arc.attributes] or arcs
+    values = []
+    for arc in late:
+        for table in arc.find("cell_rise"):
+            for row in table.attributes.get("values", []):
+                values += [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", row)]
+    return min(values) if values else None
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_files(views, design, failures):
+    names = [design + ".gds", design + ".lef", design + ".v", design + "_pg.v"]
+    names += ["%s_%s.spef" % (design, corner) for corner in CORNERS]
+    names += ["%s_%s.lib" % (design, corner) for corner in CORNERS]
+    names += ["%s_%s.sdc" % (design, mode) for mode in MODES]
+    present = True
+    for name in names:
+        path = os.path.join(views, name)
+        present &= failures.check(os.path.isfile(path) and os.path.getsize(path) > 0, "%s: missing or empty" % name)
+    return present
+
+
+def check_text_views(views, design, failures):
+    gds = os.path.join(views, design + ".gds")
+    failures.check(gds_has_structure(gds, design), "%s.gds: no GDS header or no structure %s" % (design, design))
+    for corner in CORNERS:
+        with open(os.path.join(views, "%s_%s.spef" % (design, corner))) as file:
+            head = file.read(4096)
+        failures.check(head.startswith("*SPEF") and ('*DESIGN "%s"' % design) in head,
+                       "%s_%s.spef: no SPEF header for %s" % (design, corner, design))
+    for mode in MODES:
+        with open(os.path.join(views, "%s_%s.sdc" % (design, mode))) as file:
+            text = file.read()
+        for clock in CLOCKS:
+            failures.check(re.search(r"create_clock\s+-name\s+%s\b" % clock, text) is not None,
+                           "%s_%s.sdc: no clock %s" % (design, mode, clock))
+
+
+def check_lef(views, design, die, ports, failures):
+    size, pins, obstructed = read_lef(os.path.join(views, design + ".lef"), design)
+    name = design + ".lef"
+    if die:
+        failures.check(all(abs(a - b) < 0.0005 for a, b in zip(size, die)),
+                       "%s: size %.3f x %.3f, die %.3f x %.3f" % (name, size[0], size[1], die[0], die[1]))
+    signals = {pin: values for pin, values in pins.items() if values[1] not in ("POWER", "GROUND")}
+    difference = missing_and_extra(ports, signals)
+    failures.check(not difference, "%s: signal pins against the netlist ports: %s" % (name, difference))
+    for pin, direction in ports.items():
+        if pin in signals:
+            failures.check(signals[pin][0].lower() == direction, "%s: pin %s is %s, the port %s"
+                           % (name, pin, signals[pin][0], direction))
+            failures.check(len(signals[pin][2]) > 0, "%s: pin %s has no shape" % (name, pin))
+    for supply, use in SUPPLIES.items():
+        if failures.check(supply in pins, "%s: no supply pin %s" % (name, supply)):
+            failures.check(pins[supply][1] == use and pins[supply][2] == {SUPPLY_LAYER},
+                           "%s: %s is USE %s on %s, not %s on %s" % (name, supply, pins[supply][1],
+                           " ".join(sorted(pins[supply][2])), use, SUPPLY_LAYER))
+    missing = [layer for layer in OBSTRUCTED if layer not in obstructed]
+    failures.check(not missing, "%s: no obstruction on %s" % (name, " ".join(missing)))
+
+
+def check_liberty(views, design, ports, failures):
+    delays = {}
+    for corner in CORNERS:
+        name = "%s_%s.lib" % (design, corner)
+        library, cell = liberty_cell(read_liberty(os.path.join(views, name)), design)
+        if not failures.check(cell is not None, "%s: no cell %s" % (name, design)):
+            continue
+        pins = liberty_pins(library, cell)
+        difference = missing_and_extra(ports, pins)
+        failures.check(not difference, "%s: pins against the netlist ports: %s" % (name, difference))
+        for clock in CLOCKS:
+            failures.check(clock in pins and pins[clock].attributes.get("clock") == "true",
+                           "%s: %s is no clock pin" % (name, clock))
+        if failures.check(PROBE_OUTPUT in pins, "%s: no pin %s" % (name, PROBE_OUTPUT)):
+            delays[corner] = clock_to_output(pins[PROBE_OUTPUT], PROBE_CLOCK)
+            failures.check(delays[corner] is not None, "%s: no arc from %s to %s" % (name, PROBE_CLOCK, PROBE_OUTPUT))
+    # A model written with several corners loaded carries the slow delays at
+    # every corner, so the corners must come out strictly in order.
+    if all(delays.get(corner) is not None for corner in CORNERS):
+        print("clock to %s: %s" % (PROBE_OUTPUT, ", ".join("%s %.1f" % (c, delays[c]) for c in CORNERS)))
+        failures.check(delays["FF"] < delays["TT"] < delays["SS"],
+                       "clock to %s does not fall from SS to TT to FF: %s"
+                       % (PROBE_OUTPUT, ", ".join("%s %.1f" % (c, delays[c]) for c in CORNERS)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of a block")
+    parser.add_argument("views", help="folder of the views")
+    parser.add_argument("--design", default="spree_oc")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die size")
+    parser.add_argument("--rtl", help="RTL file of the top, whose ports the netlist must have")
+    args = parser.parse_args()
+
+    failures = Failures()
+    try:
+        if check_files(args.views, args.design, failures):
+            ports = read_netlist_ports(os.path.join(args.views, args.design + ".v"), args.design)
+            pg_ports = read_netlist_ports(os.path.join(args.views, args.design + "_pg.v"), args.design)
+            pg_ports = {pin: direction for pin, direction in pg_ports.items() if pin not in SUPPLIES}
+            difference = missing_and_extra(ports, pg_ports)
+            failures.check(not difference, "%s_pg.v: ports against %s.v: %s" % (args.design, args.design, difference))
+            if args.rtl:
+                rtl_ports = read_rtl_ports(args.rtl, args.design)
+                difference = missing_and_extra(rtl_ports, ports)
+                failures.check(not difference, "%s.v: ports against the RTL: %s" % (args.design, difference))
+                for pin in set(rtl_ports) & set(ports):
+                    failures.check(rtl_ports[pin] == ports[pin], "%s.v: port %s is %s, in the RTL %s"
+                                   % (args.design, pin, ports[pin], rtl_ports[pin]))
+            check_text_views(args.views, args.design, failures)
+            check_lef(args.views, args.design, read_die(args.def_file), ports, failures)
+            check_liberty(args.views, args.design, ports, failures)
+            print("%d ports" % len(ports))
+    except (OSError, ValueError) as error:
+        failures.check(False, str(error))
+
+    for item in failures.items:
+        print("FAIL " + item)
+    if failures.items:
+        print("views: %d failures" % len(failures.items))
+        return 1
+    print("views: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
