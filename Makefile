@@ -33,12 +33,40 @@ coverage:
 	$(SIGNOFF) --only coverage -j 8 --out build/signoff/coverage
 
 # ------------------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------------------
+
+# Supplies, macros and constraint names of the placed layout; the cases show
+# the check passing a good input and failing each planted fault.
+PLACED_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_placed.tcl
+PLACED_CASES := tests/cases/placed
+
+.PHONY: check-placed check-placed-cases
+check-placed: $(FLOW_BUILD)/place/$(DESIGN).odb
+	@mkdir -p build/checks
+	CHECK_DEF=$(FLOW_BUILD)/place/$(DESIGN).def CHECK_SDC="constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc" \
+	    $(PLACED_CHECK) > build/checks/placed.log 2>&1 || { grep -v '^\[' build/checks/placed.log | tail -20; exit 1; }
+	@tail -2 build/checks/placed.log
+
+check-placed-cases:
+	@mkdir -p build/checks
+	CHECK_DEF=$(PLACED_CASES)/good.def CHECK_SDC=$(PLACED_CASES)/good.sdc $(PLACED_CHECK) > build/checks/good.log 2>&1
+	@for case in bad_supply.def:good.sdc bad_overlap.def:good.sdc good.def:bad_name.sdc; do \
+	  def=$${case%%:*}; sdc=$${case##*:}; \
+	  if CHECK_DEF=$(PLACED_CASES)/$$def CHECK_SDC=$(PLACED_CASES)/$$sdc $(PLACED_CHECK) > build/checks/$$def.$$sdc.log 2>&1; then \
+	    echo "check_placed passed $$def with $$sdc"; exit 1; \
+	  fi; \
+	  grep -m1 FAULT build/checks/$$def.$$sdc.log; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # The flow runs through global placement, then the placed netlist is proved
 # equal to the RTL and the placed layout is held to the floorplan targets.
-CI_STEPS := model-test bench coverage mutants xcheck place check-floorplan check-floorplan-cases early equivalence scan-shift
+CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
+            check-floorplan-cases early equivalence scan-shift
 
 .PHONY: ci
 ci:
