@@ -54,6 +54,12 @@ set core_h     [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (aspect %.3f)" \
           $cell_area $macro_area $core_w $core_h [expr {$core_h / $core_w}]]
 
+if {[llength $frozen_core] == 2} {
+    lassign $frozen_core core_w core_h
+    puts [format "floorplan: frozen core %.3f x %.3f um, utilization %.2f%%" \
+              $core_w $core_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+}
+
 set core_llx   $die_margin
 set core_lly   $die_margin
 set core_urx   [expr {$core_llx + $core_w}]

@@ -90,6 +90,10 @@ set shift_sdc        constraints/spree_oc_shift.sdc
 
 set site_name        asap7sc7p5t
 set target_util      0.48
+
+# Core fixed at RTL freeze, in um. The sizing from the netlist's area still
+# runs and reports the utilization that it gives.
+set frozen_core      {167.076 250.56}
 set aspect_ratio     1.5
 set die_margin       1.08
 set seam_pitches     1
