@@ -522,15 +522,17 @@ The outline is a rectangle with its long edges east and west and a height of
 cells and macros fill 48% of it at the floorplan, with the scan netlist.
 Section 17.2 derives a core of about 167 x 250 um.
 
-The RTL was frozen at commit 2fa62ce. The outline at freeze, as the first
-whole sign-off run measured it, is listed below. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 2fa62ce. The outline at freeze, as the signed-off
+layout (run 7 in runs/) measured it, is listed below. From freeze on the core
+is fixed in the flow's settings, and the sizing from the netlist's area only
+reports the utilization it gives. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 =============  ==================  ============
 Outline        Width x height      Area
 =============  ==================  ============
-Die            169.236 x 252.99    42,815 um2
-Core           167.076 x 250.83    41,908 um2
+Die            169.236 x 252.72    42,769 um2
+Core           167.076 x 250.56    41,863 um2
 =============  ==================  ============
 
 12.2 Macro placement

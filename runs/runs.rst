@@ -21,6 +21,8 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 3     seam of 0.024 um            detailed     n.r.      n.r.      n.r.       0         4      n.r.       n.r.    ``03_macro_seam.rst``
 4     shift-mode hold             sign-off     n.r.      n.r.      -22        0         0      n.r.       n.r.    ``04_shift_hold.rst``
 5     RTL of 17:30, final flow    detailed     +203 (1)  0         +5.5       0         0      8,605      60,357  ``05_first_routed.rst``
+6     scan_en tree, port buffers  sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``06_scan_enable_and_ports.rst``
+7     whole sign-off              sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``07_signoff.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.

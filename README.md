@@ -9,7 +9,7 @@ access budget, gathers them in five operand collectors and dispatches
 the banks. The block is one hardened level, `spree_oc`, on ASAP7 at 800 MHz,
 and is placed 48 times in the GPU.
 
-<img src="runs/spree_oc_place.png" alt="Placed Spree-OC: macro columns west and east, logic channel between" width="240">
+<img src="runs/spree_oc_routed.png" alt="Routed Spree-OC: macro columns west and east, logic channel between, east pins crossing the east column on M6" width="260">
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -18,59 +18,79 @@ their versions, are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure,
-with the run that produced it. All figures are from commit `COMMIT` unless
-the run says otherwise. Timing that touches the macros rests on their
+The routed layout of commit `51c8200` passes the whole sign-off
+(`SIGNOFF PASS`, run 7 in `runs/07_signoff.rst`) and the project's own checks.
+The table gives each target of the specification against the measured figure
+and the run that produced it. Timing that touches the macros rests on their
 typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | bench `+test=workload` |
-| Issue to dispatch, uncontended | <= 6 cycles | 6 | bench `+test=uncontended` |
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +202 ps | sign-off, routed layout (run 5) |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | +4.3 ps | sign-off, routed layout (run 5) |
-| Port budgets from the mean clock arrival | as specified | met | sign-off sdc, slack |
-| SLVT share of cells | <= 35% | 0.34% | layout report (run 5) |
-| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (166.9 x 250.3 um core) | floorplan check |
-| Starting utilization | 48% | 47.95% | floorplan (run 5) |
-| Signal layers | M1 to M7 | M2 to M7 | flow settings, sign-off routing |
-| Static IR drop per rail, 3 mW per macro | <= 3% | see open items | sign-off ir |
-| Cells (estimate) | about 50,000 | 60,357 without taps | layout report (run 5) |
-| Kit-update banned cells in the frozen flow | 0 | 0 | layout report (run 5) |
+| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | bench `+test=workload`, run 7 |
+| Issue to dispatch, uncontended | <= 6 cycles | 6 | bench `+test=uncontended`, run 7 |
+| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +152.5 ps | sign-off slack, run 7 |
+| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +5.5 ps | sign-off slack, run 7 |
+| Port budgets from the mean clock arrival | as specified | met, port registers within 16.7 ps | sign-off sdc and clocks, run 7 |
+| SLVT share of cells | <= 35% | 0.32% | flow report, run 7 |
+| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (core 167.076 x 250.56 um) | floorplan check, run 7 |
+| Starting utilization | 48% | 48.00% | floorplan check, run 7 |
+| Pin sides | issue N, dispatch and ALU E, load S, register port W | as required | floorplan check, run 7 |
+| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | sign-off routing, run 7 |
+| Static IR drop per rail, 3 mW per macro | <= 3% | 0.85% | sign-off ir, run 7 |
+| Cells (estimate) | about 50,000 | 61,178 placed, 50,190 logic after synthesis | run 7 |
+| Kit-update banned cells in the frozen flow | 0 | 0 | flow report, run 7 |
+| Clock skew over all sinks, SS | reported | 32.8 ps registers, 14.0 ps macros | clock report, run 7 |
+
+The cell count is above the plan's estimate. Five collectors are the only
+count that reaches the rate with margin (four top out near 0.70 in the
+reference model), and nothing was added or removed to move the count
+(`runs/01_trial_synthesis.rst`).
 
 ## State
 
+RTL freeze is at commit `2fa62ce`, with a die of 169.236 x 252.72 um and a
+core of 167.076 x 250.56 um, which the flow's settings now fix.
+
 Closed:
 
-- RTL of every unit at full size, with `COLLECTORS` = 5 (the only count that
-  reaches the rate with margin, see `runs/01_trial_synthesis.rst`).
-- Testbench of ten runs, passing on the RTL, 100% line and branch coverage,
-  29 of 30 mutants caught.
-- Reference model and the two protocol models (`make model`).
-- Constraints for the `func` and `shift` modes, and a flow from synthesis to a
-  routed layout and GDS with no router violation.
-- The placed netlist is proved equal to the RTL in CI.
+- RTL of every unit at full size, the testbench of ten runs (100% of lines
+  and branches, 29 of 30 mutants caught), the reference model and the two
+  protocol models.
+- Constraints for the `func` and `shift` modes, the flow from synthesis to a
+  routed layout, GDS and hand-off views, and the whole sign-off with
+  `SIGNOFF PASS`.
+- The project's own checks: floorplan and scan targets, placed-design gates,
+  four-state reset simulation, scan shift through every chain of the routed
+  netlist, clock report, and the hand-off view check.
 
-Open items are listed in `signoff/pending` with their figures. The block is
-not signed off yet.
+Open:
+
+- The kit-update ECO has not been started.
+- Hold at FF has 5.5 ps of slack, on input port paths.
+- Two mutants of the default draw survive (the clk_cfg side of the register
+  port without reset), because the ports show no latency that the interface
+  fixes.
 
 ## Use
 
 The test command is `bash .ci/run`, which installs what the checks need and
-runs `make ci`: the model's tests, the bench, design and mutants checks of
-sign-off, the flow through placement, the floorplan check and its failing
-case, sign-off's early checks on the placed layout, and the equivalence
-proof of the placed netlist.
+runs `make ci`: the model's tests, the bench, coverage and mutants checks of
+sign-off, the four-state reset simulation, the flow through placement with
+the placed-design and floorplan checks and their failing cases, sign-off's
+early checks on the placed layout, the equivalence proof of the placed
+netlist and the scan shift simulation. It ends with a count of passed and
+failed steps.
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make finish` | flow from RTL to routed DEF and GDS in `build/flow/final` |
-| `make signoff` | the whole sign-off of the routed layout and the project's own checks |
-| `make model` | the two protocol models (needs the `rumur` package) |
+| `make finish` | flow from RTL to the routed DEF and GDS in `build/flow/final` |
+| `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) in `build/flow/views` |
+| `make signoff` | the whole sign-off of the routed layout, then the clock report, floorplan check and simulations |
+| `make model` | the two protocol models (needs Debian's `rumur` package) |
 | `make xcheck` | four-state reset simulation of the RTL |
-| `make scan-shift` | scan shift simulation through every chain of the placed netlist |
+| `make scan-shift-routed` | scan shift through every chain of the routed netlist |
 
 Sign-off is the installed `signoff` command, configured in
 `signoff/spree_oc.toml` with the specification's limits in
@@ -90,7 +110,7 @@ rebuilds it from the repository.
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of runs, run records and pictures |
+| `runs/` | table of runs, run records, pictures, sign-off figures |
 | `tests/cases/` | inputs that the project's checks are seen to fail on |
