@@ -874,6 +874,34 @@ Bank              1,892,142   164 s with 4 threads
 Each counterexample that the models find becomes a directed test of the
 testbench.
 
+16.4 Sign-off and own checks
+----------------------------
+
+The installed sign-off command judges the function, logic, timing, layout and
+decks of the routed block against the specification's limits. The block is a
+single hardened level, so flat timing across levels does not apply to it.
+The project's own checks cover what sign-off does not measure. They are
+listed below, and each was seen to fail on a bad input.
+
+============================  ==================================================
+Check                         What it holds
+============================  ==================================================
+Floorplan check               core aspect, starting utilization, keep-outs, pin
+                              sides, macro orientation and pin tracks, routing
+                              layers, scan chains and their clocks
+Placed-design check           every supply pin on its net, macros fixed, on
+                              grid, inside the core and apart, no constraint
+                              query that matches nothing
+Flow report                   no slew, load or port-buffer miss, SLVT share at
+                              most 35%, no cell of the kit update's banned
+                              classes
+Clock report                  insertion delay and skew of each clock over all
+                              register and macro sinks at SS, TT and FF
+Four-state reset simulation   no control output unknown after reset
+Scan shift simulation         a pattern through each of the nine chains
+View check                    ports, size and corners of the hand-off views
+============================  ==================================================
+
 17. Sizes and margins
 =====================
 
