@@ -157,7 +157,11 @@ for each register file macro. That 3% is this block's share of the drop. The
 chip's drop, from its supply down to the block's M7 pins, including the drop
 along each M7 strap between the M8 straps that feed it, adds to it, and the
 chip must plan for the sum. The drop measured by the block's sign-off run,
-not only the limit, should be used when the shares are set.
+not only the limit, should be used when the shares are set. The signed-off
+layout (run 7 in runs/) dropped 0.85% (5.95 mV) at 58.6 mW of workload power.
+Because every M7 strap is taken as fed along its whole length, the figure
+leaves out the drop along M7 between the chip's M8 crossings, which belongs
+to the chip's share.
 
 6. Resets
 =========
