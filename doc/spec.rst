@@ -946,10 +946,10 @@ Collectors   Cells   Registers
 
 The synthesized logic is larger than the estimate. Synthesis of the finished
 RTL with the flow's settings gives 49,606 cells and 12,971 flops at five
-collectors. In the layout run recorded in runs/, the routed block has about
-58,800 cells without taps, with scan flops, the clock trees and repair. That is
-above the planned 50,000, because the plan's estimate was low. Nothing was cut
-or added to reach the plan.
+collectors. In the signed-off layout (run 7 in runs/), the routed block has 61,178 cells
+without taps, with scan flops, the clock trees and repair. That is above the
+specification's estimate of 50,000, which was low. Nothing was cut or added to
+reach the estimate.
 
 17.2 Core size
 --------------
@@ -1039,8 +1039,8 @@ reference model's conflict-free stream dispatches 1.0 per cycle at 4 and 5
 collectors and 0.75 at 3. On the mixed workload, 4 collectors top out at 0.695
 to 0.701 at any W and B, and 3 reach 0.589 (Section 17.7). ``COLLECTORS`` = 5
 is therefore kept, and it is also the default. At five collectors the routed
-block has about 58,800 cells without taps, above the planned 50,000
-(Section 17.1). The plan's estimate was low, and nothing was cut or added to
+block has 61,178 cells without taps, above the specification's estimate of
+50,000 (Section 17.1). The estimate was low, and nothing was cut or added to
 reach it.
 
 17.7 Reference model and reset values

@@ -25,9 +25,9 @@ The rates are the reference model's (mixed workload, WINDOW 13, BUDGET 7,
 mean of three seeds).
 
 Only 5 collectors reach the required 0.7 with margin, so COLLECTORS = 5. It
-also comes nearest the planned 50,000 cells of the three that reach the rate.
-After layout the block holds about 60,000 cells, above the plan, and nothing
-was added or removed to move the count.
+also comes nearest the estimated 50,000 cells of the counts that reach the rate.
+After layout the block holds about 60,000 cells, above the estimate, and
+nothing was added or removed to move the count.
 
 The worst setup slack by the synthesis estimate was -181 ps, with a TNS of
 -34.7 ns, on three groups of paths:

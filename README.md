@@ -41,7 +41,7 @@ typical-only Liberty and is an estimate.
 | Kit-update banned cells in the frozen flow | 0 | 0 | flow report, run 7 |
 | Clock skew over all sinks, SS | reported | 32.8 ps registers, 14.0 ps macros | clock report, run 7 |
 
-The cell count is above the plan's estimate. Five collectors are the only
+The cell count is above the specification's estimate. Five collectors are the only
 count that reaches the rate with margin (four top out near 0.70 in the
 reference model), and nothing was added or removed to move the count
 (`runs/01_trial_synthesis.rst`).
