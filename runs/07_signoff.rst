@@ -68,3 +68,8 @@ The hold slack of +5.5 ps is thin. It lies on input port paths at FF, where
 the flow's estimate read 2.6 ps above sign-off, so the flow keeps a 10 ps hold
 margin. The static drop rests on sign-off's default feed at the M7 supply
 pins, as the integration notes state.
+
+``make signoff`` was then run as one command on a fresh clone of commit
+69ce65b, with an empty build folder. It rebuilt the layout from the RTL, gave
+SIGNOFF PASS again with the record check's 17 figures within 2% of this run's,
+and passed the four own checks.

@@ -20,6 +20,8 @@ their versions, are listed in `tools/README.rst`.
 
 The routed layout of commit `51c8200` passes the whole sign-off
 (`SIGNOFF PASS`, run 7 in `runs/07_signoff.rst`) and the project's own checks.
+`make signoff` on a fresh clone of commit `69ce65b` rebuilt it from the RTL
+and passed again, with every figure within 2% of `runs/signoff.csv`.
 The table gives each target of the specification against the measured figure
 and the run that produced it. Timing that touches the macros rests on their
 typical-only Liberty and is an estimate.
