@@ -288,11 +288,19 @@ The register port is a 4-phase handshake on ``clk_cfg``:
 4. The partition drops ``cfg_ack``. A new request may be raised after
    ``cfg_ack`` has fallen.
 
-The request and acknowledge each cross between the clocks through a 2-flop
-synchronizer, and an access takes a few cycles of each clock. The requester must
-not assume a fixed latency. ``cfg_rdata`` is not reset and holds no defined
-value before the first read. It is loaded at every acknowledge, so after a
-write it repeats the data of the last read.
+The request and the acknowledge each cross between the clocks through a
+2-flop synchronizer. ``cfg_req`` is sampled at every rising edge of
+``clk_cfg``, and ``cfg_ack`` follows it at the third rising edge after the one
+that first samples a change. Counted in cycles as in Section 7, a request
+raised in cycle n is acknowledged in cycle n+4, and ``cfg_ack`` falls in cycle
+m+4 when ``cfg_req`` falls in cycle m. A core reset can delay the rise (Section
+7.1) but never advance it, and it does not delay the fall. These latencies
+hold with both clocks at their rated periods, at which the core side answers
+within one ``clk_cfg`` cycle.
+
+``cfg_rdata`` is not reset and holds no defined value before the first read.
+It is loaded at every acknowledge, so after a write it repeats the data of the
+last read.
 
 The requester must also follow the rules below at a reset of the register
 port.
@@ -300,14 +308,16 @@ port.
 * The requester is reset by ``rst_cfg_n`` and drops ``cfg_req``, which
   abandons an open request.
 * ``cfg_ack`` can still rise in the first two ``clk_cfg`` cycles after
-  ``rst_cfg_n`` falls, before the synchronized reset reaches the port. The
-  requester ignores ``cfg_ack`` while it is in reset.
+  ``rst_cfg_n`` falls, for a request taken before the reset. The requester
+  ignores ``cfg_ack`` while it is in reset.
 
-A requester that holds ``cfg_req`` through a register port reset has its
-request performed again after the reset. This is harmless for this register
-map, because a write stores the same value again and a read has no side
-effect. The Murphi model of the register port (``make model``) checks the
-handshake under these rules and the reset pulse widths of Section 7.
+A request held through a register port reset, or raised during it, is
+performed after the reset, again if it was performed before. The port needs no
+low phase of ``cfg_req`` for this and acknowledges the request in cycle R+4
+(Section 7.2). A repeat is harmless for this register map, because a write
+stores the same value again and a read has no side effect. The Murphi
+model of the register port (``make model``) checks the handshake under these
+rules and the reset pulse widths of Section 7.
 
 4. Register map
 ===============
@@ -528,7 +538,14 @@ pulse can be seen on one side only and leave the core's acknowledge of the old
 request standing, which a new request would then take. On ``clk_cfg``, the
 port side is in reset from cycle A to cycle R, counted on ``clk_cfg`` as in
 Section 7.1. The core side of the handshake enters and leaves its reset within
-three ``clk_core`` cycles of each pin edge.
+three ``clk_core`` cycles of each pin edge, so at the rated periods it has
+left its reset before cycle R begins.
+
+The port side clears its request register, the acknowledge synchronizer and
+``cfg_ack`` at the rising edges that begin cycles A to R. ``cfg_req`` in
+cycles A-1 to R-1 is therefore never seen, and the edge that begins cycle R+1
+samples ``cfg_req`` of cycle R as in normal operation. The outcome at each
+port is given below.
 
 .. list-table::
    :header-rows: 1
@@ -537,16 +554,20 @@ three ``clk_core`` cycles of each pin edge.
    * - Port
      - Behaviour
    * - ``cfg_ack``
-     - Low from cycle A until a new request is acknowledged. It can still rise
-       in the two cycles after ``rst_cfg_n`` falls, and the requester ignores
-       it while in reset (Section 3.3).
-   * - ``cfg_rdata``
-     - Not reset. It keeps its last value until the next read is acknowledged.
+     - Can be high in cycles A-2 and A-1 for a request taken before the
+       reset, and the requester ignores it there (Section 3.3). Low from
+       cycle A to at least cycle R+3. It rises next for a request that is
+       high in cycle R or later, with the latency of Section 3.3.
    * - ``cfg_req``
      - The requester drops ``cfg_req`` while in reset. A request abandoned by
-       the reset may or may not have been performed. A request raised in cycle
-       R+1, the first cycle after the reset, is performed and acknowledged. A
-       request held high through the reset is performed again.
+       the reset may or may not have been performed. A request that is high
+       in cycle R, whether held through the reset, raised during it or raised
+       in R, counts as raised in R. It is performed, again if it was
+       performed before the reset, and acknowledged in cycle R+4. ``cfg_req``
+       need not be low at any point first. A request raised in cycle R+1, the
+       first cycle after the reset, is performed and acknowledged in R+5.
+   * - ``cfg_rdata``
+     - Not reset. It keeps its last value until the next read is acknowledged.
    * - ``clk_core`` ports
      - Not affected. Transfers continue, and the register values are kept.
 

@@ -727,9 +727,13 @@ The testbench drives every port of the block and checks each dispatched
 operand, lane by lane, against a register file that it builds from the write
 handshakes at the ports. It also checks the dispatch order within each warp,
 the zero operands of unused sources, the port rules of the Spree-OC interface
-specification and forward progress. A run is selected by its plusarg
-(``+test=NAME``). Every run is made from zero state and from random state,
-and the ten runs take about 1 s together. The runs are listed below.
+specification and forward progress. In every ``clk_cfg`` cycle it predicts
+``cfg_ack`` from ``rst_cfg_n`` and ``cfg_req`` alone, by the latency and reset
+rules of the interface specification, Sections 3.3 and 7.2, and fails on any
+difference other than a rise that a core reset holds back. A run is selected
+by its plusarg (``+test=NAME``). Every run is made from zero state and from
+random state, and the ten runs take about 1.5 s together. The runs are listed
+below.
 
 ================  ==============================================================
 Run               Coverage
@@ -756,10 +760,17 @@ Run               Coverage
                   under traffic, budgets of 1 against three-source instructions
 ``core_reset``    core resets in mid-traffic with results and loads outstanding,
                   results of dropped instructions in the ignore window,
-                  register-port requests at each phase and during the reset
+                  register-port requests at each phase and during the reset,
+                  and resets of 3 to 6 cycles each followed by an issue in R+1,
+                  its ALU result in R+11 (the earliest the ALU rule allows), a
+                  register write raised in the first ``clk_cfg`` cycle after R,
+                  and a drained load in R+1 with the first issue in R+2
 ``cfg_reset``     register port resets alone in mid-traffic and in
-                  mid-handshake, and requests raised in the first cycle after
-                  the release
+                  mid-handshake, requests held through the reset and raised
+                  from R-2 to R+1, and resets released under a conflict-free
+                  stream, each followed by an issue, an ALU result and a load
+                  in the first ``clk_core`` cycle after the core side leaves
+                  its reset, and a register write raised in R+1
 ``backpressure``  ``dispatch_ready`` low most of the time, stalls that fill the
                   skid, the collectors and the issue buffer, and core resets
                   under full back-pressure
@@ -768,16 +779,19 @@ Run               Coverage
 At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
 0.7478, and the ``uncontended`` run a latency of 6 cycles.
 
-Note that the ``core_reset``, ``cfg_reset`` and ``backpressure`` runs also
-apply reset pulses of one and two cycles, shorter than the three edges that
-the interface asks for, so that results of dropped instructions land in every
-cycle of the ignore window. The block handles them in simulation, but the
-interface does not promise it for pulses that short at an asynchronous pin.
-The bench reaches all 653 lines and 228 branches of the RTL, and catches 29 of
-the 30 mutants of the default draw (19 of 20 in control logic). The two
-survivors leave the clk_cfg side of the register port without reset, which
-shows at the ports only as an earlier acknowledge of a request held through a
-register-port reset, and the interface fixes no such latency.
+Each access after a reset is checked to be taken in its cycle, and its data
+by the scoreboard, which reads back the registers written. Note that the
+``core_reset``, ``cfg_reset`` and ``backpressure`` runs also apply reset
+pulses of one and two cycles, shorter than the three edges that the interface
+asks for, so that results of dropped instructions land in every cycle of the
+ignore window. The block handles them in simulation, but the interface does
+not promise it for pulses that short at an asynchronous pin.
+
+The bench reaches all 653 lines and 228 branches of the RTL, and catches all
+30 mutants of the default draw and all 20 in control logic. A mutant that
+leaves the ``clk_cfg`` side of the register port without reset is caught by
+the ``cfg_ack`` prediction in the ``cfg_reset`` run, where a request raised
+during the reset is acknowledged one or two cycles before R+4.
 
 16.2 Reference model
 --------------------
@@ -816,6 +830,15 @@ Test                                                  Check
 
 Eight further tests check the register-file reference itself, for merges by
 lane, write order, the issue cycle of a read and a broken scheduler rule.
+
+A second model steps the register port one ``clk_cfg`` cycle at a time and
+predicts ``cfg_ack`` from ``rst_cfg_n``, ``cfg_req`` and whether the core is in
+reset, with the rules of the interface specification, Sections 3.3 and 7.2.
+Its ten tests check the latency of 4 cycles each way, the cycles A and R, a
+request held through the reset or raised from A-1 to R+2, a request dropped
+in the reset, the acknowledge of the old request in A-2 and A-1, the absence
+of a needed low phase, a rise held back by a core reset, and that its trace
+check rejects an acknowledge two cycles early after a reset.
 
 16.3 Murphi models
 ------------------

@@ -5,6 +5,7 @@
 from .pipeline import Config, Pipeline
 from .workload import MixedWorkload, ScriptedWorkload, SparseWorkload, StreamWorkload
 from .regfile import RegisterFileReference
+from .register_port import RegisterPort
 
 __all__ = [
     "Config",
@@ -14,4 +15,5 @@ __all__ = [
     "SparseWorkload",
     "StreamWorkload",
     "RegisterFileReference",
+    "RegisterPort",
 ]
