@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Four-state reset and scan shift simulations
+# Command lines of the project's own checks
 # ==============================================================================
 
 DESIGN      ?= spree_oc
@@ -78,3 +78,13 @@ scan-shift-routed: $(SCAN_CELLS) $(ROUTED_NETLIST) $(ROUTED_CHAINS)
 	python3 scripts/scan_chain_args.py $(ROUTED_CHAINS) > $(VERIF_BUILD)/scan/routed/chains.args
 	$(call simulate,-nospecify $(SCAN_CELLS) $(SIM_MODELS) $(ROUTED_NETLIST) tb/scan_shift_tb.sv \
 	    $$(cat $(VERIF_BUILD)/scan/routed/chains.args),$(VERIF_BUILD)/scan/routed/scan_shift.log,scan_shift_tb,SCAN)
+
+# ------------------------------------------------------------------------------
+# Placed design and clock report
+# ------------------------------------------------------------------------------
+
+PLACED_CHECK := laypnr -threads 4 -no_splash -exit scripts/check_placed.tcl
+
+# The router's timer gives the clock report within 0.1 ps of openroad's, which
+# sign-off uses (tools/README.rst, Section 3).
+CLOCK_REPORT := laypnr -threads 4 -no_splash -exit scripts/clock_report.tcl
