@@ -36,9 +36,8 @@ coverage:
 # Placed design
 # ------------------------------------------------------------------------------
 
-# Supplies, macros and constraint names of the placed layout; the cases show
+# Supplies, macros and constraint names of the placed layout. The cases show
 # the check passing a good input and failing each planted fault.
-PLACED_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_placed.tcl
 PLACED_CASES := tests/cases/placed
 
 .PHONY: check-placed check-placed-cases
@@ -94,7 +93,7 @@ clock-report:
 	@for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(SIGNOFF_OUT)/layout/final.def \
 	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_OUT=build/clocks/$$corner.txt \
-	  openroad -no_splash -exit scripts/clock_report.tcl > build/clocks/$$corner.log 2>&1 \
+	  $(CLOCK_REPORT) > build/clocks/$$corner.log 2>&1 \
 	    || { tail -5 build/clocks/$$corner.log; exit 1; }; \
 	done
 	@cat build/clocks/SS.txt; tail -n +2 -q build/clocks/TT.txt build/clocks/FF.txt
