@@ -59,19 +59,3 @@ equivalence: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	tclsh tools/equiv_job.tcl job $(EQUIV_DIR)
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# One session writes the abstract, netlists and mode constraints, and one more
-# for each corner its parasitics and timing model. The sessions are small, so
-# each keeps to two threads and make can run them side by side.
-VIEWS_LAYOUT := laypnr -threads 2 -no_splash -exit
-
-$(FLOW_BUILD)/views/$(DESIGN).lef $(FLOW_BUILD)/views/$(DESIGN).v $(FLOW_BUILD)/views/$(DESIGN)_pg.v \
-$(FLOW_BUILD)/views/$(DESIGN)_func.sdc $(FLOW_BUILD)/views/$(DESIGN)_shift.sdc &: $(FLOW_BUILD)/views/inputs.sha256
-	$(call run_logged,$(VIEWS_LAYOUT) flow/views.tcl,$(FLOW_BUILD)/views/block.log)
-
-$(FLOW_BUILD)/views/$(DESIGN)_%.lib $(FLOW_BUILD)/views/$(DESIGN)_%.spef: $(FLOW_BUILD)/views/inputs.sha256
-	$(call run_logged,VIEWS_CORNER=$* $(VIEWS_LAYOUT) flow/views.tcl,$(FLOW_BUILD)/views/$*.log)
