@@ -11,6 +11,8 @@ SHELL   := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
+include tools/views.mk
 include model/model.mk
 include tools/checks.mk
 

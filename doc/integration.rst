@@ -13,14 +13,17 @@ ports in the Spree-OC interface specification. These notes give what the
 integrator of the shader core needs in addition.
 
 The delivered database is the one after the foundry's kit update, applied as an
-ECO to the frozen routed design (Section 9). Its area, power, clock latency
+ECO to the frozen routed design (Section 10). Its area, power, clock latency
 and drop figures are those of the sign-off run of that database and are taken
-from its report. No figure in these notes replaces them.
+from its report. The figures in these notes come from the sign-off run of the
+frozen layout (run 7 of the run records) and will be renewed from the ECO
+database's run. No figure in these notes replaces that report.
 
 2. Hand-off views
 =================
 
-The views below are built by ``make`` from the ECO database.
+The views below are built from the ECO database, with the kit update's
+Liberty and extraction rules.
 
 ===============  ==============================================================
 View             Content
@@ -29,31 +32,49 @@ GDS              full layout of the block, macros merged
 LEF abstract     outline, pins with their layers and shapes, M7 supply pins,
                  obstructions on the routing layers of the block
 Liberty          timing model of the ports, one file per corner: SS (0.63 V,
-                 100 C) and FF (0.77 V, 0 C)
+                 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 Netlist          Verilog of the routed block, scan chains included
 SPEF             parasitics of the routed block, one file per corner
 SDC              the block's constraints for the ``func`` and ``shift`` modes
-Pin order        the side, layer and position of each pin (Section 3)
+Pin order        side, order, layer and shape of each pin (Section 3)
+Source record    the database and extraction rules that the set was built
+                 from, with their SHA-256 sums
 ===============  ==============================================================
 
-Each corner's timing model is written in a session of its own, from the
-functional constraints without the outside driver, so that the model does not
-count the driver twice. Every port is registered at the boundary, so the
-model's arcs end or start at port registers and do not pass through the
-register file macros. A top level timed
-with the Liberty model alone does not see the paths inside the block. For
-flat timing, read the netlist with its SPEF under the instance path of each
-copy.
+Each corner's timing model is written in a session of its own, with only that
+corner's Liberty loaded, from the functional constraints without the outside
+driver. A model written with several corners loaded carries the slow
+clock-to-output at every corner, which hides hold misses at the top, and a
+driving cell on the clock port would add its delay to every arc. Every port is
+registered at the boundary, so the model's arcs end or start at port registers
+and do not pass through the register file macros. Path exceptions given with
+``-to`` or ``-through`` are left out of the model, which can make it tighter
+but not looser. A top level timed with the Liberty model alone does not see the
+paths inside the block. For flat timing, read the netlist with its SPEF under
+the instance path of each copy.
 
 2.1 View files
 --------------
 
-``make views`` writes the views into the ``views`` folder of the flow's build
-folder (``build/flow/views``), and ``make check-views`` checks them. The router
-writes every view from the routed database, in one session for the abstract,
-the netlists and the constraints, and in one further session for each corner.
-The GDS is the merged layout of the final stage, copied unchanged. The files
-are listed below.
+``make views`` writes the views, and ``make check-views`` checks them. The
+make variable ``VIEWS_SOURCE`` selects the source. Its default is ``eco`` as
+soon as the ECO database exists, and ``frozen`` before. The sources are listed
+below.
+
+==========  ==========================  ==========================  ==================================
+Source      Database                    Liberty                     Extraction rules
+==========  ==========================  ==========================  ==================================
+``eco``     ECO database                the kit update's, without   the kit update's, with M2 to M5
+                                        the banned cells            capacitance raised by 10%
+``frozen``  frozen routed design        the installed kit's         the installed kit's
+==========  ==========================  ==========================  ==================================
+
+The views go to ``build/views/eco`` or ``build/views/frozen``, or to the
+folder that ``VIEWS_OUT`` names. The router writes every view from the routed
+database, in one session for the abstract, the netlists and the constraints,
+and in one further session for each corner. The GDS is the merged layout of
+the database, copied unchanged, and the pin order is read from the DEF written
+with the database. The files are listed below.
 
 =========================  ==================  ====================================
 File                       Corner              Content
@@ -75,21 +96,30 @@ File                       Corner              Content
 ``spree_oc_SS.lib``        SS (0.63 V, 100 C)  timing model
 ``spree_oc_TT.lib``        TT (0.70 V, 25 C)   timing model
 ``spree_oc_FF.lib``        FF (0.77 V, 0 C)    timing model
+``spree_oc_pins.txt``      none                pin order
+``spree_oc_source.txt``    none                source, Liberty folder and the
+                                               sums of database, DEF, GDS and
+                                               extraction rules
 =========================  ==================  ====================================
 
 The constraints are written after the project's constraints of each mode have
 been read at SS, so each port budget names the register clock pin that the
 extracted clock tree gives as its reference. They keep the outside driver.
-The kit's extraction rules have a single interconnect corner, so the three
-SPEF files differ only in rounding. Each is the file that its corner's model
-was timed with.
+The extraction rules have a single interconnect corner, so the three SPEF files
+differ only in rounding. Each is the file that its corner's model was timed
+with.
 
 The check requires every file to be present and not empty. The netlist must
-have the ports of the RTL top, and the abstract and each timing model must
-have exactly the netlist's ports. The abstract must be the size of the die,
-and ``clk_core`` and ``clk_cfg`` must be clock pins of each model. The delay
-from ``clk_core`` to ``dispatch_valid`` must fall from SS to TT to FF, which
-fails a model that was written with several corners loaded.
+have the ports of the RTL top, and the abstract, each timing model and the pin
+order must have exactly the netlist's ports. The abstract must be the size of
+the die, its supply pins must be on M7, and each pin shape of the pin order
+must match the abstract's. ``clk_core`` and ``clk_cfg`` must be clock pins of
+each model, each model must carry its own corner's voltage, and the delay from
+``clk_core`` to ``dispatch_valid`` must fall from SS to TT to FF, which fails a
+model written with several corners loaded. Every pin must keep the side, order,
+layer and shape that it has in the frozen design. The source record must name
+the source that was asked for, and the files that it lists must still have
+their recorded sums, so a set built from an older database fails.
 
 3. Pin order
 ============
@@ -119,6 +149,23 @@ The north, south and west pins lie over the logic channel and between the west
 macros, where the top level can reach them on M5 and M6. The pin order is
 frozen with the floorplan and is not changed by the ECO.
 
+The pin order file has one row for each pin shape, 1,502 signal pins and the
+32 M7 supply straps. Its columns are listed below.
+
+=============  ================================================================
+Column         Content
+=============  ================================================================
+side           ``north``, ``east``, ``south`` or ``west`` for the edge that the
+               shape touches, ``supply`` for the M7 straps
+order          position on the side, counted from 1, west to east on the north
+               and south sides and on the straps, north to south on the east
+               and west sides
+pin            port name, bus bits as ``name[bit]``
+direction      ``input``, ``output`` or ``inout``
+layer          metal layer of the shape
+x0 y0 x1 y1    the shape's corners in um, from the die's lower left corner
+=============  ================================================================
+
 4. Clocking
 ===========
 
@@ -134,37 +181,86 @@ Clock          Period      Source and relation
                            register port crossing inside the block
 =============  ==========  ===================================================
 
+Each clock enters at one pin and has its own tree inside the block. The
+register file macros are clocked from an early tap of the ``clk_core`` tree,
+which lets their inputs meet the macros' hold time without delay buffers (the
+Spree-OC specification, Section 8). The clock arrival at the block's sinks,
+counted from the clock pin, is listed below for the frozen layout.
+
+======  ============  =========  ======  =========  =========  =========  ==========
+Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
+======  ============  =========  ======  =========  =========  =========  ==========
+SS      ``clk_core``  registers  12,940  309.3 ps   328.1 ps   342.1 ps   32.8 ps
+SS      ``clk_core``  macros     8       245.3 ps   252.1 ps   259.3 ps   14.0 ps
+SS      ``clk_cfg``   registers  31      39.6 ps    40.1 ps    40.4 ps    0.8 ps
+TT      ``clk_core``  registers  12,940  230.6 ps   243.7 ps   255.5 ps   24.9 ps
+TT      ``clk_core``  macros     8       184.3 ps   190.3 ps   196.9 ps   12.6 ps
+TT      ``clk_cfg``   registers  31      28.5 ps    29.0 ps    29.4 ps    0.8 ps
+FF      ``clk_core``  registers  12,940  185.4 ps   195.5 ps   205.9 ps   20.6 ps
+FF      ``clk_core``  macros     8       149.5 ps   154.9 ps   160.8 ps   11.3 ps
+FF      ``clk_cfg``   registers  31      22.4 ps    22.9 ps    23.3 ps    0.9 ps
+======  ============  =========  ======  =========  =========  =========  ==========
+
 The port budgets of the Spree-OC specification, Section 14, count from the
-mean clock arrival at the block's registers. The neighbours' budgets must be
-counted from the same point, and the top-level clock tree must deliver
-``clk_core`` to the block's clock pin with the insertion delay of the block's
-timing model taken into account. The clock uncertainty is 35 ps for setup and
-10 ps for hold. In scan shift both clocks run at 10 ns with ``scan_en`` high.
-Both clocks must run while their resets are asserted, because the flops
-reset synchronously.
+mean clock arrival at the block's registers. The top-level tree must reach the
+block's ``clk_core`` pin ahead of the neighbours' registers by the block's
+mean register latency at each corner (328 ps at SS, 244 ps at TT and 196 ps at
+FF), so that the block's registers are clocked together with the neighbours'
+registers that talk to it. The macros' tap arrives 76 ps ahead of the mean
+register at SS, 53 ps at TT and 41 ps at FF. It is internal to the block,
+needs no pin or balancing at the top, and must never be taken as the block's
+latency. A top balanced to the macros' arrival would clock its own launching
+registers that much early and miss hold at the block's inputs by far more than
+their slack (Section 8).
+
+``clk_cfg`` has a small tree of 31 registers and needs balancing only against
+the register-port requester. The clock uncertainty is 35 ps for setup and 10
+ps for hold. In scan shift both clocks run at 10 ns with ``scan_en`` high.
+Both clocks must run while their resets are asserted, because the flops reset
+synchronously.
 
 5. Power
 ========
 
-The supply pins are the block's M7 straps, vertical, 0.544 um wide, with one
-VDD and one VSS strap in each 10.8 um across the whole block. M8 and M9 belong to
-the chip. The chip's grid must connect to each M7 supply strap, from M8 straps
-that cross them.
+The supply pins are the block's M7 straps, listed below. M8 and M9 belong to
+the chip.
 
-The block is held to its own static drop of at most 3% of the supply on each
-rail, with all M7 supply pins held at the supply as the source and 3 mW added
-for each register file macro. That 3% is this block's share of the drop. The
-chip's drop, from its supply down to the block's M7 pins, including the drop
-along each M7 strap between the M8 straps that feed it, adds to it, and the
-chip must plan for the sum. The drop measured by the block's sign-off run,
-not only the limit, should be used when the shares are set. The signed-off
-layout (run 7 in runs/) dropped 0.85% (5.95 mV) at 58.6 mW of workload power.
-Because every M7 strap is taken as fed along its whole length, the figure
-leaves out the drop along M7 between the chip's M8 crossings, which belongs
-to the chip's share.
+======  =====  ======  =========  ============  ========  =================
+Net     Layer  Straps  Width      First strap   Pitch     Extent in y
+======  =====  ======  =========  ============  ========  =================
+VDD     M7     16      0.544 um   x = 3.608 um  10.8 um   1.071 to 251.649 um
+VSS     M7     16      0.544 um   x = 2.808 um  10.8 um   1.071 to 251.649 um
+======  =====  ======  =========  ============  ========  =================
 
-6. Resets
-=========
+The first strap column gives the left edge of the westernmost strap. The
+straps are vertical and run the height of the core. The chip's grid must
+connect to every M7 strap from M8 straps that cross it.
+
+The specification's static drop limit of 3% of the supply covers the whole
+path from the chip's supply to the cells, so it is shared between the levels.
+The block's share is its own drop, measured with all M7 supply pins held at
+the supply and 3 mW added for each register file macro. The signed-off frozen
+layout dropped 0.85% (5.95 mV at 0.70 V) at 58.6 mW of workload power. The
+chip's share is what remains, as listed below.
+
+=======================================  ===========  ==========
+Part of the drop                         Share        At 0.70 V
+=======================================  ===========  ==========
+Block, from the M7 pins to the cells     0.85%        5.95 mV
+Chip, from its supply to the M7 pins     2.15%        15.05 mV
+**Total, the specification's limit**     **3%**       **21 mV**
+=======================================  ===========  ==========
+
+The chip's share includes the drop along each M7 strap between the M8 straps
+that feed it, because the block's figure takes every M7 strap as fed along its
+whole length. The block's share will be renewed from the ECO database's
+sign-off run, and the chip's share is then 3% less that figure.
+
+6. Resets and the neighbours
+============================
+
+6.1 Reset pins
+--------------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
 Each is synchronized inside the block, and no reset synchronizer is needed at
@@ -178,49 +274,114 @@ Section 7.
 A core reset drops all instructions and writes in flight. ALU results are
 ignored during the reset and for 4 cycles after it, because only results of
 dropped instructions can arrive then. After the reset the scheduler restarts
-with nothing outstanding, and the load/store unit must first cancel or drain
-its loads (the Spree-OC interface specification, Section 5.3). A register port
-reset alone does not disturb the core.
+with nothing outstanding. A register port reset alone does not disturb the
+core.
 
-7. Obligations of the neighbours
-================================
+6.2 Rules of the neighbours
+---------------------------
 
-The block relies on the rules below, which the Spree-OC interface
-specification, Section 5, states in full.
+The block relies on the rules below, in operation and at a reset. The Spree-OC
+interface specification, Sections 5 and 7, states them in full.
 
-==================  ==========================================================
-Neighbour           Rule
-==================  ==========================================================
-Scheduler           No instruction is issued that reads or writes a register
-                    whose earlier write has not yet had its handshake at the
-                    ports. A breach corrupts only the registers involved.
-ALU                 Every dispatched instruction with ``dst_valid`` and
-                    ``dst_alu`` returns exactly one ``alu_wb_valid``, 4
-                    cycles after its dispatch handshake, with its warp,
-                    destination and mask, a zero mask included.
-Load/store unit     Every load dispatched before a core reset is cancelled or
-                    drained before the scheduler issues again.
-Register requester  The 4-phase handshake of the register port, with the
-                    address and data held from the request until the
-                    acknowledge. The requester is reset by ``rst_cfg_n``,
-                    drops ``cfg_req`` and ignores ``cfg_ack`` while in
-                    reset.
-==================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
 
-8. Scan
+   * - Neighbour
+     - In operation
+     - At a reset
+   * - Scheduler
+     - No instruction is issued that reads or writes a register whose earlier
+       write has not yet had its handshake at the ports. A breach corrupts
+       only the registers involved.
+     - After a core reset it restarts with nothing outstanding, and issues
+       nothing until the load/store unit has cancelled or drained its loads.
+   * - ALU
+     - Every dispatched instruction with ``dst_valid`` and ``dst_alu`` returns
+       exactly one ``alu_wb_valid``, 4 cycles after its dispatch handshake,
+       with its warp, destination and mask, a zero mask included. No other
+       result is given.
+     - The fixed latency brings every result that is still due when a core
+       reset begins into the window in which the block ignores the bus
+       (cycles A-1 to R+3 of the Spree-OC interface specification, Section
+       7.1). A missing result keeps its write credit until the next core
+       reset.
+   * - Load/store unit
+     - Each load is returned on the load port with its register and mask.
+       The block writes the returns in handshake order and does not match
+       them with dispatched instructions.
+     - Every load dispatched before a core reset is cancelled, or drained on
+       the load port, before the scheduler issues again.
+   * - Register requester
+     - The 4-phase handshake of the register port, with the address and data
+       held from the request until the acknowledge.
+     - It is reset by ``rst_cfg_n``, drops ``cfg_req`` and ignores ``cfg_ack``
+       while in reset.
+   * - Reset source
+     - Both clocks run.
+     - Each reset is held low for 3 rising edges of every clock that it is
+       synchronized to, with those clocks running.
+
+7. Outputs
+==========
+
+Every functional output is driven from a flop, and the output budgets of the
+Spree-OC specification, Section 14, leave the rest of each cycle to the top.
+Each output has a minimum delay of 0, so the top's hold at its own capturing
+registers rests on the block's clock-to-output and the top's wire, which the
+Liberty models give.
+
+8. Hold at the inputs
+=====================
+
+The port budgets give every input a minimum delay of 0, counted from the mean
+register clock arrival of Section 4. The top must meet that at every corner,
+so no input may change before the mean clock arrival at the block's registers.
+The worst hold slack of the block's input paths at FF, on top of that minimum,
+is listed below for each input group. It is the block's margin for the
+difference between the top's timing and the block's own, and it is not there
+for the top to spend. A top timed with the Liberty models sees the same checks
+as hold constraints on the input pins, against ``clk_core`` or ``clk_cfg`` at
+the pin.
+
+==================  ===========  ==============  ===================
+Inputs              Clock        Slack at FF     Worst port
+==================  ===========  ==============  ===================
+``issue_*``         clk_core     +14.8 ps        ``issue_src_index``
+``alu_wb_*``        clk_core     +9.3 ps         ``alu_wb_data``
+``load_*``          clk_core     +5.5 ps         ``load_mask``,
+                                                 ``load_bank``
+``dispatch_ready``  clk_core     +27.4 ps        ``dispatch_ready``
+``cfg_*``           clk_cfg      +13.1 ps        ``cfg_addr``
+``scan_in``         both         +8.3 ps         ``scan_in[7]``
+==================  ===========  ==============  ===================
+
+The figures are from the frozen layout's sign-off run, in the ``func`` mode
+and for ``scan_in`` in the ``shift`` mode. The ECO is to raise every input to
+a hold slack of 10 ps or more at FF, and the table will be renewed from the ECO
+database's sign-off run. The inputs have more slack at TT and SS (the load
+port, the worst, has 14.0 ps and 29.3 ps). The resets have no hold check,
+because they are asynchronous and synchronized inside the block, and
+``scan_en`` is held constant in both modes.
+
+9. Scan
 =======
 
 The block has full scan in 9 chains. Chains 0 to 7 are on ``clk_core`` and
 chain 8 on ``clk_cfg``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en``
 selects shift for all chains and opens all clock gates. It must be 0 in
 functional mode, where ``scan_in`` is not used. The chains shift at 100 MHz.
-In the layout run recorded in runs/, chains 0 to 7 hold 1,617 or 1,618 flops
-each and chain 8 holds 31, so a full load takes 1,618 shift cycles. The
-delivered netlist gives the final lengths. The register file macros are not on
-the chains.
+In the frozen layout, chains 0 to 7 hold 1,617 or 1,618 flops each and chain
+8 holds 31, so a full load takes 1,618 shift cycles. The delivered netlist
+gives the final lengths. The register file macros are not on the chains.
 
-9. Kit update
-=============
+``scan_en`` is held constant in both modes of the block's constraints, so its
+change is not timed. The top must switch it while both clocks are stopped. Each
+``scan_out`` is driven by the last flop of its chain, and each ``scan_in``
+needs the minimum delay of Section 8 in shift mode.
+
+10. Kit update
+==============
 
 After the first sign-off, the foundry's late kit update bans every SLVT flop
 and latch and the lowest drive of each AOI and OAI family, and raises the wire
@@ -232,11 +393,12 @@ instances.
 The ECO delivers:
 
 * the views of Section 2, rebuilt from the ECO database, with the timing
-  model and SPEF on the raised capacitance
-* the LEF abstract and pin order, unchanged from the frozen design
+  models and SPEF on the kit update's Liberty and raised capacitance
+* the LEF abstract and pin order, with every pin where the frozen design has
+  it, which ``make check-views`` compares
 * the count of banned cells, which must be zero
 * the share of changed instances, at most 4%
-* the sign-off report of the ECO database, at both corners and in both modes
+* the sign-off report of the ECO database, at every corner and in both modes
 
 The frozen flow already keeps the banned cells out (the Spree-OC
 specification, Section 15), so the ECO is expected to change cells only for

@@ -75,32 +75,3 @@ check-floorplan-cases:
 
 early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-VIEWS_DIR    := $(FLOW_BUILD)/views
-VIEW_CORNERS := SS TT FF
-VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v _pg.v _func.sdc _shift.sdc \
-                    $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
-INPUTS_views := flow/settings.tcl flow/views.tcl $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc \
-                $(FLOW_BUILD)/final/$(DESIGN).odb
-
-.PHONY: views check-views check-views-cases
-
-views: $(VIEW_FILES)
-
-$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-check-views: views
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_BUILD)/final/$(DESIGN).def --rtl $(FLOW_RTL)/$(DESIGN).sv
-
-# The check must pass the good set and fail the set whose corners share the
-# slow delays and the one whose abstract lacks a pin.
-check-views-cases:
-	python3 scripts/check_views.py tests/cases/views/good --def tests/cases/views/die.def
-	! python3 scripts/check_views.py tests/cases/views/bad_corners --def tests/cases/views/die.def
-	! python3 scripts/check_views.py tests/cases/views/bad_pin --def tests/cases/views/die.def

@@ -5,13 +5,18 @@
 # ==============================================================================
 
 import argparse
+import hashlib
 import mmap
 import os
 import re
 import struct
 import sys
 
+from pin_order import SIDES, read_pin_order
+
 CORNERS = ("SS", "TT", "FF")
+VOLTAGES = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
+SOURCES = ("eco", "frozen")
 MODES = ("func", "shift")
 CLOCKS = ("clk_core", "clk_cfg")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -111,12 +116,13 @@ def read_die(path):
 
 
 def read_lef(path, design):
-    """Size, pins {name: (direction, use, layers)} and obstructed layers of the macro."""
+    """Size, pins {name: (direction, use, layers, shapes)} and obstructed layers of the macro."""
     macro = None
     size = None
     pins = {}
     obstructed = set()
     pin = None
+    layer = None
     in_obs = False
     with open(path) as file:
         for line in file:
@@ -131,7 +137,7 @@ def read_lef(path, design):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = ["", "SIGNAL", set()]
+                pins[pin] = ["", "SIGNAL", set(), set()]
             elif words[0] == "OBS":
                 in_obs = True
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -143,12 +149,22 @@ def read_lef(path, design):
             elif words[0] == "USE" and pin:
                 pins[pin][1] = words[1]
             elif words[0] == "LAYER" and pin:
-                pins[pin][2].add(words[1])
+                layer = words[1]
+                pins[pin][2].add(layer)
+            elif words[0] == "RECT" and pin:
+                values = [word.rstrip(";") for word in words[1:] if word != ";"]
+                if values[0] == "MASK":
+                    values = values[2:]
+                pins[pin][3].add((layer, rounded(values[:4])))
             elif words[0] == "LAYER" and in_obs:
                 obstructed.add(words[1])
     if macro is None or size is None:
         raise ValueError("%s: no macro %s with a size" % (path, design))
     return size, pins, obstructed
+
+
+def rounded(values):
+    return tuple(round(float(value), 4) for value in values)
 
 
 def gds_has_structure(path, design):
@@ -274,6 +290,7 @@ def check_files(views, design, failures):
     names += ["%s_%s.spef" % (design, corner) for corner in CORNERS]
     names += ["%s_%s.lib" % (design, corner) for corner in CORNERS]
     names += ["%s_%s.sdc" % (design, mode) for mode in MODES]
+    names += [design + "_pins.txt", design + "_source.txt"]
     present = True
     for name in names:
         path = os.path.join(views, name)
@@ -318,6 +335,7 @@ def check_lef(views, design, die, ports, failures):
                            " ".join(sorted(pins[supply][2])), use, SUPPLY_LAYER))
     missing = [layer for layer in OBSTRUCTED if layer not in obstructed]
     failures.check(not missing, "%s: no obstruction on %s" % (name, " ".join(missing)))
+    return pins
 
 
 def check_liberty(views, design, ports, failures):
@@ -327,6 +345,9 @@ def check_liberty(views, design, ports, failures):
         library, cell = liberty_cell(read_liberty(os.path.join(views, name)), design)
         if not failures.check(cell is not None, "%s: no cell %s" % (name, design)):
             continue
+        voltage = library.attributes.get("nom_voltage")
+        failures.check(voltage is not None and abs(float(voltage) - VOLTAGES[corner]) < 0.005,
+                       "%s: nominal voltage %s, not the %s corner's %.2f V" % (name, voltage, corner, VOLTAGES[corner]))
         pins = liberty_pins(library, cell)
         difference = missing_and_extra(ports, pins)
         failures.check(not difference, "%s: pins against the netlist ports: %s" % (name, difference))
@@ -345,12 +366,95 @@ def check_liberty(views, design, ports, failures):
                        % (PROBE_OUTPUT, ", ".join("%s %.1f" % (c, delays[c]) for c in CORNERS)))
 
 
+def place_text(row):
+    side, order, _, layer, box = row
+    return "%s %d %s at %s" % (side, order, layer, " ".join("%.3f" % value for value in box))
+
+
+def check_pin_order(views, design, die, lef_pins, ports, failures):
+    name = design + "_pins.txt"
+    order_die, rows = read_pin_order(os.path.join(views, name))
+    if die:
+        size = (order_die[2] - order_die[0], order_die[3] - order_die[1])
+        failures.check(all(abs(a - b) < 0.0005 for a, b in zip(size, die)),
+                       "%s: die %.3f x %.3f, the layout's %.3f x %.3f" % (name, size[0], size[1], die[0], die[1]))
+    shapes = {}
+    off_edge = []
+    for (pin, _), (side, _, _, layer, box) in rows.items():
+        shapes.setdefault(pin, set()).add((layer, rounded(box)))
+        if side not in SIDES and not (side == "supply" and pin in SUPPLIES):
+            off_edge.append(pin)
+    failures.check(not off_edge, "%s: %d pins on no side of the die (%s)" % (name, len(off_edge), ", ".join(off_edge[:5])))
+    signals = [pin for pin in shapes if pin not in SUPPLIES]
+    difference = missing_and_extra(ports, signals)
+    failures.check(not difference, "%s: pins against the netlist ports: %s" % (name, difference))
+    missing = [supply for supply in SUPPLIES if supply not in shapes]
+    failures.check(not missing, "%s: no straps of %s" % (name, " ".join(missing)))
+
+    # Every shape must be where the abstract has it.
+    differing = sorted(pin for pin, values in lef_pins.items() if pin in shapes and shapes[pin] != values[3])
+    failures.check(not differing, "%s: %d pins differ from the abstract (%s)"
+                   % (name, len(differing), ", ".join(differing[:5])))
+    return rows
+
+
+def check_frozen_pins(name, rows, frozen_path, failures):
+    _, frozen = read_pin_order(frozen_path)
+    moved = [key for key in sorted(frozen) if key in rows and rows[key] != frozen[key]]
+    missing = [key for key in sorted(frozen) if key not in rows]
+    added = [key for key in sorted(rows) if key not in frozen]
+    details = "; ".join("%s shape %d is %s, was %s" % (pin, shape + 1, place_text(rows[(pin, shape)]),
+                                                        place_text(frozen[(pin, shape)]))
+                        for pin, shape in moved[:3])
+    failures.check(not moved, "%s: %d pin shapes moved from the frozen design: %s" % (name, len(moved), details))
+    failures.check(not missing, "%s: %d pin shapes of the frozen design missing (%s)"
+                   % (name, len(missing), ", ".join(pin for pin, _ in missing[:5])))
+    failures.check(not added, "%s: %d pin shapes not in the frozen design (%s)"
+                   % (name, len(added), ", ".join(pin for pin, _ in added[:5])))
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_source(views, design, expected, failures):
+    """The record names the source, and the files it was built from are unchanged."""
+    name = design + "_source.txt"
+    fields = {}
+    sums = []
+    with open(os.path.join(views, name)) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "sha256" and len(words) == 3:
+                sums.append((words[1], words[2]))
+            elif len(words) == 2 and words[0] not in fields:
+                fields[words[0]] = words[1]
+            else:
+                raise ValueError("%s: line %d is not read" % (name, number))
+    source = fields.get("source")
+    failures.check(source in SOURCES, "%s: source %s, not one of %s" % (name, source, ", ".join(SOURCES)))
+    if expected:
+        failures.check(source == expected, "%s: source %s, where %s was asked for" % (name, source, expected))
+    failures.check(len(sums) >= 2, "%s: no sums of the database and rules" % name)
+    for digest, path in sums:
+        if failures.check(os.path.isfile(path), "%s: %s is gone" % (name, path)):
+            failures.check(sha256(path) == digest, "%s: %s has changed since the views were built" % (name, path))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of a block")
     parser.add_argument("views", help="folder of the views")
     parser.add_argument("--design", default="spree_oc")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die size")
     parser.add_argument("--rtl", help="RTL file of the top, whose ports the netlist must have")
+    parser.add_argument("--frozen-pins", help="pin order of the frozen design, which every pin must keep")
+    parser.add_argument("--source", choices=SOURCES, help="source that the views must have been built from")
     args = parser.parse_args()
 
     failures = Failures()
@@ -369,9 +473,14 @@ def main():
                     failures.check(rtl_ports[pin] == ports[pin], "%s.v: port %s is %s, in the RTL %s"
                                    % (args.design, pin, ports[pin], rtl_ports[pin]))
             check_text_views(args.views, args.design, failures)
-            check_lef(args.views, args.design, read_die(args.def_file), ports, failures)
+            die = read_die(args.def_file)
+            lef_pins = check_lef(args.views, args.design, die, ports, failures)
             check_liberty(args.views, args.design, ports, failures)
-            print("%d ports" % len(ports))
+            rows = check_pin_order(args.views, args.design, die, lef_pins, ports, failures)
+            if args.frozen_pins:
+                check_frozen_pins(args.design + "_pins.txt", rows, args.frozen_pins, failures)
+            check_source(args.views, args.design, args.source, failures)
+            print("%d ports, %d pin shapes" % (len(ports), len(rows)))
     except (OSError, ValueError) as error:
         failures.check(False, str(error))
 
