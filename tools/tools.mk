@@ -35,8 +35,11 @@ $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha256
 $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_logged,$(LAYOUT) flow/route.tcl,$(FLOW_BUILD)/route/route.log)
 
+$(FLOW_BUILD)/droute/$(DESIGN).odb: $(FLOW_BUILD)/droute/inputs.sha256
+	$(call run_logged,$(LAYOUT) flow/finish.tcl,$(FLOW_BUILD)/droute/finish.log)
+
 $(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_logged,$(LAYOUT) flow/finish.tcl,$(FLOW_BUILD)/final/finish.log)
+	$(call run_logged,$(LAYOUT) flow/hold_fix.tcl,$(FLOW_BUILD)/final/hold_fix.log)
 
 $(FLOW_BUILD)/reports/%.txt: $(FLOW_BUILD)/%/$(DESIGN).odb flow/report.tcl
 	$(call run_logged,FLOW_STAGE=$* $(LAYOUT) flow/report.tcl,$(FLOW_BUILD)/reports/$*.log)
