@@ -1,6 +1,6 @@
 # ==============================================================================
 # finish.tcl
-# Fill, detailed routing and the final database
+# Fill and detailed routing
 # ==============================================================================
 
 source flow/settings.tcl
@@ -15,7 +15,7 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set out_dir $build_dir/final
+set out_dir $build_dir/droute
 file mkdir $out_dir
 
 # ------------------------------------------------------------------------------

@@ -24,7 +24,8 @@ INPUTS_scan      := $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DE
 INPUTS_place     := $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
 INPUTS_cts       := $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(MODE_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
 INPUTS_route     := $(FLOW_BASE) flow/route.tcl $(MODE_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
-INPUTS_final     := $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
+INPUTS_droute    := $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
+INPUTS_final     := $(FLOW_BASE) flow/hold_fix.tcl $(MODE_SDC) $(FLOW_BUILD)/droute/$(DESIGN).odb
 
 # A stage reruns when the content of its inputs changes, not their dates: the
 # hash file is rewritten only when the sums differ. A failed step leaves no
@@ -42,7 +43,7 @@ FORCE:
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan scan place cts route finish check-floorplan check-floorplan-cases early
+.PHONY: synth floorplan scan place cts route droute finish check-floorplan check-floorplan-cases early
 
 synth:     $(FLOW_BUILD)/synth/$(DESIGN).v
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
@@ -50,6 +51,7 @@ scan:      $(FLOW_BUILD)/scan/$(DESIGN).odb
 place:     $(FLOW_BUILD)/reports/place.txt $(FLOW_BUILD)/place.png
 cts:       $(FLOW_BUILD)/reports/cts.txt
 route:     $(FLOW_BUILD)/reports/route.txt
+droute:    $(FLOW_BUILD)/droute/$(DESIGN).odb
 finish:    $(FLOW_BUILD)/reports/final.txt $(FLOW_BUILD)/final/$(DESIGN).gds
 
 # ------------------------------------------------------------------------------

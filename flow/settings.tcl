@@ -166,6 +166,13 @@ set macro_delay_cell BUFx2_ASAP7_75t_L
 # sign-off's own extraction took 6.5 ps from the slack at global routing.
 set hold_margin      10
 
+# The routed layout is timed on extracted wires, and each endpoint below these
+# targets at FF gets a delay cell ahead of it, if its setup slack at SS allows.
+set hold_fix_target      12
+set hold_fix_port_target 15
+set hold_fix_setup_guard 50
+set hold_fix_cell        HB1xp67_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Detailed routing and fill
 # ------------------------------------------------------------------------------
