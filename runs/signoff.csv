@@ -1,16 +1,16 @@
 name,figure,value
 spree_oc,bench_dispatch_ipc,0.7478
 spree_oc,bench_uncontended_latency_cycles,6
-spree_oc,cell_area_um2,8683.02
+spree_oc,cell_area_um2,8716.49
 spree_oc,core_area_um2,41862.6
 spree_oc,die_area_um2,42769.3
 spree_oc,excepted_endpoints,322
 spree_oc,exceptions,16
-spree_oc,hold_slack_ns,0.005482
+spree_oc,hold_slack_ns,0.010167
 spree_oc,max_delays_ns,11.25
 spree_oc,period_ns,1.25
-spree_oc,power_mw,58.5885
-spree_oc,setup_slack_ns,0.152544
+spree_oc,power_mw,58.6127
+spree_oc,setup_slack_ns,0.152883
 spree_oc,synth_cells,50325
 spree_oc,timed_endpoints,57860
-spree_oc,wire_length_um,798986
+spree_oc,wire_length_um,799654
