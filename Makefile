@@ -82,7 +82,7 @@ ci:
 SIGNOFF_OUT := build/signoff/full
 CLOCK_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-run clock-report
+.PHONY: signoff signoff-run clock-report margins
 signoff: finish
 	$(MAKE) signoff-run
 	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed
@@ -99,3 +99,7 @@ clock-report:
 	    || { tail -5 build/clocks/$$corner.log; exit 1; }; \
 	done
 	@cat build/clocks/SS.txt; tail -n +2 -q build/clocks/TT.txt build/clocks/FF.txt
+
+# Worst setup and hold of each path class, read from the whole run's reports
+margins:
+	python3 scripts/margins_by_class.py $(SIGNOFF_OUT)

@@ -344,25 +344,25 @@ for the top to spend. A top timed with the Liberty models sees the same checks
 as hold constraints on the input pins, against ``clk_core`` or ``clk_cfg`` at
 the pin.
 
-==================  ===========  ==============  ===================
+==================  ===========  ==============  =========================
 Inputs              Clock        Slack at FF     Worst port
-==================  ===========  ==============  ===================
-``issue_*``         clk_core     +14.8 ps        ``issue_src_index``
-``alu_wb_*``        clk_core     +9.3 ps         ``alu_wb_data``
-``load_*``          clk_core     +5.5 ps         ``load_mask``,
-                                                 ``load_bank``
-``dispatch_ready``  clk_core     +27.4 ps        ``dispatch_ready``
-``cfg_*``           clk_cfg      +13.1 ps        ``cfg_addr``
-``scan_in``         both         +8.3 ps         ``scan_in[7]``
-==================  ===========  ==============  ===================
+==================  ===========  ==============  =========================
+``issue_*``         clk_core     +15.0 ps        ``issue_src_index[8]``
+``alu_wb_*``        clk_core     +13.4 ps        ``alu_wb_data[232]``
+``load_*``          clk_core     +14.0 ps        ``load_index[0]``
+``dispatch_ready``  clk_core     +27.5 ps        ``dispatch_ready``
+``cfg_*``           clk_cfg      +16.5 ps        ``cfg_req``
+``scan_in``         both         +17.5 ps        ``scan_in[1]``
+==================  ===========  ==============  =========================
 
-The figures are from the frozen layout's sign-off run, in the ``func`` mode
-and for ``scan_in`` in the ``shift`` mode. The ECO is to raise every input to
-a hold slack of 10 ps or more at FF, and the table will be renewed from the ECO
-database's sign-off run. The inputs have more slack at TT and SS (the load
-port, the worst, has 14.0 ps and 29.3 ps). The resets have no hold check,
-because they are asynchronous and synchronized inside the block, and
-``scan_en`` is held constant in both modes.
+The figures are from the sign-off run of the frozen layout (run 9 of the run
+records), in the ``func`` mode and for ``scan_in`` in the ``shift`` mode. The
+hold repair after routing gives every input path at least 15 ps in the
+router's own timing, and sign-off reads them up to 3.5 ps lower. The inputs
+have more slack at TT and SS (the worst input has 21.9 ps at TT and 32.4 ps
+at SS). The resets have no hold check, because they are asynchronous and
+synchronized inside the block, and ``scan_en`` is held constant in both
+modes.
 
 9. Scan
 =======

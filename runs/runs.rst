@@ -23,8 +23,8 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 5     RTL of 17:30, final flow    detailed     +203 (1)  0         +5.5       0         0      8,605      60,357  ``05_first_routed.rst``
 6     scan_en tree, port buffers  sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``06_scan_enable_and_ports.rst``
 7     whole sign-off              sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``07_signoff.rst``
-8     margins by class, run 7     sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``08_margins.rst``
 9     hold repair after routing   sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``09_hold_repair.rst``
+10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``10_margins.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
