@@ -692,6 +692,19 @@ to 67 ps of the early macro clock (Section 8). Setup is checked at SS (0.63 V,
 and uncertainty, must be within about 5% of the period (62.5 ps) before
 routing starts. The first placement measures both paths.
 
+14.3 Hold
+---------
+
+Hold is repaired twice. The clock-tree and global-routing stages keep a
+margin of 10 ps on estimated wires. After detailed routing, the routed layout
+is extracted and timed in both modes at FF, and every endpoint below 12 ps
+gets a delay cell ahead of it, or below 15 ps where the path starts at an
+input port, as long as its setup slack at SS stays at 50 ps or more. The
+targets sit above the 10 ps kept at sign-off by the largest difference seen
+between the router's timing and sign-off's: 1.8 ps on scan-in links and
+3.5 ps on input paths, whose budgets count from the mean clock arrival that
+each timer takes from its own wires.
+
 15. Kit-update readiness
 ========================
 
