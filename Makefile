@@ -15,6 +15,8 @@ include flow/views.mk
 include tools/views.mk
 include model/model.mk
 include tools/checks.mk
+include tools/eco.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -67,7 +69,8 @@ check-placed-cases:
 # The flow runs through global placement, then the placed netlist is proved
 # equal to the RTL and the placed layout is held to the floorplan targets.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
-            check-floorplan-cases early equivalence scan-shift
+            check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
+            eco-check-cases
 
 .PHONY: ci
 ci:
@@ -77,18 +80,25 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole run judges the routed layout of build/flow; the project's own
-# checks then cover what it does not measure.
-SIGNOFF_OUT := build/signoff/full
-CLOCK_CORNERS := SS TT FF
+# The whole run judges the routed layout of build/flow, then the ECO applies
+# the kit update to it and its own whole run judges the ECO database. The
+# project's own checks then cover what sign-off does not measure, on both.
+SIGNOFF_OUT     := build/signoff/full
+ECO_SIGNOFF_RUN := build/signoff/eco
+CLOCK_CORNERS   := SS TT FF
 
-.PHONY: signoff signoff-run clock-report margins
+.PHONY: signoff signoff-run eco-signoff-run clock-report margins
 signoff: finish
 	$(MAKE) signoff-run
-	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed
+	$(MAKE) eco
+	$(MAKE) eco-signoff-run
+	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed eco-checks check-views
 
 signoff-run:
 	$(SIGNOFF) -j 10 --out $(SIGNOFF_OUT)
+
+eco-signoff-run:
+	signoff run signoff/$(DESIGN)_eco.toml -j 10 --out $(ECO_SIGNOFF_RUN)
 
 clock-report:
 	@mkdir -p build/clocks

@@ -7,7 +7,7 @@
 # Source
 # ------------------------------------------------------------------------------
 
-VIEWS_ECO_DIR ?= build/eco/final
+VIEWS_ECO_DIR ?= build/eco
 VIEWS_KIT_DIR ?= build/kit
 
 # The ECO database is the one handed off once it exists. VIEWS_SOURCE=frozen
