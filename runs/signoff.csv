@@ -14,3 +14,19 @@ spree_oc,setup_slack_ns,0.152883
 spree_oc,synth_cells,50325
 spree_oc,timed_endpoints,57860
 spree_oc,wire_length_um,799654
+spree_oc_eco,bench_dispatch_ipc,0.7478
+spree_oc_eco,bench_uncontended_latency_cycles,6
+spree_oc_eco,cell_area_um2,8716.49
+spree_oc_eco,core_area_um2,41862.6
+spree_oc_eco,die_area_um2,42769.3
+spree_oc_eco,eco_changed_pct,0
+spree_oc_eco,excepted_endpoints,322
+spree_oc_eco,exceptions,16
+spree_oc_eco,hold_slack_ns,0.010354
+spree_oc_eco,max_delays_ns,11.25
+spree_oc_eco,period_ns,1.25
+spree_oc_eco,power_mw,58.9574
+spree_oc_eco,setup_slack_ns,0.151177
+spree_oc_eco,synth_cells,50325
+spree_oc_eco,timed_endpoints,57860
+spree_oc_eco,wire_length_um,799654
