@@ -66,6 +66,18 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 
+# The routed picture of the README, runs/spree_oc_routed.png, is a copy of
+# the small one.
+.PHONY: picture
+picture: $(FLOW_BUILD)/final_small.png
+
+$(FLOW_BUILD)/final_small.png: $(FLOW_BUILD)/final.png
+	convert $< -resize 340x -colors 256 $@
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final/$(DESIGN).def FLOW_IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1
+
 check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --chains \
 	    --def $(FLOW_BUILD)/place/$(DESIGN).def --scan-def $(FLOW_BUILD)/scan/$(DESIGN).def

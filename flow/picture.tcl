@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Small picture of a placed stage
+# Small picture of a placed or routed stage
 # ==============================================================================
 
 source flow/settings.tcl

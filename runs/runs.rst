@@ -7,7 +7,8 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+stage it reached. Run 11 is timed with the kit update's Liberty and its 10%
+higher capacitance of M2 to M5. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -25,6 +26,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 7     whole sign-off              sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``07_signoff.rst``
 9     hold repair after routing   sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``09_hold_repair.rst``
 10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``10_margins.rst``
+11    kit-update ECO              sign-off     +151 (1)  0         +10.4      0         0      8,716      61,752  ``11_eco.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
