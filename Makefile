@@ -92,7 +92,12 @@ signoff: finish
 	$(MAKE) signoff-run
 	$(MAKE) eco
 	$(MAKE) eco-signoff-run
-	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed eco-checks check-views
+	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views
+
+# Scan shift through every chain of the ECO's routed netlist
+.PHONY: scan-shift-eco
+scan-shift-eco: eco
+	$(MAKE) scan-shift-routed ROUTED_DEF=$(ECO_BUILD)/$(DESIGN).def VERIF_BUILD=build/verif/eco
 
 signoff-run:
 	$(SIGNOFF) -j 10 --out $(SIGNOFF_OUT)

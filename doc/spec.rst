@@ -914,7 +914,8 @@ testbench.
 ----------------------------
 
 The installed sign-off command judges the function, logic, timing, layout and
-decks of the routed block against the specification's limits. The block is a
+decks of the routed block against the specification's limits, once for the
+frozen database and once for the ECO database (Spree-OC Kit-Update ECO). The block is a
 single hardened level, so flat timing across levels does not apply to it.
 The project's own checks cover what sign-off does not measure. They are
 listed below, and each was seen to fail on a bad input.
@@ -934,8 +935,16 @@ Flow report                   no slew, load or port-buffer miss, SLVT share at
 Clock report                  insertion delay and skew of each clock over all
                               register and macro sinks at SS, TT and FF
 Four-state reset simulation   no control output unknown after reset
-Scan shift simulation         a pattern through each of the nine chains
-View check                    ports, size and corners of the hand-off views
+Scan shift simulation         a pattern through each of the nine chains, on the
+                              placed, the routed and the ECO netlist
+View check                    ports, size and corners of the hand-off views,
+                              their source, and every pin in its frozen place
+Kit update                    every table of the extraction rules read, and
+                              M2 to M5 found in them
+Banned-cell check             no cell of the kit update's banned classes in the
+                              ECO database
+Power-grid check              every supply wire and via of the frozen layout in
+                              the ECO database, and none added
 ============================  ==================================================
 
 17. Sizes and margins
