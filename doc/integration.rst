@@ -13,11 +13,12 @@ ports in the Spree-OC interface specification. These notes give what the
 integrator of the shader core needs in addition.
 
 The delivered database is the one after the foundry's kit update, applied as an
-ECO to the frozen routed design (Section 10). Its area, power, clock latency
-and drop figures are those of the sign-off run of that database and are taken
-from its report. The figures in these notes come from the sign-off run of the
-frozen layout (run 7 of the run records) and will be renewed from the ECO
-database's run. No figure in these notes replaces that report.
+ECO to the frozen routed design (Section 10). The ECO changed no instance, so
+the ECO database holds the frozen layout, timed with the kit update's Liberty
+and extraction rules. Its figures come from the whole sign-off run of the ECO
+database (run 11 of the run records), and the hold figures of Section 8 from
+that of the frozen layout (run 9), which differ from the ECO's by less than
+0.2 ps. No figure in these notes replaces the sign-off report.
 
 2. Hand-off views
 =================
@@ -185,29 +186,30 @@ Each clock enters at one pin and has its own tree inside the block. The
 register file macros are clocked from an early tap of the ``clk_core`` tree,
 which lets their inputs meet the macros' hold time without delay buffers (the
 Spree-OC specification, Section 8). The clock arrival at the block's sinks,
-counted from the clock pin, is listed below for the frozen layout.
+counted from the clock pin, is listed below for the ECO database, from the
+clock report on the parasitics of its sign-off run (run 11).
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  309.3 ps   328.1 ps   342.1 ps   32.8 ps
-SS      ``clk_core``  macros     8       245.3 ps   252.1 ps   259.3 ps   14.0 ps
-SS      ``clk_cfg``   registers  31      39.6 ps    40.1 ps    40.4 ps    0.8 ps
-TT      ``clk_core``  registers  12,940  230.6 ps   243.7 ps   255.5 ps   24.9 ps
-TT      ``clk_core``  macros     8       184.3 ps   190.3 ps   196.9 ps   12.6 ps
-TT      ``clk_cfg``   registers  31      28.5 ps    29.0 ps    29.4 ps    0.8 ps
-FF      ``clk_core``  registers  12,940  185.4 ps   195.5 ps   205.9 ps   20.6 ps
-FF      ``clk_core``  macros     8       149.5 ps   154.9 ps   160.8 ps   11.3 ps
-FF      ``clk_cfg``   registers  31      22.4 ps    22.9 ps    23.3 ps    0.9 ps
+SS      ``clk_core``  registers  12,940  311.0 ps   330.2 ps   344.1 ps   33.1 ps
+SS      ``clk_core``  macros     8       246.0 ps   252.9 ps   260.1 ps   14.0 ps
+SS      ``clk_cfg``   registers  31      39.9 ps    40.4 ps    40.7 ps    0.8 ps
+TT      ``clk_core``  registers  12,940  231.8 ps   245.1 ps   257.0 ps   25.2 ps
+TT      ``clk_core``  macros     8       184.8 ps   190.9 ps   197.6 ps   12.8 ps
+TT      ``clk_cfg``   registers  31      28.7 ps    29.2 ps    29.6 ps    0.8 ps
+FF      ``clk_core``  registers  12,940  186.3 ps   196.6 ps   207.1 ps   20.8 ps
+FF      ``clk_core``  macros     8       150.0 ps   155.4 ps   161.3 ps   11.4 ps
+FF      ``clk_cfg``   registers  31      22.5 ps    23.1 ps    23.4 ps    0.9 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The port budgets of the Spree-OC specification, Section 14, count from the
 mean clock arrival at the block's registers. The top-level tree must reach the
 block's ``clk_core`` pin ahead of the neighbours' registers by the block's
-mean register latency at each corner (328 ps at SS, 244 ps at TT and 196 ps at
+mean register latency at each corner (330 ps at SS, 245 ps at TT and 197 ps at
 FF), so that the block's registers are clocked together with the neighbours'
-registers that talk to it. The macros' tap arrives 76 ps ahead of the mean
-register at SS, 53 ps at TT and 41 ps at FF. It is internal to the block,
+registers that talk to it. The macros' tap arrives 77 ps ahead of the mean
+register at SS, 54 ps at TT and 41 ps at FF. It is internal to the block,
 needs no pin or balancing at the top, and must never be taken as the block's
 latency. A top balanced to the macros' arrival would clock its own launching
 registers that much early and miss hold at the block's inputs by far more than
@@ -239,22 +241,21 @@ connect to every M7 strap from M8 straps that cross it.
 The specification's static drop limit of 3% of the supply covers the whole
 path from the chip's supply to the cells, so it is shared between the levels.
 The block's share is its own drop, measured with all M7 supply pins held at
-the supply and 3 mW added for each register file macro. The signed-off frozen
-layout dropped 0.85% (5.95 mV at 0.70 V) at 58.6 mW of workload power. The
+the supply and 3 mW added for each register file macro. The signed-off ECO
+database dropped 0.86% (6.03 mV at 0.70 V) at 59.0 mW of workload power. The
 chip's share is what remains, as listed below.
 
 =======================================  ===========  ==========
 Part of the drop                         Share        At 0.70 V
 =======================================  ===========  ==========
-Block, from the M7 pins to the cells     0.85%        5.95 mV
-Chip, from its supply to the M7 pins     2.15%        15.05 mV
+Block, from the M7 pins to the cells     0.86%        6.03 mV
+Chip, from its supply to the M7 pins     2.14%        14.97 mV
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========
 
 The chip's share includes the drop along each M7 strap between the M8 straps
 that feed it, because the block's figure takes every M7 strap as fed along its
-whole length. The block's share will be renewed from the ECO database's
-sign-off run, and the chip's share is then 3% less that figure.
+whole length.
 
 6. Resets and the neighbours
 ============================

@@ -991,7 +991,7 @@ Collectors   Cells   Registers
 
 The synthesized logic is larger than the estimate. Synthesis of the finished
 RTL with the flow's settings gives 49,606 cells and 12,971 flops at five
-collectors. In the signed-off layout (run 7 in runs/), the routed block has 61,178 cells
+collectors. In the signed-off layout (run 9 in runs/), the routed block has 61,752 cells
 without taps, with scan flops, the clock trees and repair. That is above the
 specification's estimate of 50,000, which was low. Nothing was cut or added to
 reach the estimate.
