@@ -27,6 +27,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 9     hold repair after routing   sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``09_hold_repair.rst``
 10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``10_margins.rst``
 11    kit-update ECO              sign-off     +151 (1)  0         +10.4      0         0      8,716      61,752  ``11_eco.rst``
+12    release 1.0, both levels    sign-off     +151 (1)  0         +10.2      0         0      8,716      61,752  ``12_release.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.

@@ -54,6 +54,20 @@ reference model), and nothing was added or removed to move the count
 (`runs/01_trial_synthesis.rst`). The margins of every path class, and what
 limits each, are in `runs/10_margins.rst`.
 
+## Release
+
+Release 1.0 is commit `b862cb8`, tagged `v1.0` (`runs/12_release.rst`).
+On it, `signoff run --release` passed for both configurations
+(`signoff/spree_oc.toml`: 29 checks, `signoff/spree_oc_eco.toml`: 30 checks,
+every recorded figure within 2%). `make signoff` then ran on a fresh clone of
+that commit. It rebuilt both databases from the RTL in 57 minutes, both whole
+runs gave `SIGNOFF PASS`, and all seven of the project's own checks passed.
+Every figure in the table above came out the same, and the rebuilt frozen DEF
+equals the signed-off one byte for byte. The lock check had nothing to judge
+in the clone, which lies apart from the locked files. The protocol models
+(`make model`) were not run for the release. CI last passed on commit
+`8b8e39a` before the release and on this README's commit after it.
+
 ## State
 
 RTL freeze is at commit `2fa62ce`, with a die of 169.236 x 252.72 um and a
