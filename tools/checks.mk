@@ -88,3 +88,12 @@ PLACED_CHECK := laypnr -threads 4 -no_splash -exit scripts/check_placed.tcl
 # The router's timer gives the clock report within 0.1 ps of openroad's, which
 # sign-off uses (tools/README.rst, Section 3).
 CLOCK_REPORT := laypnr -threads 4 -no_splash -exit scripts/clock_report.tcl
+
+# ------------------------------------------------------------------------------
+# Margins by class
+# ------------------------------------------------------------------------------
+
+# scripts/margins_by_class.py re-times the endpoints that sign-off's path
+# reports leave out in the router's timer, one thread a session, from the same
+# DEF, SPEF and constraints as sign-off.
+MARGINS_TIMER := laypnr -threads 1 -no_splash -exit
