@@ -6,7 +6,7 @@
 # The frozen routed layout is read where the flow leaves it, and may be taken
 # from elsewhere (make eco ECO_START_DIR=...).
 ECO_START_DIR ?= $(FLOW_BUILD)/final
-ECO_KIT       ?= build/kit
+ECO_KIT       ?= $(KIT_BUILD)
 ECO_BUILD     ?= build/eco
 ECO_CASES     := tests/cases/eco
 KIT_PLATFORM  := $(FLOW_HOME)/platforms/asap7

@@ -12,7 +12,7 @@ set_thread_count $flow_threads
 read_db $build_dir/route/$design_top.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+source $rc_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set out_dir $build_dir/droute

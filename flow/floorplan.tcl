@@ -10,7 +10,7 @@ set_thread_count $flow_threads
 read_verilog $build_dir/synth/$design_top.v
 link_design $design_top
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source $rc_setup
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -9,23 +9,49 @@ FLOW_RTL   ?= rtl
 export FLOW_BUILD FLOW_HOME FLOW_RTL
 
 DESIGN     ?= spree_oc
+
+# The speed grade: 800 (MHz, the default) or 938, which is built on the kit
+# update in a build folder of its own (the Makefile's targets ending in -938).
+# Only the functional SDC and the kit differ between the grades.
+FLOW_GRADE ?= 800
+KIT_BUILD  ?= build/kit
+export FLOW_GRADE KIT_BUILD
+
+# Another grade takes its pins from the 800 MHz grade's floorplan, whose pin
+# order make writes into the grade's floorplan folder.
+PIN_REFERENCE_DEF ?= build/flow/floorplan/$(DESIGN).def
+
+ifeq ($(FLOW_GRADE),800)
 FUNC_SDC   := constraints/$(DESIGN)_func.sdc
+GRADE_KIT  :=
+GRADE_PINS :=
+else
+FUNC_SDC   := constraints/$(DESIGN)_$(FLOW_GRADE)_func.sdc
+GRADE_KIT   = $(KIT_FILES) $(KIT_BUILD)/inputs.sha256
+GRADE_PINS := $(FLOW_BUILD)/floorplan/pins_reference.txt
+
+$(GRADE_PINS): $(PIN_REFERENCE_DEF) scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< -o $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
 MODE_SDC   := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
-FLOW_BASE  := flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl
+FLOW_BASE   = flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl $(GRADE_KIT)
 
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-INPUTS_synth     := flow/settings.tcl flow/cell_rules.tcl tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(FLOW_RTL)/*.sv))
-INPUTS_floorplan := $(FLOW_BASE) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC) \
-                    $(FLOW_BUILD)/synth/$(DESIGN).v
-INPUTS_scan      := $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DESIGN).odb
-INPUTS_place     := $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
-INPUTS_cts       := $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(MODE_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
-INPUTS_route     := $(FLOW_BASE) flow/route.tcl $(MODE_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
-INPUTS_droute    := $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
-INPUTS_final     := $(FLOW_BASE) flow/hold_fix.tcl $(MODE_SDC) $(FLOW_BUILD)/droute/$(DESIGN).odb
+INPUTS_synth      = flow/settings.tcl flow/cell_rules.tcl tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
+                    $(GRADE_KIT)
+INPUTS_floorplan  = $(FLOW_BASE) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC) \
+                    $(FLOW_BUILD)/synth/$(DESIGN).v $(GRADE_PINS)
+INPUTS_scan       = $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+INPUTS_place      = $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
+INPUTS_cts        = $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(MODE_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
+INPUTS_route      = $(FLOW_BASE) flow/route.tcl $(MODE_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
+INPUTS_droute     = $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
+INPUTS_final      = $(FLOW_BASE) flow/hold_fix.tcl $(MODE_SDC) $(FLOW_BUILD)/droute/$(DESIGN).odb
 
 # A stage reruns when the content of its inputs changes, not their dates: the
 # hash file is rewritten only when the sums differ. A failed step leaves no

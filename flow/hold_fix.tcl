@@ -10,7 +10,7 @@ source flow/read_design.tcl
 set_thread_count $flow_threads
 
 read_db $build_dir/droute/$design_top.odb
-source $platform_dir/setRC.tcl
+source $rc_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 foreach {layer adjustment} $grt_layer_adjust { set_global_routing_layer_adjustment $layer $adjustment }
@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # read again once the wires are extracted.
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints
 
 # ------------------------------------------------------------------------------
@@ -130,7 +130,7 @@ detailed_route \
     -droute_time_limit    $route_time_limit \
     -verbose 1
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints
 report_worst_slack -max
 report_worst_slack -min

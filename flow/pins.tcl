@@ -34,6 +34,46 @@ foreach lower [lrange $west_boxes 0 end-1] upper [lrange $west_boxes 1 end] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Pins of a reference floorplan
+# ------------------------------------------------------------------------------
+
+# A grade with a pin reference takes every signal pin's layer and box from the
+# pin order of the 800 MHz grade's floorplan, so that both grades have the same
+# pins in the same places. Supply pins come from the grid.
+proc place_reference_pins {path} {
+    set tech  [[ord::get_db] getTech]
+    set file  [open $path]
+    set count 0
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" [string trim $line]] || [string trim $line] eq ""} { continue }
+        if {[llength $line] != 9} { error "pins: unparsed line in $path: $line" }
+        lassign $line side order name direction layer x0 y0 x1 y1
+        if {$side eq "supply"} { continue }
+        if {$side eq "none"} { error "pins: $name lies on no die edge in $path" }
+        set bterm [$::block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: $path names $name, which the netlist lacks" }
+        if {[llength [$bterm getBPins]] > 0} { error "pins: $path gives $name twice" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+            [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+        $bpin setPlacementStatus FIRM
+        incr count
+    }
+    close $file
+    foreach bterm [$::block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+        if {[llength [$bterm getBPins]] == 0} { error "pins: $path gives no place for [$bterm getName]" }
+    }
+    puts "pins: $count pins placed as in $path"
+}
+
+if {$pin_reference ne ""} {
+    place_reference_pins $pin_reference
+    return
+}
+
 proc ports {pattern} {
     set names {}
     foreach bterm [$::block getBTerms] {

@@ -9,7 +9,7 @@ set_thread_count $flow_threads
 
 read_db $build_dir/scan/$design_top.odb
 read_constraints
-source $platform_dir/setRC.tcl
+source $rc_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 foreach {layer adjustment} $grt_layer_adjust { set_global_routing_layer_adjustment $layer $adjustment }

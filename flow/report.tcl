@@ -14,11 +14,11 @@ source flow/read_design.tcl
 set_thread_count $flow_threads
 
 read_db $build_dir/$stage/$design_top.odb
-source $platform_dir/setRC.tcl
+source $rc_setup
 if {$clocked} { set ::clock_tree_built 1 }
 read_constraints
 switch $stage {
-    final   { extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules }
+    final   { extract_parasitics -for_timing -ext_model_file $rcx_rules }
     route   { estimate_parasitics -global_routing }
     default { estimate_parasitics -placement }
 }

@@ -32,6 +32,35 @@ set macro_master     fakeram7_64x256
 set macro_lef        $lef_dir/fakeram7_64x256.lef
 set macro_lib        $lib_dir/fakeram7_64x256.lib
 
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# FLOW_GRADE selects the grade: 800 (MHz, the default) or 938. The 800 MHz grade
+# is built on the kit as installed. The 938 grade is built on the kit update
+# from synthesis on: the update's Liberty, without the banned cells, and its
+# wire estimates and extraction rules with the raised capacitance of M2 to M5,
+# all written into KIT_BUILD by make kit-update. Both grades share everything
+# else here, the floorplan among it.
+set grade            [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "800"}]
+set kit_dir          [expr {[info exists ::env(KIT_BUILD)] ? $::env(KIT_BUILD) : "build/kit"}]
+set rc_setup         $platform_dir/setRC.tcl
+set rcx_rules        $platform_dir/rcx_patterns.rules
+set pin_reference    ""
+switch -- $grade {
+    800 {}
+    938 {
+        set lib_dir   $kit_dir/lib
+        set macro_lib $lib_dir/[file tail $macro_lib]
+        set rc_setup  $kit_dir/setRC.tcl
+        set rcx_rules $kit_dir/rcx_patterns.rules
+        # Every signal pin keeps its place in the 800 MHz grade's floorplan:
+        # make writes that floorplan's pin order here (scripts/pin_order.py).
+        set pin_reference $build_dir/floorplan/pins_reference.txt
+    }
+    default { error "settings: unknown speed grade '$grade'" }
+}
+
 # Liberty by corner. Flops, latches and clock gates come from LVT alone, so the
 # SLVT sequential libraries are never read. The RVT buffers only model the
 # drivers outside the ports. The macro's view goes last, because the first file
@@ -81,7 +110,8 @@ set tie_high         {TIEHIx1_ASAP7_75t_L H}
 
 set rtl_dir          [expr {[info exists ::env(FLOW_RTL)] ? $::env(FLOW_RTL) : "rtl"}]
 set rtl_files        [lsort [glob $rtl_dir/*.sv]]
-set func_sdc         constraints/spree_oc_func.sdc
+# Each grade's functional SDC is written from one template (scripts/gen_sdc.py).
+set func_sdc         [expr {$grade eq "800" ? "constraints/spree_oc_func.sdc" : "constraints/spree_oc_${grade}_func.sdc"}]
 set shift_sdc        constraints/spree_oc_shift.sdc
 
 # ------------------------------------------------------------------------------
