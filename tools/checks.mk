@@ -94,6 +94,8 @@ CLOCK_REPORT := laypnr -threads 4 -no_splash -exit scripts/clock_report.tcl
 # ------------------------------------------------------------------------------
 
 # scripts/margins_by_class.py re-times the endpoints that sign-off's path
-# reports leave out in the router's timer, one thread a session, from the same
-# DEF, SPEF and constraints as sign-off.
-MARGINS_TIMER := laypnr -threads 1 -no_splash -exit
+# reports leave out, one thread a session, from the same DEF, SPEF, libraries
+# and constraints as sign-off. It runs in openroad, sign-off's own timer: the
+# router's timer read a port path with a reference pin 16 ps below sign-off at
+# FF (tools/README.rst, Section 3), which the script stops on.
+MARGINS_TIMER := openroad -no_splash -threads 1 -exit
