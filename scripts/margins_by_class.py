@@ -7,6 +7,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -46,6 +47,15 @@ OTHER_RECORDS = {
     "reference", "width", "port", "macro_pin", "pad", "diode", "derived", "origin", "no_view", "warning",
     "included", "pin_latency",
 }
+
+# Warnings that a path report may hold between paths. At 1.066 ns the core
+# clock and the 10 ns register-port clock have no common period; every path
+# between them is bounded by its max_delay exception, so the warning leaves no
+# path untimed. Any other line between paths stops the script.
+KNOWN_WARNINGS = (
+    "[WARNING STA-1010] No common period was found between clocks clk_core and clk_cfg.",
+    "[WARNING STA-1010] No common period was found between clocks clk_cfg and clk_core.",
+)
 
 CHECK_LINES = ("library setup time", "library hold time", "output external delay", "max_delay", "min_delay")
 
@@ -275,6 +285,8 @@ def read_paths(path):
         elif state == "between":
             if stripped == "No paths found.":
                 raise ReadError("%s: no path found" % where)
+            if stripped in KNOWN_WARNINGS:
+                continue
             if stripped:
                 raise ReadError("%s: unparsed line between paths" % where)
         elif state in ("start", "end") and stripped.startswith("("):
@@ -409,7 +421,7 @@ def worst_by_class(rows, layout, port_clocks):
 # ------------------------------------------------------------------------------
 
 def retime_script(out, mode, corner, wanted, folder):
-    """Tcl for openroad that reports one worst path for each wanted selection."""
+    """Tcl for the timer that reports one worst path for each wanted selection."""
     timing = out / "timing" / mode / corner
     lines = [
         "source flow/settings.tcl",
@@ -418,12 +430,10 @@ def retime_script(out, mode, corner, wanted, folder):
         "foreach lef $cell_lefs { read_lef $lef }",
         "read_lef $macro_lef",
         "",
-        "# Sign-off reads its own copy of a library where it has one.",
-        "set signoff_libs {%s}" % (out / "liberty"),
-        "foreach lib [corner_libs %s] {" % corner,
-        "    if {[file exists $signoff_libs$lib]} { set lib $signoff_libs$lib }",
-        "    read_liberty $lib",
-        "}",
+        "# The libraries that sign-off read for this mode and corner, its own",
+        "# copies among them, as its timing script lists them",
+    ] + ["read_liberty {%s}" % lib for lib in signoff_libraries(timing / "sta.tcl")] + [
+        "",
         "read_def {%s}" % need(out / "layout" / "final.def"),
         "",
         "# The written constraints hold times in ns.",
@@ -442,12 +452,24 @@ def retime_script(out, mode, corner, wanted, folder):
     return "\n".join(lines) + "\n"
 
 
+def signoff_libraries(script):
+    """Liberty files of sign-off's timing script, in its order."""
+    text = need(script).read_text()
+    match = re.search(r"^set ::so::libs \[list ((?:\"[^\"]+\"\s*)+)\]$", text, re.M)
+    if not match:
+        raise ReadError("%s: no library list" % script)
+    libs = re.findall(r'"([^"]+)"', match.group(1))
+    for lib in libs:
+        need(Path(lib))
+    return libs
+
+
 def to_endpoint(end):
     kind = "get_ports" if instance_of(end) is None else "get_pins"
     return "-to [%s {%s}]" % (kind, end)
 
 
-def retime(out, mode, corner, wanted, build):
+def retime(timer, out, mode, corner, wanted, build):
     folder = (build / ("%s_%s" % (mode, corner))).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("path*.rpt"):
@@ -456,8 +478,7 @@ def retime(out, mode, corner, wanted, build):
     script.write_text(retime_script(out.resolve(), mode, corner, wanted, folder))
     log = folder / "retime.log"
     with open(log, "w") as file:
-        result = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
-                                stdout=file, stderr=subprocess.STDOUT)
+        result = subprocess.run(timer + [str(script)], stdout=file, stderr=subprocess.STDOUT)
     text = log.read_text()
     if result.returncode != 0 or not re.search(r"^retimed$", text, re.M) or re.search(r"^\[ERROR", text, re.M):
         raise ReadError("re-timing of %s %s failed, see %s" % (mode, corner, log))
@@ -549,7 +570,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path, help="out folder of a whole sign-off run")
     parser.add_argument("--build", type=Path, default=Path("build/margins"))
+    parser.add_argument("--timer", required=True,
+                        help="command line of the timer, which takes a Tcl script as its last word "
+                             "(tools/checks.mk gives it)")
     args = parser.parse_args()
+    timer = shlex.split(args.timer)
+    if not timer:
+        fail("--timer is empty")
     if not (Path("flow") / "settings.tcl").is_file():
         fail("run from the repository root")
     if "FLOW_HOME" not in os.environ:
@@ -601,7 +628,7 @@ def main():
             mode, corner = job
             keys = [key for key, _ in wanted[job]]
             selections = [(key[0], selection) for key, selection in wanted[job]]
-            paths = retime(args.out, mode, corner, selections, args.build)
+            paths = retime(timer, args.out, mode, corner, selections, args.build)
             for key, found in zip(keys, paths):
                 entry = results[job].get(key)
                 if entry is None:
