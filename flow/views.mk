@@ -12,19 +12,29 @@ VIEWS_KIT_DIR ?= build/kit
 
 # The ECO database is the one handed off once it exists. VIEWS_SOURCE=frozen
 # still builds the views of the frozen routed design, with the installed kit.
+# VIEWS_SOURCE=938 builds those of the 937.5 MHz grade's routed design, with
+# the kit update (make views-938). Its pins are held to the 800 MHz ECO
+# database's, as that database's whole sign-off run wrote it, so that nothing
+# here rebuilds the ECO in the grade's setting.
 VIEWS_SOURCE ?= $(if $(wildcard $(VIEWS_ECO_DIR)/$(DESIGN).odb),eco,frozen)
 
 ifeq ($(VIEWS_SOURCE),eco)
 VIEWS_DB_DIR  ?= $(VIEWS_ECO_DIR)
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
 VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEWS_SOURCE),938)
+VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
+VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
+VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+PINS_FROM     ?= build/signoff/eco/layout/final.def
 else ifeq ($(VIEWS_SOURCE),frozen)
 VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?=
 VIEWS_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else
-$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco or frozen)
+$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen or 938)
 endif
+PINS_FROM    ?= $(FLOW_BUILD)/final/$(DESIGN).def
 
 VIEWS_OUT    ?= build/views/$(VIEWS_SOURCE)
 VIEWS_WORK   := $(VIEWS_OUT)/work
@@ -60,7 +70,7 @@ $(VIEWS_OUT)/$(DESIGN)_pins.txt: $(VIEWS_DB_DIR)/$(DESIGN).def scripts/pin_order
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< -o $@
 
-$(FROZEN_PINS): $(FLOW_BUILD)/final/$(DESIGN).def scripts/pin_order.py
+$(FROZEN_PINS): $(PINS_FROM) scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< -o $@
 
