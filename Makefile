@@ -63,6 +63,41 @@ check-placed-cases:
 	done
 
 # ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# Every functional SDC is written from one template and one table; check-sdc
+# shows the committed files equal to what they give, and the 800 MHz grade's
+# commands equal to release 1.0's.
+.PHONY: sdc check-sdc check-sdc-cases
+sdc:
+	python3 scripts/gen_sdc.py
+
+check-sdc:
+	python3 scripts/gen_sdc.py --check
+
+# The check must fail a released file with one budget changed, and a table
+# whose 800 MHz row has a changed period.
+check-sdc-cases:
+	@mkdir -p build/checks
+	@python3 scripts/gen_sdc.py --check --released tests/cases/sdc/changed_budget.sdc > build/checks/sdc_budget.log; \
+	  if [ $$? -ne 1 ] || ! grep -q '^CHANGED.*changed_budget' build/checks/sdc_budget.log; then \
+	    cat build/checks/sdc_budget.log; echo "gen_sdc passed changed_budget.sdc"; exit 1; fi; \
+	  grep -m1 '^CHANGED' build/checks/sdc_budget.log
+	@python3 scripts/gen_sdc.py --check --table tests/cases/sdc/changed_period.tsv > build/checks/sdc_period.log; \
+	  if [ $$? -ne 1 ] || ! grep -q '^CHANGED.*release 1.0' build/checks/sdc_period.log; then \
+	    cat build/checks/sdc_period.log; echo "gen_sdc passed changed_period.tsv"; exit 1; fi; \
+	  grep -m1 '^CHANGED' build/checks/sdc_period.log
+
+# The 937.5 MHz grade: the flow's targets with -938 appended build it in its
+# own folder, on the kit update, with the pins of the 800 MHz floorplan.
+GRADE_938 := FLOW_GRADE=938 FLOW_BUILD=build/flow_938
+FLOW_938  := synth floorplan scan place cts route droute finish picture check-floorplan equivalence
+.PHONY: $(addsuffix -938,$(FLOW_938))
+$(addsuffix -938,$(FLOW_938)): kit-update floorplan
+	$(MAKE) $(patsubst %-938,%,$@) $(GRADE_938)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -70,7 +105,8 @@ check-placed-cases:
 # equal to the RTL and the placed layout is held to the floorplan targets.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
-            eco-check-cases
+            eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
+            check-floorplan-938
 
 .PHONY: ci
 ci:
@@ -83,16 +119,28 @@ ci:
 # The whole run judges the routed layout of build/flow, then the ECO applies
 # the kit update to it and its own whole run judges the ECO database. The
 # project's own checks then cover what sign-off does not measure, on both.
-SIGNOFF_OUT     := build/signoff/full
+SIGNOFF_OUT     ?= build/signoff/full
 ECO_SIGNOFF_RUN := build/signoff/eco
 CLOCK_CORNERS   := SS TT FF
+
+# The 937.5 MHz grade follows: its layout is built, judged by its own whole run
+# and by one against the 800 MHz limits, and its own checks run last. Every
+# whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
+# release bars.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    := clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views \
+                 check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938
 
 .PHONY: signoff signoff-run eco-signoff-run clock-report margins
 signoff: finish
 	$(MAKE) signoff-run
 	$(MAKE) eco
 	$(MAKE) eco-signoff-run
-	scripts/run_steps.sh clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views
+	$(MAKE) finish-938
+	$(MAKE) signoff-938-run
+	$(MAKE) signoff-938-800-run
+	scripts/run_steps.sh $(OWN_CHECKS) | tee build/own_checks.log
+	@! grep -q '^failed:' build/own_checks.log
 
 # Scan shift through every chain of the ECO's routed netlist
 .PHONY: scan-shift-eco
@@ -100,21 +148,109 @@ scan-shift-eco: eco
 	$(MAKE) scan-shift-routed ROUTED_DEF=$(ECO_BUILD)/$(DESIGN).def VERIF_BUILD=build/verif/eco
 
 signoff-run:
-	$(SIGNOFF) -j 10 --out $(SIGNOFF_OUT)
+	$(SIGNOFF) -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 eco-signoff-run:
-	signoff run signoff/$(DESIGN)_eco.toml -j 10 --out $(ECO_SIGNOFF_RUN)
+	signoff run signoff/$(DESIGN)_eco.toml -j 10 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN)
 
+CLOCKS_OUT ?= build/clocks
 clock-report:
-	@mkdir -p build/clocks
+	@mkdir -p $(CLOCKS_OUT)
 	@for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(SIGNOFF_OUT)/layout/final.def \
-	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_OUT=build/clocks/$$corner.txt \
-	  $(CLOCK_REPORT) > build/clocks/$$corner.log 2>&1 \
-	    || { tail -5 build/clocks/$$corner.log; exit 1; }; \
+	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_OUT=$(CLOCKS_OUT)/$$corner.txt \
+	  $(CLOCK_REPORT) > $(CLOCKS_OUT)/$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCKS_OUT)/$$corner.log; exit 1; }; \
 	done
-	@cat build/clocks/SS.txt; tail -n +2 -q build/clocks/TT.txt build/clocks/FF.txt
+	@cat $(CLOCKS_OUT)/SS.txt; tail -n +2 -q $(CLOCKS_OUT)/TT.txt $(CLOCKS_OUT)/FF.txt
 
 # Worst setup and hold of each path class, read from the whole run's reports
+MARGINS_OUT   ?= $(SIGNOFF_OUT)
+MARGINS_BUILD ?= build/margins
 margins:
-	python3 scripts/margins_by_class.py $(SIGNOFF_OUT)
+	python3 scripts/margins_by_class.py $(MARGINS_OUT) --build $(MARGINS_BUILD) --timer "$(MARGINS_TIMER)"
+
+# ------------------------------------------------------------------------------
+# Sign-off of the 937.5 MHz grade
+# ------------------------------------------------------------------------------
+
+FLOW_938_BUILD   := build/flow_938
+SIGNOFF_938_OUT  := build/signoff/938
+SIGNOFF_938_800  := build/signoff/938_at_800
+BASELINE_938_OUT := build/signoff/baseline_938
+SLVT_LEFS         = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lef]' | tclsh)
+
+.PHONY: signoff-938-run signoff-938-800-run baseline-938 margins-938 check-outline-938 slvt-share \
+        check-slvt-cases check-outline-cases clock-report-938 scan-shift-938 views-938 check-views-938
+
+signoff-938-run:
+	signoff run signoff/$(DESIGN)_938.toml -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_938_OUT)
+
+signoff-938-800-run:
+	signoff run signoff/$(DESIGN)_938_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_938_800)
+
+# The released 800 MHz ECO database at this grade's constraints, timing only,
+# and its misses by class: the cost of the grade before any change.
+baseline-938: eco
+	-signoff run signoff/$(DESIGN)_938.toml --only timing -j 8 --out $(BASELINE_938_OUT) \
+	    -D synth=$(FLOW_BUILD)/synth -D layout=$(ECO_BUILD)
+	$(MAKE) margins MARGINS_OUT=$(BASELINE_938_OUT) MARGINS_BUILD=build/margins/baseline_938 FLOW_GRADE=938
+
+# Worst setup and hold of each port group, from a whole run's timing tables
+PORT_TIMING_OUT ?= $(SIGNOFF_OUT)
+.PHONY: port-timing port-timing-938
+port-timing:
+	python3 scripts/port_timing.py $(PORT_TIMING_OUT)
+
+port-timing-938:
+	python3 scripts/port_timing.py $(SIGNOFF_938_OUT)
+
+margins-938:
+	$(MAKE) margins MARGINS_OUT=$(SIGNOFF_938_OUT) MARGINS_BUILD=build/margins/938 FLOW_GRADE=938
+
+# Same outline as the 800 MHz ECO database: die, rows, macro places and pin
+# order, and the power grid wire for wire both ways; and no banned cell.
+check-outline-938:
+	python3 scripts/check_outline.py $(ECO_BUILD)/$(DESIGN).def $(FLOW_938_BUILD)/final/$(DESIGN).def
+	python3 scripts/check_grid.py $(ECO_BUILD)/$(DESIGN).def $(FLOW_938_BUILD)/final/$(DESIGN).def
+	python3 scripts/check_grid.py $(FLOW_938_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).def
+	python3 scripts/check_banned.py $(FLOW_938_BUILD)/final/$(DESIGN).def --banned $(KIT_BUILD)/banned.txt
+
+# SLVT share of every signed-off database, counted from its DEF
+slvt-share:
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
+	python3 scripts/slvt_share.py $(ECO_BUILD)/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
+	python3 scripts/slvt_share.py $(FLOW_938_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
+
+# The outline check must fail a moved macro and a moved pin.
+OUTLINE_CASES := tests/cases/outline
+check-outline-cases:
+	@mkdir -p build/checks
+	python3 scripts/check_outline.py $(OUTLINE_CASES)/reference.def $(OUTLINE_CASES)/reference.def
+	@for case in moved_macro:'DIFFERENT macro' moved_pin:'DIFFERENT pin'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  python3 scripts/check_outline.py $(OUTLINE_CASES)/reference.def $(OUTLINE_CASES)/$$name.def \
+	    > build/checks/outline_$$name.log; \
+	  if [ $$? -ne 1 ] || ! grep -q "^$$fault" build/checks/outline_$$name.log; then \
+	    cat build/checks/outline_$$name.log; echo "check_outline passed $$name.def"; exit 1; fi; \
+	  grep -m1 "^DIFFERENT" build/checks/outline_$$name.log; \
+	done
+
+# The share check must fail a layout with two SLVT cells of three.
+check-slvt-cases:
+	@mkdir -p build/checks
+	python3 scripts/slvt_share.py tests/cases/eco/clean.def $(addprefix --lef ,$(SLVT_LEFS))
+	@python3 scripts/slvt_share.py tests/cases/slvt/over.def $(addprefix --lef ,$(SLVT_LEFS)) > build/checks/slvt_over.log; \
+	  if [ $$? -ne 1 ] || ! grep -q '^FAIL slvt_share' build/checks/slvt_over.log; then \
+	    cat build/checks/slvt_over.log; echo "slvt_share passed over.def"; exit 1; fi; \
+	  grep '^FAIL' build/checks/slvt_over.log
+
+clock-report-938:
+	$(MAKE) clock-report SIGNOFF_OUT=$(SIGNOFF_938_OUT) CLOCKS_OUT=build/clocks/938 FLOW_GRADE=938
+
+scan-shift-938:
+	$(MAKE) scan-shift-routed ROUTED_DEF=$(FLOW_938_BUILD)/final/$(DESIGN).def \
+	    ROUTED_CHAINS=$(FLOW_938_BUILD)/place/scan_chains.txt VERIF_BUILD=build/verif/938
+
+views-938 check-views-938:
+	$(MAKE) $(patsubst %-938,%,$@) VIEWS_SOURCE=938 FLOW_GRADE=938 FLOW_BUILD=$(FLOW_938_BUILD)

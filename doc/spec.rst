@@ -1224,3 +1224,91 @@ W/B   4      5      6      7      8      9      10     11     12     13     14  
 14    --     0.548  0.578  0.586  0.587  0.588  0.589  --     --     --     --     --     --
 16    0.465  0.548  0.578  0.586  0.588  0.588  0.589  0.589  0.589  0.589  0.589  0.589  0.589
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+18. Speed grade of 937.5 MHz
+============================
+
+18.1 Clock and memory interface
+-------------------------------
+
+The GPU's faster part pairs the shader core with a 7500 MT/s LPDDR5X
+interface, whose command clock runs at 937.5 MHz, and ``clk_core`` is locked
+1:1 to it, as the 800 MHz grade is to the LPDDR5-6400 command clock
+(Section 8). The period is that clock's 1.0667 ns rounded down to whole
+picoseconds, 1.066 ns, so the grade is timed slightly faster than the
+interface needs. The grade is named ``spree_oc_938``. Its limits are the
+specification's, its sign-off configuration is ``signoff/spree_oc_938.toml``
+and its design file ``designs/spree_oc_938.json``, which differs from
+``design.json`` only in the period of ``clk_core`` and the functional SDC. The
+bench is the same, and sign-off runs it at the grade's period.
+
+The same layout serves both parts of the GPU: the grade is built in the
+800 MHz grade's outline and with its pins, and its database is judged against
+the 800 MHz limits too (``signoff/spree_oc_938_at_800.toml``).
+
+18.2 Port budgets
+-----------------
+
+Each core-clock port keeps its share of the period at 800 MHz, rounded up to
+whole picoseconds. Minimum delays stay 0, and drivers, loads and the
+uncertainty (35 ps setup, 10 ps hold) are those of Section 14.1. The room
+inside is the period less the uncertainty and the outside delay.
+
+==================  =======  ==========  ==========  ======  ======================
+Ports               Share    Input max   Output max  Inside  800 MHz grade
+==================  =======  ==========  ==========  ======  ======================
+``issue_*``         40%      427 ps      427 ps      604 ps  500 ps, inside 715 ps
+``alu_wb_*``        50%      533 ps      --          498 ps  625 ps, inside 590 ps
+``load_*``          54.4%    580 ps      580 ps      451 ps  680 ps, inside 535 ps
+``dispatch_*``      44.8%    478 ps      478 ps      553 ps  560 ps, inside 655 ps
+``cfg_*``           --       4 ns        4 ns        5.965   the same, on ``clk_cfg``
+                                                     ns
+all, ``shift``      --       4 ns        4 ns        5.965   the same
+                                                     ns
+==================  =======  ==========  ==========  ======  ======================
+
+The register port and the shift mode keep their clocks and budgets. The
+bounds of one core period on the scan ports, the reset pins and the register
+port crossing (Section 8) become 1.066 ns. Their reasons stand as they are:
+the crossing's bound only keeps the skew between bits well under a
+synchronizer's settling time, and the scan and reset wires are bounded, not
+timed against a capture edge. The grade has no multicycle path.
+
+One source gives the functional constraints of both grades:
+``constraints/func.sdc.in`` holds them with the period and the four port
+budgets as fields, and ``constraints/grades.tsv`` holds each grade's row.
+``scripts/gen_sdc.py`` writes ``constraints/spree_oc_func.sdc`` and
+``constraints/spree_oc_938_func.sdc`` from them (``make sdc``), and
+``make check-sdc`` shows both committed files equal to what the template and
+table give, and the 800 MHz file's commands equal to release 1.0's.
+
+18.3 Power and drop
+-------------------
+
+Each macro's power scales with the clock, from 3 mW at 800 MHz to 3.52 mW at
+937.5 MHz. The static drop is judged at the workload's power at the grade's
+period with 3.52 mW added for each macro, against the same 3% of the supply.
+
+18.4 Kit
+--------
+
+The grade is built on the kit update of Section 15 from synthesis on, because
+that update is the foundry's current release: synthesis, every layout stage
+and sign-off read the update's Liberty, without its banned cells, and its wire
+estimates and extraction rules with the raised capacitance of M2 to M5, all
+written by ``make kit-update``. The banned-cell count of the grade's database
+must be zero.
+
+18.5 What is the same
+---------------------
+
+Everything else holds as in the 800 MHz grade: the RTL, ``COLLECTORS`` = 5,
+the one-cycle budget check, issue to dispatch in 6 cycles and a sustained
+rate of at least 0.7, the OCV derates, hold at SS and FF, SLVT on at most 35%
+of the cells, the routing layers, the cell ceiling, the die area goal, and the
+floorplan: die, core, macro places, pin places and pin order, and the power
+grid. The floorplan is shared, not copied. The flow's settings serve both
+grades, ``FLOW_GRADE`` selecting the SDC and the kit, and the grade's
+floorplan stage takes every signal pin's layer and box from the pin order of
+the 800 MHz grade's own floorplan, which make builds first. The grade is built
+in ``build/flow_938`` by the Makefile's targets that end in ``-938``.
