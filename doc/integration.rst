@@ -68,10 +68,15 @@ Source      Database                    Liberty                     Extraction r
 ``eco``     ECO database                the kit update's, without   the kit update's, with M2 to M5
                                         the banned cells            capacitance raised by 10%
 ``frozen``  frozen routed design        the installed kit's         the installed kit's
+``938``     routed design of the        the kit update's, without   the kit update's, with M2 to M5
+            937.5 MHz grade             the banned cells            capacitance raised by 10%
 ==========  ==========================  ==========================  ==================================
 
-The views go to ``build/views/eco`` or ``build/views/frozen``, or to the
-folder that ``VIEWS_OUT`` names. The router writes every view from the routed
+The views go to ``build/views/eco``, ``build/views/frozen`` or
+``build/views/938`` (``make views-938``, ``make check-views-938``), or to the
+folder that ``VIEWS_OUT`` names. The views of the 937.5 MHz grade are written
+with its own constraints, and their pins are held to those of the ECO
+database (Section 11). The router writes every view from the routed
 database, in one session for the abstract, the netlists and the constraints,
 and in one further session for each corner. The GDS is the merged layout of
 the database, copied unchanged, and the pin order is read from the DEF written
@@ -404,3 +409,101 @@ The ECO delivers:
 The frozen flow already keeps the banned cells out (the Spree-OC
 specification, Section 15), so the ECO is expected to change cells only for
 timing repair. The counts above come from the ECO's sign-off run.
+
+11. Speed grade of 937.5 MHz
+============================
+
+11.1 One layout for both parts
+------------------------------
+
+The GPU's faster part runs ``clk_core`` at 937.5 MHz, locked 1:1 to the
+command clock of a 7500 MT/s LPDDR5X interface, and signs the block off at
+1.066 ns (the Spree-OC specification, Section 18). The grade's database is
+built on the kit update from synthesis on, in the outline of the ECO database
+and with its pins: die, rows, macro places, every pin's side, order, layer
+and shape, and the power grid are the same wire for wire, which the project's
+outline and grid checks and sign-off's frozen check show. The GPU's
+floorplan therefore does not change between the parts.
+
+The grade's database was judged twice by whole sign-off runs: at its own
+limits (run 14 of the run records), and at the 800 MHz limits with the kit
+update's corners (run 15). Both passed, so the one database serves both
+parts. The figures below are from run 14 unless they say otherwise. The ECO
+database of Sections 2 to 10 stays signed off for the 800 MHz part.
+
+11.2 Clocking
+-------------
+
+The clock arrival at the block's sinks in the grade's database, counted from
+the clock pin, from the clock report on the parasitics of run 14:
+
+======  ============  =========  ======  =========  =========  =========  ==========
+Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
+======  ============  =========  ======  =========  =========  =========  ==========
+SS      ``clk_core``  registers  12,940  304.9 ps   318.5 ps   332.3 ps   27.4 ps
+SS      ``clk_core``  macros     8       230.3 ps   235.8 ps   243.8 ps   13.5 ps
+SS      ``clk_cfg``   registers  31      39.0 ps    39.5 ps    40.1 ps    1.2 ps
+TT      ``clk_core``  registers  12,940  224.8 ps   236.1 ps   247.0 ps   22.2 ps
+TT      ``clk_core``  macros     8       173.8 ps   179.4 ps   187.5 ps   13.7 ps
+TT      ``clk_cfg``   registers  31      28.1 ps    28.7 ps    29.3 ps    1.2 ps
+FF      ``clk_core``  registers  12,940  178.8 ps   188.9 ps   199.0 ps   20.2 ps
+FF      ``clk_core``  macros     8       141.9 ps   147.1 ps   154.7 ps   12.8 ps
+FF      ``clk_cfg``   registers  31      22.1 ps    22.7 ps    23.4 ps    1.3 ps
+======  ============  =========  ======  =========  =========  =========  ==========
+
+The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
+registers by the block's mean register latency: 318.5 ps at SS, 236.1 ps at
+TT and 188.9 ps at FF in this database, against 330, 245 and 197 ps in the
+ECO database. A top that takes this database in its 800 MHz part balances to
+these figures too. The macros' tap arrives 83 ps ahead of the mean register
+at SS; as in Section 4, it is internal to the block.
+
+11.3 Port timing
+----------------
+
+Each core-clock port keeps its share of the period: issue 427 ps, ALU
+writeback 533 ps, load return 580 ps and dispatch 478 ps, counted from the
+mean register clock arrival, with minimum delays of 0. The register port and
+the shift mode keep their budgets. The worst setup slack at SS and hold slack
+at FF of each port group, in the ``func`` mode and for the scan ports in the
+``shift`` mode (``scripts/port_timing.py`` on run 14), are listed below.
+
+==================  ======  ==========  =======================  =========  ============================
+Ports               Dir.    Setup SS    Worst port               Hold FF    Worst port
+==================  ======  ==========  =======================  =========  ============================
+``issue_*``         in      +311.8 ps   ``issue_src_index[2]``   +14.1 ps   ``issue_warp[1]``
+``alu_wb_*``        in      +126.7 ps   ``alu_wb_valid``         +15.2 ps   ``alu_wb_data[173]``
+``load_*``          in      +103.2 ps   ``load_valid``           +12.2 ps   ``load_data[212]``
+``dispatch_ready``  in      +137.1 ps   ``dispatch_ready``       +17.8 ps   ``dispatch_ready``
+``cfg_*``           in      +5.840 ns   ``cfg_write``            +16.6 ps   ``cfg_req``
+``scan_in``         in      +5.719 ns   ``scan_in[0]``           +20.0 ps   ``scan_in[2]``
+``issue_ready``     out     +385.7 ps   ``issue_ready``          +85.4 ps   ``issue_ready``
+``load_ready``      out     +208.4 ps   ``load_ready``           +96.3 ps   ``load_ready``
+``dispatch_*``      out     +235.2 ps   ``dispatch_mask[7]``     +46.4 ps   ``dispatch_src1_data[141]``
+``cfg_*``           out     +5.802 ns   ``cfg_rdata[0]``         +51.2 ps   ``cfg_rdata[14]``
+``scan_out``        out     +5.620 ns   ``scan_out[0]``          +61.4 ps   ``scan_out[8]``
+==================  ======  ==========  =======================  =========  ============================
+
+The hold figures at the inputs are the block's margin for the difference
+between the top's timing and its own, as in Section 8, and are not there for
+the top to spend. A group's figure is the worst among the endpoints whose
+worst path starts at one of its ports.
+
+11.4 Power and drop
+-------------------
+
+On the workload run at 1.066 ns, the grade's database takes 69.78 mW at TT,
+of which 1.11 mW is leakage and 49.63 mW the macros, with 3.52 mW for each
+macro at this clock. The ECO database takes 58.96 mW at 800 MHz. The static
+drop of the grade is 1.04% (7.29 mV at 0.70 V) on VSS and 1.00% (6.99 mV) on
+VDD, so the chip's share of the 3% limit at this grade is 1.96% (13.71 mV).
+The supply pins and straps are those of Section 5.
+
+11.5 Views
+----------
+
+``make views-938`` writes the views of Section 2.1 from the grade's database
+into ``build/views/938``, with its own functional constraints, and
+``make check-views-938`` checks them as in Section 2.1, with every pin held to
+its place in the ECO database. Its delay from ``clk_core`` to
+``dispatch_valid`` is 576.6 ps at SS, 411.1 ps at TT and 315.4 ps at FF.

@@ -7,8 +7,10 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Run 11 is timed with the kit update's Liberty and its 10%
-higher capacitance of M2 to M5. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+stage it reached. Runs 11 and 13 to 16 are timed with the kit update's
+Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14 and 16 are
+timed at the 937.5 MHz grade's 1.066 ns and its port budgets, the others at
+1.25 ns. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -28,6 +30,10 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``10_margins.rst``
 11    kit-update ECO              sign-off     +151 (1)  0         +10.4      0         0      8,716      61,752  ``11_eco.rst``
 12    release 1.0, both levels    sign-off     +151 (1)  0         +10.2      0         0      8,716      61,752  ``12_release.rst``
+13    ECO database at 1.066 ns    sign-off     -25       -0.17     +10.4      0         0      8,716      61,752  ``13_baseline_938.rst``
+14    937.5 MHz grade             sign-off     +103 (1)  0         +10.3      0         0      8,912      63,089  ``14_grade_938.rst``
+15    run 14 at the 800 MHz bars  sign-off     +187 (1)  0         +10.3      0         0      8,912      63,089  ``15_grade_938_at_800.rst``
+16    own checks of the grade     own checks   +103 (1)  0         +10.3      0         0      8,912      63,089  ``16_grade_938_checks.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.

@@ -14,6 +14,36 @@ spree_oc,setup_slack_ns,0.152883
 spree_oc,synth_cells,50325
 spree_oc,timed_endpoints,57860
 spree_oc,wire_length_um,799654
+spree_oc_938,bench_dispatch_ipc,0.7516
+spree_oc_938,bench_uncontended_latency_cycles,6
+spree_oc_938,cell_area_um2,8911.86
+spree_oc_938,core_area_um2,41862.6
+spree_oc_938,die_area_um2,42769.3
+spree_oc_938,excepted_endpoints,322
+spree_oc_938,exceptions,16
+spree_oc_938,hold_slack_ns,0.010322
+spree_oc_938,max_delays_ns,11.066
+spree_oc_938,period_ns,1.066
+spree_oc_938,power_mw,69.7786
+spree_oc_938,setup_slack_ns,0.103179
+spree_oc_938,synth_cells,50340
+spree_oc_938,timed_endpoints,57860
+spree_oc_938,wire_length_um,799392
+spree_oc_938_at_800,bench_dispatch_ipc,0.7478
+spree_oc_938_at_800,bench_uncontended_latency_cycles,6
+spree_oc_938_at_800,cell_area_um2,8911.86
+spree_oc_938_at_800,core_area_um2,41862.6
+spree_oc_938_at_800,die_area_um2,42769.3
+spree_oc_938_at_800,excepted_endpoints,322
+spree_oc_938_at_800,exceptions,16
+spree_oc_938_at_800,hold_slack_ns,0.010322
+spree_oc_938_at_800,max_delays_ns,11.25
+spree_oc_938_at_800,period_ns,1.25
+spree_oc_938_at_800,power_mw,59.6025
+spree_oc_938_at_800,setup_slack_ns,0.187179
+spree_oc_938_at_800,synth_cells,50340
+spree_oc_938_at_800,timed_endpoints,57860
+spree_oc_938_at_800,wire_length_um,799392
 spree_oc_eco,bench_dispatch_ipc,0.7478
 spree_oc_eco,bench_uncontended_latency_cycles,6
 spree_oc_eco,cell_area_um2,8716.49

@@ -6,8 +6,10 @@ four banks of two 64x256 SRAM macros, takes one decoded instruction per cycle
 from the scheduler, reads up to three source registers under a per-bank
 access budget, gathers them in five operand collectors and dispatches
 3 x 256 bits to the lanes. ALU results and load returns are written back into
-the banks. The block is one hardened level, `spree_oc`, on ASAP7 at 800 MHz,
-and is placed 48 times in the GPU.
+the banks. The block is one hardened level, `spree_oc`, on ASAP7, and is
+placed 48 times in the GPU. It comes in two speed grades of one outline: 800 MHz,
+and 937.5 MHz for the GPU's faster part, whose `clk_core` is locked 1:1 to
+the command clock of a 7500 MT/s LPDDR5X interface.
 
 <img src="runs/spree_oc_routed.png" alt="Routed Spree-OC: macro columns west and east, logic channel between, east pins crossing the east column on M6" width="260">
 
@@ -18,43 +20,69 @@ their versions, are listed in `tools/README.rst`.
 
 ## Targets and results
 
-Two databases are signed off. The frozen database is the routed layout that
-`make finish` builds from the RTL. The ECO database is the frozen one after
-the foundry's kit update, applied by `make eco`, and is the one handed off.
-Each was judged by a whole sign-off run, with `SIGNOFF PASS`: the frozen one
-in run 9 (`runs/09_hold_repair.rst`), the ECO one in run 11
-(`runs/11_eco.rst`), both on the layout of commit `a4f482f`. The ECO run
-uses the update's Liberty and its 10% higher capacitance of M2 to M5. The
-table gives each target of the specification against both. Timing that
-touches the macros rests on their typical-only Liberty and is an estimate.
+Four databases are signed off, each by a whole sign-off run with
+`SIGNOFF PASS`:
 
-| Target | Limit | Frozen (run 9) | ECO (run 11) |
-|---|---|---|---|
-| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7478 |
-| Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +152.9 ps | +151.2 ps |
-| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.2 ps | +10.4 ps |
-| Port budgets from the mean clock arrival | as specified | met, port registers within 16.7 ps | met, within 17.0 ps |
-| SLVT share of cells | <= 35% | 0.32% | 0.32% |
-| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (core 167.076 x 250.56 um) | unchanged (frozen check) |
-| Die area (outline goal) | <= 42,770 um2 | 42,769 um2 | 42,769 um2 |
-| Starting utilization | 48% | 48.00% | not applicable |
-| Pin sides | issue N, dispatch and ALU E, load S, register port W | as required | every pin in place (pin order check) |
-| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | M2 to M7 |
-| Static IR drop per rail, 3 mW per macro | <= 3% | 0.85% | 0.86% |
-| Cells (estimate) | about 50,000 | 61,752 placed, 50,190 logic after synthesis | 61,752 |
-| Banned cells of the kit update | 0 after the ECO | 0 | 0 (own check) |
-| Instances changed by the ECO | <= 4% | not applicable | 0 (0.00%) |
-| Power grid kept by the ECO | every wire and via | not applicable | all 92,429 kept (own check) |
-| Clock skew at SS | reported | 30.1 ps (sign-off), 32.8 ps over all registers and 13.9 ps over the macros (clock report) | 30.4 ps (sign-off) |
+- the frozen database, the routed layout that `make finish` builds from the
+  RTL at 800 MHz (run 9, `runs/09_hold_repair.rst`, layout of commit
+  `a4f482f`);
+- the ECO database, the frozen one after the foundry's kit update, applied by
+  `make eco` (run 11, `runs/11_eco.rst`), handed off for the 800 MHz part;
+- the 937.5 MHz grade's database, built by `make finish-938` on the kit
+  update from synthesis on, at 1.066 ns, in the same outline and with the
+  same pins (run 14, `runs/14_grade_938.rst`, layout of commit `4b0636b`,
+  whose RTL is release 1.0's);
+- the same 937.5 MHz database judged against the 800 MHz limits (run 15,
+  `runs/15_grade_938_at_800.rst`), so that one layout serves both parts.
+
+The ECO, grade and run 15 figures are timed with the update's Liberty and its
+10% higher capacitance of M2 to M5. The limits are the specification's: the
+800 MHz grade's below, and for the 937.5 MHz grade a period of 1.066 ns, port
+budgets at the same share of the period (issue 427, ALU writeback 533, load
+return 580 and dispatch 478 ps) and 3.52 mW for each macro, all else the same.
+Timing that touches the macros rests on their typical-only Liberty and is an
+estimate.
+
+| Target | Limit (800 MHz) | Frozen (run 9) | ECO (run 11) | 937.5 MHz grade (run 14) |
+|---|---|---|---|---|
+| Core clock period | 1.25 ns; 1.066 ns for the grade | 1.25 ns | 1.25 ns | 1.066 ns |
+| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7478 | 0.7516 |
+| Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 | 6 |
+| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +152.9 ps | +151.2 ps | +103.2 ps (+187.2 ps at 1.25 ns, run 15) |
+| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.2 ps | +10.4 ps | +10.3 ps |
+| Port budgets from the mean clock arrival | as specified | met, port registers within 16.7 ps | met, within 17.0 ps | met, within 11.9 ps |
+| SLVT share of cells | <= 35% | 0.32% | 0.32% | 0.48% (own count as well) |
+| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (core 167.076 x 250.56 um) | unchanged (frozen check) | the ECO database's (frozen and outline checks) |
+| Die area (outline goal) | <= 42,770 um2 | 42,769 um2 | 42,769 um2 | 42,769 um2 |
+| Starting utilization | 48% | 48.00% | not applicable | 48.02% |
+| Pin sides | issue N, dispatch and ALU E, load S, register port W | as required | every pin in place (pin order check) | every pin where the ECO database has it (frozen check, outline and view checks) |
+| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Static IR drop per rail | <= 3% | 0.85% (3 mW per macro) | 0.86% | 1.04% (3.52 mW per macro); 0.88% at 800 MHz |
+| Power, workload at TT | reported | 58.6 mW | 59.0 mW, 1.10 mW leakage | 69.8 mW, 1.11 mW leakage; 59.6 mW at 800 MHz |
+| Cells (estimate) | about 50,000 | 61,752 placed, 50,190 logic after synthesis | 61,752 | 63,089 placed, 50,340 after synthesis |
+| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 (own check) | 0 (own check) |
+| Instances changed by the ECO | <= 4% | not applicable | 0 (0.00%) | not applicable |
+| Power grid | the ECO keeps it; the grade shares it | not applicable | all 92,429 kept (own check) | equal to the ECO database's, wire for wire (own check) |
+| Clock skew at SS | reported | 30.1 ps (sign-off), 32.8 ps over all registers and 13.9 ps over the macros (clock report) | 30.4 ps (sign-off) | 25.1 ps (sign-off), 27.4 ps over all registers and 13.5 ps over the macros (clock report) |
 
 The cell count is above the specification's estimate. Five collectors are the only
 count that reaches the rate with margin (four top out near 0.70 in the
 reference model), and nothing was added or removed to move the count
 (`runs/01_trial_synthesis.rst`). The margins of every path class, and what
-limits each, are in `runs/10_margins.rst`.
+limits each, are in `runs/10_margins.rst` for 800 MHz and
+`runs/16_grade_938_checks.rst` for the 937.5 MHz grade. The released ECO
+database missed the grade's constraints by 24.7 ps on 11 endpoints
+(`runs/13_baseline_938.rst`); built anew at 1.066 ns with the flow unchanged,
+the grade met them with 103 ps to spare, with no layout means or RTL change
+needed.
+
+<img src="runs/spree_oc_938_routed.png" alt="Routed 937.5 MHz grade: the same macro columns and pins, logic channel between" width="260">
 
 ## Release
+
+Release 1.1 adds the 937.5 MHz grade; its release runs are recorded in
+`runs/17_release_1_1.rst` once made. Release 1.0 stays buildable and signed
+off: the 800 MHz flow of this commit rebuilds release 1.0's DEF byte for byte.
 
 Release 1.0 is commit `b862cb8`, tagged `v1.0` (`runs/12_release.rst`).
 On it, `signoff run --release` passed for both configurations
@@ -89,6 +117,12 @@ Closed:
   four-state reset simulation, scan shift through every chain of the routed
   netlist, clock report, hand-off view and pin-order check, banned-cell count
   and power grid of the ECO, each with a case it fails on.
+- The 937.5 MHz grade: its limits, its chapter of the specification
+  (Section 18), the functional SDC of both grades from one template and one
+  table (the 800 MHz file's commands equal release 1.0's), its layout on the
+  kit update in the 800 MHz outline and pins, its whole sign-off at its own
+  limits (run 14) and at the 800 MHz limits (run 15), and its own checks,
+  views, margins and port timing (run 16, integration notes Section 11).
 
 Open:
 
@@ -96,8 +130,12 @@ Open:
   cells out and the raised capacitance left every target met. Its
   replacement of banned cells was seen to work only on planted copies of the
   layout (`runs/11_eco.rst`).
-- Hold at FF is +10.2 ps on a scan-in link, with 1.8 ps between the router's
-  timing and sign-off's on such links.
+- Hold at FF is +10.2 ps on a scan-in link (+10.3 ps in the 937.5 MHz
+  grade), with 1.8 ps between the router's timing and sign-off's on such
+  links.
+- The router's timer reads port paths with a reference pin 16 to 17 ps below
+  sign-off at FF, so the margins re-timing stays in openroad
+  (`tools/README.rst`, Section 3).
 - The testbench also applies reset pulses of one and two cycles, shorter than
   the interface's three edges, as an extra case (specification, Section 16.1).
 
@@ -109,7 +147,10 @@ sign-off, the four-state reset simulation, the flow through placement with
 the placed-design and floorplan checks and their failing cases, sign-off's
 early checks on the placed layout, the equivalence proof of the placed
 netlist and the scan shift simulation, the failing cases of the view,
-banned-cell and power-grid checks, and the kit update with its failing case.
+banned-cell and power-grid checks, and the kit update with its failing case,
+the SDC check of both grades with its failing cases, the failing cases of the
+outline and SLVT checks, and the 937.5 MHz grade through placement with its
+floorplan check.
 It ends with a count of passed and failed steps.
 
 Other targets:
@@ -117,18 +158,27 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make finish` | flow from RTL to the routed DEF and GDS in `build/flow/final` |
+| `make finish-938` | the same for the 937.5 MHz grade, on the kit update, in `build/flow_938/final` (every flow target takes `-938`) |
+| `make sdc`, `make check-sdc` | write both grades' functional SDC from `constraints/func.sdc.in` and `constraints/grades.tsv`, or check them |
+| `make baseline-938` | the 800 MHz ECO database timed at the grade's constraints, with its margins by class |
+| `make views-938` | hand-off views of the grade in `build/views/938`, checked by `make check-views-938` |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlists, SDC, pin order) in `build/views/eco`, or of the frozen database with `VIEWS_SOURCE=frozen` |
 | `make eco` | the kit update in `build/kit` and the ECO database in `build/eco` |
-| `make signoff` | both databases from the RTL, the whole sign-off of each, then the project's own checks on both |
-| `make margins` | worst setup and hold of each path class from the whole sign-off run |
+| `make signoff` | every database from the RTL and the whole sign-off of each configuration, one at a time, then the project's own checks on all (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make margins`, `make margins-938` | worst setup and hold of each path class from a whole sign-off run |
+| `make port-timing`, `make port-timing-938` | worst setup and hold of each port group from a whole sign-off run |
 | `make model` | the two protocol models (needs Debian's `rumur` package) |
 | `make xcheck` | four-state reset simulation of the RTL |
 | `make scan-shift-routed` | scan shift through every chain of the routed netlist |
 
 Sign-off is the installed `signoff` command, configured in
-`signoff/spree_oc.toml` for the frozen database and in
-`signoff/spree_oc_eco.toml` for the ECO database, both with the
-specification's limits in `signoff/spree_oc.limits.toml`. The project needs it and does not copy or
+`signoff/spree_oc.toml` for the frozen database, in
+`signoff/spree_oc_eco.toml` for the ECO database, in
+`signoff/spree_oc_938.toml` for the 937.5 MHz grade (with its design file
+`designs/spree_oc_938.json` and the limits in
+`signoff/spree_oc_938.limits.toml`) and in
+`signoff/spree_oc_938_at_800.toml` for the grade's database at the 800 MHz
+limits; the 800 MHz limits are in `signoff/spree_oc.limits.toml`. The project needs it and does not copy or
 wrap it. `build/` holds every result and is never committed; one make command
 rebuilds it from the repository.
 
@@ -140,7 +190,8 @@ rebuilds it from the repository.
 | `sim/` | behavioural models of the 64x256 macro and the clock gate |
 | `tb/` | top-level testbench and the reset and scan benches |
 | `model/` | reference model, rate sweep and protocol models |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the template and table of both grades |
+| `designs/` | design file of the 937.5 MHz grade |
 | `flow/` | layout stages and their settings |
 | `eco/` | the kit-update ECO stage |
 | `scripts/` | the project's own checks |
