@@ -915,7 +915,9 @@ testbench.
 
 The installed sign-off command judges the function, logic, timing, layout and
 decks of the routed block against the specification's limits, once for the
-frozen database and once for the ECO database (Spree-OC Kit-Update ECO). The block is a
+frozen database, once for the ECO database (Spree-OC Kit-Update ECO), and
+twice for the 937.5 MHz grade's database, at its own limits and at the
+800 MHz limits (Section 18). The block is a
 single hardened level, so flat timing across levels does not apply to it.
 The project's own checks cover what sign-off does not measure. They are
 listed below, and each was seen to fail on a bad input.
@@ -936,15 +938,27 @@ Clock report                  insertion delay and skew of each clock over all
                               register and macro sinks at SS, TT and FF
 Four-state reset simulation   no control output unknown after reset
 Scan shift simulation         a pattern through each of the nine chains, on the
-                              placed, the routed and the ECO netlist
+                              placed, the routed and the ECO netlist and the
+                              937.5 MHz grade's routed netlist
 View check                    ports, size and corners of the hand-off views,
                               their source, and every pin in its frozen place
+                              (for the 937.5 MHz grade, its place in the ECO
+                              database)
 Kit update                    every table of the extraction rules read, and
                               M2 to M5 found in them
 Banned-cell check             no cell of the kit update's banned classes in the
-                              ECO database
+                              ECO database and the 937.5 MHz grade's
 Power-grid check              every supply wire and via of the frozen layout in
-                              the ECO database, and none added
+                              the ECO database, and none added; for the
+                              937.5 MHz grade, its grid equal to the ECO
+                              database's both ways
+Outline check                 die, rows, macro places and every pin shape of
+                              the 937.5 MHz grade equal to the ECO database's
+SLVT count                    SLVT share of each signed-off database from its
+                              DEF, at most 35%
+SDC check                     both grades' functional SDC as the template and
+                              table give them, the 800 MHz commands as
+                              release 1.0's
 ============================  ==================================================
 
 17. Sizes and margins

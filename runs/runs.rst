@@ -34,8 +34,12 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 14    937.5 MHz grade             sign-off     +103 (1)  0         +10.3      0         0      8,912      63,089  ``14_grade_938.rst``
 15    run 14 at the 800 MHz bars  sign-off     +187 (1)  0         +10.3      0         0      8,912      63,089  ``15_grade_938_at_800.rst``
 16    own checks of the grade     own checks   +103 (1)  0         +10.3      0         0      8,912      63,089  ``16_grade_938_checks.rst``
+17    release 1.1, all four       sign-off     +103 (1)  0         +10.2      0         0      8,912      63,089  ``17_release_1_1.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
+
+Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
+worst hold over its four sign-off runs.
 
 n.r. marks a figure that the run's kept reports do not hold.

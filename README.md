@@ -80,9 +80,18 @@ needed.
 
 ## Release
 
-Release 1.1 adds the 937.5 MHz grade; its release runs are recorded in
-`runs/17_release_1_1.rst` once made. Release 1.0 stays buildable and signed
-off: the 800 MHz flow of this commit rebuilds release 1.0's DEF byte for byte.
+Release 1.1 is commit `9d14317`, tagged `v1.1` (`runs/17_release_1_1.rst`).
+It adds the 937.5 MHz grade. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a fresh clone of that commit: it rebuilt every database from the RTL in
+98 minutes, and all four configurations passed `signoff run --release`
+(`spree_oc`: 29 checks, `spree_oc_eco`: 30, `spree_oc_938`: 30,
+`spree_oc_938_at_800`: 29, every recorded figure within 2%), with the lock
+check passing in each. All 13 of the project's own checks passed. Every
+figure in the table above came out the same, and every rebuilt DEF equals the
+working folder's byte for byte. Release 1.0 stays buildable and signed off:
+the rebuilt frozen DEF also equals release 1.0's. The protocol models
+(`make model`) passed on the release's model files. CI passed on a clean
+clone of the release commit and on this README's commit.
 
 Release 1.0 is commit `b862cb8`, tagged `v1.0` (`runs/12_release.rst`).
 On it, `signoff run --release` passed for both configurations
@@ -93,8 +102,8 @@ runs gave `SIGNOFF PASS`, and all seven of the project's own checks passed.
 Every figure in the table above came out the same, and the rebuilt frozen DEF
 equals the signed-off one byte for byte. The lock check had nothing to judge
 in the clone, which lies apart from the locked files. The protocol models
-(`make model`) were not run for the release. CI last passed on commit
-`8b8e39a` before the release and on this README's commit after it.
+(`make model`) were not run for that release. CI passed on commit `8b8e39a`
+before it and on commit `24494f1`, which recorded it.
 
 ## State
 
@@ -123,6 +132,8 @@ Closed:
   kit update in the 800 MHz outline and pins, its whole sign-off at its own
   limits (run 14) and at the 800 MHz limits (run 15), and its own checks,
   views, margins and port timing (run 16, integration notes Section 11).
+- Release 1.1 (`v1.1`): all four configurations pass `signoff run --release`
+  on a fresh clone rebuilt from the RTL (run 17).
 
 Open:
 
