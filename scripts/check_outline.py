@@ -3,17 +3,6 @@
 # check_outline.py
 # Die, core rows, macro places and pin order of a layout against a reference
 # ==============================================================================
-"""Shows that a layout keeps the outline of a reference layout.
-
-    check_outline.py REFERENCE.def LAYOUT.def [--macro MASTER ...]
-
-Compared, each in full: the die box; every ROW statement, which gives the core
-and its sites; the name, master, place and orientation of every component
-whose master is a macro; and every pin shape's side, order, layer and box
-(scripts/pin_order.py). The power grid is compared by scripts/check_grid.py.
-Each difference prints a line that starts with DIFFERENT, and the check then
-exits 1. A DEF that can't be read exits 2.
-"""
 
 import argparse
 import re
@@ -84,10 +73,18 @@ def compare(what, reference, layout, differences):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Show that a layout keeps the outline of a reference layout. Compared, each in full: the die "
+                    "box; every ROW statement, which gives the core and its sites; the name, master, place and "
+                    "orientation of every macro component; and every pin shape's side, order, layer and box "
+                    "(scripts/pin_order.py). scripts/check_grid.py compares the power grid.",
+        epilog="Each difference prints a line that starts with DIFFERENT, and the check then exits 1. "
+               "A DEF that can't be read exits 2.")
     parser.add_argument("reference", help="DEF whose outline must be kept")
     parser.add_argument("layout", help="DEF to check")
-    parser.add_argument("--macro", action="append", help="macro master (default: %s)" % DEFAULT_MACROS[0])
+    parser.add_argument("--macro", action="append", metavar="MASTER",
+                        help="master whose components are the macros; give it once for each master "
+                             "(default: %s)" % DEFAULT_MACROS[0])
     args = parser.parse_args()
     masters = args.macro or DEFAULT_MACROS
 

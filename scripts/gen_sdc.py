@@ -3,24 +3,6 @@
 # gen_sdc.py
 # Writes the functional SDC of each speed grade from one template and one table
 # ==============================================================================
-"""Functional constraints of every speed grade from one source.
-
-constraints/func.sdc.in holds the constraints, with @clk_core@, @issue@,
-@alu_wb@, @load@ and @dispatch@ in place of the core clock's period and the
-core-clock port budgets, and @file@ and @title@ in its header. Each row of
-constraints/grades.tsv gives a grade's figures and the SDC it gets.
-
-    gen_sdc.py            write every grade's SDC
-    gen_sdc.py --check    fail unless every committed SDC equals the one that
-                          the template and table give, and the 800 MHz SDC's
-                          commands equal release 1.0's
-    gen_sdc.py --released FILE
-                          also compare the 800 MHz SDC's commands with FILE
-
-Commands are the lines left once comments and blank lines are dropped. The
-digest of release 1.0's commands below was taken from constraints/
-spree_oc_func.sdc at tag v1.0, so the check needs no tag in the checkout.
-"""
 
 import argparse
 import hashlib
@@ -32,7 +14,8 @@ TABLE = Path("constraints/grades.tsv")
 FIELDS = ["grade", "sdc", "title", "clk_core", "issue", "alu_wb", "load", "dispatch"]
 NUMBERS = ["clk_core", "issue", "alu_wb", "load", "dispatch"]
 
-# sha256 of the commands of constraints/spree_oc_func.sdc at release 1.0
+# sha256 of the commands of constraints/spree_oc_func.sdc, taken at tag v1.0 so
+# that the check needs no tag in the checkout
 RELEASED_GRADE = "800"
 RELEASED_DIGEST = "744ee4714b19943136c0051615b05b798016e997609f5810832f717c66fa9f18"
 
@@ -70,6 +53,7 @@ def render(template, row):
 
 
 def commands(text):
+    """The lines left once comments and blank lines are dropped."""
     return "".join(line + "\n" for line in text.splitlines()
                    if line.strip() and not line.lstrip().startswith("#"))
 
@@ -79,11 +63,20 @@ def digest(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--check", action="store_true")
-    parser.add_argument("--released", type=Path)
-    parser.add_argument("--template", type=Path, default=TEMPLATE)
-    parser.add_argument("--table", type=Path, default=TABLE)
+    parser = argparse.ArgumentParser(
+        description="Write the functional SDC of every speed grade from one template and one table.",
+        epilog="A file's commands are its lines left once comments and blank lines are dropped.")
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing; fail unless every committed SDC equals the one that the template "
+                             "and table give, and the 800 MHz SDC's commands equal release 1.0's")
+    parser.add_argument("--released", type=Path, metavar="FILE",
+                        help="with --check, also compare the 800 MHz SDC's commands with FILE's")
+    parser.add_argument("--template", type=Path, default=TEMPLATE,
+                        help="the constraints, with @clk_core@, @issue@, @alu_wb@, @load@ and @dispatch@ in "
+                             "place of the core clock's period and the core-clock port budgets, and @file@ "
+                             "and @title@ in its header (default: %(default)s)")
+    parser.add_argument("--table", type=Path, default=TABLE,
+                        help="one row a grade: its figures and the SDC it gets (default: %(default)s)")
     args = parser.parse_args()
 
     template = args.template.read_text()

@@ -3,20 +3,6 @@
 # port_timing.py
 # Worst setup and hold of each port group, from a whole sign-off run
 # ==============================================================================
-"""Port timing by group, read from sign-off's timing tables.
-
-    port_timing.py OUT
-
-OUT is the folder of a whole sign-off run. Each endpoint's row of sign-off's
-timing table (OUT/timing/MODE/CORNER/sta.tsv) names the start of its worst
-path. A row whose start is an input port counts for that port's group, and a
-row whose end is an output port for that port's group. The table gives the
-worst setup at SS and hold at FF of each group: in the func mode, and for the
-scan ports in the shift mode. An endpoint whose worst path starts elsewhere is
-not counted for a port, so a group's figure is the worst among the endpoints
-that the port limits. It reads sign-off's figures and judges none of them; a
-missing or unreadable table, or a group with no row, stops it.
-"""
 
 import argparse
 import fnmatch
@@ -42,14 +28,24 @@ GROUPS = (
 SIDES = (("max", "SS"), ("min", "FF"))
 
 
+# A row of the timing table names its endpoint and the start of the worst path
+# into it: a row whose start is an input port counts for that port's group,
+# and a row whose end is an output port for that port's group.
 def port_of(row, direction):
     name = row["start"] if direction == "input" else row["end"]
     return None if "/" in name else name
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("out", type=Path)
+    parser = argparse.ArgumentParser(
+        description="Worst setup at SS and hold at FF of each port group, in the func mode and for the scan "
+                    "ports in the shift mode, read from sign-off's timing tables. It reads sign-off's figures "
+                    "and judges none of them.",
+        epilog="An endpoint whose worst path starts elsewhere is not counted for a port, so a group's figure "
+               "is the worst among the endpoints that the port limits. A missing or unreadable table, or a "
+               "group with no row, stops it.")
+    parser.add_argument("out", type=Path, metavar="OUT",
+                        help="folder of a whole sign-off run, whose OUT/timing/MODE/CORNER/sta.tsv are read")
     args = parser.parse_args()
 
     tables = {}

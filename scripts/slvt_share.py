@@ -3,17 +3,6 @@
 # slvt_share.py
 # Share of SLVT cells in a placed or routed layout
 # ==============================================================================
-"""Counts the SLVT cells of a layout and fails above the specification's share.
-
-    slvt_share.py LAYOUT.def --lef CELLS.lef ... [--max 35]
-
-The cells are the components whose master is a core cell of the LEF files:
-macros (CLASS BLOCK), taps and end caps (CLASS CORE WELLTAP, ENDCAP) and fill
-and decap (CLASS CORE SPACER) are left out, as in the flow's own report. A
-cell is SLVT when its master's name ends in _ASAP7_75t_SL. The count prints
-each SLVT master with its number. A component whose master is in no LEF
-fails the check, as does a DEF or LEF that can't be read.
-"""
 
 import argparse
 import re
@@ -24,6 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from def_sections import DefError, components  # noqa: E402
 
 SLVT_SUFFIX = "_ASAP7_75t_SL"
+
+# LEF classes that are not core cells, left out as in the flow's own report
 LEFT_OUT = ("BLOCK", "CORE WELLTAP", "ENDCAP", "CORE SPACER", "PAD", "COVER")
 
 
@@ -42,10 +33,19 @@ def lef_classes(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file")
-    parser.add_argument("--lef", action="append", required=True, help="LEF with the masters' classes")
-    parser.add_argument("--max", type=float, default=35.0, help="largest share of SLVT cells, in percent")
+    parser = argparse.ArgumentParser(
+        description="Count the SLVT cells of a layout and fail above the specification's share.",
+        epilog="The cells are the components whose master is a core cell of the LEF files: macros (CLASS "
+               "BLOCK), pads, covers, taps and end caps (CLASS CORE WELLTAP, ENDCAP) and fill and decap "
+               "(CLASS CORE SPACER) are left out, as in the flow's own report. A cell is SLVT when its "
+               "master's name ends in %s. The count prints the most used SLVT masters with their numbers. "
+               "A component whose master is in no LEF fails the check, as does a DEF or LEF that can't "
+               "be read." % SLVT_SUFFIX)
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="LEF with the masters' classes; give it once for each LEF")
+    parser.add_argument("--max", type=float, default=35.0,
+                        help="largest share of SLVT cells, in percent (default: %(default)g)")
     args = parser.parse_args()
 
     try:
