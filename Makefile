@@ -97,6 +97,48 @@ FLOW_938  := synth floorplan scan place cts route droute finish picture check-fl
 $(addsuffix -938,$(FLOW_938)): kit-update floorplan
 	$(MAKE) $(patsubst %-938,%,$@) $(GRADE_938)
 
+# The compact outline: the flow's targets with -compact appended build it in
+# its own folder, at the 937.5 MHz grade, with the pin order of the 800 MHz
+# floorplan.
+COMPACT      := FLOW_GRADE=938 FLOW_OUTLINE=compact FLOW_BUILD=build/flow_compact \
+                EARLY_CONFIG=signoff/$(DESIGN)_compact.toml
+FLOW_COMPACT := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early
+.PHONY: $(addsuffix -compact,$(FLOW_COMPACT))
+$(addsuffix -compact,$(FLOW_COMPACT)): kit-update floorplan
+	$(MAKE) $(patsubst %-compact,%,$@) $(COMPACT)
+
+# Every pin of the compact layout keeps its side, layer and order along its
+# side from the released 800 MHz database, and the east pins span the edge.
+PIN_ORDER_REFERENCE ?= $(ECO_BUILD)/$(DESIGN).def
+PIN_ORDER_LAYOUT    ?= build/flow_compact/final/$(DESIGN).def
+.PHONY: check-pin-order-compact
+check-pin-order-compact:
+	python3 scripts/check_pin_order.py $(PIN_ORDER_REFERENCE) $(PIN_ORDER_LAYOUT) --east-spread 0.95
+
+# The pin order check must pass a layout whose pins are moved and squeezed in
+# the same order, and fail two swapped neighbours, a pin on another side, a pin
+# on another layer, a missing pin, and east pins over too little of the die.
+PIN_ORDER_CASES := tests/cases/pin_order
+.PHONY: check-pin-order-cases
+check-pin-order-cases:
+	@mkdir -p build/checks
+	python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference.def $(PIN_ORDER_CASES)/good.def --east-spread 0.9
+	python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference_pins.txt $(PIN_ORDER_CASES)/good.def
+	@for case in swapped:'ORDER east' wrong_side:'SIDE issue_ready' wrong_layer:'LAYER cfg_req' \
+	             missing_pin:'MISSING cfg_ack'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference.def $(PIN_ORDER_CASES)/$$name.def \
+	    > build/checks/pin_order_$$name.log; \
+	  if [ $$? -ne 1 ] || ! grep -q "^$$fault" build/checks/pin_order_$$name.log; then \
+	    cat build/checks/pin_order_$$name.log; echo "check_pin_order passed $$name.def"; exit 1; fi; \
+	  grep -m1 "^$$fault" build/checks/pin_order_$$name.log; \
+	done
+	@python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/good.def $(PIN_ORDER_CASES)/reference.def --east-spread 0.9 \
+	    > build/checks/pin_order_spread.log; \
+	  if [ $$? -ne 1 ] || ! grep -q '^SPREAD east' build/checks/pin_order_spread.log; then \
+	    cat build/checks/pin_order_spread.log; echo "check_pin_order passed reference.def's east spread"; exit 1; fi; \
+	  grep -m1 '^SPREAD' build/checks/pin_order_spread.log
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

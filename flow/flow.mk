@@ -17,6 +17,12 @@ FLOW_GRADE ?= 800
 KIT_BUILD  ?= build/kit
 export FLOW_GRADE KIT_BUILD
 
+# The outline: released (the default) or compact, which is built at the 938
+# grade in a build folder of its own (the Makefile's targets ending in
+# -compact). It keeps the pin order of the 800 MHz grade's floorplan.
+FLOW_OUTLINE ?= released
+export FLOW_OUTLINE
+
 # Another grade takes its pins from the 800 MHz grade's floorplan, whose pin
 # order make writes into the grade's floorplan folder.
 PIN_REFERENCE_DEF ?= build/flow/floorplan/$(DESIGN).def
@@ -105,13 +111,29 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1
 
 check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --chains \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --grade $(FLOW_GRADE) \
+	    --outline $(FLOW_OUTLINE) --chains \
 	    --def $(FLOW_BUILD)/place/$(DESIGN).def --scan-def $(FLOW_BUILD)/scan/$(DESIGN).def
 
-# The check must pass the good case and fail the one with a flipped macro.
-check-floorplan-cases:
-	python3 scripts/check_floorplan.py --def tests/cases/floorplan/good.def
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_orientation.def
+# Each outline's good case must pass its own targets and each planted fault
+# must fail on its own finding. The compact good case must fail the released
+# targets, and the compact pins on the released core must pass them, because
+# only the compact core size tells that case apart.
+FLOORPLAN_CASES := tests/cases/floorplan
+RELEASED_CASE   := python3 scripts/check_floorplan.py --grade 800 --outline released --def $(FLOORPLAN_CASES)
+COMPACT_CASE    := python3 scripts/check_floorplan.py --grade 938 --outline compact --def $(FLOORPLAN_CASES)
 
+check-floorplan-cases:
+	$(RELEASED_CASE)/good.def
+	$(RELEASED_CASE)/bad_orientation.def | grep "^FAIL macros: u_bank2.u_sram_hi.u_macro is MX"
+	$(RELEASED_CASE)/good_compact.def | grep "^FAIL outline: core is"
+	$(RELEASED_CASE)/bad_compact_core.def
+	$(COMPACT_CASE)/good_compact.def
+	$(COMPACT_CASE)/bad_compact_spread.def | grep "^FAIL pins: the southmost east pin"
+	$(COMPACT_CASE)/bad_compact_core.def | grep "^FAIL outline: core is"
+	$(COMPACT_CASE)/bad_compact_gap.def | grep "^FAIL pins: the widest east gap"
+	$(COMPACT_CASE)/bad_compact_track.def | grep "^FAIL pins: 1 east pins off the tracks"
+
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(FLOW_BUILD)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early

@@ -148,6 +148,32 @@ set m7_strap         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set m6_m7_cut_pitch  {0.34 0.08}
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# FLOW_OUTLINE selects the outline: released (the default), which both speed
+# grades were signed off in, or compact, a derivative built at the 938 grade.
+# The compact core was sized at its first synthesis, where the scan netlist
+# measured 7,652 um2 and the macros 12,449 um2: 65% of that at the aspect
+# below, rounded up to whole sites and rows, is its frozen core. Its pins keep
+# their side and their order along it from the 800 MHz grade's floorplan, and
+# pins.tcl spreads each side over the new edges.
+set outline          [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "released"}]
+set pin_order_reference ""
+switch -- $outline {
+    released {}
+    compact {
+        if {$grade ne "938"} { error "settings: the compact outline is built at the 938 grade" }
+        set target_util         0.65
+        set aspect_ratio        1.5
+        set frozen_core         {143.586 215.46}
+        set pin_order_reference $pin_reference
+        set pin_reference       ""
+    }
+    default { error "settings: unknown outline '$outline'" }
+}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

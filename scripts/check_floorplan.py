@@ -9,14 +9,25 @@ import glob
 import math
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
-MACRO_MASTER = "fakeram7_64x256"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 M4_PITCH = 0.048
 WIDE_M4_SPACING = 0.072
 
+# Pin spacing and the east pins' keep from the core corners, as flow/pins.tcl
+# sets them (pin_min_tracks, edge_keep)
+PIN_MIN_TRACKS = 2
+EDGE_KEEP = 2.0
+
 # DEF orientation names of the macro orientations
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+# DEF pin orientations as a matrix (xx, xy, yx, yy) on the shape about the pin's origin
+PIN_TURN = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+            "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, -1, -1, 0), "FE": (0, 1, 1, 0)}
 
 # Column, orientation of the upper (hi) and lower (lo) macro
 COLUMN = {0: "west", 1: "west", 2: "east", 3: "east"}
@@ -43,18 +54,74 @@ class Failures:
 # Readers
 # ------------------------------------------------------------------------------
 
-def read_settings(path):
-    """Plain 'set name value' lines of the flow settings."""
+SETTINGS_NEEDED = [
+    "grade", "outline", "macro_master", "target_util", "aspect_ratio", "frozen_core", "die_margin", "macro_halo",
+    "pin_layer_ns", "pin_layer_ew", "centre_span", "pin_order_reference", "signal_layers", "clock_layers",
+    "sync_first_stage",
+]
+
+# tclsh runs this in the repository root, because settings.tcl globs the RTL
+# from there.
+SETTINGS_SCRIPT = r"""
+lassign $argv settings grade outline
+if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
+if {$grade ne ""} { set ::env(FLOW_GRADE) $grade }
+if {$outline ne ""} { set ::env(FLOW_OUTLINE) $outline }
+if {[catch {source $settings} message]} {
+    puts stderr $message
+    exit 1
+}
+puts "settings-begin"
+foreach name [lrange $argv 3 end] {
+    if {![info exists $name]} {
+        puts stderr "$settings sets no $name"
+        exit 1
+    }
+    set value [set $name]
+    if {[string first "\n" $value] >= 0} {
+        puts stderr "$name spans several lines"
+        exit 1
+    }
+    puts "$name\t$value"
+}
+puts "settings-end"
+"""
+
+
+class SettingsError(Exception):
+    pass
+
+
+def read_settings(path, grade=None, outline=None):
+    """The flow settings as tclsh evaluates them for one grade and outline."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write(SETTINGS_SCRIPT)
+        script.flush()
+        try:
+            result = subprocess.run(["tclsh", script.name, os.path.abspath(path), grade or "", outline or "",
+                                     *SETTINGS_NEEDED], cwd=ROOT, capture_output=True, text=True)
+        except OSError as error:
+            raise SettingsError(f"cannot run tclsh: {error}")
+    if result.returncode != 0:
+        raise SettingsError(f"tclsh exits with {result.returncode}: {result.stderr.strip()}")
+
+    lines = result.stdout.splitlines()
+    if "settings-begin" not in lines or "settings-end" not in lines:
+        raise SettingsError("tclsh printed no settings")
+    body = lines[lines.index("settings-begin") + 1:lines.index("settings-end")]
     values = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}\"")
+    for line in body:
+        match = re.fullmatch(r"(\w+)\t(.*)", line)
+        if not match or match.group(1) in values:
+            raise SettingsError(f"unparsed settings line: {line!r}")
+        values[match.group(1)] = match.group(2)
+    missing = [name for name in SETTINGS_NEEDED if name not in values]
+    if missing:
+        raise SettingsError(f"no value for {' '.join(missing)}")
     return values
 
 
-def read_lef(paths):
+def read_lef(paths, master):
     """Sizes of every macro, and the supply and signal pin shapes of the register file macro."""
     sizes, pins = {}, {}
     for path in paths:
@@ -65,7 +132,7 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
-            if name != MACRO_MASTER:
+            if name != master:
                 continue
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
                 rects = []
@@ -90,8 +157,10 @@ def read_def(path):
     die = [float(v) / units for v in re.search(
         r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     tracks = {}
-    for match in re.finditer(r"TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text):
-        tracks[(match.group(4), match.group(1))] = (float(match.group(2)) / units, float(match.group(3)) / units)
+    for match in re.finditer(r"TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text):
+        direction, start, count, step, layer = match.groups()
+        tracks.setdefault((layer, direction), []).append(
+            (float(start) / units, float(step) / units, int(count)))
     rows = [(float(x) / units, float(y) / units) for x, y in
             re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.M)]
     parts = sections(text)
@@ -107,15 +176,23 @@ def read_def(path):
             name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
             components.append((name, master, None, None, None))
 
+    # signal pins at the centre of their first shape
     pins = {}
     for statement in parts.get("PINS", "").split(";"):
         name = re.search(r"-\s+(\S+)", statement)
         if not name or "SPECIAL" in statement:
             continue
-        layer = re.search(r"LAYER\s+(\S+)", statement)
-        placed = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-        if layer and placed:
-            pins[name.group(1)] = (layer.group(1), float(placed.group(2)) / units, float(placed.group(3)) / units)
+        shape = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          statement)
+        placed = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        if shape and placed and placed.group(4) in PIN_TURN:
+            x1, y1, x2, y2 = (float(v) for v in shape.groups()[1:])
+            turn = PIN_TURN[placed.group(4)]
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            offset_x = turn[0] * middle_x + turn[1] * middle_y
+            offset_y = turn[2] * middle_x + turn[3] * middle_y
+            pins[name.group(1)] = (shape.group(1), (float(placed.group(2)) + offset_x) / units,
+                                   (float(placed.group(3)) + offset_y) / units)
         else:
             pins[name.group(1)] = (None, None, None)
 
@@ -166,21 +243,34 @@ def layer_number(name):
 
 def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     die = design["die"]
-    rows = design["rows"]
-    margin = float(settings.get("die_margin", 0))
+    margin = float(settings["die_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_w, core_h = core[2] - core[0], core[3] - core[1]
     centre_x = (core[0] + core[2]) / 2
-    figures = {}
+    target_util = float(settings["target_util"])
+    target_aspect = float(settings["aspect_ratio"])
+    frozen = [float(v) for v in settings["frozen_core"].split()]
+    figures = {
+        "grade": settings["grade"],
+        "outline": settings["outline"],
+        "target_util": settings["target_util"],
+        "aspect_ratio": settings["aspect_ratio"],
+        "frozen_core": settings["frozen_core"] or "none",
+    }
 
     # outline
     aspect = core_h / core_w
-    figures["core_um"] = f"{core_w:.2f} x {core_h:.2f}"
+    figures["core_um"] = f"{core_w:.3f} x {core_h:.3f}"
     figures["aspect"] = f"{aspect:.3f}"
     failures.check(1.3 <= aspect <= 1.6, f"outline: aspect {aspect:.3f} is outside 1.3 to 1.6")
+    failures.check(abs(aspect - target_aspect) <= 0.01,
+                   f"outline: aspect {aspect:.3f} is more than 0.01 from aspect_ratio {target_aspect}")
     failures.check(core_h > core_w, "outline: the long edges are not east and west")
-    failures.check(abs(float(settings.get("target_util", 0)) - 0.48) < 1e-9, "settings: target_util is not 0.48")
-    failures.check(1.3 <= float(settings.get("aspect_ratio", 0)) <= 1.6, "settings: aspect_ratio outside 1.3 to 1.6")
+    if frozen:
+        if failures.check(len(frozen) == 2, f"settings: frozen_core is not a width and a height: {frozen}"):
+            failures.check(abs(core_w - frozen[0]) <= 1e-3 and abs(core_h - frozen[1]) <= 1e-3,
+                           f"outline: core is {core_w:.3f} x {core_h:.3f} um, not the frozen "
+                           f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     # utilization of the scan netlist at the floorplan
     if scan_design is not None:
@@ -193,16 +283,20 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
                 area += sizes[master][0] * sizes[master][1]
         utilization = area / (core_w * core_h)
         figures["floorplan_utilization_pct"] = f"{100 * utilization:.2f}"
-        failures.check(abs(utilization - 0.48) <= 0.01,
-                       f"utilization: scan netlist and macros fill {100 * utilization:.2f}% of the core, not 48%")
+        failures.check(abs(utilization - target_util) <= 0.01,
+                       f"utilization: scan netlist and macros fill {100 * utilization:.2f}% of the core, not "
+                       f"{100 * target_util:.0f}% within 1 point")
 
     # macros
-    halo_x, halo_y = (float(v) for v in settings.get("macro_halo", "0 0").split())
-    macro_w, macro_h = sizes[MACRO_MASTER]
-    macros = [c for c in design["components"] if c[1] == MACRO_MASTER]
+    halo_x, halo_y = (float(v) for v in settings["macro_halo"].split())
+    macro_master = settings["macro_master"]
+    macro_w, macro_h = sizes[macro_master]
+    macros = [c for c in design["components"] if c[1] == macro_master]
     failures.check(len(macros) == 8, f"macros: {len(macros)} register file macros, not 8")
     banks = {}
-    m4_offset, m4_pitch = design["tracks"].get(("M4", "Y"), (0.012, M4_PITCH))
+    m4_tracks = design["tracks"].get(("M4", "Y"))
+    failures.check(m4_tracks is not None, "tracks: the DEF has no M4 Y tracks")
+    m4_offset, m4_pitch, _ = m4_tracks[0] if m4_tracks else (0, M4_PITCH, 0)
     for name, master, x, y, orient in macros:
         match = re.search(r"u_bank([0-3])[./]u_sram_(lo|hi)[./]", name)
         if not failures.check(match is not None, f"macros: no bank in {name}"):
@@ -269,10 +363,9 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     # keep-outs around macros
     keep_outs = [(x - halo_x, y - halo_y, x + macro_w + halo_x, y + macro_h + halo_y) for _, _, x, y, _ in macros
                  if x is not None]
-    row_height = 0.27
     intruders = 0
     for name, master, x, y, _ in design["components"]:
-        if master is None or master == MACRO_MASTER or master not in sizes or x is None:
+        if master is None or master == macro_master or master not in sizes or x is None:
             continue
         width, height = sizes[master]
         for box in keep_outs:
@@ -284,26 +377,32 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     failures.check(unplaced == 0, f"placement: {unplaced} components are not placed")
 
     # pins
-    wrong_side, not_m6 = [], []
+    side_layer = {"north": settings["pin_layer_ns"], "south": settings["pin_layer_ns"],
+                  "east": settings["pin_layer_ew"], "west": settings["pin_layer_ew"]}
+    centre_span = float(settings["centre_span"])
+    wrong_side, wrong_layer = [], []
+    by_side = {side: [] for side in side_layer}
     for name, (layer, x, y) in design["pins"].items():
         if layer is None:
             failures.check(False, f"pins: {name} is not placed")
             continue
-        want = next((side for prefix, side in SIDES if name == prefix or name.startswith(prefix)), None)
-        if want is None:
-            continue
         distances = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]),
                      "north": abs(die[3] - y)}
         got = min(distances, key=distances.get)
+        by_side[got].append((name, layer, x, y))
+        want = next((side for prefix, side in SIDES if name == prefix or name.startswith(prefix)), None)
+        if want is None:
+            continue
         if got != want:
             wrong_side.append(f"{name} ({got})")
-        if want == "east" and layer != "M6":
-            not_m6.append(name)
+        if layer != side_layer[want]:
+            wrong_layer.append(f"{name} ({layer})")
         if name in ("clk_core", "rst_core_n"):
-            failures.check(abs(x - centre_x) <= float(settings.get("centre_span", 4)),
-                           f"pins: {name} is not at the north centre")
+            failures.check(abs(x - centre_x) <= centre_span, f"pins: {name} is not at the north centre")
     failures.check(not wrong_side, f"pins: on the wrong side: {' '.join(wrong_side[:8])}")
-    failures.check(not not_m6, f"pins: east pins not on M6: {' '.join(not_m6[:8])}")
+    failures.check(not wrong_layer, f"pins: not on their side's layer: {' '.join(wrong_layer[:8])}")
+    check_pin_tracks(design, by_side, failures)
+    check_east_spread(by_side["east"], core, settings["pin_order_reference"] != "", failures, figures)
 
     lane_y = {}
     for name, (layer, x, y) in design["pins"].items():
@@ -315,8 +414,8 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
             failures.check(min(lane_y[lane]) > max(lane_y[lane + 1]), f"pins: lane {lane} is not north of lane {lane + 1}")
 
     # routing layers
-    top_signal = settings.get("signal_layers", "M2-M7").split("-")[-1]
-    top_clock = settings.get("clock_layers", "M4-M7").split("-")[-1]
+    top_signal = settings["signal_layers"].split("-")[-1]
+    top_clock = settings["clock_layers"].split("-")[-1]
     failures.check(layer_number(top_signal) <= 7, f"layers: signals reach {top_signal}")
     failures.check(layer_number(top_clock) <= 7, f"layers: clocks reach {top_clock}")
     high = sorted(l for l in design["special_layers"] | design["signal_layers"] if layer_number(l) > 7)
@@ -335,6 +434,54 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     return figures
 
 
+def check_pin_tracks(design, by_side, failures):
+    """Every signal pin on a track of its layer, and neighbours on a side apart by PIN_MIN_TRACKS."""
+    for side, pins in by_side.items():
+        direction = "X" if side in ("north", "south") else "Y"
+        off_track, crowded = [], []
+        for layer in sorted({layer for _, layer, _, _ in pins}):
+            tracks = design["tracks"].get((layer, direction))
+            if not failures.check(tracks is not None, f"tracks: the DEF has no {layer} {direction} tracks "
+                                                      f"for the {side} pins"):
+                continue
+            placed = sorted((x if direction == "X" else y, name) for name, pin_layer, x, y in pins
+                            if pin_layer == layer)
+            for position, name in placed:
+                if not any(on_track(position, offset, pitch) and -1e-3 <= (position - offset) / pitch <= count - 1
+                           for offset, pitch, count in tracks):
+                    off_track.append(f"{name} ({position:.3f})")
+            pitch = tracks[0][1]
+            for (low, low_name), (high, high_name) in zip(placed, placed[1:]):
+                if high - low < PIN_MIN_TRACKS * pitch - 1e-6:
+                    crowded.append(f"{low_name} {high_name} ({(high - low) / pitch:.2f})")
+        failures.check(not off_track, f"pins: {len(off_track)} {side} pins off the tracks of their layer, such as "
+                                      f"{' '.join(off_track[:4])}")
+        failures.check(not crowded, f"pins: {len(crowded)} {side} neighbours under {PIN_MIN_TRACKS} tracks apart, "
+                                    f"such as {' '.join(crowded[:3])}")
+
+
+def check_east_spread(pins, core, spread, failures, figures):
+    """The east pins' span and gaps; with spread, they must take the whole east edge."""
+    if not failures.check(len(pins) >= 2, f"pins: {len(pins)} east pins, too few to span the edge"):
+        return
+    along = sorted((y for _, _, _, y in pins), reverse=True)
+    gaps = [upper - lower for upper, lower in zip(along, along[1:])]
+    mean_gap = (along[0] - along[-1]) / len(gaps)
+    north_keep, south_keep = core[3] - along[0], along[-1] - core[1]
+    figures["east_pins"] = str(len(pins))
+    figures["east_span_um"] = f"{along[0]:.3f} to {along[-1]:.3f}"
+    figures["east_core_keep_um"] = f"north {north_keep:.3f} south {south_keep:.3f}"
+    figures["east_gap_um"] = f"mean {mean_gap:.4f} min {min(gaps):.4f} max {max(gaps):.4f}"
+    if not spread:
+        return
+    failures.check(north_keep <= EDGE_KEEP + 1, f"pins: the northmost east pin is {north_keep:.3f} um from the "
+                                                f"core's north edge, over {EDGE_KEEP + 1:.1f} um")
+    failures.check(south_keep <= EDGE_KEEP + 1, f"pins: the southmost east pin is {south_keep:.3f} um from the "
+                                                f"core's south edge, over {EDGE_KEEP + 1:.1f} um")
+    failures.check(max(gaps) <= 1.5 * mean_gap, f"pins: the widest east gap, {max(gaps):.3f} um, is over 1.5 times "
+                                                f"the mean of {mean_gap:.3f} um")
+
+
 def trace_chains(design, settings, failures, figures):
     """Follow each scan input through scan flops and buffers to a scan output."""
     masters = {name: master for name, master, *_ in design["components"]}
@@ -344,14 +491,15 @@ def trace_chains(design, settings, failures, figures):
             pin_net[(inst, pin)] = net
     scan_inputs = sorted((p for p in design["pins"] if re.match(r"scan_in\[\d+\]$", p)),
                          key=lambda p: int(re.search(r"\d+", p).group()))
-    first_stage = settings.get("sync_first_stage", "*first_stage*").replace("*", ".*")
+    first_stage = settings["sync_first_stage"].replace("*", ".*")
     seen, lengths, ends, chain_members = set(), [], [], []
     for port in scan_inputs:
         net = pin_net.get(("PIN", port))
         length, last, out = 0, None, None
         chain_members.append([])
         while net is not None and out is None:
-            # search through buffers and inverters for the next scan input or a scan output
+            # search through buffers and inverters for the next scan input or a scan output;
+            # repair also takes clock inverters (CKINVDC) as rebuffers on a chain
             frontier, visited, next_flop = [net], {net}, None
             for _ in range(8):
                 following = []
@@ -362,7 +510,7 @@ def trace_chains(design, settings, failures, figures):
                             out = pin
                         elif pin == "SI" and master.startswith("SDF") and inst not in seen:
                             next_flop = inst
-                        elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                        elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                             branch = pin_net.get((inst, "Y"))
                             if branch and branch not in visited:
                                 visited.add(branch)
@@ -423,22 +571,30 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--scan-def", help="DEF of the scan netlist at the floorplan, for the utilization target")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow/settings.tcl"))
+    parser.add_argument("--grade", help="speed grade of the settings, in place of FLOW_GRADE")
+    parser.add_argument("--outline", help="outline of the settings, in place of FLOW_OUTLINE")
     parser.add_argument("--chains", action="store_true", help="trace the stitched scan chains too")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
     args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings, args.grade, args.outline)
+    except SettingsError as error:
+        print(f"FAIL settings: {error}")
+        return 1
 
     failures = Failures()
     lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
     if not lefs:
         print(f"FAIL no LEF files in {args.lef_dir}")
         return 1
-    sizes, macro_pins = read_lef(lefs)
-    if MACRO_MASTER not in sizes or not macro_pins:
-        print(f"FAIL no LEF view of {MACRO_MASTER}")
+    master = settings["macro_master"]
+    sizes, macro_pins = read_lef(lefs, master)
+    if master not in sizes or not macro_pins:
+        print(f"FAIL no LEF view of {master}")
         return 1
-    settings = read_settings(args.settings)
     design = read_def(args.def_file)
     scan_design = read_def(args.scan_def) if args.scan_def else None
     figures = check(design, settings, sizes, macro_pins, failures, scan_design)

@@ -1,28 +1,29 @@
 # ==============================================================================
-# placed_classes.tcl
-# Worst setup path of each path class of the placed design
+# path_classes.tcl
+# Worst setup path of each path class of a stage
 # ==============================================================================
-
-# Times the placed database of FLOW_BUILD in functional mode at SS, with the
-# grade's constraints (OCV derates and uncertainty in), scan flops and clock
-# gates, on wires estimated from placement and ideal clocks, as the flow's
-# placement report does. For each class it reports the worst path in full and
-# writes one summary line: slack, cells on the path, the largest fanout on it,
-# start and end.
 
 source flow/settings.tcl
 source flow/read_design.tcl
 set_thread_count 4
 
-read_db $build_dir/place/$design_top.odb
+# The database of FLOW_BUILD at CLASS_STAGE (place, cts or route), timed as
+# the flow's report of that stage times it, in the functional mode at SS with
+# the grade's constraints, scan flops and clock gates. Placement has ideal
+# clocks and wires estimated from placement; after the tree the clocks are
+# propagated, and at route the wires follow the global routes.
+set stage [expr {[info exists ::env(CLASS_STAGE)] ? $::env(CLASS_STAGE) : "place"}]
+if {$stage ni {place cts route}} { error "path_classes: unknown stage '$stage'" }
+read_db $build_dir/$stage/$design_top.odb
 source $rc_setup
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "route"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
 
 set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]
 set gates  [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $macros] == 0 || [llength $gates] == 0} {
-    error "placed_classes: no macro or no clock gate found"
+    error "path_classes: no macro or no clock gate found"
 }
 
 # The classes of the core clock; the register port and the scan ports have
@@ -39,15 +40,17 @@ set classes [list \
     gate_enable "clock-gate enable"         [list -to [get_pins -of_objects $gates -filter "name == ENA"]] \
 ]
 
+# For each class, the worst path in full and one summary line: slack, cells
+# on the path, the largest fanout on it, start and end
 set out_dir $build_dir/reports
 file mkdir $out_dir
 set summary {}
 foreach {key title selection} $classes {
     set paths [find_timing_paths -path_delay max {*}$selection -sort_by_slack -group_path_count 1]
-    if {[llength $paths] == 0} { error "placed_classes: no $title path" }
+    if {[llength $paths] == 0} { error "path_classes: no $title path" }
     set path [lindex $paths 0]
     report_checks -path_delay max {*}$selection -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} \
-        -digits 1 > $out_dir/place_class_$key.txt
+        -digits 1 > $out_dir/${stage}_class_$key.txt
     set cells 0
     set fanout 0
     foreach point [$path points] {
@@ -64,8 +67,8 @@ foreach {key title selection} $classes {
         [expr {[$path slack] * 1e12}] $cells $fanout [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 
-set file [open $out_dir/place_classes.txt w]
-puts $file "# Worst setup path of each class, placed, SS, ideal clocks (scripts/placed_classes.tcl)"
+set file [open $out_dir/${stage}_classes.txt w]
+puts $file "# Worst setup path of each class at $stage, SS (scripts/path_classes.tcl)"
 puts $file [join $summary \n]
 close $file
 puts [join $summary \n]
