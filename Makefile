@@ -99,10 +99,12 @@ $(addsuffix -938,$(FLOW_938)): kit-update floorplan
 
 # The compact outline: the flow's targets with -compact appended build it in
 # its own folder, at the 937.5 MHz grade, with the pin order of the 800 MHz
-# floorplan.
-COMPACT      := FLOW_GRADE=938 FLOW_OUTLINE=compact FLOW_BUILD=build/flow_compact \
+# floorplan. A trial of another aspect gives FLOW_ASPECT and a folder of its
+# own in COMPACT_BUILD.
+COMPACT_BUILD ?= build/flow_compact
+COMPACT      := FLOW_GRADE=938 FLOW_OUTLINE=compact FLOW_BUILD=$(COMPACT_BUILD) \
                 EARLY_CONFIG=signoff/$(DESIGN)_compact.toml
-FLOW_COMPACT := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early
+FLOW_COMPACT := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early usage
 .PHONY: $(addsuffix -compact,$(FLOW_COMPACT))
 $(addsuffix -compact,$(FLOW_COMPACT)): kit-update floorplan
 	$(MAKE) $(patsubst %-compact,%,$@) $(COMPACT)
@@ -138,6 +140,22 @@ check-pin-order-cases:
 	  if [ $$? -ne 1 ] || ! grep -q '^SPREAD east' build/checks/pin_order_spread.log; then \
 	    cat build/checks/pin_order_spread.log; echo "check_pin_order passed reference.def's east spread"; exit 1; fi; \
 	  grep -m1 '^SPREAD' build/checks/pin_order_spread.log
+
+# The usage case is worked by hand in its files; a guide on an unknown layer
+# and a truncated one must fail.
+USAGE_CASES := tests/cases/usage
+USAGE_CASE  := python3 scripts/route_usage.py --lef-dir $(USAGE_CASES) --seam-depth 4 --seam-height 4 \
+               --def $(USAGE_CASES)/good.def
+.PHONY: check-usage-cases
+check-usage-cases:
+	@mkdir -p build/checks
+	$(USAGE_CASE) --guide $(USAGE_CASES)/good.guide > build/checks/usage_good.txt
+	diff $(USAGE_CASES)/good_report.txt build/checks/usage_good.txt
+	@for guide in bad_layer bad_truncated; do \
+	  if $(USAGE_CASE) --guide $(USAGE_CASES)/$$guide.guide > build/checks/usage_$$guide.log 2>&1; then \
+	    echo "route_usage passed $$guide.guide"; exit 1; fi; \
+	  tail -1 build/checks/usage_$$guide.log; \
+	done
 
 # ------------------------------------------------------------------------------
 # Continuous integration

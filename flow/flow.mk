@@ -21,7 +21,8 @@ export FLOW_GRADE KIT_BUILD
 # grade in a build folder of its own (the Makefile's targets ending in
 # -compact). It keeps the pin order of the 800 MHz grade's floorplan.
 FLOW_OUTLINE ?= released
-export FLOW_OUTLINE
+FLOW_ASPECT  ?=
+export FLOW_OUTLINE FLOW_ASPECT
 
 # Another grade takes its pins from the 800 MHz grade's floorplan, whose pin
 # order make writes into the grade's floorplan folder.
@@ -133,6 +134,15 @@ check-floorplan-cases:
 	$(COMPACT_CASE)/bad_compact_core.def | grep "^FAIL outline: core is"
 	$(COMPACT_CASE)/bad_compact_gap.def | grep "^FAIL pins: the widest east gap"
 	$(COMPACT_CASE)/bad_compact_track.def | grep "^FAIL pins: 1 east pins off the tracks"
+
+# Global routing usage by layer in the regions that set the outline (the east
+# column's M6, the vertical layers across the channel, the seams), with a
+# congestion picture
+.PHONY: usage
+usage: $(FLOW_BUILD)/reports/route.txt scripts/route_usage.py
+	python3 scripts/route_usage.py --def $(FLOW_BUILD)/route/$(DESIGN).def --guide $(FLOW_BUILD)/route/$(DESIGN).guide \
+	    --log $(FLOW_BUILD)/route/route.log --png $(FLOW_BUILD)/route_usage.png > $(FLOW_BUILD)/reports/route_usage.txt
+	@cat $(FLOW_BUILD)/reports/route_usage.txt
 
 EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(FLOW_BUILD)/place/$(DESIGN).odb

@@ -167,6 +167,12 @@ switch -- $outline {
         set target_util         0.65
         set aspect_ratio        1.5
         set frozen_core         {143.586 215.46}
+        # FLOW_ASPECT builds a trial outline of another aspect, its core sized
+        # from the content as at the first synthesis
+        if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
+            set aspect_ratio $::env(FLOW_ASPECT)
+            set frozen_core  {}
+        }
         set pin_order_reference $pin_reference
         set pin_reference       ""
     }
