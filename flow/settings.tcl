@@ -165,8 +165,8 @@ switch -- $outline {
     compact {
         if {$grade ne "938"} { error "settings: the compact outline is built at the 938 grade" }
         set target_util         0.65
-        set aspect_ratio        1.5
-        set frozen_core         {143.586 215.46}
+        set aspect_ratio        1.4
+        set frozen_core         {148.662 208.17}
         # FLOW_ASPECT builds a trial outline of another aspect, its core sized
         # from the content as at the first synthesis
         if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
