@@ -166,7 +166,8 @@ check-usage-cases:
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
-            check-floorplan-938
+            check-floorplan-938 check-pin-order-cases check-usage-cases place-compact check-floorplan-compact \
+            check-pin-order-placed early-compact
 
 .PHONY: ci
 ci:
@@ -183,13 +184,15 @@ SIGNOFF_OUT     ?= build/signoff/full
 ECO_SIGNOFF_RUN := build/signoff/eco
 CLOCK_CORNERS   := SS TT FF
 
-# The 937.5 MHz grade follows: its layout is built, judged by its own whole run
-# and by one against the 800 MHz limits, and its own checks run last. Every
-# whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
+# The 937.5 MHz grade and the compact outline follow: each layout is built,
+# judged by its own whole run and by one against the 800 MHz limits, and the
+# own checks of all run last. Every whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
 # release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views \
-                 check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938
+                 check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938 \
+                 check-floorplan-compact check-pin-order-compact check-banned-compact clock-report-compact \
+                 scan-shift-compact check-views-compact
 
 .PHONY: signoff signoff-run eco-signoff-run clock-report margins
 signoff: finish
@@ -199,6 +202,9 @@ signoff: finish
 	$(MAKE) finish-938
 	$(MAKE) signoff-938-run
 	$(MAKE) signoff-938-800-run
+	$(MAKE) finish-compact
+	$(MAKE) signoff-compact-run
+	$(MAKE) signoff-compact-800-run
 	scripts/run_steps.sh $(OWN_CHECKS) | tee build/own_checks.log
 	@! grep -q '^failed:' build/own_checks.log
 
@@ -281,6 +287,7 @@ slvt-share:
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 	python3 scripts/slvt_share.py $(ECO_BUILD)/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 	python3 scripts/slvt_share.py $(FLOW_938_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
+	python3 scripts/slvt_share.py $(COMPACT_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 
 # The outline check must fail a moved macro and a moved pin.
 OUTLINE_CASES := tests/cases/outline
@@ -314,3 +321,49 @@ scan-shift-938:
 
 views-938 check-views-938:
 	$(MAKE) $(patsubst %-938,%,$@) VIEWS_SOURCE=938 FLOW_GRADE=938 FLOW_BUILD=$(FLOW_938_BUILD)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the compact outline
+# ------------------------------------------------------------------------------
+
+COMPACT_OUT     := build/signoff/compact
+COMPACT_800_OUT := build/signoff/compact_at_800
+
+.PHONY: signoff-compact-run signoff-compact-800-run margins-compact margins-compact-800 port-timing-compact \
+        check-banned-compact clock-report-compact scan-shift-compact views-compact check-views-compact \
+        check-pin-order-placed
+
+signoff-compact-run:
+	signoff run signoff/$(DESIGN)_compact.toml -j 10 $(SIGNOFF_FLAGS) --out $(COMPACT_OUT)
+
+signoff-compact-800-run:
+	signoff run signoff/$(DESIGN)_compact_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(COMPACT_800_OUT)
+
+margins-compact:
+	$(MAKE) margins MARGINS_OUT=$(COMPACT_OUT) MARGINS_BUILD=build/margins/compact $(COMPACT)
+
+margins-compact-800:
+	$(MAKE) margins MARGINS_OUT=$(COMPACT_800_OUT) MARGINS_BUILD=build/margins/compact_at_800 $(COMPACT)
+
+port-timing-compact:
+	python3 scripts/port_timing.py $(COMPACT_OUT)
+	python3 scripts/port_timing.py $(COMPACT_800_OUT)
+
+check-banned-compact:
+	python3 scripts/check_banned.py $(COMPACT_BUILD)/final/$(DESIGN).def --banned $(KIT_BUILD)/banned.txt
+
+clock-report-compact:
+	$(MAKE) clock-report SIGNOFF_OUT=$(COMPACT_OUT) CLOCKS_OUT=build/clocks/compact $(COMPACT)
+
+scan-shift-compact:
+	$(MAKE) scan-shift-routed ROUTED_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def \
+	    ROUTED_CHAINS=$(COMPACT_BUILD)/place/scan_chains.txt VERIF_BUILD=build/verif/compact
+
+views-compact check-views-compact:
+	$(MAKE) $(patsubst %-compact,%,$@) VIEWS_SOURCE=compact $(COMPACT)
+
+# The placed compact layout against the placed 800 MHz one, where CI has no
+# released database
+check-pin-order-placed:
+	$(MAKE) check-pin-order-compact PIN_ORDER_REFERENCE=$(FLOW_BUILD)/place/$(DESIGN).def \
+	    PIN_ORDER_LAYOUT=$(COMPACT_BUILD)/place/$(DESIGN).def

@@ -15,7 +15,9 @@ VIEWS_KIT_DIR ?= build/kit
 # VIEWS_SOURCE=938 builds those of the 937.5 MHz grade's routed design, with
 # the kit update (make views-938). Its pins are held to the 800 MHz ECO
 # database's, as that database's whole sign-off run wrote it, so that nothing
-# here rebuilds the ECO in the grade's setting.
+# here rebuilds the ECO in the grade's setting. VIEWS_SOURCE=compact builds
+# those of the compact outline (make views-compact), with the pins of its own
+# database as its whole sign-off run wrote it.
 VIEWS_SOURCE ?= $(if $(wildcard $(VIEWS_ECO_DIR)/$(DESIGN).odb),eco,frozen)
 
 ifeq ($(VIEWS_SOURCE),eco)
@@ -27,12 +29,17 @@ VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
 VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
 PINS_FROM     ?= build/signoff/eco/layout/final.def
+else ifeq ($(VIEWS_SOURCE),compact)
+VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
+VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
+VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+PINS_FROM     ?= build/signoff/compact/layout/final.def
 else ifeq ($(VIEWS_SOURCE),frozen)
 VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?=
 VIEWS_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else
-$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen or 938)
+$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938 or compact)
 endif
 PINS_FROM    ?= $(FLOW_BUILD)/final/$(DESIGN).def
 
