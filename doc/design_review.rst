@@ -294,3 +294,65 @@ named below has measured them.
      - No failing case. The port budgets count from the mean arrival, and the
        sign-off clock check bounds the skew of port registers from it.
      - the clock and port-skew checks of the layout run's sign-off
+
+3. Compact outline
+==================
+
+The compact outline (specification Section 19) was reviewed against its
+budgets before it was built. The outline, pins, routing tracks, drop and
+timing were recomputed from the released layout's figures. Its findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 23
+     - The derivative starts at 65% utilization, but the floorplan check held
+       every build to 48% and would fail a 64.95% layout.
+     - high
+     - fixed
+     - The derivative is a level of its own whose outline target is stated in
+       its specification. The released grades keep 48%. The floorplan check
+       takes each build's targets from its own settings.
+     - ``make check-floorplan-compact`` and ``make check-floorplan-cases``,
+       whose compact good case fails the released targets
+   * - 24
+     - Choosing the densest outline whose placed timing keeps 5% of the
+       period would route into a setup miss, because the released flow lost
+       36 to 90 ps between placement and routing.
+     - medium
+     - fixed
+     - 65% is the target, and the aspect is chosen from the timing after the
+       clock tree and global routing. A denser outline is tried only after
+       the 65% layout passes sign-off, and is taken only if it passes too.
+     - run 18's record of each outline tried
+   * - 25
+     - The block's static drop was held to the whole 3% although the chip's
+       grid drops too. Scaled to 0.74 of the die at the same power, the
+       released 1.04% would reach 1.4 to 1.65%, and with the chip's 1.96% the
+       sum would pass 3%.
+     - medium
+     - fixed
+     - The block's share is 1.5% of the supply on each rail, set in its
+       limits, and the chip keeps the other 1.5%.
+     - sign-off's static drop on each rail of the compact layout, and the
+       table of shares in the integration notes
+   * - 26
+     - Two routing figures were misstated: the released channel is 30% full
+       of standard cells, not 35%, and the east pins cross only the 187.3 um
+       of macros, about 2,460 free M6 tracks. A whole-track pin step would
+       pack the east pins into the northern 140 um at aspects 1.3 and 1.4.
+     - low
+     - fixed
+     - Figures restated, and the east pins are spread over the whole east
+       edge at a fractional step.
+     - the floorplan check's east spread (``bad_compact_spread``), the
+       pin-order check's ``--east-spread``, and run 18's M6 usage across the
+       east column

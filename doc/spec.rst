@@ -1326,3 +1326,123 @@ grades, ``FLOW_GRADE`` selecting the SDC and the kit, and the grade's
 floorplan stage takes every signal pin's layer and box from the pin order of
 the 800 MHz grade's own floorplan, which make builds first. The grade is built
 in ``build/flow_938`` by the Makefile's targets that end in ``-938``.
+
+19. Compact outline
+===================
+
+19.1 Purpose
+------------
+
+The block is placed 48 times in the GPU, so its die area is paid 48 times.
+The compact outline is the same block in a smaller die for the next GPU
+floorplan: the same RTL, function, ports, clocks, modes and port budgets. It
+is built on the kit update at the 937.5 MHz grade's period, so that one
+layout serves both parts of the GPU, and its database is judged at the
+800 MHz limits too. The level is named ``spree_oc_compact``. Its limits are
+the specification's, with its sign-off configuration in
+``signoff/spree_oc_compact.toml``, and ``signoff/spree_oc_compact_at_800.toml``
+judges the same database against the 800 MHz grade's limits with the kit
+update's corners. It is built in ``build/flow_compact`` by the Makefile's
+targets that end in ``-compact``. The released grades keep their outline of
+Section 12 and stay signed off.
+
+The limits are those of the 937.5 MHz grade with two changes, listed below.
+
+======================  ==========================  ==========================
+Limit                   Compact outline             937.5 MHz grade
+======================  ==========================  ==========================
+Die area (goal)         at most 31,800 um2          at most 42,770 um2
+Static drop, each rail  at most 1.5% of the supply  at most 3% of the supply
+======================  ==========================  ==========================
+
+The die of 31,722 um2 is 74.2% of the released 42,769 um2, which saves
+11,047 um2 a block and 0.530 mm2 a GPU.
+
+19.2 Outline
+------------
+
+The outline target replaces the 48% start of Section 12.1 for this level
+alone, because die area is its purpose. The core is sized so that the scan
+netlist and the macros fill 65% of it at the floorplan. The content was
+measured at the first synthesis at 7,652 um2 of standard cells, counted at
+their scan twins' area, and 12,449 um2 of macros. The width is rounded up to
+whole sites and the height up to whole rows, and the core is then frozen in
+the flow's settings. The die margin of 1.08 um stays.
+
+The sizes at the chosen aspect are listed below.
+
+============================  ========================
+Quantity                      Value
+============================  ========================
+Core                          148.662 x 208.170 um
+Die                           150.822 x 210.330 um
+Aspect, height over width     1.40
+Utilization at the floorplan  64.95%
+Channel width                 82.2 um
+Gap between a column's banks  20.8 um
+============================  ========================
+
+The aspect was chosen from the timing after the clock tree and global
+routing and from the global routing usage, not at placement, because the
+released flow lost 36 to 90 ps of setup between placement and routing. Three
+aspects were built, each for a reason that the one before gave (run 18).
+1.4 kept the best setup after the clock tree and after global routing, with
+every class of path above 85 ps, and its usage lay between those of 1.5 and
+1.3. At 1.5 the vertical layers across the channel were the busiest region,
+and at 1.3 the narrow gap of the east column filled with the east pins'
+wires. A denser outline than 65% is tried only once the 65% layout has
+passed sign-off, and is taken only if it passes sign-off too.
+
+19.3 Floorplan and pins
+-----------------------
+
+The floorplan keeps the structure of Section 12. The macros stand in two
+columns against the west and east core edges, with their pin edges facing the
+channel. Each bank is a mirrored pair with its seam, banks 0 and 2 stand
+north and banks 1 and 3 south, and the seam blockages are the same. Macro
+places, pins, seam blockages and the grid are found from the outline by the
+same flow scripts.
+
+Every signal pin keeps its side, its layer and its order along that side from
+the 800 MHz grade's pin order, so that the wiring of the integration keeps
+its topology. The positions change, and the derivative has a pin order of its
+own. The pins of each side are placed as follows:
+
+- East pins spread over the whole east edge, 2 um in from each core corner,
+  at a fractional step of about 2.9 M6 tracks, each on its nearest track.
+  A whole number of tracks per pin would pack them into the northern part of
+  the edge.
+- North and south pins keep their places relative to the channel's centre,
+  scaled to the narrower channel, so that ``clk_core`` and ``rst_core_n`` stay
+  at the north centre.
+- West pins keep their places relative to the gap between banks 0 and 1,
+  scaled to the narrower gap.
+
+Neighbours on one side stand at least 2 tracks apart. ``scripts/check_pin_order.py``
+compares the order along each side with the released database's, and fails on
+a swapped pair, a moved side or layer, or an east edge spread over less than
+95% of the die's height. Sign-off's frozen check keeps the ports and the pin
+order of the 800 MHz ECO database.
+
+19.4 Power grid
+---------------
+
+The grid keeps the layers, widths and pitches of Section 13 and is rebuilt for
+the outline. The static drop of the block is held to 1.5% of the supply on each
+rail, at the workload's power at 1.066 ns with 3.52 mW added for each macro,
+because the drop rises with the power density and the chip's grid needs its
+share fixed before its own design. The chip keeps the other 1.5%, from its
+supply to the block's M7 pins. The released pitches over the channel were kept
+because they meet the block's share with margin (run 19), and straps over the
+channel take vertical tracks from its busiest region.
+
+19.5 What is the same
+---------------------
+
+Everything else holds as in the 937.5 MHz grade of Section 18: the RTL,
+``COLLECTORS`` = 5, the one-cycle budget check, issue to dispatch in 6 cycles
+and a sustained rate of at least 0.7, the clocks and port budgets, the OCV
+derates, hold at SS and FF, SLVT on at most 35% of the cells, the routing
+layers, the cell ceiling, the kit update and its banned cells, the clock tree
+and the hold repair after routing. The flow's settings serve every outline and
+grade, ``FLOW_OUTLINE`` selecting the outline.
