@@ -7,37 +7,47 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Runs 11 and 13 to 16 are timed with the kit update's
-Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14 and 16 are
-timed at the 937.5 MHz grade's 1.066 ns and its port budgets, the others at
-1.25 ns. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+stage it reached. Runs 11 and 13 to 21 are timed with the kit update's
+Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14, 16, 18, 19
+and 21 are timed at the 937.5 MHz grade's 1.066 ns and its port budgets, the
+others at 1.25 ns. Runs 18 to 21 are the compact outline, and run 18's row
+gives its chosen aspect, 1.4, through hold repair in the flow's own timing. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
 estimates.
 
-====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
-Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area um2   Cells   Record
-====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
-1     first synthesis, C = 5      synthesis    -181      -34.7     n/a        n/a       n/a    6,595      47,520  ``01_trial_synthesis.rst``
-2     first layout trial          clock tree   +117 (1)  0         n/a        n/a       n/a    9,065      67,178  ``02_scan_order_and_hold.rst``
-3     seam of 0.024 um            detailed     n.r.      n.r.      n.r.       0         4      n.r.       n.r.    ``03_macro_seam.rst``
-4     shift-mode hold             sign-off     n.r.      n.r.      -22        0         0      n.r.       n.r.    ``04_shift_hold.rst``
-5     RTL of 17:30, final flow    detailed     +203 (1)  0         +5.5       0         0      8,605      60,357  ``05_first_routed.rst``
-6     scan_en tree, port buffers  sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``06_scan_enable_and_ports.rst``
-7     whole sign-off              sign-off     +152 (1)  0         +5.5       0         0      8,683      61,178  ``07_signoff.rst``
-9     hold repair after routing   sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``09_hold_repair.rst``
-10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         0      8,716      61,752  ``10_margins.rst``
-11    kit-update ECO              sign-off     +151 (1)  0         +10.4      0         0      8,716      61,752  ``11_eco.rst``
-12    release 1.0, both levels    sign-off     +151 (1)  0         +10.2      0         0      8,716      61,752  ``12_release.rst``
-13    ECO database at 1.066 ns    sign-off     -25       -0.17     +10.4      0         0      8,716      61,752  ``13_baseline_938.rst``
-14    937.5 MHz grade             sign-off     +103 (1)  0         +10.3      0         0      8,912      63,089  ``14_grade_938.rst``
-15    run 14 at the 800 MHz bars  sign-off     +187 (1)  0         +10.3      0         0      8,912      63,089  ``15_grade_938_at_800.rst``
-16    own checks of the grade     own checks   +103 (1)  0         +10.3      0         0      8,912      63,089  ``16_grade_938_checks.rst``
-17    release 1.1, all four       sign-off     +103 (1)  0         +10.2      0         0      8,912      63,089  ``17_release_1_1.rst``
-====  ==========================  ===========  ========  ========  =========  ========  =====  =========  ======  ====================================
+====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
+Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  Busiest GR  DRC    Area um2   Cells   Record
+====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
+1     first synthesis, C = 5      synthesis    -181      -34.7     n/a        n/a       n/a         n/a    6,595      47,520  ``01_trial_synthesis.rst``
+2     first layout trial          clock tree   +117 (1)  0         n/a        n/a       n/a         n/a    9,065      67,178  ``02_scan_order_and_hold.rst``
+3     seam of 0.024 um            detailed     n.r.      n.r.      n.r.       0         n.r.        4      n.r.       n.r.    ``03_macro_seam.rst``
+4     shift-mode hold             sign-off     n.r.      n.r.      -22        0         n.r.        0      n.r.       n.r.    ``04_shift_hold.rst``
+5     RTL of 17:30, final flow    detailed     +203 (1)  0         +5.5       0         n.r.        0      8,605      60,357  ``05_first_routed.rst``
+6     scan_en tree, port buffers  sign-off     +152 (1)  0         +5.5       0         n.r.        0      8,683      61,178  ``06_scan_enable_and_ports.rst``
+7     whole sign-off              sign-off     +152 (1)  0         +5.5       0         n.r.        0      8,683      61,178  ``07_signoff.rst``
+9     hold repair after routing   sign-off     +153 (1)  0         +10.2      0         M3 28.4%    0      8,716      61,752  ``09_hold_repair.rst``
+10    margins by class, run 9     sign-off     +153 (1)  0         +10.2      0         M3 28.4%    0      8,716      61,752  ``10_margins.rst``
+11    kit-update ECO              sign-off     +151 (1)  0         +10.4      0         M3 28.4%    0      8,716      61,752  ``11_eco.rst``
+12    release 1.0, both levels    sign-off     +151 (1)  0         +10.2      0         M3 28.4%    0      8,716      61,752  ``12_release.rst``
+13    ECO database at 1.066 ns    sign-off     -25       -0.17     +10.4      0         M3 28.4%    0      8,716      61,752  ``13_baseline_938.rst``
+14    937.5 MHz grade             sign-off     +103 (1)  0         +10.3      0         M3 28.2%    0      8,912      63,089  ``14_grade_938.rst``
+15    run 14 at the 800 MHz bars  sign-off     +187 (1)  0         +10.3      0         M3 28.2%    0      8,912      63,089  ``15_grade_938_at_800.rst``
+16    own checks of the grade     own checks   +103 (1)  0         +10.3      0         M3 28.2%    0      8,912      63,089  ``16_grade_938_checks.rst``
+17    release 1.1, all four       sign-off     +103 (1)  0         +10.2      0         M3 28.2%    0      8,912      63,089  ``17_release_1_1.rst``
+18    compact outline trial       detailed     +96 (1)   0         +11.9      0         M3 41.4%    0      8,825      63,017  ``18_compact_outline.rst``
+19    compact outline             sign-off     +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``19_compact_signoff.rst``
+20    run 19 at the 800 MHz bars  sign-off     +181 (1)  0         +8.4       0         M3 41.4%    0      8,825      63,017  ``20_compact_at_800.rst``
+21    own checks of the outline   own checks   +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``21_compact_checks.rst``
+====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
+
+Busiest GR is the usage of the busiest routing layer in the router's report of
+the first global routing, with its layer adjustments counted. For runs 9 to 21
+it is read from the layouts rebuilt from the current commit, which are byte for
+byte those of the runs. The earlier runs' kept reports do not hold it.
 
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
 worst hold over its four sign-off runs.

@@ -44,6 +44,36 @@ spree_oc_938_at_800,setup_slack_ns,0.187179
 spree_oc_938_at_800,synth_cells,50340
 spree_oc_938_at_800,timed_endpoints,57860
 spree_oc_938_at_800,wire_length_um,799392
+spree_oc_compact,bench_dispatch_ipc,0.7516
+spree_oc_compact,bench_uncontended_latency_cycles,6
+spree_oc_compact,cell_area_um2,8824.97
+spree_oc_compact,core_area_um2,30947
+spree_oc_compact,die_area_um2,31722.4
+spree_oc_compact,excepted_endpoints,322
+spree_oc_compact,exceptions,16
+spree_oc_compact,hold_slack_ns,0.008414
+spree_oc_compact,max_delays_ns,11.066
+spree_oc_compact,period_ns,1.066
+spree_oc_compact,power_mw,69.0019
+spree_oc_compact,setup_slack_ns,0.097491
+spree_oc_compact,synth_cells,50340
+spree_oc_compact,timed_endpoints,57860
+spree_oc_compact,wire_length_um,744092
+spree_oc_compact_at_800,bench_dispatch_ipc,0.7478
+spree_oc_compact_at_800,bench_uncontended_latency_cycles,6
+spree_oc_compact_at_800,cell_area_um2,8824.97
+spree_oc_compact_at_800,core_area_um2,30947
+spree_oc_compact_at_800,die_area_um2,31722.4
+spree_oc_compact_at_800,excepted_endpoints,322
+spree_oc_compact_at_800,exceptions,16
+spree_oc_compact_at_800,hold_slack_ns,0.008414
+spree_oc_compact_at_800,max_delays_ns,11.25
+spree_oc_compact_at_800,period_ns,1.25
+spree_oc_compact_at_800,power_mw,58.9425
+spree_oc_compact_at_800,setup_slack_ns,0.181491
+spree_oc_compact_at_800,synth_cells,50340
+spree_oc_compact_at_800,timed_endpoints,57860
+spree_oc_compact_at_800,wire_length_um,744092
 spree_oc_eco,bench_dispatch_ipc,0.7478
 spree_oc_eco,bench_uncontended_latency_cycles,6
 spree_oc_eco,cell_area_um2,8716.49
