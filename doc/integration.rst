@@ -507,3 +507,145 @@ into ``build/views/938``, with its own functional constraints, and
 ``make check-views-938`` checks them as in Section 2.1, with every pin held to
 its place in the ECO database. Its delay from ``clk_core`` to
 ``dispatch_valid`` is 576.6 ps at SS, 411.1 ps at TT and 315.4 ps at FF.
+
+12. Compact outline
+===================
+
+12.1 One compact layout for both parts
+--------------------------------------
+
+The compact database is the same block in a die of 150.822 x 210.330 um,
+31,722 um2 against the released 42,769 um2 (the Spree-OC specification,
+Section 19). It is built on the kit update at 1.066 ns, and whole sign-off
+runs passed it at the 937.5 MHz limits with the block's 1.5% drop share
+(run 19 of the run records) and at the 800 MHz limits (run 20). The one
+database therefore serves both parts of the GPU. Its ports, their sides and
+their order along each side are those of Sections 3 and 11, which sign-off's
+frozen check and the project's pin-order check show. The pin positions, the
+supply straps and the views are its own. The figures below are from runs 19
+and 20.
+
+12.2 Outline and pins
+---------------------
+
+The core is 148.662 x 208.170 um, 1.08 um inside the die on each side. The
+macro columns stand against the west and east core edges as in the released
+outline, with the gap between each column's banks from y = 94.752 to
+115.560 um. The pins of each side lie in the spans listed below, in um from the
+die's lower left corner.
+
+======  ======================================  =====  =====  =====================
+Side    Ports                                   Pins   Layer  Span along the side
+======  ======================================  =====  =====  =====================
+North   ``issue_*``, ``clk_core`` and           73     M5     x = 57.708 to 108.732
+        ``rst_core_n`` at the centre
+East    ``dispatch_*``, ``alu_wb_*``            1,095  M6     y = 207.248 to 3.088
+South   ``load_*``                              275    M5     x = 60.828 to 101.484
+West    ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``,  59     M6     y = 113.552 to 96.784
+        ``scan_*``
+======  ======================================  =====  =====  =====================
+
+The east pins keep the lane order of Section 3 at a step of about 0.187 um
+(2.9 M6 tracks) over the whole edge, so a lane of 130 wires takes about 24 um
+of the edge instead of 25 um in the released outline. The pin order file of
+the compact database, in the format of Section 3, is written with its views
+(``spree_oc_pins.txt``) and has 1,502 signal pins and 28 M7 supply straps.
+
+12.3 Clocking
+-------------
+
+The clock arrival at the block's sinks, counted from the clock pin, from the
+clock report on the parasitics of run 19, is listed below.
+
+======  ============  =========  ======  =========  =========  =========  ==========
+Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
+======  ============  =========  ======  =========  =========  =========  ==========
+SS      ``clk_core``  registers  12,940  271.3 ps   286.1 ps   302.8 ps   31.5 ps
+SS      ``clk_core``  macros     8       243.1 ps   248.0 ps   253.6 ps   10.5 ps
+SS      ``clk_cfg``   registers  31      39.6 ps    40.0 ps    40.4 ps    0.9 ps
+TT      ``clk_core``  registers  12,940  193.0 ps   207.0 ps   219.9 ps   26.9 ps
+TT      ``clk_core``  macros     8       178.7 ps   183.1 ps   188.4 ps   9.7 ps
+TT      ``clk_cfg``   registers  31      28.5 ps    28.9 ps    29.4 ps    0.9 ps
+FF      ``clk_core``  registers  12,940  150.1 ps   162.9 ps   174.1 ps   24.0 ps
+FF      ``clk_core``  macros     8       142.5 ps   146.4 ps   151.1 ps   8.7 ps
+FF      ``clk_cfg``   registers  31      22.3 ps    22.8 ps    23.3 ps    1.0 ps
+======  ============  =========  ======  =========  =========  =========  ==========
+
+The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
+registers by the block's mean register latency: 286.1 ps at SS, 207.0 ps at TT
+and 162.9 ps at FF, about 30 ps less than in the 937.5 MHz grade's database
+(Section 11.2), because the tree spans a smaller die. A top that changes from
+the released database to the compact one must balance its tree again.
+
+12.4 Port timing
+----------------
+
+The port budgets are those of Section 11.3 at 937.5 MHz and those of the
+Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
+clock arrival. The worst setup slack
+at SS and hold slack at FF of each input group at both clocks, in the
+``func`` mode and for the scan inputs in the ``shift`` mode
+(``scripts/port_timing.py`` on runs 19 and 20), are listed below.
+
+==================  ============  ============  =========  ============================
+Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
+                    937.5 MHz     800 MHz
+==================  ============  ============  =========  ============================
+``issue_*``         +351.2 ps     +462.2 ps     +14.4 ps   ``issue_ctrl[7]``
+``alu_wb_*``        +135.3 ps     +227.3 ps     +13.0 ps   ``alu_wb_warp[1]``
+``load_*``          +97.5 ps      +181.5 ps     +12.9 ps   ``load_data[213]``
+``dispatch_ready``  +168.7 ps     +270.7 ps     +22.4 ps   ``dispatch_ready``
+``cfg_*``           +5.843 ns     +5.843 ns     +16.8 ps   ``cfg_req``
+``scan_in``         +5.775 ns     +5.775 ns     +14.3 ps   ``scan_in[1]``
+==================  ============  ============  =========  ============================
+
+Hold at an input is the same at both clocks, because the minimum input delays
+are 0 and count from the same clock arrival. The outputs keep at least
++202.9 ps of setup at 937.5 MHz (``load_ready``) and +48.6 ps of hold
+(``scan_out[8]``).
+
+12.5 Power and drop
+-------------------
+
+On the workload run, the compact database takes 69.00 mW at TT at 1.066 ns, of
+which 1.11 mW is leakage and 49.64 mW the macros (3.52 mW each), and
+58.94 mW at 1.25 ns, of which 1.11 mW is leakage and 42.47 mW the macros
+(3 mW each).
+
+The block's share of the 3% static drop limit is fixed at 1.5% of the supply
+on each rail, and the chip keeps the other 1.5%, from its supply to the
+block's M7 pins. The shares and the measured drop are listed below.
+
+=======================================  ===========  ==========  ==========================
+Part of the drop                         Share        At 0.70 V   Measured
+=======================================  ===========  ==========  ==========================
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.61% (4.27 mV) on VSS,
+                                                                  0.56% on VDD at 937.5 MHz
+Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
+**Total, the specification's limit**     **3%**       **21 mV**
+=======================================  ===========  ==========  ==========================
+
+At 800 MHz the block drops 0.52% on VSS and 0.48% on VDD. The chip must hold
+its own share to 1.5% even where the block drops less, because the block's
+figure is a limit that a later change of the block may use.
+
+The supply pins are the block's M7 straps, listed below. The straps are
+vertical and run the height of the core. The chip's grid must connect to
+every M7 strap from M8 straps that cross it.
+
+======  =====  ======  =========  ============  ========  =================
+Net     Layer  Straps  Width      First strap   Pitch     Extent in y
+======  =====  ======  =========  ============  ========  =================
+VDD     M7     14      0.544 um   x = 3.608 um  10.8 um   1.071 to 209.259 um
+VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 209.259 um
+======  =====  ======  =========  ============  ========  =================
+
+12.6 Views
+----------
+
+``make views-compact`` writes the views of Section 2.1 from the compact
+database into ``build/views/compact``, with the 937.5 MHz functional
+constraints, and ``make check-views-compact`` checks them, with every pin
+held to its place in the compact database as its whole sign-off run wrote it.
+Its delay from ``clk_core`` to ``dispatch_valid`` is 399.6 ps at SS, 289.8 ps
+at TT and 225.8 ps at FF.

@@ -9,7 +9,9 @@ access budget, gathers them in five operand collectors and dispatches
 the banks. The block is one hardened level, `spree_oc`, on ASAP7, and is
 placed 48 times in the GPU. It comes in two speed grades of one outline: 800 MHz,
 and 937.5 MHz for the GPU's faster part, whose `clk_core` is locked 1:1 to
-the command clock of a 7500 MT/s LPDDR5X interface.
+the command clock of a 7500 MT/s LPDDR5X interface. A compact outline of the
+same block, 25.8% smaller, serves both parts of the next GPU floorplan and
+saves 0.530 mm2 of die area in each GPU.
 
 <img src="runs/spree_oc_routed.png" alt="Routed Spree-OC: macro columns west and east, logic channel between, east pins crossing the east column on M6" width="260">
 
@@ -20,7 +22,7 @@ their versions, are listed in `tools/README.rst`.
 
 ## Targets and results
 
-Four databases are signed off, each by a whole sign-off run with
+Five databases are signed off, by six whole sign-off runs with
 `SIGNOFF PASS`:
 
 - the frozen database, the routed layout that `make finish` builds from the
@@ -33,37 +35,45 @@ Four databases are signed off, each by a whole sign-off run with
   same pins (run 14, `runs/14_grade_938.rst`, layout of commit `4b0636b`,
   whose RTL is release 1.0's);
 - the same 937.5 MHz database judged against the 800 MHz limits (run 15,
-  `runs/15_grade_938_at_800.rst`), so that one layout serves both parts.
+  `runs/15_grade_938_at_800.rst`), so that one layout serves both parts;
+- the compact database, built by `make finish-compact` on the kit update at
+  1.066 ns in a die of 31,722 um2 with the ports and pin order of the
+  released outline (run 19, `runs/19_compact_signoff.rst`, layout of commit
+  `71c2f45`, whose RTL is release 1.0's), judged at its own limits and at the
+  800 MHz limits (run 20, `runs/20_compact_at_800.rst`).
 
-The ECO, grade and run 15 figures are timed with the update's Liberty and its
+The ECO, grade and compact figures are timed with the update's Liberty and its
 10% higher capacitance of M2 to M5. The limits are the specification's: the
 800 MHz grade's below, and for the 937.5 MHz grade a period of 1.066 ns, port
 budgets at the same share of the period (issue 427, ALU writeback 533, load
 return 580 and dispatch 478 ps) and 3.52 mW for each macro, all else the same.
+The compact outline has the 937.5 MHz grade's limits with a die-area goal of
+at most 31,800 um2 and a static drop of at most 1.5% per rail, the block's
+share of the 3% limit.
 Timing that touches the macros rests on their typical-only Liberty and is an
 estimate.
 
-| Target | Limit (800 MHz) | Frozen (run 9) | ECO (run 11) | 937.5 MHz grade (run 14) |
-|---|---|---|---|---|
-| Core clock period | 1.25 ns; 1.066 ns for the grade | 1.25 ns | 1.25 ns | 1.066 ns |
-| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7478 | 0.7516 |
-| Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +152.9 ps | +151.2 ps | +103.2 ps (+187.2 ps at 1.25 ns, run 15) |
-| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.2 ps | +10.4 ps | +10.3 ps |
-| Port budgets from the mean clock arrival | as specified | met, port registers within 16.7 ps | met, within 17.0 ps | met, within 11.9 ps |
-| SLVT share of cells | <= 35% | 0.32% | 0.32% | 0.48% (own count as well) |
-| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (core 167.076 x 250.56 um) | unchanged (frozen check) | the ECO database's (frozen and outline checks) |
-| Die area (outline goal) | <= 42,770 um2 | 42,769 um2 | 42,769 um2 | 42,769 um2 |
-| Starting utilization | 48% | 48.00% | not applicable | 48.02% |
-| Pin sides | issue N, dispatch and ALU E, load S, register port W | as required | every pin in place (pin order check) | every pin where the ECO database has it (frozen check, outline and view checks) |
-| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Static IR drop per rail | <= 3% | 0.85% (3 mW per macro) | 0.86% | 1.04% (3.52 mW per macro); 0.88% at 800 MHz |
-| Power, workload at TT | reported | 58.6 mW | 59.0 mW, 1.10 mW leakage | 69.8 mW, 1.11 mW leakage; 59.6 mW at 800 MHz |
-| Cells (estimate) | about 50,000 | 61,752 placed, 50,190 logic after synthesis | 61,752 | 63,089 placed, 50,340 after synthesis |
-| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 (own check) | 0 (own check) |
-| Instances changed by the ECO | <= 4% | not applicable | 0 (0.00%) | not applicable |
-| Power grid | the ECO keeps it; the grade shares it | not applicable | all 92,429 kept (own check) | equal to the ECO database's, wire for wire (own check) |
-| Clock skew at SS | reported | 30.1 ps (sign-off), 32.8 ps over all registers and 13.9 ps over the macros (clock report) | 30.4 ps (sign-off) | 25.1 ps (sign-off), 27.4 ps over all registers and 13.5 ps over the macros (clock report) |
+| Target | Limit (800 MHz) | Frozen (run 9) | ECO (run 11) | 937.5 MHz grade (run 14) | Compact outline (runs 19, 20) |
+|---|---|---|---|---|---|
+| Core clock period | 1.25 ns; 1.066 ns for the grade and the compact outline | 1.25 ns | 1.25 ns | 1.066 ns | 1.066 ns (also 1.25 ns, run 20) |
+| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7478 | 0.7516 | 0.7516 (0.7478 at 1.25 ns) |
+| Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 | 6 | 6 |
+| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +152.9 ps | +151.2 ps | +103.2 ps (+187.2 ps at 1.25 ns, run 15) | +97.5 ps (+181.5 ps at 1.25 ns) |
+| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.2 ps | +10.4 ps | +10.3 ps | +8.4 ps |
+| Port budgets from the mean clock arrival | as specified | met, port registers within 16.7 ps | met, within 17.0 ps | met, within 11.9 ps | met, within 13.0 ps |
+| SLVT share of cells | <= 35% | 0.32% | 0.32% | 0.48% (own count as well) | 0.51% (own count as well) |
+| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (core 167.076 x 250.56 um) | unchanged (frozen check) | the ECO database's (frozen and outline checks) | 1.40 (core 148.662 x 208.170 um), chosen after global routing (run 18) |
+| Die area (outline goal) | <= 42,770 um2; <= 31,800 um2 compact | 42,769 um2 | 42,769 um2 | 42,769 um2 | 31,722 um2 (goal <= 31,800 um2), 0.530 mm2 less in each GPU |
+| Starting utilization | 48%; 65% compact | 48.00% | not applicable | 48.02% | 64.95% (target 65%) |
+| Pin sides | issue N, dispatch and ALU E, load S, register port W | as required | every pin in place (pin order check) | every pin where the ECO database has it (frozen check, outline and view checks) | every pin on its side and in its order (frozen and pin-order checks) |
+| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Static IR drop per rail | <= 3%; <= 1.5% compact | 0.85% (3 mW per macro) | 0.86% | 1.04% (3.52 mW per macro); 0.88% at 800 MHz | 0.61% (limit 1.5%); 0.52% at 800 MHz |
+| Power, workload at TT | reported | 58.6 mW | 59.0 mW, 1.10 mW leakage | 69.8 mW, 1.11 mW leakage; 59.6 mW at 800 MHz | 69.0 mW, 1.11 mW leakage; 58.9 mW at 800 MHz |
+| Cells (estimate) | about 50,000 | 61,752 placed, 50,190 logic after synthesis | 61,752 | 63,089 placed, 50,340 after synthesis | 63,017 placed, 50,340 after synthesis |
+| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 (own check) | 0 (own check) | 0 (own check) |
+| Instances changed by the ECO | <= 4% | not applicable | 0 (0.00%) | not applicable | not applicable |
+| Power grid | the ECO keeps it; the grade shares it | not applicable | all 92,429 kept (own check) | equal to the ECO database's, wire for wire (own check) | the released grid's layers and pitches, rebuilt for the outline |
+| Clock skew at SS | reported | 30.1 ps (sign-off), 32.8 ps over all registers and 13.9 ps over the macros (clock report) | 30.4 ps (sign-off) | 25.1 ps (sign-off), 27.4 ps over all registers and 13.5 ps over the macros (clock report) | 31.5 ps (sign-off), 31.5 ps over all registers and 10.5 ps over the macros (clock report) |
 
 The cell count is above the specification's estimate. Five collectors are the only
 count that reaches the rate with margin (four top out near 0.70 in the
@@ -76,7 +86,17 @@ database missed the grade's constraints by 24.7 ps on 11 endpoints
 the grade met them with 103 ps to spare, with no layout means or RTL change
 needed.
 
-<img src="runs/spree_oc_938_routed.png" alt="Routed 937.5 MHz grade: the same macro columns and pins, logic channel between" width="260">
+The compact outline was sized at 65% of the content measured at its first
+synthesis. Its aspect was chosen from three outlines (1.5, 1.4 and 1.3) by the
+timing after the clock tree and global routing and by the global routing usage
+in the channel, over the east column and at the seams
+(`runs/18_compact_outline.rst`). At 1.4 it keeps within 6 ps of the
+937.5 MHz grade's setup with the standard cells 1.4 times as dense, and its
+static drop of 0.61% uses 41% of the block's 1.5% share. Its own checks,
+views and margins are in `runs/21_compact_checks.rst`, and the integration
+notes give its pins, clocks, port timing, power and drop (Section 12).
+
+<img src="runs/spree_oc_938_routed.png" alt="Routed 937.5 MHz grade: the same macro columns and pins, logic channel between" width="260"> <img src="runs/spree_oc_compact_routed.png" alt="Routed compact outline: the same macro columns in a smaller die, with a narrower channel" width="226">
 
 ## Release
 
@@ -134,6 +154,12 @@ Closed:
   views, margins and port timing (run 16, integration notes Section 11).
 - Release 1.1 (`v1.1`): all four configurations pass `signoff run --release`
   on a fresh clone rebuilt from the RTL (run 17).
+- The compact outline: its limits, its chapter of the specification
+  (Section 19), one flow and one set of settings for every outline and grade
+  (the released layouts rebuild byte for byte), the outline trial at three
+  aspects (run 18), its whole sign-off at its own limits (run 19) and at the
+  800 MHz limits (run 20), and its own checks, views, margins and port timing
+  (run 21, integration notes Section 12).
 
 Open:
 
@@ -143,7 +169,15 @@ Open:
   layout (`runs/11_eco.rst`).
 - Hold at FF is +10.2 ps on a scan-in link (+10.3 ps in the 937.5 MHz
   grade), with 1.8 ps between the router's timing and sign-off's on such
-  links.
+  links. In the compact outline it is +8.4 ps on a macro's write data input,
+  which the router's timing read at +11.9 ps, just under the 12 ps target of
+  the hold repair after routing (`runs/19_compact_signoff.rst`).
+- At 1.066 ns the bench misses one mutant of the default draw (mutant 5, the
+  ALU bus's 4-cycle ignore window after a core reset stuck open), in the
+  937.5 MHz grade's and the compact outline's sign-off runs; it catches it at
+  1.25 ns. The mutant check passes (29 of 30), the bench is locked, and the
+  cause was not traced.
+- No outline denser than 65% was tried for the compact derivative.
 - The router's timer reads port paths with a reference pin 16 to 17 ps below
   sign-off at FF, so the margins re-timing stays in openroad
   (`tools/README.rst`, Section 3).
@@ -160,24 +194,29 @@ early checks on the placed layout, the equivalence proof of the placed
 netlist and the scan shift simulation, the failing cases of the view,
 banned-cell and power-grid checks, and the kit update with its failing case,
 the SDC check of both grades with its failing cases, the failing cases of the
-outline and SLVT checks, and the 937.5 MHz grade through placement with its
-floorplan check.
+outline and SLVT checks, the 937.5 MHz grade through placement with its
+floorplan check, the failing cases of the pin-order and routing-usage checks,
+and the compact outline through placement with its floorplan and pin-order
+checks and sign-off's early checks.
 It ends with a count of passed and failed steps.
 
 Other targets:
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make finish` | flow from RTL to the routed DEF and GDS in `build/flow/final` |
 | `make finish-938` | the same for the 937.5 MHz grade, on the kit update, in `build/flow_938/final` (every flow target takes `-938`) |
+| `make finish-compact` | the compact outline, at 937.5 MHz on the kit update, in `build/flow_compact/final` (every flow target takes `-compact`; `FLOW_ASPECT` and `COMPACT_BUILD` build a trial outline) |
+| `make usage-compact` | global routing usage by layer in the channel, over the east column and at the seams, with a congestion picture |
+| `make views-compact` | hand-off views of the compact outline in `build/views/compact`, checked by `make check-views-compact` |
 | `make sdc`, `make check-sdc` | write both grades' functional SDC from `constraints/func.sdc.in` and `constraints/grades.tsv`, or check them |
 | `make baseline-938` | the 800 MHz ECO database timed at the grade's constraints, with its margins by class |
 | `make views-938` | hand-off views of the grade in `build/views/938`, checked by `make check-views-938` |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlists, SDC, pin order) in `build/views/eco`, or of the frozen database with `VIEWS_SOURCE=frozen` |
 | `make eco` | the kit update in `build/kit` and the ECO database in `build/eco` |
 | `make signoff` | every database from the RTL and the whole sign-off of each configuration, one at a time, then the project's own checks on all (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make margins`, `make margins-938` | worst setup and hold of each path class from a whole sign-off run |
-| `make port-timing`, `make port-timing-938` | worst setup and hold of each port group from a whole sign-off run |
+| `make margins`, `make margins-938`, `make margins-compact` | worst setup and hold of each path class from a whole sign-off run |
+| `make port-timing`, `make port-timing-938`, `make port-timing-compact` | worst setup and hold of each port group from a whole sign-off run |
 | `make model` | the two protocol models (needs Debian's `rumur` package) |
 | `make xcheck` | four-state reset simulation of the RTL |
 | `make scan-shift-routed` | scan shift through every chain of the routed netlist |
@@ -189,14 +228,17 @@ Sign-off is the installed `signoff` command, configured in
 `designs/spree_oc_938.json` and the limits in
 `signoff/spree_oc_938.limits.toml`) and in
 `signoff/spree_oc_938_at_800.toml` for the grade's database at the 800 MHz
-limits; the 800 MHz limits are in `signoff/spree_oc.limits.toml`. The project needs it and does not copy or
+limits, and in `signoff/spree_oc_compact.toml` (limits in
+`signoff/spree_oc_compact.limits.toml`) and
+`signoff/spree_oc_compact_at_800.toml` for the compact database; the 800 MHz
+limits are in `signoff/spree_oc.limits.toml`. The project needs it and does not copy or
 wrap it. `build/` holds every result and is never committed; one make command
 rebuilds it from the repository.
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | one SystemVerilog module per file |
 | `sim/` | behavioural models of the 64x256 macro and the clock gate |
 | `tb/` | top-level testbench and the reset and scan benches |
