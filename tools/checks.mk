@@ -89,6 +89,9 @@ PLACED_CHECK := laypnr -threads 4 -no_splash -exit scripts/check_placed.tcl
 # sign-off uses (tools/README.rst, Section 3).
 CLOCK_REPORT := laypnr -threads 4 -no_splash -exit scripts/clock_report.tcl
 
+# Worst setup path of each class at a stage (CLASS_STAGE)
+PATH_CLASSES := laypnr -threads 4 -no_splash -exit scripts/path_classes.tcl
+
 # ------------------------------------------------------------------------------
 # Margins by class
 # ------------------------------------------------------------------------------
