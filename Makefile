@@ -104,7 +104,8 @@ $(addsuffix -938,$(FLOW_938)): kit-update floorplan
 COMPACT_BUILD ?= build/flow_compact
 COMPACT      := FLOW_GRADE=938 FLOW_OUTLINE=compact FLOW_BUILD=$(COMPACT_BUILD) \
                 EARLY_CONFIG=signoff/$(DESIGN)_compact.toml
-FLOW_COMPACT := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early usage
+FLOW_COMPACT := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early usage \
+                classes
 .PHONY: $(addsuffix -compact,$(FLOW_COMPACT))
 $(addsuffix -compact,$(FLOW_COMPACT)): kit-update floorplan
 	$(MAKE) $(patsubst %-compact,%,$@) $(COMPACT)
@@ -229,6 +230,13 @@ clock-report:
 	    || { tail -5 $(CLOCKS_OUT)/$$corner.log; exit 1; }; \
 	done
 	@cat $(CLOCKS_OUT)/SS.txt; tail -n +2 -q $(CLOCKS_OUT)/TT.txt $(CLOCKS_OUT)/FF.txt
+
+# Worst setup path of each class of FLOW_BUILD at CLASS_STAGE (place, cts or
+# route), in its own timing
+CLASS_STAGE ?= route
+.PHONY: classes
+classes:
+	CLASS_STAGE=$(CLASS_STAGE) $(PATH_CLASSES)
 
 # Worst setup and hold of each path class, read from the whole run's reports
 MARGINS_OUT   ?= $(SIGNOFF_OUT)

@@ -23,7 +23,8 @@ before any repair (-144 ps at 800 MHz). Placement with its repair gave
 58,618 cells, 50.23% utilization and 0.18% SLVT, with no slew or load miss.
 The worst setup path of each class of the placed design, in the ``func``
 mode at SS with OCV, uncertainty, scan flops and clock gates, on wires
-estimated from placement and ideal clocks (``scripts/placed_classes.tcl``):
+estimated from placement and ideal clocks (``scripts/placed_classes.tcl``,
+since renamed ``scripts/path_classes.tcl``):
 
 ==================  ==========  =====  ======  =====================================================
 Class               Slack       Cells  Fanout  Worst path
