@@ -22,7 +22,8 @@ export FLOW_GRADE KIT_BUILD
 # -compact). It keeps the pin order of the 800 MHz grade's floorplan.
 FLOW_OUTLINE ?= released
 FLOW_ASPECT  ?=
-export FLOW_OUTLINE FLOW_ASPECT
+FLOW_UTIL    ?=
+export FLOW_OUTLINE FLOW_ASPECT FLOW_UTIL
 
 # Another grade takes its pins from the 800 MHz grade's floorplan, whose pin
 # order make writes into the grade's floorplan folder.

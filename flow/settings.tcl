@@ -167,11 +167,15 @@ switch -- $outline {
         set target_util         0.65
         set aspect_ratio        1.4
         set frozen_core         {148.662 208.17}
-        # FLOW_ASPECT builds a trial outline of another aspect, its core sized
-        # from the content as at the first synthesis
+        # FLOW_ASPECT and FLOW_UTIL build a trial outline of another aspect or
+        # utilization, its core sized from the content as at the first synthesis
         if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
             set aspect_ratio $::env(FLOW_ASPECT)
             set frozen_core  {}
+        }
+        if {[info exists ::env(FLOW_UTIL)] && $::env(FLOW_UTIL) ne ""} {
+            set target_util $::env(FLOW_UTIL)
+            set frozen_core {}
         }
         set pin_order_reference $pin_reference
         set pin_reference       ""

@@ -67,3 +67,9 @@ the clock-gate enable from ``load_valid``, and the macro write class gained
 link: the macros are clocked 38 ps ahead of the mean register at SS, against
 83 ps in the grade, so a register whose clock gate brings it early is closer
 to the macro's 55 ps hold time (run 19).
+
+At the 800 MHz limits (``make margins-compact-800`` on run 20), setup at SS
+by class is +319.2 ps (register to register), +237.1 ps (input port),
++286.9 ps (output port), +330.8 ps (macro write), +181.5 ps (clock-gate
+enable, the worst) and +600.7 ps (register port crossing), and the macro read
+keeps +822.3 ps. Hold is the same as at 937.5 MHz in every class.
