@@ -40,16 +40,18 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 19    compact outline             sign-off     +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``19_compact_signoff.rst``
 20    run 19 at the 800 MHz bars  sign-off     +181 (1)  0         +8.4       0         M3 41.4%    0      8,825      63,017  ``20_compact_at_800.rst``
 21    own checks of the outline   own checks   +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``21_compact_checks.rst``
+22    release 1.2, all six        sign-off     +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``22_release_1_2.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
-the first global routing, with its layer adjustments counted. For runs 9 to 21
+the first global routing, with its layer adjustments counted. For runs 9 to 22
 it is read from the layouts rebuilt from the current commit, which are byte for
 byte those of the runs. The earlier runs' kept reports do not hold it.
 
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
-worst hold over its four sign-off runs.
+worst hold over its four sign-off runs. Run 22's row gives the compact
+outline's, and the worst hold over its six sign-off runs.
 
 n.r. marks a figure that the run's kept reports do not hold.

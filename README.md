@@ -100,6 +100,18 @@ notes give its pins, clocks, port timing, power and drop (Section 12).
 
 ## Release
 
+Release 1.2 is commit `89c85b5`, tagged `v1.2` (`runs/22_release_1_2.rst`).
+It adds the compact outline. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a fresh clone of that commit: it rebuilt every database from the RTL in
+139 minutes, and all six configurations passed `signoff run --release`
+(`spree_oc`: 29 checks, `spree_oc_eco`: 30, `spree_oc_938`: 30,
+`spree_oc_938_at_800`: 29, `spree_oc_compact`: 30,
+`spree_oc_compact_at_800`: 29, every recorded figure within 2%), with the
+lock check passing in each. All 19 of the project's own checks passed. Every
+figure in the table above came out the same, and every rebuilt DEF equals the
+working folder's byte for byte. Releases 1.0 and 1.1 stay buildable and
+signed off: their layouts rebuild unchanged from the release commit.
+
 Release 1.1 is commit `9d14317`, tagged `v1.1` (`runs/17_release_1_1.rst`).
 It adds the 937.5 MHz grade. `make signoff SIGNOFF_FLAGS=--release` ran once
 on a fresh clone of that commit: it rebuilt every database from the RTL in
@@ -160,6 +172,8 @@ Closed:
   aspects (run 18), its whole sign-off at its own limits (run 19) and at the
   800 MHz limits (run 20), and its own checks, views, margins and port timing
   (run 21, integration notes Section 12).
+- Release 1.2 (`v1.2`): all six configurations pass `signoff run --release`
+  on a fresh clone rebuilt from the RTL (run 22).
 
 Open:
 
