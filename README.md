@@ -191,7 +191,12 @@ Open:
   937.5 MHz grade's and the compact outline's sign-off runs; it catches it at
   1.25 ns. The mutant check passes (29 of 30), the bench is locked, and the
   cause was not traced.
-- No outline denser than 65% was tried for the compact derivative.
+- A denser compact outline, at 70% (die 29,487 um2, 0.107 mm2 less a GPU),
+  was tried after release 1.2 was cut. It passed every check of the compact
+  level at 937.5 MHz but record, which failed only on the smaller die and
+  core (run 23, `runs/23_compact_denser.rst`). It was not taken into the
+  release, not judged at the 800 MHz limits, and its own checks and views
+  were not run.
 - The router's timer reads port paths with a reference pin 16 to 17 ps below
   sign-off at FF, so the margins re-timing stays in openroad
   (`tools/README.rst`, Section 3).
