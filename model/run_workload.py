@@ -20,19 +20,20 @@ def main():
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--warmup", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--warps", type=int, default=16, choices=(16, 32))
     args = parser.parse_args()
 
-    config = Config(args.collectors, args.window, args.budget, bool(args.split))
+    config = Config(args.collectors, args.window, args.budget, bool(args.split), warps=args.warps)
 
     start = time.time()
-    pipeline = Pipeline(config, MixedWorkload(args.seed), seed=args.seed)
+    pipeline = Pipeline(config, MixedWorkload(args.seed, args.warps), seed=args.seed)
     stats = pipeline.run(args.cycles, args.warmup)
     print("FIGURE dispatch_ipc %.4f" % stats.dispatch_ipc)
     print("mean latency %.2f, bc stall cycles %d, split grants %d, bypasses %d, max window count %s, %.1f s"
           % (stats.latency_sum / max(1, stats.latency_count), stats.bc_stall_cycles,
              stats.split_grants, stats.bypasses, stats.max_window_count, time.time() - start))
 
-    pipeline = Pipeline(config, SparseWorkload(args.seed), seed=args.seed)
+    pipeline = Pipeline(config, SparseWorkload(args.seed, warps=args.warps), seed=args.seed)
     stats = pipeline.run(4000)
     print("FIGURE uncontended_latency_cycles %d" % stats.max_latency)
     return 0

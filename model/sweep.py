@@ -13,9 +13,9 @@ from spree_oc_model import Config, Pipeline, MixedWorkload
 
 
 def measure(point):
-    collectors, window, budget, split, seed, cycles, warmup = point
-    config = Config(collectors, window, budget, split)
-    pipeline = Pipeline(config, MixedWorkload(seed), seed=seed)
+    collectors, window, budget, split, seed, cycles, warmup, warps = point
+    config = Config(collectors, window, budget, split, warps=warps)
+    pipeline = Pipeline(config, MixedWorkload(seed, warps), seed=seed)
     stats = pipeline.run(cycles, warmup)
     mean_latency = stats.latency_sum / max(1, stats.latency_count)
     return (collectors, window, budget, int(split), seed, stats.dispatch_ipc, mean_latency,
@@ -43,10 +43,11 @@ def main():
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--warmup", type=int, default=1000)
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--warps", type=int, default=16, choices=(16, 32))
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    points = [p + (args.cycles, args.warmup) for p in itertools.product(
+    points = [p + (args.cycles, args.warmup, args.warps) for p in itertools.product(
         parse_list(args.collectors), parse_list(args.windows), parse_list(args.budgets),
         [bool(s) for s in parse_list(args.splits)], parse_list(args.seeds))]
 

@@ -6,7 +6,7 @@ import heapq
 import random
 from collections import deque
 
-from .workload import FULL_MASK, register_bank
+from .workload import FULL_MASK, WARPS, register_bank
 
 RING = 32
 
@@ -44,9 +44,11 @@ class ModelError(Exception):
 
 class Config:
 
-    def __init__(self, collectors=5, window=W_RESET, budget=B_RESET, split=True, credits=4):
+    def __init__(self, collectors=5, window=W_RESET, budget=B_RESET, split=True, credits=4, warps=WARPS):
         if not 3 <= collectors <= 5:
             raise ValueError("collectors must be 3..5")
+        if warps not in (16, 32):
+            raise ValueError("warps must be 16 or 32")
         if not 1 <= window <= 16:
             raise ValueError("window must be 1..16")
         budgets = [budget] * 4 if isinstance(budget, int) else list(budget)
@@ -57,10 +59,11 @@ class Config:
         self.budgets = budgets
         self.split = split
         self.credits = credits
+        self.warps = warps
 
     def __repr__(self):
-        return "Config(collectors=%d, window=%d, budgets=%s, split=%s)" % (
-            self.collectors, self.window, self.budgets, self.split)
+        return "Config(collectors=%d, window=%d, budgets=%s, split=%s, warps=%d)" % (
+            self.collectors, self.window, self.budgets, self.split, self.warps)
 
 
 class Write:
@@ -125,6 +128,8 @@ class Stats:
 class Pipeline:
 
     def __init__(self, config, scheduler, seed=1, trace=False):
+        if scheduler.warps > config.warps:
+            raise ValueError("the scheduler draws %d warps, the block holds %d" % (scheduler.warps, config.warps))
         self.config = config
         self.scheduler = scheduler
         self.data_rng = random.Random(seed * 7919 + 17)
@@ -298,6 +303,8 @@ class Pipeline:
         offer = scheduler.offer(now)
         if offer is not None and self.issue_ready:
             issued = scheduler.accepted(now)
+            if not 0 <= issued.warp < config.warps:
+                raise ModelError("warp %d issued to a block of %d warps" % (issued.warp, config.warps))
             if trace is not None:
                 trace.append((now, "issue", issued))
 

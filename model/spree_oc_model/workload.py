@@ -6,6 +6,9 @@ import random
 
 FULL_MASK = 0xFF
 
+# Warps of the released block (spree_oc_w32 has 32)
+WARPS = 16
+
 KIND_ALU  = 0
 KIND_LOAD = 1
 KIND_NONE = 2
@@ -69,8 +72,9 @@ class Scheduler:
 
     redraws = 8
 
-    def __init__(self, seed):
+    def __init__(self, seed, warps=WARPS):
         self.rng = random.Random(seed)
+        self.warps = warps
         self.offered = None
         self.pending = {}
         self.next_ident = 0
@@ -129,7 +133,7 @@ class MixedWorkload(Scheduler):
 
     def draw(self, cycle):
         rng = self.rng.random
-        warp = int(rng() * 16)
+        warp = int(rng() * self.warps)
 
         pick = rng()
         count = 3 if pick < 0.50 else (2 if pick < 0.85 else 1)
@@ -154,15 +158,15 @@ class MixedWorkload(Scheduler):
 class SparseWorkload(Scheduler):
     """One instruction every `spacing` cycles, sources in distinct banks, no loads."""
 
-    def __init__(self, seed, spacing=8):
-        super().__init__(seed)
+    def __init__(self, seed, spacing=8, warps=WARPS):
+        super().__init__(seed, warps)
         self.spacing = spacing
 
     def draw(self, cycle):
         if cycle % self.spacing:
             return None
         rng = self.rng
-        warp = rng.randrange(16)
+        warp = rng.randrange(self.warps)
         banks = rng.sample(range(4), rng.randint(1, 3))
         sources = [register(warp, bank, rng.randrange(8)) for bank in banks]
         kind = KIND_ALU if rng.random() < 0.7 else KIND_NONE
@@ -176,7 +180,7 @@ class StreamWorkload(Scheduler):
 
     def draw(self, cycle):
         rng = self.rng
-        warp = rng.randrange(16)
+        warp = rng.randrange(self.warps)
         banks = rng.sample(range(4), 3)
         sources = [register(warp, bank, rng.randrange(8)) for bank in banks]
         return Instruction(warp, FULL_MASK, sources, 0, KIND_NONE)

@@ -6,7 +6,7 @@ import pytest
 
 from spree_oc_model import (Config, MixedWorkload, Pipeline, RegisterFileReference,
                             ScriptedWorkload, SparseWorkload, StreamWorkload)
-from spree_oc_model.pipeline import B_RESET, W_RESET, IssueEntry, Write, merge
+from spree_oc_model.pipeline import B_RESET, W_RESET, IssueEntry, ModelError, Write, merge
 from spree_oc_model.workload import FULL_MASK, KIND_ALU, KIND_NONE, Instruction, register
 
 
@@ -114,3 +114,62 @@ def test_load_bypass_only_from_newest_write():
     assert done[3][0] == merge(loaded, computed, 0x0F)
     assert pipeline.stats.bypasses == 0
     assert pipeline.credits[bank] == 4
+
+
+# ============================================================================
+# 32 warps
+# ============================================================================
+
+def issued_warps(pipeline):
+    return {event[2].warp for event in pipeline.trace if event[1] == "issue"}
+
+
+def test_sixteen_warps_by_default():
+    pipeline = Pipeline(Config(5), MixedWorkload(11), seed=11, trace=True)
+    pipeline.run(3000)
+    assert pipeline.config.warps == 16
+    assert issued_warps(pipeline) == set(range(16))
+
+
+def test_mixed_workload_over_32_warps():
+    pipeline = Pipeline(Config(5, warps=32), MixedWorkload(11, warps=32), seed=11, trace=True)
+    stats = pipeline.run(6000, warmup=1000)
+    assert issued_warps(pipeline) == set(range(32))
+    assert stats.dispatch_ipc >= 0.7
+    assert stats.grant_violations == 0
+    assert RegisterFileReference().replay(pipeline.trace) > 4000
+
+
+def test_uncontended_latency_over_32_warps():
+    pipeline = Pipeline(Config(5, warps=32), SparseWorkload(5, warps=32), seed=5, trace=True)
+    stats = pipeline.run(2400)
+    latencies = {event[2].dispatch_cycle - event[2].issue_cycle for event in dispatches(pipeline).values()}
+    assert stats.dispatches == 300
+    assert latencies == {6}
+    assert max(issued_warps(pipeline)) >= 16
+
+
+def test_upper_warps_keep_their_own_registers():
+    # Warps 4 and 20 differ only in warp bit 4, which a 16-warp bank address drops
+    writes = {warp: Instruction(warp, FULL_MASK, [], register(warp, 1, 3), KIND_ALU) for warp in (4, 20)}
+    readers = {warp: Instruction(warp, FULL_MASK, [register(warp, 1, 3)], 0, KIND_NONE) for warp in (4, 20)}
+    script = {0: writes[4], 1: writes[20], 20: readers[4], 21: readers[20]}
+    pipeline = Pipeline(Config(5, warps=32), ScriptedWorkload(script), trace=True)
+    pipeline.run(40)
+
+    written = {event[2]: event[4] for event in pipeline.trace if event[1] == "alu_wb"}
+    done = dispatches(pipeline)
+    assert written[register(4, 1, 3)] != written[register(20, 1, 3)]
+    assert done[readers[4].ident][3][0] == written[register(4, 1, 3)]
+    assert done[readers[20].ident][3][0] == written[register(20, 1, 3)]
+
+
+def test_warp_count_is_checked():
+    with pytest.raises(ValueError):
+        Config(5, warps=24)
+    with pytest.raises(ValueError):
+        Pipeline(Config(5), MixedWorkload(1, warps=32))
+    stray = Instruction(20, FULL_MASK, [register(20, 0, 0)], 0, KIND_NONE)
+    pipeline = Pipeline(Config(5), ScriptedWorkload({0: stray}))
+    with pytest.raises(ModelError):
+        pipeline.run(2)
