@@ -10,7 +10,8 @@ VERIF_BUILD ?= build/verif
 export FLOW_HOME
 
 SIMULATOR   := poppy sim --threads 1
-SIM_MODELS  := sim/ICGx2_ASAP7_75t_L.sv sim/fakeram7_64x256.sv
+SIM_MODELS  ?= sim/ICGx2_ASAP7_75t_L.sv sim/fakeram7_64x256.sv
+SIM_DEFINES ?=
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # A run passes only when the simulator exits 0 and the bench prints its pass
@@ -31,9 +32,17 @@ endef
 XCHECK_RTL_DIR ?= rtl
 XCHECK_SOURCES := $(SIM_MODELS) $(addprefix $(XCHECK_RTL_DIR)/,$(notdir $(RTL_FILES))) tb/reset_xcheck_tb.sv
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-w32
 xcheck:
 	$(call simulate,$(XCHECK_SOURCES) --seed 1,$(VERIF_BUILD)/xcheck/xcheck.log,reset_xcheck_tb,XCHECK)
+
+# The 32-warp derivative's patched RTL, with its macro model and the bench's
+# define
+W32_SIM_MODELS  := sim/ICGx2_ASAP7_75t_L.sv sim/fakeram7_256x256.sv
+W32_RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/spree_oc_w32.json'))['files']))")
+
+xcheck-w32: w32-rtl
+	$(call simulate,-D SPREE_OC_W32 $(W32_SIM_MODELS) $(W32_RTL_SOURCES) tb/reset_xcheck_tb.sv --seed 1,$(VERIF_BUILD)/xcheck_w32/xcheck.log,reset_xcheck_tb,XCHECK)
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -71,12 +80,12 @@ $(ROUTED_NETLIST): $(ROUTED_DEF) scripts/write_netlist.tcl
 .PHONY: scan-shift scan-shift-routed
 scan-shift: $(SCAN_CELLS) $(NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_chain_args.py $(SCAN_CHAINS) > $(VERIF_BUILD)/scan/chains.args
-	$(call simulate,-nospecify $(SCAN_CELLS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv \
+	$(call simulate,-nospecify $(SIM_DEFINES) $(SCAN_CELLS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv \
 	    $$(cat $(VERIF_BUILD)/scan/chains.args),$(VERIF_BUILD)/scan/scan_shift.log,scan_shift_tb,SCAN)
 
 scan-shift-routed: $(SCAN_CELLS) $(ROUTED_NETLIST) $(ROUTED_CHAINS)
 	python3 scripts/scan_chain_args.py $(ROUTED_CHAINS) > $(VERIF_BUILD)/scan/routed/chains.args
-	$(call simulate,-nospecify $(SCAN_CELLS) $(SIM_MODELS) $(ROUTED_NETLIST) tb/scan_shift_tb.sv \
+	$(call simulate,-nospecify $(SIM_DEFINES) $(SCAN_CELLS) $(SIM_MODELS) $(ROUTED_NETLIST) tb/scan_shift_tb.sv \
 	    $$(cat $(VERIF_BUILD)/scan/routed/chains.args),$(VERIF_BUILD)/scan/routed/scan_shift.log,scan_shift_tb,SCAN)
 
 # ------------------------------------------------------------------------------
