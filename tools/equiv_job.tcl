@@ -18,6 +18,7 @@ if {$action eq "ref_args"} {
     exit 0
 }
 
+# The job runs in its own folder, so the libraries are named by whole paths.
 # The scan enable is held low, so the swapped flops act as the plain ones, and
 # the scan outputs are off both designs. The two clocks are unrelated, so the
 # guard against new pulses between them is off.
@@ -27,7 +28,7 @@ set lines [list \
     "  - \['in/net.v', 'in/ref.v.boxes'\]" \
     "verilog_design1_top: '$design_top'" \
     "verilog_design2_top: '$design_top'" \
-    "liberty_files: \[[join [lmap lib $slow_libs { string cat ' $lib ' }] {, }]\]" \
+    "liberty_files: \[[join [lmap lib $slow_libs { string cat ' [file normalize $lib] ' }] {, }]\]" \
     "mode: replace" \
     "golden_x: free" \
     "coarse_cells: true" \
