@@ -17,6 +17,7 @@ include model/model.mk
 include tools/checks.mk
 include tools/eco.mk
 include eco/eco.mk
+include w32/w32.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -120,13 +121,21 @@ check-pin-order-compact:
 
 # The pin order check must pass a layout whose pins are moved and squeezed in
 # the same order, and fail two swapped neighbours, a pin on another side, a pin
-# on another layer, a missing pin, and east pins over too little of the die.
+# on another layer, a missing pin, east pins over too little of the die, and a
+# port list with a bit that has no pin.
 PIN_ORDER_CASES := tests/cases/pin_order
 .PHONY: check-pin-order-cases
 check-pin-order-cases:
 	@mkdir -p build/checks
 	python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference.def $(PIN_ORDER_CASES)/good.def --east-spread 0.9
 	python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference_pins.txt $(PIN_ORDER_CASES)/good.def
+	python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference.def $(PIN_ORDER_CASES)/good.def \
+	    --netlist $(PIN_ORDER_CASES)/ports.v --top pin_order_case
+	@python3 scripts/check_pin_order.py $(PIN_ORDER_CASES)/reference.def $(PIN_ORDER_CASES)/good.def \
+	    --netlist $(PIN_ORDER_CASES)/ports_wider.v --top pin_order_case > build/checks/pin_order_ports.log; \
+	  if [ $$? -ne 1 ] || ! grep -q '^PORTS issue_src_index\[4\]' build/checks/pin_order_ports.log; then \
+	    cat build/checks/pin_order_ports.log; echo "check_pin_order passed ports_wider.v"; exit 1; fi; \
+	  grep -m1 '^PORTS' build/checks/pin_order_ports.log
 	@for case in swapped:'ORDER east' wrong_side:'SIDE issue_ready' wrong_layer:'LAYER cfg_req' \
 	             missing_pin:'MISSING cfg_ack'; do \
 	  name=$${case%%:*}; fault=$${case#*:}; \
@@ -159,16 +168,51 @@ check-usage-cases:
 	done
 
 # ------------------------------------------------------------------------------
+# Released netlists
+# ------------------------------------------------------------------------------
+
+# Each released level's synthesized netlist must stay byte for byte what its
+# release built. The sums were written by make released-netlists in a checkout
+# whose build folder held the release's own rebuild (RELEASE_ROOT).
+RELEASED_NETLISTS := tests/releases/netlists.sha256
+RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v build/flow_compact/synth/spree_oc.v
+RELEASE_ROOT      ?= .
+RELEASE_NAME      ?= release 1.2
+
+.PHONY: released-netlists check-released-netlists check-released-netlists-cases
+released-netlists:
+	{ echo "# Written by make released-netlists from the rebuild of $(RELEASE_NAME)"; \
+	  echo "# sha256 of each released level's synthesized netlist, checked by make check-released-netlists"; \
+	  cd $(RELEASE_ROOT) && sha256sum $(RELEASE_NETLISTS); } > $(RELEASED_NETLISTS).new
+	mv $(RELEASED_NETLISTS).new $(RELEASED_NETLISTS)
+
+check-released-netlists:
+	grep -v '^#' $(RELEASED_NETLISTS) | sha256sum --check --strict
+
+# A sum that differs in one digit must fail.
+check-released-netlists-cases:
+	@mkdir -p build/checks
+	@grep -v '^#' $(RELEASED_NETLISTS) | awk 'NR == 1 { $$1 = substr($$1, 1, 63) (substr($$1, 64, 1) == "0" ? "1" : "0") } \
+	    { print $$1 "  " $$2 }' > build/checks/netlists_bad.sha256
+	@if sha256sum --check --strict build/checks/netlists_bad.sha256 > build/checks/netlists_bad.log 2>&1; then \
+	  echo "check-released-netlists passed a changed sum"; exit 1; fi
+	@grep -m1 FAILED build/checks/netlists_bad.log
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # The flow runs through global placement, then the placed netlist is proved
-# equal to the RTL and the placed layout is held to the floorplan targets.
+# equal to the RTL and the placed layout is held to the floorplan targets. The
+# released levels' netlists are compared with their releases', and the 32-warp
+# derivative gets its own bench, coverage, mutants and placed checks.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
             check-floorplan-938 check-pin-order-cases check-usage-cases place-compact check-floorplan-compact \
-            check-pin-order-placed early-compact
+            check-pin-order-placed early-compact check-released-netlists check-released-netlists-cases \
+            w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
+            check-pin-order-w32-placed early-w32 equivalence-w32
 
 .PHONY: ci
 ci:
@@ -253,6 +297,8 @@ SIGNOFF_938_OUT  := build/signoff/938
 SIGNOFF_938_800  := build/signoff/938_at_800
 BASELINE_938_OUT := build/signoff/baseline_938
 SLVT_LEFS         = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lef]' | tclsh)
+W32_SLVT_LEFS     = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lef]' \
+                      | FLOW_GRADE=938 FLOW_OUTLINE=w32 tclsh)
 
 .PHONY: signoff-938-run signoff-938-800-run baseline-938 margins-938 check-outline-938 slvt-share \
         check-slvt-cases check-outline-cases clock-report-938 scan-shift-938 views-938 check-views-938
@@ -296,6 +342,7 @@ slvt-share:
 	python3 scripts/slvt_share.py $(ECO_BUILD)/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 	python3 scripts/slvt_share.py $(FLOW_938_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 	python3 scripts/slvt_share.py $(COMPACT_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
+	python3 scripts/slvt_share.py $(W32_BUILD)/final/$(W32_DESIGN).def $(addprefix --lef ,$(W32_SLVT_LEFS))
 
 # The outline check must fail a moved macro and a moved pin.
 OUTLINE_CASES := tests/cases/outline
@@ -375,3 +422,95 @@ views-compact check-views-compact:
 check-pin-order-placed:
 	$(MAKE) check-pin-order-compact PIN_ORDER_REFERENCE=$(FLOW_BUILD)/place/$(DESIGN).def \
 	    PIN_ORDER_LAYOUT=$(COMPACT_BUILD)/place/$(DESIGN).def
+
+# ------------------------------------------------------------------------------
+# 32-warp derivative
+# ------------------------------------------------------------------------------
+
+# The flow's targets with -w32 appended build the derivative in its own folder,
+# at the 937.5 MHz grade, from the patched copy of the RTL. Its pins keep the
+# 800 MHz floorplan's order, with each new warp bit after bit 3 of its field.
+W32_DESIGN := spree_oc_w32
+W32_BUILD  ?= build/flow_w32
+W32_RTL    ?= build/w32/rtl
+W32_WARPS  := issue_warp dispatch_warp alu_wb_warp load_warp
+W32_PINS   := $(foreach field,$(W32_WARPS),--insert '$(field)[4]:$(field)[3]')
+# The gap between the macros of a column and the read fields on both sides of it
+W32_USAGE  := --gap-limit 60 --seam-height 106
+W32        := DESIGN=$(W32_DESIGN) FLOW_GRADE=938 FLOW_OUTLINE=w32 FLOW_BUILD=$(W32_BUILD) \
+              FLOW_RTL=$(W32_RTL) EARLY_CONFIG=signoff/$(W32_DESIGN).toml PIN_ORDER_ARGS="$(W32_PINS)" \
+              USAGE_ARGS="$(W32_USAGE)"
+FLOW_W32   := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early usage \
+              classes
+.PHONY: $(addsuffix -w32,$(FLOW_W32))
+$(addsuffix -w32,$(FLOW_W32)): kit-update floorplan w32-rtl
+	$(MAKE) $(patsubst %-w32,%,$@) $(W32)
+
+# Bench, coverage and mutants of the derivative, on its patched RTL
+W32_SIGNOFF := signoff run signoff/$(W32_DESIGN).toml
+.PHONY: bench-w32 coverage-w32 mutants-w32
+bench-w32: w32-rtl
+	$(W32_SIGNOFF) --only lock,design,bench -j 8 --out build/signoff/bench_w32
+
+coverage-w32: w32-rtl
+	$(W32_SIGNOFF) --only coverage -j 8 --out build/signoff/coverage_w32
+
+mutants-w32: w32-rtl
+	$(W32_SIGNOFF) --only mutants -j 12 --out build/signoff/mutants_w32
+
+# Every pin of the derivative keeps its side, layer and order from the released
+# 800 MHz database, with each new warp bit after bit 3 of its field, and its
+# signal pins are the port list's. CI holds the placed layout to the placed
+# 800 MHz one, where it has no released database.
+W32_PIN_REFERENCE ?= $(ECO_BUILD)/$(DESIGN).def
+W32_PIN_LAYOUT    ?= $(W32_BUILD)/final/$(W32_DESIGN).def
+.PHONY: check-pin-order-w32 check-pin-order-w32-placed
+check-pin-order-w32:
+	@mkdir -p build/checks
+	python3 scripts/pin_order.py $(W32_PIN_REFERENCE) $(W32_PINS) -o build/checks/w32_pins_reference.txt
+	python3 scripts/check_pin_order.py build/checks/w32_pins_reference.txt $(W32_PIN_LAYOUT) --east-spread 0.95 \
+	    --netlist $(W32_BUILD)/synth/$(W32_DESIGN).v --top $(W32_DESIGN)
+
+check-pin-order-w32-placed:
+	$(MAKE) check-pin-order-w32 W32_PIN_REFERENCE=$(FLOW_BUILD)/place/$(DESIGN).def \
+	    W32_PIN_LAYOUT=$(W32_BUILD)/place/$(W32_DESIGN).def
+
+# ------------------------------------------------------------------------------
+# Sign-off of the 32-warp derivative
+# ------------------------------------------------------------------------------
+
+W32_OUT     := build/signoff/w32
+W32_800_OUT := build/signoff/w32_at_800
+
+.PHONY: signoff-w32-run signoff-w32-800-run margins-w32 margins-w32-800 port-timing-w32 check-banned-w32 \
+        clock-report-w32 scan-shift-w32 views-w32 check-views-w32
+
+signoff-w32-run: w32-rtl
+	$(W32_SIGNOFF) -j 10 $(SIGNOFF_FLAGS) --out $(W32_OUT)
+
+signoff-w32-800-run: w32-rtl
+	signoff run signoff/$(W32_DESIGN)_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(W32_800_OUT)
+
+margins-w32:
+	$(MAKE) margins MARGINS_OUT=$(W32_OUT) MARGINS_BUILD=build/margins/w32 $(W32)
+
+margins-w32-800:
+	$(MAKE) margins MARGINS_OUT=$(W32_800_OUT) MARGINS_BUILD=build/margins/w32_at_800 $(W32)
+
+port-timing-w32:
+	python3 scripts/port_timing.py $(W32_OUT)
+	python3 scripts/port_timing.py $(W32_800_OUT)
+
+check-banned-w32:
+	python3 scripts/check_banned.py $(W32_BUILD)/final/$(W32_DESIGN).def --banned $(KIT_BUILD)/banned.txt
+
+clock-report-w32:
+	$(MAKE) clock-report SIGNOFF_OUT=$(W32_OUT) CLOCKS_OUT=build/clocks/w32 $(W32)
+
+scan-shift-w32:
+	$(MAKE) scan-shift-routed ROUTED_DEF=$(W32_BUILD)/final/$(W32_DESIGN).def \
+	    ROUTED_CHAINS=$(W32_BUILD)/place/scan_chains.txt VERIF_BUILD=build/verif/w32 $(W32) \
+	    SIM_MODELS="$(W32_SIM_MODELS)" SIM_DEFINES="-D SPREE_OC_W32"
+
+views-w32 check-views-w32: w32-rtl
+	$(MAKE) $(patsubst %-w32,%,$@) VIEWS_SOURCE=w32 $(W32)

@@ -103,9 +103,10 @@ foreach inst $macros {
     set name   [$inst getName]
     set master [$inst getMaster]
     if {[$master getName] ne $macro_master} { error "floorplan: $name is a [$master getName], no register file macro" }
-    if {![regexp {u_bank([0-3])[./]u_sram_(lo|hi)[./]} $name -> bank half]} {
+    if {![regexp {u_bank([0-3])[./]u_sram(_lo|_hi)?[./]} $name -> bank half]} {
         error "floorplan: no bank in the name of $name"
     }
+    set half [string trimleft $half _]
     set macro_w [expr {double([$master getWidth]) / $dbu}]
     set macro_h [expr {double([$master getHeight]) / $dbu}]
 
@@ -113,15 +114,28 @@ foreach inst $macros {
     set x    [expr {$side eq "west" ? $core_llx : $core_urx - $macro_w}]
 
     # banks 0 and 2 against the north edge, 1 and 3 against the south edge
-    if {$bank % 2 == 0} {
+    if {$half eq ""} {
+        # One macro a bank: the two of a column are mirrored about the gap
+        # between them, read fields facing it. The south one stands on the core
+        # edge, which is half a pitch off, and the north one on the whole pitch
+        # below the north edge, so the gap is half a pitch plus whole pitches.
+        if {$bank % 2 == 0} {
+            set half hi
+            set y    [on_pitch_below [expr {$core_ury - $macro_h}]]
+        } else {
+            set half lo
+            set y    [expr {[on_pitch_above [expr {$core_lly - $m4_pitch / 2}]] + $m4_pitch / 2}]
+        }
+    } elseif {$bank % 2 == 0} {
         set hi_y [on_pitch_below [expr {$core_ury - $macro_h}]]
     } else {
         set hi_y [on_pitch_above [expr {$core_lly + $macro_h + $seam}]]
     }
-    set y [expr {$half eq "hi" ? $hi_y : $hi_y - $seam - $macro_h}]
+    if {![info exists y]} { set y [expr {$half eq "hi" ? $hi_y : $hi_y - $seam - $macro_h}] }
 
     place_macro -macro_name $name -location [list $x $y] -orientation $orient($side,$half) -exact
     puts [format "floorplan: %-32s bank %d %-4s %-4s at %.3f %.3f" $name $bank $half $orient($side,$half) $x $y]
+    unset y
 }
 
 # ------------------------------------------------------------------------------
@@ -134,7 +148,7 @@ foreach inst $macros {
 # turns find room. A hard one would cover the row end taps.
 lassign $seam_blockage depth height
 foreach inst $macros {
-    if {![regexp {u_sram_hi} [$inst getName]]} continue
+    if {$seam_blockage eq {} || ![regexp {u_sram_hi} [$inst getName]]} continue
     set box  [$inst getBBox]
     set west [expr {[$box xMin] == round($core_llx * $dbu)}]
     set x1   [expr {$west ? [$box xMax] : [$box xMin] - round($depth * $dbu)}]

@@ -17,17 +17,20 @@ FLOW_GRADE ?= 800
 KIT_BUILD  ?= build/kit
 export FLOW_GRADE KIT_BUILD
 
-# The outline: released (the default) or compact, which is built at the 938
-# grade in a build folder of its own (the Makefile's targets ending in
-# -compact). It keeps the pin order of the 800 MHz grade's floorplan.
+# The outline: released (the default), compact, or w32, the 32-warp
+# derivative. Both are built at the 938 grade in build folders of their own
+# (the Makefile's targets ending in -compact and -w32), and keep the pin order
+# of the 800 MHz grade's floorplan.
 FLOW_OUTLINE ?= released
 FLOW_ASPECT  ?=
 FLOW_UTIL    ?=
 export FLOW_OUTLINE FLOW_ASPECT FLOW_UTIL
 
 # Another grade takes its pins from the 800 MHz grade's floorplan, whose pin
-# order make writes into the grade's floorplan folder.
-PIN_REFERENCE_DEF ?= build/flow/floorplan/$(DESIGN).def
+# order make writes into the grade's floorplan folder. PIN_ORDER_ARGS may add
+# pins that the released block lacks (the 32-warp derivative's warp bits).
+PIN_REFERENCE_DEF ?= build/flow/floorplan/spree_oc.def
+PIN_ORDER_ARGS    ?=
 
 ifeq ($(FLOW_GRADE),800)
 FUNC_SDC   := constraints/$(DESIGN)_func.sdc
@@ -38,9 +41,9 @@ FUNC_SDC   := constraints/$(DESIGN)_$(FLOW_GRADE)_func.sdc
 GRADE_KIT   = $(KIT_FILES) $(KIT_BUILD)/inputs.sha256
 GRADE_PINS := $(FLOW_BUILD)/floorplan/pins_reference.txt
 
-$(GRADE_PINS): $(PIN_REFERENCE_DEF) scripts/pin_order.py
+$(GRADE_PINS): $(PIN_REFERENCE_DEF) scripts/pin_order.py FORCE
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py $< -o $@.new
+	python3 scripts/pin_order.py $< $(PIN_ORDER_ARGS) -o $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endif
 MODE_SDC   := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
@@ -118,12 +121,14 @@ check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
 	    --def $(FLOW_BUILD)/place/$(DESIGN).def --scan-def $(FLOW_BUILD)/scan/$(DESIGN).def
 
 # Each outline's good case must pass its own targets and each planted fault
-# must fail on its own finding. The compact good case must fail the released
+# must fail on its own finding. The 32-warp cases fail on a gap between a
+# column's macros off the M4 pitch and on a read field that faces away from it. The compact good case must fail the released
 # targets, and the compact pins on the released core must pass them, because
 # only the compact core size tells that case apart.
 FLOORPLAN_CASES := tests/cases/floorplan
 RELEASED_CASE   := python3 scripts/check_floorplan.py --grade 800 --outline released --def $(FLOORPLAN_CASES)
 COMPACT_CASE    := python3 scripts/check_floorplan.py --grade 938 --outline compact --def $(FLOORPLAN_CASES)
+W32_CASE        := python3 scripts/check_floorplan.py --grade 938 --outline w32 --def $(FLOORPLAN_CASES)
 
 check-floorplan-cases:
 	$(RELEASED_CASE)/good.def
@@ -135,14 +140,21 @@ check-floorplan-cases:
 	$(COMPACT_CASE)/bad_compact_core.def | grep "^FAIL outline: core is"
 	$(COMPACT_CASE)/bad_compact_gap.def | grep "^FAIL pins: the widest east gap"
 	$(COMPACT_CASE)/bad_compact_track.def | grep "^FAIL pins: 1 east pins off the tracks"
+	$(W32_CASE)/good_w32.def
+	$(W32_CASE)/good_compact.def | grep "^FAIL macros: 0 register file macros, not 4"
+	$(W32_CASE)/bad_w32_gap.def | grep "^FAIL macros: the gap between banks 0 and 1"
+	$(W32_CASE)/bad_w32_read.def | grep "^FAIL macros: the read field of u_bank1"
 
 # Global routing usage by layer in the regions that set the outline (the east
 # column's M6, the vertical layers across the channel, the seams), with a
 # congestion picture
+# USAGE_ARGS may set other boxes (the 32-warp derivative's gaps and read fields).
+USAGE_ARGS ?=
 .PHONY: usage
 usage: $(FLOW_BUILD)/reports/route.txt scripts/route_usage.py
 	python3 scripts/route_usage.py --def $(FLOW_BUILD)/route/$(DESIGN).def --guide $(FLOW_BUILD)/route/$(DESIGN).guide \
-	    --log $(FLOW_BUILD)/route/route.log --png $(FLOW_BUILD)/route_usage.png > $(FLOW_BUILD)/reports/route_usage.txt
+	    --log $(FLOW_BUILD)/route/route.log --png $(FLOW_BUILD)/route_usage.png $(USAGE_ARGS) \
+	    > $(FLOW_BUILD)/reports/route_usage.txt
 	@cat $(FLOW_BUILD)/reports/route_usage.txt
 
 EARLY_CONFIG ?= signoff/$(DESIGN).toml

@@ -20,7 +20,7 @@ proc mid_arrival {pin {scene func_slow}} {
 # Mean clock arrival of the registers that drive a bank's macro inputs.
 proc driver_arrival {bank {scene func_slow}} {
     set inputs {}
-    foreach pin [get_pins [list u_bank$bank.u_sram_lo.u_macro/*_in* u_bank$bank.u_sram_hi.u_macro/*_in*]] {
+    foreach pin [get_pins [lmap half $::bank_macros { string cat u_bank$bank.$half.u_macro/*_in* }]] {
         if {[get_property $pin direction] eq "input"} { lappend inputs $pin }
     }
     set sum   0.0
@@ -89,9 +89,9 @@ puts [format "macro tap: %d delay cells ahead of the macro tree" $added]
 foreach bank {0 1 2 3} {
     foreach scene {func_slow func_fast} {
         set drivers [driver_arrival $bank $scene]
-        foreach half {lo hi} {
-            set arrival [mid_arrival [get_pins u_bank$bank.u_sram_$half.u_macro/clk] $scene]
-            puts [format "macro tap: u_bank%d.u_sram_%s %-9s %.1f ps, %.1f ps ahead of its drivers" \
+        foreach half $bank_macros {
+            set arrival [mid_arrival [get_pins u_bank$bank.$half.u_macro/clk] $scene]
+            puts [format "macro tap: u_bank%d.%s %-9s %.1f ps, %.1f ps ahead of its drivers" \
                       $bank $half $scene $arrival [expr {$drivers - $arrival}]]
         }
     }

@@ -15,6 +15,59 @@ set_global_routing_layer_adjustment $signal_layers $grt_adjustment
 foreach {layer adjustment} $grt_layer_adjust { set_global_routing_layer_adjustment $layer $adjustment }
 
 # ------------------------------------------------------------------------------
+# Bank output registers
+# ------------------------------------------------------------------------------
+
+# With one macro a bank, the global placer drew each output register toward
+# the gap between the column's macros, away from most of its 37 um read field.
+# A fence in front of the field's middle keeps the 256 read wires short and
+# straight on M4. The fence holds the register alone; other cells may enter.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+if {$output_fence ne {}} {
+    lassign $output_fence depth height
+    set core_box [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $macro_master} continue
+        if {![regexp {u_bank([0-3])} [$inst getName] -> bank]} { error "place: no bank in [$inst getName]" }
+        set low  {}
+        set high {}
+        foreach iterm [$inst getITerms] {
+            if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+            set pin  [$iterm getBBox]
+            set low  [expr {$low eq {} ? [$pin yMin] : min($low, [$pin yMin])}]
+            set high [expr {$high eq {} ? [$pin yMax] : max($high, [$pin yMax])}]
+        }
+        if {$low eq {}} { error "place: [$inst getName] has no read data pins" }
+        set middle [expr {($low + $high) / 2}]
+        set box    [$inst getBBox]
+        set halo   [expr {round([lindex $macro_halo 0] * $dbu)}]
+        if {[$box xMin] == [$core_box xMin]} {
+            set x1 [expr {[$box xMax] + $halo}]
+        } else {
+            set x1 [expr {[$box xMin] - $halo - round($depth * $dbu)}]
+        }
+        set x2 [expr {$x1 + round($depth * $dbu)}]
+        set y1 [expr {$middle - round($height / 2 * $dbu)}]
+        set y2 [expr {$middle + round($height / 2 * $dbu)}]
+        set region [odb::dbRegion_create $block output_bank$bank]
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region output_bank$bank]
+        set count 0
+        foreach flop [$block getInsts] {
+            if {![string match "u_bank$bank.fill_data*" [$flop getName]]} continue
+            $group addInst $flop
+            incr count
+        }
+        if {$count != 256} { error "place: $count output register bits of bank $bank, not 256" }
+        puts [format "place: bank %d output register fenced at %.3f %.3f to %.3f %.3f" $bank \
+                  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                  [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 

@@ -129,6 +129,8 @@ set die_margin       1.08
 set seam_pitches     1
 set macro_halo       {3.0 1.0}
 set seam_blockage    {8.0 26.0}
+set bank_macros      {u_sram_lo u_sram_hi}
+set output_fence     {}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 
@@ -176,6 +178,39 @@ switch -- $outline {
         if {[info exists ::env(FLOW_UTIL)] && $::env(FLOW_UTIL) ne ""} {
             set target_util $::env(FLOW_UTIL)
             set frozen_core {}
+        }
+        set pin_order_reference $pin_reference
+        set pin_reference       ""
+    }
+    w32 {
+        # The 32-warp derivative: its own RTL (a patched copy of rtl/, which
+        # make passes in FLOW_RTL), top, macro and constraints, in an outline
+        # of its own. Each bank is one 256-row macro, so a column holds two
+        # macros with a gap between them. The core was sized at the first
+        # synthesis, where the scan netlist measured 7,545 um2 and the macros
+        # 11,172 um2: 65% of that at the aspect below, rounded up to whole
+        # sites and rows.
+        if {$grade ne "938"} { error "settings: the 32-warp derivative is built at the 938 grade" }
+        set design_top   spree_oc_w32
+        set macro_master fakeram7_256x256
+        set macro_lef    $lef_dir/fakeram7_256x256.lef
+        # The kit update leaves the macros' views as they are.
+        set macro_lib    $platform_dir/lib/NLDM/fakeram7_256x256.lib
+        set slow_libs    [corner_libs SS]
+        set fast_libs    [corner_libs FF]
+        set func_sdc     constraints/spree_oc_w32_938_func.sdc
+        set shift_sdc    constraints/spree_oc_w32_shift.sdc
+        set bank_macros  {u_sram}
+        set target_util  0.65
+        set aspect_ratio 1.4
+        set frozen_core  {143.424 200.88}
+        set seam_blockage {}
+        # Each bank's output register is fenced in front of the middle of
+        # its read field: depth from the macro's halo, and height, in um.
+        set output_fence {10.0 36.8}
+        if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
+            set aspect_ratio $::env(FLOW_ASPECT)
+            set frozen_core  {}
         }
         set pin_order_reference $pin_reference
         set pin_reference       ""

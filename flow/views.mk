@@ -16,8 +16,9 @@ VIEWS_KIT_DIR ?= build/kit
 # the kit update (make views-938). Its pins are held to the 800 MHz ECO
 # database's, as that database's whole sign-off run wrote it, so that nothing
 # here rebuilds the ECO in the grade's setting. VIEWS_SOURCE=compact builds
-# those of the compact outline (make views-compact), with the pins of its own
-# database as its whole sign-off run wrote it.
+# those of the compact outline (make views-compact), and VIEWS_SOURCE=w32
+# those of the 32-warp derivative (make views-w32), each with the pins of its
+# own database as its whole sign-off run wrote it.
 VIEWS_SOURCE ?= $(if $(wildcard $(VIEWS_ECO_DIR)/$(DESIGN).odb),eco,frozen)
 
 ifeq ($(VIEWS_SOURCE),eco)
@@ -34,12 +35,17 @@ VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
 VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
 PINS_FROM     ?= build/signoff/compact/layout/final.def
+else ifeq ($(VIEWS_SOURCE),w32)
+VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
+VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
+VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+PINS_FROM     ?= build/signoff/w32/layout/final.def
 else ifeq ($(VIEWS_SOURCE),frozen)
 VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?=
 VIEWS_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else
-$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938 or compact)
+$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938, compact or w32)
 endif
 PINS_FROM    ?= $(FLOW_BUILD)/final/$(DESIGN).def
 
@@ -99,7 +105,7 @@ $(VIEWS_OUT)/$(DESIGN)_source.txt: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DB_DIR)/$
 
 check-views: views $(FROZEN_PINS)
 	python3 scripts/check_views.py $(VIEWS_OUT) --def $(VIEWS_DB_DIR)/$(DESIGN).def --rtl $(FLOW_RTL)/$(DESIGN).sv \
-	    --frozen-pins $(FROZEN_PINS) --source $(VIEWS_SOURCE)
+	    --frozen-pins $(FROZEN_PINS) --source $(VIEWS_SOURCE) --design $(DESIGN)
 
 # The check must pass the good set and fail each bad one for its own fault:
 # corners that share the slow delays, an abstract without a pin, a pin moved

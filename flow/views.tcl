@@ -20,17 +20,21 @@ file mkdir $work_dir
 # loaded can carry the slow delays. Without it, the session writes the rest.
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 
-# The kit update keeps the kit's file names, gzipped or not.
+# The kit update keeps the kit's file names, gzipped or not. It holds the
+# released macro's view alone, so another macro keeps the kit's.
 proc view_libs {corner} {
     set libs [corner_libs $corner]
     if {$::update eq ""} { return $libs }
     lmap lib $libs {
         set stem  [regsub {\.gz$} [file tail $lib] ""]
         set found [glob -nocomplain -directory $::update $stem $stem.gz]
-        if {[llength $found] != 1} {
+        if {$found eq {} && $lib eq $::macro_lib} {
+            set lib
+        } elseif {[llength $found] != 1} {
             error "views: [llength $found] files for $stem in $::update, not one"
+        } else {
+            lindex $found 0
         }
-        lindex $found 0
     }
 }
 

@@ -29,7 +29,8 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270
 PIN_TURN = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
             "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, -1, -1, 0), "FE": (0, 1, 1, 0)}
 
-# Column, orientation of the upper (hi) and lower (lo) macro
+# Column, orientation of the upper (hi) and lower (lo) macro. With one macro a
+# bank, banks 0 and 2 take the upper one's orientation and 1 and 3 the lower's.
 COLUMN = {0: "west", 1: "west", 2: "east", 3: "east"}
 WANTED = {("west", "hi"): "MY", ("west", "lo"): "R180", ("east", "hi"): "R0", ("east", "lo"): "MX"}
 
@@ -57,7 +58,7 @@ class Failures:
 SETTINGS_NEEDED = [
     "grade", "outline", "macro_master", "target_util", "aspect_ratio", "frozen_core", "die_margin", "macro_halo",
     "pin_layer_ns", "pin_layer_ew", "centre_span", "pin_order_reference", "signal_layers", "clock_layers",
-    "sync_first_stage",
+    "sync_first_stage", "bank_macros",
 ]
 
 # tclsh runs this in the repository root, because settings.tcl globs the RTL
@@ -292,18 +293,21 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     macro_master = settings["macro_master"]
     macro_w, macro_h = sizes[macro_master]
     macros = [c for c in design["components"] if c[1] == macro_master]
-    failures.check(len(macros) == 8, f"macros: {len(macros)} register file macros, not 8")
+    per_bank = len(settings["bank_macros"].split())
+    failures.check(len(macros) == 4 * per_bank, f"macros: {len(macros)} register file macros, not {4 * per_bank}")
     banks = {}
     m4_tracks = design["tracks"].get(("M4", "Y"))
     failures.check(m4_tracks is not None, "tracks: the DEF has no M4 Y tracks")
     m4_offset, m4_pitch, _ = m4_tracks[0] if m4_tracks else (0, M4_PITCH, 0)
     for name, master, x, y, orient in macros:
-        match = re.search(r"u_bank([0-3])[./]u_sram_(lo|hi)[./]", name)
+        match = re.search(r"u_bank([0-3])[./]u_sram(_lo|_hi)?[./]", name)
         if not failures.check(match is not None, f"macros: no bank in {name}"):
             continue
         if not failures.check(x is not None, f"macros: {name} is not placed"):
             continue
-        bank, half = int(match.group(1)), match.group(2)
+        bank, half = int(match.group(1)), (match.group(2) or "").lstrip("_")
+        if not half:
+            half = "hi" if bank % 2 == 0 else "lo"
         side = COLUMN[bank]
         banks.setdefault(bank, {})[half] = (x, y)
         got = ORIENT.get(orient, orient)
@@ -315,7 +319,7 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
         failures.check(core[1] - 1e-3 <= y and y + macro_h <= core[3] + 1e-3, f"macros: {name} leaves the core")
 
         # pin edge toward the channel, and every M4 pin on a track
-        edges, off_track = [], []
+        edges, off_track, reads = [], [], []
         for pin, rects in macro_pins.items():
             for layer, rect in rects:
                 if layer != "M4" or pin in ("VDD", "VSS"):
@@ -324,12 +328,18 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
                 edges.append((placed[0] + placed[2]) / 2)
                 if not on_track((placed[1] + placed[3]) / 2, m4_offset, m4_pitch):
                     off_track.append(pin)
+                if pin.startswith("rd_out"):
+                    reads.append((placed[1] + placed[3]) / 2)
         failures.check(not off_track, f"macros: {len(off_track)} M4 pins of {name} are off the tracks, such as "
                                       f"{' '.join(off_track[:3])}")
         if edges:
             pin_x = sum(edges) / len(edges)
             facing = (pin_x > x + macro_w / 2) == (side == "west")
             failures.check(facing, f"macros: the pin edge of {name} does not face the channel")
+        if per_bank == 1 and reads:
+            read_y = sum(reads) / len(reads)
+            facing = (read_y < y + macro_h / 2) == (half == "hi")
+            failures.check(facing, f"macros: the read field of {name} does not face the gap of its column")
 
         # every M4 supply strap takes vias to the M5 straps over it
         bare = []
@@ -345,7 +355,11 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
         failures.check(not bare, f"grid: {len(bare)} M4 supply straps of {name} take no via to M5, such as "
                                  f"{' '.join(bare[:3])}")
 
+    if per_bank == 1:
+        check_columns(banks, core, macro_h, failures, figures)
     for bank, halves in sorted(banks.items()):
+        if per_bank == 1:
+            continue
         if "hi" not in halves or "lo" not in halves:
             failures.check(False, f"macros: bank {bank} lacks a macro")
             continue
@@ -432,6 +446,28 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     failures.check(plain == 0, f"scan: {plain} flops or latches have no scan twin")
     failures.check(scan > 0, "scan: no scan flops")
     return figures
+
+
+def check_columns(banks, core, macro_h, failures, figures):
+    """One macro a bank: the south macro of each column on the core's south
+    edge, the north one within a pitch of the north edge, and the gap between
+    them 0.024 um plus whole M4 pitches."""
+    for north, south in ((0, 1), (2, 3)):
+        if north not in banks or south not in banks:
+            failures.check(False, f"macros: the column of banks {north} and {south} lacks a macro")
+            continue
+        north_y = banks[north]["hi"][1]
+        south_y = banks[south]["lo"][1]
+        gap = north_y - (south_y + macro_h)
+        steps = (gap - M4_PITCH / 2) / M4_PITCH
+        figures[f"gap_banks_{north}_{south}_um"] = f"{gap:.3f}"
+        failures.check(gap > 0 and abs(steps - round(steps)) < 1e-3,
+                       f"macros: the gap between banks {north} and {south} is {gap:.3f} um, not 0.024 um plus "
+                       f"whole M4 pitches")
+        failures.check(abs(south_y - core[1]) < 1e-3, f"macros: bank {south} is not on the core's south edge")
+        stand_off = core[3] - (north_y + macro_h)
+        failures.check(-1e-3 < stand_off < M4_PITCH - 1e-3,
+                       f"macros: bank {north} stands {stand_off:.3f} um off the core's north edge, not under a pitch")
 
 
 def check_pin_tracks(design, by_side, failures):

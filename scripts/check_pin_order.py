@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -102,6 +103,28 @@ def read_layout(path):
     if not layout.shapes:
         raise ValueError("%s: no signal pin" % path)
     return layout
+
+
+def netlist_ports(path, top):
+    """Every port bit of module top in a Verilog netlist, by name."""
+    text = Path(path).read_text()
+    module = re.search(r"^\s*module\s+%s\s*\((.*?)^\s*endmodule" % re.escape(top), text, re.S | re.M)
+    if not module:
+        raise ValueError("%s: no module %s" % (path, top))
+    bits = set()
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if not re.fullmatch(r"[A-Za-z_]\w*", name):
+                raise ValueError("%s: unparsed port declaration %s" % (path, name))
+            if msb == "":
+                bits.add(name)
+            else:
+                low, high = sorted((int(msb), int(lsb)))
+                bits.update("%s[%d]" % (name, bit) for bit in range(low, high + 1))
+    if not bits:
+        raise ValueError("%s: module %s declares no ports" % (path, top))
+    return bits
 
 
 # ------------------------------------------------------------------------------
@@ -207,7 +230,7 @@ def main():
         description="Fail unless every signal pin of CANDIDATE keeps the side, the order along its side and the "
                     "layer that REFERENCE gives it, and the two hold the same signal pins. Positions may differ. "
                     "North and south run west to east, east and west north to south; supply pins are left out.",
-        epilog="Each finding prints a line that starts with SIDE, ORDER, LAYER, MISSING, EXTRA or SPREAD. "
+        epilog="Each finding prints a line that starts with SIDE, ORDER, LAYER, MISSING, EXTRA, SPREAD or PORTS. "
                "Exit 0 on a pass, 1 on a finding, 2 when an input can't be read.")
     parser.add_argument("reference", metavar="REFERENCE",
                         help="DEF, or pin order file written by scripts/pin_order.py, whose order must be kept; "
@@ -216,13 +239,20 @@ def main():
     parser.add_argument("--east-spread", type=float, metavar="FRACTION",
                         help="also fail unless the candidate's east pins span at least this fraction of its "
                              "die's height")
+    parser.add_argument("--netlist", metavar="VERILOG",
+                        help="also fail unless the candidate's signal pins are exactly the port bits that this "
+                             "netlist declares for its top (--top), counted from its port list")
+    parser.add_argument("--top", help="the top module of --netlist")
     args = parser.parse_args()
     if args.east_spread is not None and not 0.0 < args.east_spread <= 1.0:
         parser.error("--east-spread takes a fraction above 0 and at most 1")
+    if bool(args.netlist) != bool(args.top):
+        parser.error("--netlist and --top go together")
 
     try:
         reference = read_layout(args.reference)
         candidate = read_layout(args.candidate)
+        ports = netlist_ports(args.netlist, args.top) if args.netlist else None
     except (OSError, ValueError) as error:
         print("check_pin_order: %s" % error, file=sys.stderr)
         return 2
@@ -235,6 +265,13 @@ def main():
         print(text)
 
     findings = compare(reference, candidate)
+    if ports is not None:
+        pins = {name for name, _ in candidate.shapes}
+        print("ports  %5d signal pins in the port list of %s in %s" % (len(ports), args.top, args.netlist))
+        for name in sorted(ports - pins):
+            findings.append(("PORTS", "%s: in the port list, no pin here" % name))
+        for name in sorted(pins - ports):
+            findings.append(("PORTS", "%s: a pin here, not in the port list" % name))
     if args.east_spread is not None:
         height = candidate.die[3] - candidate.die[1]
         if height <= 0:

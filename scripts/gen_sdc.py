@@ -11,7 +11,7 @@ from pathlib import Path
 
 TEMPLATE = Path("constraints/func.sdc.in")
 TABLE = Path("constraints/grades.tsv")
-FIELDS = ["grade", "sdc", "title", "clk_core", "issue", "alu_wb", "load", "dispatch"]
+FIELDS = ["grade", "sdc", "title", "clk_core", "issue", "alu_wb", "load", "dispatch", "macro"]
 NUMBERS = ["clk_core", "issue", "alu_wb", "load", "dispatch"]
 
 # sha256 of the commands of constraints/spree_oc_func.sdc, taken at tag v1.0 so
@@ -40,7 +40,7 @@ def read_table(path):
 
 def render(template, row):
     text = template
-    for name in ["file", "title"] + NUMBERS:
+    for name in ["file", "title", "macro"] + NUMBERS:
         value = Path(row["sdc"]).name if name == "file" else row[name]
         key = f"@{name}@"
         if key not in text:
@@ -74,9 +74,10 @@ def main():
     parser.add_argument("--template", type=Path, default=TEMPLATE,
                         help="the constraints, with @clk_core@, @issue@, @alu_wb@, @load@ and @dispatch@ in "
                              "place of the core clock's period and the core-clock port budgets, and @file@ "
-                             "and @title@ in its header (default: %(default)s)")
+                             "and @title@ in its header, and @macro@ in place of the register file macro's "
+                             "name (default: %(default)s)")
     parser.add_argument("--table", type=Path, default=TABLE,
-                        help="one row a grade: its figures and the SDC it gets (default: %(default)s)")
+                        help="one row a grade: its figures, macro and the SDC it gets (default: %(default)s)")
     args = parser.parse_args()
 
     template = args.template.read_text()

@@ -16,7 +16,8 @@ from pathlib import Path
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 SIDES = (("max", "setup"), ("min", "hold"))
-MACRO_MASTER = "fakeram7_64x256"
+# Register file macros of every level (64x256 pairs, or one 256x256 a bank)
+MACRO_PREFIX = "fakeram7_"
 
 # Two timer sessions of one thread each.
 SESSIONS = 2
@@ -152,7 +153,7 @@ class Layout:
         if instance not in self.masters:
             raise ReadError("no instance %s in the layout" % instance)
         master = self.masters[instance]
-        if master == MACRO_MASTER:
+        if master.startswith(MACRO_PREFIX):
             return "macro"
         if master.startswith("ICG"):
             return "gate"
@@ -164,7 +165,7 @@ class Layout:
         """Clock port that reaches an instance's clock pin through the tree."""
         if instance in self.clock_of:
             return self.clock_of[instance]
-        pin = "clk" if self.masters[instance] == MACRO_MASTER else "CLK"
+        pin = "clk" if self.masters[instance].startswith(MACRO_PREFIX) else "CLK"
         at = (instance, pin)
         for _ in range(100):
             net = self.net_of.get(at)
@@ -591,7 +592,7 @@ def main():
                     need(timing / name)
                 need(args.out / "parasitics" / ("%s.spef" % corner))
         layout = Layout(args.out / "layout" / "final.def")
-        macros = sorted(name for name, master in layout.masters.items() if master == MACRO_MASTER)
+        macros = sorted(name for name, master in layout.masters.items() if master.startswith(MACRO_PREFIX))
 
         # sign-off rows and reported paths
         results = {}

@@ -196,15 +196,38 @@ def microns(value, units):
     return "%.*f" % (digits, value / units)
 
 
-def write_pin_order(def_path, out_path):
+def insert_pins(rows, inserts):
+    """Each (new, after): a row for the new pin right after its neighbour's, on
+    the neighbour's side, layer and box, with the orders of that side counted
+    again."""
+    rows = list(rows)
+    for new, after in inserts:
+        if any(row[2] == new for row in rows):
+            raise ValueError("%s is in the DEF already" % new)
+        places = [index for index, row in enumerate(rows) if row[2] == after]
+        if len(places) != 1:
+            raise ValueError("%s has %d shapes, wanted one to insert %s after" % (after, len(places), new))
+        side, order, _, direction, layer, box = rows[places[0]]
+        rows.insert(places[0] + 1, (side, order, new, direction, layer, box))
+    counts = {}
+    numbered = []
+    for side, _, name, direction, layer, box in rows:
+        counts[side] = counts.get(side, 0) + 1
+        numbered.append((side, counts[side], name, direction, layer, box))
+    return numbered
+
+
+def write_pin_order(def_path, out_path, inserts=()):
     units, die, pins = read_def_pins(def_path)
-    rows = pin_rows(die, pins)
+    rows = insert_pins(pin_rows(die, pins), inserts)
     table = [list(COLUMNS)]
     for side, order, name, direction, layer, box in rows:
         table.append([side, str(order), name, direction, layer] + [microns(value, units) for value in box])
     widths = [max(len(row[column]) for row in table) for column in range(len(COLUMNS))]
     with open(out_path, "w") as file:
         file.write("# Written by scripts/pin_order.py from %s\n" % def_path)
+        for new, after in inserts:
+            file.write("# %s inserted after %s\n" % (new, after))
         file.write("# die %s\n" % " ".join(microns(value, units) for value in die))
         for number, row in enumerate(table):
             line = "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
@@ -246,9 +269,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the pin order of a placed block from its DEF")
     parser.add_argument("def_file", help="DEF of the block")
     parser.add_argument("-o", "--output", required=True, help="pin order file to write")
+    parser.add_argument("--insert", action="append", default=[], metavar="NEW:AFTER",
+                        help="add pin NEW, which the DEF lacks, right after pin AFTER on its side, layer and "
+                             "place; the side's orders are counted again (repeatable)")
     args = parser.parse_args()
+    inserts = []
+    for item in args.insert:
+        new, _, after = item.partition(":")
+        if not new or not after:
+            parser.error("--insert wants NEW:AFTER, got %r" % item)
+        inserts.append((new, after))
     try:
-        count = write_pin_order(args.def_file, args.output)
+        count = write_pin_order(args.def_file, args.output, inserts)
     except (OSError, ValueError) as error:
         print("pin_order: %s" % error, file=sys.stderr)
         return 1

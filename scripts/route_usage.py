@@ -781,7 +781,7 @@ def main():
                "stay clear of macro obstructions and special-net shapes by the layer's minimum spacing. "
                "Demand is the count of nets whose guides cross the edge, each net once. The regions follow "
                "from the macros (LEF CLASS BLOCK): a west and an east column, the channel between them, and "
-               "the seams, where two macros of a column stand less than a gcell apart. The east column is cut "
+               "the seams, where two macros of a column stand less than a gcell (or --gap-limit) apart. The east column is cut "
                "at its middle on the horizontal layers, the channel at its mid-height on the vertical ones, "
                "each at the nearest gcell line. A seam's box counts the gcell edges between its own gcells, "
                "and Peak is its busiest edge. Usage reads 'over' where demand meets no free track. The exit "
@@ -800,6 +800,9 @@ def main():
                         help="depth of the box in front of a seam, in um (default: %(default)g)")
     parser.add_argument("--seam-height", type=float, default=SEAM_HEIGHT,
                         help="height of the box in front of a seam, in um (default: %(default)g)")
+    parser.add_argument("--gap-limit", type=float,
+                        help="count two macros of a column as a seam when they stand less than this apart, in um "
+                             "(default: one gcell); a layout with one macro a bank gives the gap between them")
     args = parser.parse_args()
 
     try:
@@ -872,6 +875,9 @@ def report(args):
         free[layer] = capacity(rule, tracks, grid, blockages[layer])
     demand, wrong_way, net_count, box_count = read_guides(args.guide, grid, rules, layers)
 
+    def um(value):
+        return f"{value / dbu:.3f}"
+
     # Regions
     west, east = columns_of(macros, die)
     channel_low = max(macro["box"][2] for macro in west)
@@ -880,16 +886,13 @@ def report(args):
         raise RegionError("the macro columns leave no channel")
     bottom = min(macro["box"][1] for macro in macros)
     top = max(macro["box"][3] for macro in macros)
-    row_height = int(np.min(np.diff(grid.ys)))
-    seams = seams_of(west, "west", row_height) + seams_of(east, "east", row_height)
+    gap_limit = int(np.min(np.diff(grid.ys))) if args.gap_limit is None else args.gap_limit * dbu
+    seams = seams_of(west, "west", gap_limit) + seams_of(east, "east", gap_limit)
     if not seams:
-        raise RegionError("no two macros of a column stand less than a gcell apart")
+        raise RegionError(f"no two macros of a column stand less than {um(gap_limit)} um apart")
     seams.sort(key=lambda seam: (seam["side"] != "west", -seam["y"]))
 
     totals, original, report_count = read_router_log(args.log) if args.log else ({}, {}, 0)
-
-    def um(value):
-        return f"{value / dbu:.3f}"
 
     print(f"Layout      {args.def_file}")
     print(f"Guides      {args.guide}  ({net_count} nets, {box_count} boxes)")

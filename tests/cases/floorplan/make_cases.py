@@ -63,7 +63,7 @@ def read_source(path, settings):
     components = [(name, cell, round(x * units), round(y * units), orient)
                   for name, cell, x, y, orient in design["components"] if cell == master and x is not None]
     flops = sorted(c for c in design["components"] if c[1] and c[1].startswith("SDF") and c[2] is not None)
-    if len(components) != 8 or not flops:
+    if len(components) != 4 * len(settings["bank_macros"].split()) or not flops:
         sys.exit(f"make_cases: {path} lacks the macros or a placed scan flop")
     flop, flop_master, x, y, orient = flops[0]
     components.append((flop, flop_master, round(x * units), round(y * units), orient))
@@ -219,15 +219,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the floorplan check's cases from placed layouts.")
     parser.add_argument("--released", default=os.path.join(ROOT, "build/flow/place/spree_oc.def"))
     parser.add_argument("--compact", default=os.path.join(ROOT, "build/flow_compact/place/spree_oc.def"))
+    parser.add_argument("--w32", default=os.path.join(ROOT, "build/flow_w32/place/spree_oc_w32.def"))
     args = parser.parse_args()
     settings_path = os.path.join(ROOT, "flow/settings.tcl")
     try:
         released_settings = check_floorplan.read_settings(settings_path, "800", "released")
         compact_settings = check_floorplan.read_settings(settings_path, "938", "compact")
+        w32_settings = check_floorplan.read_settings(settings_path, "938", "w32")
     except check_floorplan.SettingsError as error:
         sys.exit(f"make_cases: {error}")
     released_layout = read_source(args.released, released_settings)
     compact_layout = read_source(args.compact, compact_settings)
+    w32_layout = read_source(args.w32, w32_settings)
 
     # released outline
     good = copy.deepcopy(released_layout)
@@ -275,6 +278,27 @@ def main():
     north[1]["x"] = north[0]["x"] + int(m5_pitch)
     write_case(os.path.join(HERE, "bad_compact_track.def"), shifted,
                "Compact outline, an east pin off its track, two north pins crowded")
+
+    # 32-warp outline: one macro a bank
+    w32 = copy.deepcopy(w32_layout)
+    trim(w32)
+    write_case(os.path.join(HERE, "good_w32.def"), w32, "32-warp outline, as placed")
+
+    # Both north macros half a pitch lower: the gaps are whole pitches, and the
+    # north macros' pins leave the M4 tracks.
+    lowered = copy.deepcopy(w32_layout)
+    trim(lowered)
+    half_pitch = round(check_floorplan.M4_PITCH / 2 * lowered["units"])
+    lowered["components"] = [(name, master, x, y - half_pitch if re.search(r"u_bank[02]\.u_sram\.", name) else y,
+                              orient) for name, master, x, y, orient in lowered["components"]]
+    write_case(os.path.join(HERE, "bad_w32_gap.def"), lowered, "32-warp outline, north macros half a pitch lower")
+
+    # Bank 1 turned upright: its read field faces the south edge.
+    turned = copy.deepcopy(w32_layout)
+    trim(turned)
+    turned["components"] = [(name, master, x, y, "FN" if re.search(r"u_bank1\.u_sram\.", name) else orient)
+                            for name, master, x, y, orient in turned["components"]]
+    write_case(os.path.join(HERE, "bad_w32_read.def"), turned, "32-warp outline, bank 1 upright")
 
 
 if __name__ == "__main__":

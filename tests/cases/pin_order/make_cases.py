@@ -96,6 +96,28 @@ def write_pin_file(name, description, def_name):
         file.write("\n".join([RULE, "# " + name, "# " + description, RULE, "# " + STAMP, text]))
 
 
+def write_netlist(name, description, widen=None):
+    """A netlist whose top declares every case pin as a port; widen names a
+    bus that gets one bit more than the case pins hold."""
+    buses = {}
+    for names in PINS.values():
+        for pin in names:
+            base, _, bit = pin.partition("[")
+            buses.setdefault(base, []).append(int(bit.rstrip("]")) if bit else None)
+    ports = []
+    for base, bits in buses.items():
+        direction = "output" if base.startswith(OUTPUTS) else "input"
+        if bits == [None]:
+            ports.append("  %s %s;" % (direction, base))
+        else:
+            high = max(bits) + (1 if base == widen else 0)
+            ports.append("  %s [%d:0] %s;" % (direction, high, base))
+    lines = ["// " + "=" * 77, "// " + name, "// " + description, "// " + "=" * 77, "// " + STAMP,
+             "module pin_order_case(%s);" % ", ".join(buses)] + ports + ["endmodule"]
+    with open(os.path.join(HERE, name), "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
 def moved(found, pin, side, x, y):
     return [(name, side, LAYERS[side], x, y) if name == pin else (name, *rest) for name, *rest in found]
 
@@ -121,3 +143,5 @@ if __name__ == "__main__":
     write_case("missing_pin.def", "good.def without cfg_ack", COMPACT,
                [item for item in compact if item[0] != "cfg_ack"])
     write_pin_file("reference_pins.txt", "Pin order of reference.def", "reference.def")
+    write_netlist("ports.v", "Port list of the case pins")
+    write_netlist("ports_wider.v", "ports.v with issue_src_index one bit wider", widen="issue_src_index")
