@@ -229,15 +229,16 @@ SIGNOFF_OUT     ?= build/signoff/full
 ECO_SIGNOFF_RUN := build/signoff/eco
 CLOCK_CORNERS   := SS TT FF
 
-# The 937.5 MHz grade and the compact outline follow: each layout is built,
-# judged by its own whole run and by one against the 800 MHz limits, and the
-# own checks of all run last. Every whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
+# The 937.5 MHz grade, the compact outline and the 32-warp derivative follow:
+# each layout is built, judged by its own whole run and by one against the
+# 800 MHz limits, and the own checks of all run last. Every whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
 # release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views \
                  check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938 \
                  check-floorplan-compact check-pin-order-compact check-banned-compact clock-report-compact \
-                 scan-shift-compact check-views-compact
+                 scan-shift-compact check-views-compact check-floorplan-w32 check-pin-order-w32 check-banned-w32 \
+                 clock-report-w32 xcheck-w32 scan-shift-w32 check-views-w32
 
 .PHONY: signoff signoff-run eco-signoff-run clock-report margins
 signoff: finish
@@ -250,6 +251,9 @@ signoff: finish
 	$(MAKE) finish-compact
 	$(MAKE) signoff-compact-run
 	$(MAKE) signoff-compact-800-run
+	$(MAKE) finish-w32
+	$(MAKE) signoff-w32-run
+	$(MAKE) signoff-w32-800-run
 	scripts/run_steps.sh $(OWN_CHECKS) | tee build/own_checks.log
 	@! grep -q '^failed:' build/own_checks.log
 

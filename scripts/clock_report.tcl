@@ -59,8 +59,9 @@ foreach clock {clk_core clk_cfg} {
     set groups [list registers $registers]
     if {$clock eq "clk_core"} {
         set macros [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] -filter "name == clk"]
-        if {[llength $macros] != 8} {
-            error "expected 8 macro clock pins, found [llength $macros]"
+        set wanted [expr {4 * [llength $bank_macros]}]
+        if {[llength $macros] != $wanted} {
+            error "expected $wanted macro clock pins, found [llength $macros]"
         }
         lappend groups macros $macros
     }
