@@ -356,3 +356,72 @@ listed below.
      - the floorplan check's east spread (``bad_compact_spread``), the
        pin-order check's ``--east-spread``, and run 18's M6 usage across the
        east column
+
+4. 32-warp derivative
+=====================
+
+The 32-warp derivative (specification Section 20) was reviewed against its
+budgets before it was built. The outline, pins, routing tracks, macro pin
+fields, timing paths, macro power and drop were recomputed from the plan and
+from the kit's views of both macros. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 27
+     - A warp-count parameter in the RTL cannot keep the released netlists.
+       Choosing the pair and its mux or the single macro takes generate
+       blocks, which add a scope to every instance name inside them
+       (``u_sram_hi/u_ram`` becomes ``g_pair.u_sram_hi/g_64.u_ram``), so the
+       16-warp netlist, DEF and GDS would differ from every release, and the
+       ECO built on the frozen database with them.
+     - high
+     - fixed
+     - The frozen RTL and the released levels' results stay as they are. The
+       derivative's RTL is the frozen RTL with ``w32/rtl.patch``, which make
+       applies to a copy in ``build/w32/rtl``.
+     - ``make check-released-netlists`` in CI, which compares each released
+       level's synthesized netlist with its release's, and the release run's
+       byte-for-byte rebuild of every released layout
+   * - 28
+     - The power charged to each macro rested on a false premise. The kit's
+       Liberty gives the 256x256 macro exactly the 64x256's energy
+       (1.345 pJ a clock edge) and leakage, which a four times deeper array
+       will not match.
+     - medium
+     - fixed
+     - The Liberty's equal figures are taken as a placeholder. Each macro
+       carries its bank's released figure of two macros, 6 mW at 800 MHz and
+       7.04 mW at 937.5 MHz, for the power and the drop.
+     - sign-off's static drop at both grades with those figures, and the M6
+       usage across the east column at global routing
+   * - 29
+     - The pin total was wrong. The port list gives 1,502 signal pins in the
+       released block, so 1,506 in the derivative, not 1,538 (the released
+       count of 1,534 includes the 32 M7 supply pins).
+     - low
+     - fixed
+     - 1,506 signal pins.
+     - ``make check-pin-order-w32``, which counts the pins from the port list
+       of the synthesized netlist (``--netlist``), and its failing case
+       ``ports_wider.v``
+   * - 30
+     - The gap between a column's mirrored macros breaks the on-track rule
+       for most row counts. The 256x256's pins lie at 0.012 um modulo the
+       0.048 um M4 pitch and 84.0 um is 1,750 pitches, so with both macros
+       flush to the core edges the gap is on track for one row count in eight
+       (at 745 rows the 33.15 um gap leaves one macro's 523 pins 0.006 um off
+       track).
+     - low
+     - fixed
+     - The gap is 0.024 um plus whole pitches, and the north macros stand off
+       the core's north edge by the remainder.
+     - the floorplan check of orientations, gaps and pin tracks, with its
+       failing case ``bad_w32_gap``, and pin access at routing

@@ -576,3 +576,47 @@ port is given below.
 
 When both resets are asserted, each domain behaves as above. A request pending
 at the end of both is performed against the reset values.
+
+8. 32-warp derivative
+=====================
+
+The 32-warp derivative ``spree_oc_w32`` holds 32 warps in the same four banks,
+1,024 registers in all. A register is named by its warp (5 bits), its bank
+(2 bits) and its index within the bank (3 bits). Every port, handshake, rule,
+latency and reset behaviour of Sections 1 to 7 holds as written, with warps 0
+to 31 in place of 0 to 15. Only the widths of the four warp fields differ, as
+listed below, so the derivative has 1,506 signal pins against the released
+block's 1,502.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 10 10 48
+
+   * - Name
+     - Dir
+     - Width, ``spree_oc``
+     - Width, ``spree_oc_w32``
+     - Meaning
+   * - ``issue_warp``
+     - in
+     - 4
+     - 5
+     - warp of the instruction
+   * - ``dispatch_warp``
+     - out
+     - 4
+     - 5
+     - warp of the dispatched instruction
+   * - ``alu_wb_warp``
+     - in
+     - 4
+     - 5
+     - warp of the register written by the ALU result
+   * - ``load_warp``
+     - in
+     - 4
+     - 5
+     - warp of the register written by the load return
+
+Two registers whose warps differ only in bit 4 are different registers, and
+the rules of Section 6 treat them as any two registers of different warps.

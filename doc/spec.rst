@@ -793,18 +793,38 @@ At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
 0.7478, and the ``uncontended`` run a latency of 6 cycles.
 
 Each access after a reset is checked to be taken in its cycle, and its data
-by the scoreboard, which reads back the registers written. Note that the
-``core_reset``, ``cfg_reset`` and ``backpressure`` runs also apply reset
-pulses of one and two cycles, shorter than the three edges that the interface
-asks for, so that results of dropped instructions land in every cycle of the
-ignore window. The block handles them in simulation, but the interface does
-not promise it for pulses that short at an asynchronous pin.
+by the scoreboard, which reads back the registers written. Every reset pulse
+of the testbench holds its pin low for at least three rising edges of each
+clock that synchronizes it, as the interface requires, and a run that applies
+a shorter pulse fails. A shorter pulse can fall inside a synchronizer's setup
+window and be seen or missed, so the block's response to it is not specified.
+With a legal pulse, the results of instructions dropped by a core reset can
+land from cycle A-1 to cycle R+1 of the ignore window. The ``core_reset`` run
+places them in each of these cycles, into registers that it has written
+beforehand, and reads the registers back. Cycles R+2 and R+3 of the window
+cover a pin change that a synchronizer takes one edge late, which a
+simulation with the pin changed between edges does not produce.
 
-The bench reaches all 653 lines and 228 branches of the RTL, and catches all
-30 mutants of the default draw and all 20 in control logic. A mutant that
-leaves the ``clk_cfg`` side of the register port without reset is caught by
-the ``cfg_ack`` prediction in the ``cfg_reset`` run, where a request raised
-during the reset is acknowledged one or two cycles before R+4.
+The bench draws its random stimulus every core cycle, and the register port
+runs on the fixed 10 ns ``clk_cfg``, so the random part of every run differs
+between the two periods. A case that must reach a given state therefore sets
+that state up itself.
+
+The figures of the ``workload`` and ``uncontended`` runs at each period and
+warp count are listed below.
+
+===========  =========  ================  ===========
+Warps        Period     ``dispatch_ipc``  Latency
+===========  =========  ================  ===========
+16           1.25 ns    0.7478            6 cycles
+16           1.066 ns   0.7516            6 cycles
+32           1.25 ns    0.7508            6 cycles
+32           1.066 ns   0.7474            6 cycles
+===========  =========  ================  ===========
+
+The bench reaches all lines and branches of the RTL at both warp counts, and
+catches all 30 mutants of the default draw and all 20 in control logic at
+both periods and both warp counts.
 
 16.2 Reference model
 --------------------
@@ -843,6 +863,13 @@ Test                                                  Check
 
 Eight further tests check the register-file reference itself, for merges by
 lane, write order, the issue cycle of a read and a broken scheduler rule.
+
+The warp count is a setting of the model, 16 by default and 32 for the
+derivative of Section 20. Five tests cover it: the default of 16, the mixed
+workload's rate and the uncontended latency over 32 warps, registers of warps
+16 to 31 kept apart from those 16 below, and a scheduler that draws more
+warps than the block holds. At 32 warps the model's mixed workload runs at a
+``dispatch_ipc`` of 0.744 with the uncontended latency of 6 cycles.
 
 A second model steps the register port one ``clk_cfg`` cycle at a time and
 predicts ``cfg_ack`` from ``rst_cfg_n``, ``cfg_req`` and whether the core is in
@@ -909,6 +936,10 @@ Bank              1,892,142   164 s with 4 threads
 
 Each counterexample that the models find becomes a directed test of the
 testbench.
+
+Neither model depends on the warp count. The register port model has no
+warps, and the bank model holds two registers of one warp, so the 32-warp
+derivative of Section 20 is covered by the same models.
 
 16.4 Sign-off and own checks
 ----------------------------
@@ -1446,3 +1477,159 @@ derates, hold at SS and FF, SLVT on at most 35% of the cells, the routing
 layers, the cell ceiling, the kit update and its banned cells, the clock tree
 and the hold repair after routing. The flow's settings serve every outline and
 grade, ``FLOW_OUTLINE`` selecting the outline.
+
+20. 32-warp derivative
+======================
+
+20.1 Purpose
+------------
+
+A shader core covers memory latency by switching among its resident warps, so
+the register file's warp count sets how much latency the core can hide. The
+32-warp derivative holds 32 warps of 32 registers, twice the registers of the
+released block, in four ``fakeram7_256x256`` macros (33.25 x 84.0 um), one a
+bank, which take 11,172 um2 against the 12,449 um2 of the eight 64x256
+macros. Its units, pipeline, scoreboard, arbiters, crossbar, five collectors,
+dispatch, resets, clocks, modes and port budgets are those of the released
+block. It is built on the kit update at the 937.5 MHz grade's period, and the
+same database is judged at the 800 MHz limits too.
+
+The level is named ``spree_oc_w32``. Its sign-off configurations are
+``signoff/spree_oc_w32.toml``, with the 937.5 MHz grade's limits, and
+``signoff/spree_oc_w32_at_800.toml``, with the 800 MHz limits and the kit
+update's corners. Both hold the die to at most 31,800 um2, the compact
+outline's goal, and the static drop to 1.5% of the supply on each rail. It is
+built in ``build/flow_w32`` by the Makefile's targets that end in ``-w32``.
+The released levels are not changed.
+
+20.2 What changes
+-----------------
+
+The differences from the released block are listed below.
+
+=======================  ================================  ================================
+Item                     Released block                    Derivative
+=======================  ================================  ================================
+Warps, registers         16, 512                           32, 1,024
+Warp fields              4 bits                            5 bits
+Signal pins              1,502                             1,506
+Bank address             ``{warp[3:0], index[2:0]}``,      ``{warp[4:0], index[2:0]}``,
+                         bit 6 selects the pair's macro    straight to the macro
+Bank read path           macro, 2:1 pair mux, bank         macro, bank output register
+                         output register
+Macros                   8 x ``fakeram7_64x256``           4 x ``fakeram7_256x256``
+Macro inputs             2,112                             1,064
+Top module and views     ``spree_oc``                      ``spree_oc_w32``
+=======================  ================================  ================================
+
+Every internal warp field and register address widens with the ports, among
+them the compares of pending writes against the sources on the grant path,
+which gain one bit. The ports of the derivative are given in the interface
+specification, Section 8.
+
+The RTL of the released levels stays as it is, so that every released layout
+rebuilds byte for byte. A warp-count parameter would need generate blocks,
+which add a scope to every instance name inside them and so change every
+released netlist. The derivative's RTL is therefore the frozen RTL with the
+patch ``w32/rtl.patch``, which make applies to a copy in ``build/w32/rtl``
+(``make w32-rtl``). The patch widens the warp fields and addresses, replaces
+each bank's pair and its mux by one macro behind the wrapper ``rf_sram_256``
+(``u_bank<N>.u_sram.u_macro``), and names the top ``spree_oc_w32``. The
+testbench reaches 32 warps through the define ``SPREE_OC_W32``, and the
+reference model through its warp-count setting. CI compares the synthesized
+netlist of each released level that it builds with its release's
+(``make check-released-netlists``).
+
+20.3 Outline
+------------
+
+The core is sized so that the scan netlist and the macros fill 65% of it at
+the floorplan, as for the compact outline. The content was measured at the
+first synthesis at 7,545 um2 of standard cells, counted at their scan twins'
+area, and 11,172 um2 of macros. The width is rounded up to whole sites and
+the height up to whole rows, and the core is then frozen in the flow's
+settings.
+
+The sizes at the chosen aspect are listed below.
+
+=============================  ========================
+Quantity                       Value
+=============================  ========================
+Core                           143.424 x 200.880 um
+Die                            145.584 x 203.040 um
+Die area                       29,559 um2
+Aspect, height over width      1.40
+Utilization at the floorplan   64.96%
+Channel width                  76.9 um
+Gap between a column's macros  32.856 um
+=============================  ========================
+
+The aspect was chosen from the timing after the clock tree and after global
+routing and from the global routing usage (run 24). Three aspects were built,
+each for a reason that the one before gave. 1.4, the compact outline's
+aspect, came first. 1.5 followed, because the vertical layers over the west
+gap peaked at full use at 1.4 and the gap grows with the height. It lost
+8 ps of setup after the clock tree and 14 ps after global routing, its worst
+path a south input to a clock gate, and the channel filled further. 1.3
+followed, to see whether the shorter die gained what the taller one lost. It
+matched 1.4 after global routing but lost 5 ps after the clock tree. 1.4 kept
+the best setup after the clock tree and within 1 ps of the best after global
+routing, with usage between the other two.
+
+20.4 Floorplan and pins
+-----------------------
+
+The floorplan keeps the structure of Sections 12 and 19. The macros stand in
+two columns against the west and east core edges, with their pin edges
+facing the channel. Banks 0 and 1 stand west and 2 and 3 east, banks 0 and 2
+north. The two macros of a column are mirrored about the gap between them,
+with their read fields (the lowest 36.8 um of each macro's pin edge, on M4
+at a 0.144 um step) facing it. The north macros are R0 (east) and MY (west),
+the south ones MX (east) and R180 (west).
+
+The macros' M4 pins lie 0.012 um off the 0.048 um M4 pitch, and 84.0 um is a
+whole number of pitches, so the pins of both macros are on track only when
+the gap is 0.024 um plus whole pitches. The south macros stand on the core's
+south edge, whose 1.08 um margin is half a pitch off, and the north macros
+on the whole pitch below the north edge, which they stand off by 0.024 um.
+The gap is 32.856 um (0.024 um plus 684 pitches).
+
+Each bank's output register is fenced in front of the middle of its read
+field, 10 um deep and 36.8 um tall, starting at the macro's 3 um halo.
+Without the fence the placer drew the registers of banks 0 and 2 toward the
+gap, away from most of the field. Other cells may enter the fence.
+
+Every signal pin keeps its side, its layer and its order along that side from
+the 800 MHz grade's pin order, as in Section 19.3, and each new warp bit
+stands right after bit 3 of its field. The east pins spread over the whole
+east edge. ``make check-pin-order-w32`` compares the order with the released
+database's plus the four new pins, fails on a swapped pair, and counts the
+1,506 signal pins from the port list of the synthesized netlist.
+
+20.5 Power and drop
+-------------------
+
+The kit's Liberty gives the 256x256 macro exactly the 64x256's energy
+(1.345 pJ a clock edge) and leakage, which a four times deeper array will
+not match, and the 3 mW of the requirements is stated for the 64x256. Each
+macro is therefore charged its bank's released figure of two macros, 6 mW at
+800 MHz and 7.04 mW at 937.5 MHz, added to what its Liberty gives. That
+keeps the macros' total and charges every bank at the full figure of its
+former pair. Each macro then carries twice the current of a 64x256 over 1.8
+times its area.
+
+The grid keeps the layers, widths and pitches of Section 13 and is rebuilt
+for the outline. The static drop of the block is held to 1.5% of the supply
+on each rail, and the chip keeps the other 1.5%, from its supply to the
+block's M7 pins.
+
+20.6 What is the same
+---------------------
+
+Everything else holds as in the compact outline of Section 19 and the
+937.5 MHz grade of Section 18: ``COLLECTORS`` = 5, the one-cycle budget
+check, issue to dispatch in 6 cycles and a sustained rate of at least 0.7,
+the clocks and port budgets, the OCV derates, hold at SS and FF, SLVT on at
+most 35% of the cells, the routing layers, the cell ceiling, the kit update
+and its banned cells, the clock tree with the macros' early tap, and the hold
+repair after routing.
