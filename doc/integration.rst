@@ -262,6 +262,31 @@ The chip's share includes the drop along each M7 strap between the M8 straps
 that feed it, because the block's figure takes every M7 strap as fed along its
 whole length.
 
+The macro power of each database is made of two parts. The specification adds
+a fixed figure for each macro (3 mW for a 64x256 at 800 MHz, 3.52 mW at
+937.5 MHz, and for a 256x256 its bank's two 64x256 figures, 6 mW and
+7.04 mW). The macro Liberty adds its own clock and access energy on the
+workload run, which is the same for a clock edge of either macro and is a
+placeholder. The parts, from the whole sign-off run of each database at TT,
+are listed below.
+
+===========================  ==========  ======  ===============  ===============  ============
+Database                     Clock       Macros  Added figure     Liberty's own    Macro power
+===========================  ==========  ======  ===============  ===============  ============
+Frozen, 800 MHz (run 9)      1.25 ns     8       8 x 3 = 24.00    18.45 mW         42.45 mW
+ECO (run 11)                 1.25 ns     8       24.00 mW         18.47 mW         42.47 mW
+937.5 MHz grade (run 14)     1.066 ns    8       8 x 3.52 = 28.16 21.47 mW         49.63 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.46 mW         42.46 mW
+Compact outline (run 19)     1.066 ns    8       28.16 mW         21.48 mW         49.64 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.47 mW         42.47 mW
+32-warp derivative (run 26)  1.066 ns    4       4 x 7.04 = 28.16 10.81 mW         38.97 mW
+Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00    9.30 mW          33.30 mW
+===========================  ==========  ======  ===============  ===============  ============
+
+The added figures are in mW. Every database adds the same total for its
+clock, so the derivative's lower macro power comes from the Liberty's part
+alone, which counts four macros instead of eight.
+
 6. Resets and the neighbours
 ============================
 
@@ -649,3 +674,162 @@ constraints, and ``make check-views-compact`` checks them, with every pin
 held to its place in the compact database as its whole sign-off run wrote it.
 Its delay from ``clk_core`` to ``dispatch_valid`` is 399.6 ps at SS, 289.8 ps
 at TT and 225.8 ps at FF.
+
+13. 32-warp derivative
+======================
+
+13.1 One layout for both parts
+------------------------------
+
+The 32-warp database holds 32 warps in four 256x256 macros (the Spree-OC
+specification, Section 20) in a die of 145.584 x 203.040 um, 29,559 um2. It
+is built on the kit update at 1.066 ns, and whole sign-off runs passed it at
+the 937.5 MHz limits (run 26 of the run records) and at the 800 MHz limits
+(run 27), each with the block's 1.5% drop share. The one database therefore
+serves both parts of the GPU. Its top is ``spree_oc_w32``, and its views,
+from ``make views-w32`` into ``build/views/w32``, carry that name. The
+figures below are from runs 26 and 27.
+
+13.2 Ports
+----------
+
+The ports that differ from ``spree_oc`` are the four warp fields, which are
+5 bits wide instead of 4, as listed below. All other ports, their clocks,
+budgets and rules are those of ``spree_oc`` (the Spree-OC interface
+specification, Section 8).
+
+=================  =====  ==============  =================  ==========
+Port               Dir    ``spree_oc``    ``spree_oc_w32``   Side
+=================  =====  ==============  =================  ==========
+``issue_warp``     in     [3:0]           [4:0]              north
+``dispatch_warp``  out    [3:0]           [4:0]              east
+``alu_wb_warp``    in     [3:0]           [4:0]              east
+``load_warp``      in     [3:0]           [4:0]              south
+=================  =====  ==============  =================  ==========
+
+A top that connects the released block's 4-bit fields to the derivative must
+tie bit 4 low, and then holds 16 warps.
+
+13.3 Outline and pins
+---------------------
+
+The core is 143.424 x 200.880 um, 1.08 um inside the die on each side. The
+macro columns stand against the west and east core edges, with a gap of
+32.856 um between the two macros of each column, from y = 85.080 to
+117.936 um. Every signal pin keeps its side, layer and order from the 800 MHz
+pin order, and each new warp bit stands right after bit 3 of its field. The
+pins of each side lie in the spans listed below, in um from the die's lower
+left corner.
+
+======  ======================================  =====  =====  =====================
+Side    Ports                                   Pins   Layer  Span along the side
+======  ======================================  =====  =====  =====================
+North   ``issue_*``, ``clk_core`` and           74     M5     x = 56.220 to 104.028
+        ``rst_core_n`` at the centre
+East    ``dispatch_*``, ``alu_wb_*``            1,097  M6     y = 199.952 to 3.088
+South   ``load_*``                              276    M5     x = 59.148 to 97.692
+West    ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``,  59     M6     y = 115.920 to 87.120
+        ``scan_*``
+======  ======================================  =====  =====  =====================
+
+The east pins keep the lane order of Section 3 at a step of about 0.180 um
+(2.8 M6 tracks) over the whole edge. The pin order file of the database, in
+the format of Section 3, is written with its views (``spree_oc_w32_pins.txt``)
+and has 1,506 signal pins and 28 M7 supply straps.
+
+13.4 Clocking
+-------------
+
+The clock arrival at the block's sinks, counted from the clock pin, from the
+clock report on the parasitics of run 26, is listed below.
+
+======  ============  =========  ======  =========  =========  =========  ==========
+Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
+======  ============  =========  ======  =========  =========  =========  ==========
+SS      ``clk_core``  registers  12,975  294.9 ps   308.7 ps   318.5 ps   23.6 ps
+SS      ``clk_core``  macros     4       212.4 ps   214.5 ps   216.5 ps   4.1 ps
+SS      ``clk_cfg``   registers  31      40.0 ps    40.4 ps    40.9 ps    1.0 ps
+TT      ``clk_core``  registers  12,975  216.9 ps   228.1 ps   236.2 ps   19.3 ps
+TT      ``clk_core``  macros     4       158.7 ps   160.6 ps   162.6 ps   3.9 ps
+TT      ``clk_cfg``   registers  31      28.8 ps    29.2 ps    29.8 ps    1.0 ps
+FF      ``clk_core``  registers  12,975  172.6 ps   182.3 ps   189.9 ps   17.3 ps
+FF      ``clk_core``  macros     4       128.0 ps   129.8 ps   131.6 ps   3.6 ps
+FF      ``clk_cfg``   registers  31      22.6 ps    23.1 ps    23.6 ps    1.1 ps
+======  ============  =========  ======  =========  =========  =========  ==========
+
+The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
+registers by the block's mean register latency: 308.7 ps at SS, 228.1 ps at TT
+and 182.3 ps at FF, about 20 ps more than in the compact database
+(Section 12.3). A top that changes from the released or compact database to
+this one must balance its tree again.
+
+13.5 Port timing
+----------------
+
+The port budgets are those of Section 11.3 at 937.5 MHz and those of the
+Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
+clock arrival. The worst setup slack at SS and hold slack at FF of each input
+group at both clocks, in the ``func`` mode and for the scan inputs in the
+``shift`` mode (``make port-timing-w32`` on runs 26 and 27), are listed below.
+
+==================  ============  ============  =========  ============================
+Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
+                    937.5 MHz     800 MHz
+==================  ============  ============  =========  ============================
+``issue_*``         +336.4 ps     +447.4 ps     +19.5 ps   ``issue_ctrl[29]``
+``alu_wb_*``        +134.3 ps     +226.3 ps     +16.3 ps   ``alu_wb_data[120]``
+``load_*``          +74.2 ps      +158.2 ps     +16.5 ps   ``load_data[87]``
+``dispatch_ready``  +163.5 ps     +260.7 ps     +34.0 ps   ``dispatch_ready``
+``cfg_*``           +5.844 ns     +5.844 ns     +17.0 ps   ``cfg_req``
+``scan_in``         +5.736 ns     +5.736 ns     +19.0 ps   ``scan_in[1]``
+==================  ============  ============  =========  ============================
+
+Hold at an input is the same at both clocks, because the minimum input delays
+are 0 and count from the same clock arrival. The outputs keep at least
++185.6 ps of setup at 937.5 MHz (``load_ready``) and +48.9 ps of hold
+(``cfg_rdata[9]``).
+
+13.6 Power and drop
+-------------------
+
+On the workload run, the 32-warp database takes 56.94 mW at TT at 1.066 ns,
+of which 0.59 mW is leakage and 38.97 mW the macros, and 48.69 mW at
+1.25 ns, of which 0.59 mW is leakage and 33.30 mW the macros. Section 5 gives
+what each macro figure is made of.
+
+The block's share of the 3% static drop limit is 1.5% of the supply on each
+rail, as for the compact outline, and the chip keeps the other 1.5%. The
+shares and the measured drop are listed below.
+
+=======================================  ===========  ==========  ==========================
+Part of the drop                         Share        At 0.70 V   Measured
+=======================================  ===========  ==========  ==========================
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.58% (4.07 mV) on VSS,
+                                                                  0.55% on VDD at 937.5 MHz
+Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
+**Total, the specification's limit**     **3%**       **21 mV**
+=======================================  ===========  ==========  ==========================
+
+At 800 MHz the block drops 0.50% on VSS and 0.47% on VDD. The supply pins are
+the block's M7 straps, listed below. The straps are vertical and run the
+height of the core. The chip's grid must connect to every M7 strap from M8
+straps that cross it.
+
+======  =====  ======  =========  ============  ========  =================
+Net     Layer  Straps  Width      First strap   Pitch     Extent in y
+======  =====  ======  =========  ============  ========  =================
+VDD     M7     14      0.544 um   x = 3.608 um  10.8 um   1.071 to 201.969 um
+VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 201.969 um
+======  =====  ======  =========  ============  ========  =================
+
+13.7 Views
+----------
+
+``make views-w32`` writes the views of Section 2.1 from the 32-warp database
+into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
+functional constraints, and ``make check-views-w32`` checks them, with every
+pin held to its place in the database as its whole sign-off run wrote it. Its
+delay from ``clk_core`` to ``dispatch_valid`` is 542.3 ps at SS, 386.0 ps at
+TT and 295.2 ps at FF, against 399.6 ps at SS in the compact database. The
+dispatch outputs still keep +203.4 ps of their budget at SS in sign-off, and
+the cause of the longer delay was not traced.

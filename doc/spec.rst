@@ -948,7 +948,9 @@ The installed sign-off command judges the function, logic, timing, layout and
 decks of the routed block against the specification's limits, once for the
 frozen database, once for the ECO database (Spree-OC Kit-Update ECO), and
 twice for the 937.5 MHz grade's database, at its own limits and at the
-800 MHz limits (Section 18). The block is a
+800 MHz limits (Section 18), and likewise twice for the compact outline's
+database (Section 19) and twice for the 32-warp derivative's (Section 20).
+The block is a
 single hardened level, so flat timing across levels does not apply to it.
 The project's own checks cover what sign-off does not measure. They are
 listed below, and each was seen to fail on a bad input.
@@ -990,6 +992,12 @@ SLVT count                    SLVT share of each signed-off database from its
 SDC check                     both grades' functional SDC as the template and
                               table give them, the 800 MHz commands as
                               release 1.0's
+Pin-order check               each pin's side, layer and order along its side
+                              against the released database, and for the
+                              32-warp derivative its signal pins against the
+                              port list
+Released-netlist check        each released level's synthesized netlist equal
+                              to its release's, byte for byte
 ============================  ==================================================
 
 17. Sizes and margins

@@ -7,12 +7,14 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Runs 11 and 13 to 23 are timed with the kit update's
-Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14, 16, 18, 19,
-21 and 23 are timed at the 937.5 MHz grade's 1.066 ns and its port budgets,
-the others at 1.25 ns. Runs 18 to 23 are the compact outline, and run 18's
-row gives its chosen aspect, 1.4, through hold repair in the flow's own
-timing. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+stage it reached. Runs 11, 13 to 24 and 26 to 28 are timed with the kit
+update's Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14, 16,
+18, 19, 21, 23, 24, 26 and 28 are timed at the 937.5 MHz grade's 1.066 ns and
+its port budgets, the others at 1.25 ns. Runs 18 to 23 are the compact
+outline, and run 18's row gives its chosen aspect, 1.4, through hold repair in
+the flow's own timing. Runs 24 to 28 are the 32-warp derivative, and run 24's
+row gives its chosen outline, with the output register fence, likewise. Run
+25 changed the testbench and built no layout. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -43,12 +45,17 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 21    own checks of the outline   own checks   +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``21_compact_checks.rst``
 22    release 1.2, all six        sign-off     +97 (1)   0         +8.4       0         M3 41.4%    0      8,825      63,017  ``22_release_1_2.rst``
 23    compact outline at 70%      sign-off     +89 (1)   0         +11.1      0         M3 46.2%    0      8,784      62,567  ``23_compact_denser.rst``
+24    32-warp outline trial       detailed     +78 (1)   0         +12.0      0         M3 41.1%    0      8,754      62,203  ``24_w32_outline.rst``
+25    testbench at 32 warps       bench        n/a       n/a       n/a        n/a       n/a         n/a    n/a        n/a     ``25_w32_bench.rst``
+26    32-warp derivative          sign-off     +74 (1)   0         +10.2      0         M3 41.1%    0      8,754      62,203  ``26_w32_signoff.rst``
+27    run 26 at the 800 MHz bars  sign-off     +158 (1)  0         +10.2      0         M3 41.1%    0      8,754      62,203  ``27_w32_at_800.rst``
+28    own checks of the 32 warps  own checks   +74 (1)   0         +10.2      0         M3 41.1%    0      8,754      62,203  ``28_w32_checks.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
-the first global routing, with its layer adjustments counted. For runs 9 to 23
+the first global routing, with its layer adjustments counted. For runs 9 to 28
 it is read from the layouts rebuilt from the current commit, which are byte for
 byte those of the runs. The earlier runs' kept reports do not hold it.
 
