@@ -830,6 +830,11 @@ into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
 functional constraints, and ``make check-views-w32`` checks them, with every
 pin held to its place in the database as its whole sign-off run wrote it. Its
 delay from ``clk_core`` to ``dispatch_valid`` is 542.3 ps at SS, 386.0 ps at
-TT and 295.2 ps at FF, against 399.6 ps at SS in the compact database. The
-dispatch outputs still keep +203.4 ps of their budget at SS in sign-off, and
-the cause of the longer delay was not traced.
+TT and 295.2 ps at FF, against 399.6 ps at SS in the compact database. In
+both databases the ``dispatch_valid`` register stands about 63 um from its
+pin. In this one its output drives 9.8 fF of its own fanout and three small
+inverters ahead of the port buffer, 290 ps from its clock pin to the port at
+SS against 191 ps in the compact database, where a buffer takes the fanout,
+and its clock arrives 22 ps later. Timing repair stops once the budget is
+met, and the dispatch outputs keep +203.4 ps of their budget at SS in
+sign-off.

@@ -228,9 +228,11 @@ Open:
   of the 32-warp bench catches a wrong bypass, not a wrong hold on the twin
   register, which would only add latency.
 - In the 32-warp database the delay from `clk_core` to `dispatch_valid` in
-  the views is 542.3 ps at SS, against 399.6 ps in the compact one; the
-  dispatch outputs keep +203.4 ps of their budget, and the cause was not
-  traced (integration notes, Section 13.7).
+  the views is 542.3 ps at SS, against 399.6 ps in the compact one, because
+  timing repair left the register's fanout unbuffered once the budget was met;
+  the dispatch outputs keep +203.4 ps of their budget (integration notes,
+  Section 13.7). A top that wants the shorter delay must ask for it as a
+  budget.
 - The 32-warp configurations have no frozen table, because sign-off's frozen
   check reads the released start database under the derivative's top name;
   the project's pin-order check holds the pin order instead (run 24).
