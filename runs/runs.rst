@@ -7,7 +7,7 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Runs 11, 13 to 24 and 26 to 28 are timed with the kit
+stage it reached. Runs 11, 13 to 24 and 26 to 29 are timed with the kit
 update's Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14, 16,
 18, 19, 21, 23, 24, 26 and 28 are timed at the 937.5 MHz grade's 1.066 ns and
 its port budgets, the others at 1.25 ns. Runs 18 to 23 are the compact
@@ -50,17 +50,19 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 26    32-warp derivative          sign-off     +74 (1)   0         +10.2      0         M3 41.1%    0      8,754      62,203  ``26_w32_signoff.rst``
 27    run 26 at the 800 MHz bars  sign-off     +158 (1)  0         +10.2      0         M3 41.1%    0      8,754      62,203  ``27_w32_at_800.rst``
 28    own checks of the 32 warps  own checks   +74 (1)   0         +10.2      0         M3 41.1%    0      8,754      62,203  ``28_w32_checks.rst``
+29    release 1.3, all eight      sign-off     +74 (1)   0         +8.4       0         M3 41.1%    0      8,754      62,203  ``29_release_1_3.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
-the first global routing, with its layer adjustments counted. For runs 9 to 28
+the first global routing, with its layer adjustments counted. For runs 9 to 29
 it is read from the layouts rebuilt from the current commit, which are byte for
 byte those of the runs. The earlier runs' kept reports do not hold it.
 
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
 worst hold over its four sign-off runs. Run 22's row gives the compact
-outline's, and the worst hold over its six sign-off runs.
+outline's, and the worst hold over its six sign-off runs. Run 29's row gives the
+32-warp derivative's, and the worst hold over its eight sign-off runs.
 
 n.r. marks a figure that the run's kept reports do not hold.
