@@ -288,7 +288,7 @@ synthesized netlist with release 1.2's and its failing case, the 32-warp
 patch's failing cases, and the 32-warp derivative's bench, coverage and
 mutants checks, four-state reset simulation, placement with its floorplan
 and pin-order checks, sign-off's early checks and the equivalence proof of its
-placed netlist: 41 steps, about 12 minutes.
+placed netlist: 41 steps, 29 minutes on a clean clone of commit `247ea0f` on this machine (12 on the one before it), above the 20-minute aim.
 It ends with a count of passed and failed steps.
 
 Other targets:
