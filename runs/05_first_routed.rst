@@ -24,6 +24,13 @@ the kit update's banned classes (SLVT flops, latches and clock gates, the
 lowest drive of each AOI and OAI family) was used at any stage, and every flop
 is a scan flop (12,971).
 
+The placed layout is shown below, with the macro columns against the west and
+east edges and the logic in the channel between them.
+
+.. image:: spree_oc_place.png
+   :alt: Placed layout of run 5: macro columns west and east, logic channel between
+   :width: 240px
+
 The macros have a clock tree of their own from the clk_core port and arrive
 64 to 66 ps ahead of the registers that drive their inputs at SS (about 35 ps
 at FF). Hold at the macro inputs is +32 ps without any hold buffer there. The

@@ -95,3 +95,12 @@ floorplan check, the four-state reset simulation and the scan shift through
 all nine chains of the routed netlist. Placement of the port registers next
 to their pins was not tried, because the delay cells closed the inputs with
 4 ps to spare and left setup unchanged.
+
+The routed layout of this run is shown below. It is also the layout of the
+ECO database of run 11, which changed no instance. The macro columns stand
+west and east with the logic channel between them, and the east pins cross
+the east column on M6.
+
+.. image:: spree_oc_routed.png
+   :alt: Routed layout of run 9: macro columns west and east, logic channel between, east pins crossing the east column on M6
+   :width: 260px

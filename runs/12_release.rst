@@ -53,3 +53,4 @@ CI (``bash .ci/run``, 17 steps) passed on a clean clone of commit
 ``8b8e39a`` in 7.5 minutes. The commits from there to the release changed the
 sign-off and picture targets of make, and documents. The protocol models (``make model``) were not run for the
 release, because neither the RTL nor the models changed since they last ran.
+CI passed again on commit ``24494f1``, which recorded this release.

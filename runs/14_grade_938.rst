@@ -109,5 +109,12 @@ The static drop is judged at the workload's power at 1.066 ns, with 3.52 mW
 for each macro; both rails pass the 3% limit with two thirds of it to spare.
 The leakage is at TT, sign-off's power corner.
 
+The routed layout is shown below. It keeps the macro columns and pins of the
+800 MHz grade, with the logic channel between the columns.
+
+.. image:: spree_oc_938_routed.png
+   :alt: Routed layout of run 14, the 937.5 MHz grade: the same macro columns and pins, logic channel between
+   :width: 260px
+
 The project's own checks on the grade, and its views, are recorded in
 run 16.

@@ -14,7 +14,8 @@ release commit, beside the working folder so that the lock check could read
 the locked files. It rebuilt every database from the RTL, ran the whole
 sign-off of each configuration with the release bars, one at a time, and then
 the project's own checks. It took 98 minutes. Every run ended with SIGNOFF
-PASS, with every recorded figure within 2% of ``runs/signoff.csv``:
+PASS, with every recorded figure within 2% of ``runs/signoff.csv`` and the
+lock check passing:
 
 ==============================  ==========  ========  ==============================
 Configuration                   Checks      Record    Not applicable
@@ -54,10 +55,11 @@ report, floorplan check, scan shift and view check.
 
 The rebuilt DEFs equal the working folder's byte for byte: the frozen one
 also equals release 1.0's, the ECO one equals the frozen one (the ECO changed
-no instance), and the grade's equals the one of runs 14 to 16.
+no instance), and the grade's equals the one of runs 14 to 16. Release 1.0
+therefore stays buildable and signed off from this commit.
 
 ``make model`` (both protocol models) passed in the working folder on the
 release's model files: the register port model in 188,854 states and the bank
 model in 1,892,142 states, with no error. CI (``bash .ci/run``, 23 steps)
 passed on a clean clone of the release commit in 8.8 minutes, with an empty
-home folder.
+home folder, and on commit ``b61b79d``, which recorded this release.

@@ -89,17 +89,18 @@ bank 3's write queue. 1.4 keeps every class above +85 ps.
 Congestion
 ----------
 
-The congestion pictures (``runs/spree_oc_compact_a15_usage.png``, ``_a14``
-and ``_a13``; horizontal layers left, vertical right, blue idle to red full)
-show the same pattern in every outline: thin full columns of M4 right at the
-channel side of each seam, where the read data leave, a warm band of
-horizontal wires across the middle of the die between the north and south
-banks, and green M6 over the east column, striped by the grid's M6 straps.
-The vertical layers across the channel fall from 42.4% to 39.8% as the
-channel widens, and the east column's gap fills as it narrows: at 1.3 its M6
-is at 38.7% and a red line of horizontal wires crosses it at mid-height. No
-outline had overflow, and each had about 2% of its gcells above what
-detailed routing can fill, all at the seams.
+The congestion pictures (``runs/spree_oc_compact_a15_usage.png``,
+``runs/spree_oc_compact_a14_usage.png`` and
+``runs/spree_oc_compact_a13_usage.png``, with horizontal layers left and
+vertical right, blue idle to red full) show the same pattern in every outline:
+thin full columns of M4 right at the channel side of each seam, where the read
+data leave, a warm band of horizontal wires across the middle of the die
+between the north and south banks, and green M6 over the east column, striped
+by the grid's M6 straps. The vertical layers across the channel fall from
+42.4% to 39.8% as the channel widens, and the east column's gap fills as it
+narrows: at 1.3 its M6 is at 38.7% and a red line of horizontal wires crosses
+it at mid-height. No outline had overflow, and each had about 2% of its gcells
+above what detailed routing can fill, all at the seams.
 
 Choice
 ------

@@ -44,19 +44,26 @@ Mutants caught                        29 of 30, 20 of 20   29 of 30, 20 of 20
                                       in control           in control
 ====================================  ===================  =======================
 
+The routed layout is shown below, with the same macro columns as the released
+outline in a smaller die and a narrower channel between them.
+
+.. image:: spree_oc_compact_routed.png
+   :alt: Routed layout of run 19, the compact outline: the same macro columns in a smaller die, with a narrower channel
+   :width: 226px
+
 Setup is within 6 ps of the grade in the released outline, although the cells
 fill the channel 1.4 times as densely. Wires across the channel got shorter
 (744 against 799 mm of signal wire), and the paths that lost to congestion at
 1.5 were not worst at 1.4 (run 18). The worst path is the same input into
 the load buffer's head gate that limits the grade.
 
-The static drop is 0.61%, well inside the block's share of 1.5%, so the grid
-kept the released pitches. Its worst point lies among the port buffers of the
-east column's gap, next to the east edge (x = 144.5 um, y = 96.1 um), as it
-did in the released outline, where that gap is three times taller and its
+The static drop is 0.61%, which uses 41% of the block's share of 1.5%, so the
+grid kept the released pitches. Its worst point lies among the port buffers of
+the east column's gap, next to the east edge (x = 144.5 um, y = 96.1 um), as
+it did in the released outline, where that gap is three times taller and its
 buffers sit 2.5 um beyond the last M7 strap. The released pitches over the
-channel were therefore not tightened, and not loosened either, because the
-M5 straps over the macros must meet every macro strap.
+channel were therefore not tightened, and not loosened either, because the M5
+straps over the macros must meet every macro strap.
 
 Hold is 1.9 ps thinner than the grade's. The worst endpoint is a write data
 input of bank 1's lower macro (``wd_in[146]``), driven from a load buffer

@@ -59,7 +59,8 @@ view check (its SLVT share is in the shared SLVT check).
 The rebuilt DEFs equal the working folder's byte for byte: the frozen one
 also equals release 1.0's, the ECO one equals the frozen one, the grade's
 equals the one of runs 14 to 17, and the compact one equals the one of runs 19
-to 21.
+to 21. Releases 1.0 and 1.1 therefore stay buildable and signed off from this
+commit.
 
 ``make model`` (both protocol models) passed in the working folder on the
 release's model files: the register port model in 188,854 states and the bank

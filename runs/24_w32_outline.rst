@@ -84,9 +84,10 @@ because the pair mux has left it.
 Congestion
 ----------
 
-The congestion pictures (``runs/spree_oc_w32_a14_usage.png``, ``_a15`` and
-``_a13``; horizontal layers left, vertical right, blue idle to red full) show
-a cross of standard cells: the channel and the gaps of both columns, where
+The congestion pictures (``runs/spree_oc_w32_a14_usage.png``,
+``runs/spree_oc_w32_a15_usage.png`` and ``runs/spree_oc_w32_a13_usage.png``,
+with horizontal layers left and vertical right, blue idle to red full) show a
+cross of standard cells: the channel and the gaps of both columns, where
 the placer also puts logic. The warmest region is a band of horizontal wires
 across the middle of the die between the gaps, and vertical wires in front of
 the west gap. The M4 columns in front of the seams of the compact outline are

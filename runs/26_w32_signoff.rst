@@ -45,6 +45,14 @@ Mutants caught                        30 of 30, 20 of 20   29 of 30, 20 of 20
                                       in control           in control
 ====================================  ===================  =======================
 
+The routed layout is shown below, with one macro a bank, two to a column with
+a gap between them, and the output register fences in front of the read
+fields.
+
+.. image:: spree_oc_w32_routed.png
+   :alt: Routed layout of run 26, the 32-warp derivative: one macro a bank, two to a column with a gap between them, output register fences in front of the read fields
+   :width: 218px
+
 Setup is 23 ps thinner than the compact outline's. The worst path is the
 same kind, an input from the south edge into a clock gate of the load buffer,
 and the fence of the output registers took 21 ps of it in the flow's own
@@ -56,8 +64,8 @@ Liberty's own energy on the workload, against 21.48 mW for the Liberty's eight
 64x256 macros in the compact outline. Leakage halves with the smaller
 standard-cell area and the four fewer macros.
 
-The static drop is 0.58% on VSS and 0.55% on VDD with 7.04 mW a macro, under
-half of the block's 1.5% share. The worst points lie at the south edge near
+The static drop is 0.58% on VSS and 0.55% on VDD with 7.04 mW a macro, which
+uses 39% of the block's 1.5% share. The worst points lie at the south edge near
 bank 3's corner (x = 107.7 um, y = 1.9 um), among the macro tree's last
 buffers, not over the macros. The released pitches over the channel were
 therefore kept, and the east pins' M6 tracks were not counted again.
