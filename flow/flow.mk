@@ -58,7 +58,7 @@ INPUTS_synth      = flow/settings.tcl flow/cell_rules.tcl tools/synth.tcl $(FUNC
 INPUTS_floorplan  = $(FLOW_BASE) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC) \
                     $(FLOW_BUILD)/synth/$(DESIGN).v $(GRADE_PINS)
 INPUTS_scan       = $(FLOW_BASE) flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/$(DESIGN).odb
-INPUTS_place      = $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
+INPUTS_place      = $(FLOW_BASE) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/scan/$(DESIGN).odb
 INPUTS_cts        = $(FLOW_BASE) flow/cts.tcl flow/macro_tap.tcl $(MODE_SDC) $(FLOW_BUILD)/place/$(DESIGN).odb
 INPUTS_route      = $(FLOW_BASE) flow/route.tcl $(MODE_SDC) $(FLOW_BUILD)/cts/$(DESIGN).odb
 INPUTS_droute     = $(FLOW_BASE) flow/finish.tcl $(MODE_SDC) $(FLOW_BUILD)/route/$(DESIGN).odb
@@ -117,20 +117,23 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/picture.tcl
 
 check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --grade $(FLOW_GRADE) \
-	    --outline $(FLOW_OUTLINE) --chains \
+	    --outline $(FLOW_OUTLINE) --chains --banned $(KIT_BUILD)/banned.txt \
 	    --def $(FLOW_BUILD)/place/$(DESIGN).def --scan-def $(FLOW_BUILD)/scan/$(DESIGN).def
 
 # Each outline's good case must pass its own targets and each planted fault
 # must fail on its own finding. The 32-warp cases fail on a gap between a
-# column's macros off the M4 pitch and on a read field that faces away from it. The compact good case must fail the released
+# column's macros off the M4 pitch, on a read field that faces away from it,
+# and on a point of the rows out of a spare island's reach once the island
+# nearest the centre is taken out. The compact good case must fail the released
 # targets, and the compact pins on the released core must pass them, because
 # only the compact core size tells that case apart.
 FLOORPLAN_CASES := tests/cases/floorplan
 RELEASED_CASE   := python3 scripts/check_floorplan.py --grade 800 --outline released --def $(FLOORPLAN_CASES)
 COMPACT_CASE    := python3 scripts/check_floorplan.py --grade 938 --outline compact --def $(FLOORPLAN_CASES)
-W32_CASE        := python3 scripts/check_floorplan.py --grade 938 --outline w32 --def $(FLOORPLAN_CASES)
+W32_CASE        := python3 scripts/check_floorplan.py --grade 938 --outline w32 --banned $(KIT_BUILD)/banned.txt \
+                   --def $(FLOORPLAN_CASES)
 
-check-floorplan-cases:
+check-floorplan-cases: kit-update
 	$(RELEASED_CASE)/good.def
 	$(RELEASED_CASE)/bad_orientation.def | grep "^FAIL macros: u_bank2.u_sram_hi.u_macro is MX"
 	$(RELEASED_CASE)/good_compact.def | grep "^FAIL outline: core is"
@@ -144,6 +147,7 @@ check-floorplan-cases:
 	$(W32_CASE)/good_compact.def | grep "^FAIL macros: 0 register file macros, not 4"
 	$(W32_CASE)/bad_w32_gap.def | grep "^FAIL macros: the gap between banks 0 and 1"
 	$(W32_CASE)/bad_w32_read.def | grep "^FAIL macros: the read field of u_bank1"
+	$(W32_CASE)/bad_w32_spare.def | grep "^FAIL spares: the point .* from the nearest island, over"
 
 # Global routing usage by layer in the regions that set the outline (the east
 # column's M6, the vertical layers across the channel, the seams), with a
@@ -157,6 +161,8 @@ usage: $(FLOW_BUILD)/reports/route.txt scripts/route_usage.py
 	    > $(FLOW_BUILD)/reports/route_usage.txt
 	@cat $(FLOW_BUILD)/reports/route_usage.txt
 
+# An early run times at most seven sessions at once.
 EARLY_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_JOBS   ?= 7
 early: $(FLOW_BUILD)/place/$(DESIGN).odb
-	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(EARLY_JOBS) --out $(FLOW_BUILD)/early

@@ -150,6 +150,37 @@ set m7_strap         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set m6_m7_cut_pitch  {0.34 0.08}
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Islands of one mix on a grid of tiles no larger than the pitch, in um, over
+# the standard-cell area, each island in spare_rows rows. No point of the rows
+# may lie farther than spare_reach from an island (Manhattan). Islands keep
+# spare_port_clearance from the point where each port's buffer is placed, and
+# those within spare_cfg_reach of the register port are clocked by clk_cfg.
+# Only the outlines that set spare_islands get them.
+set spare_islands        0
+set spare_mix            {
+    INVx2_ASAP7_75t_L    4
+    BUFx2_ASAP7_75t_L    2
+    NAND2x1_ASAP7_75t_L  2
+    NOR2x1_ASAP7_75t_L   2
+    AOI22x1_ASAP7_75t_L  1
+    OAI22x1_ASAP7_75t_L  1
+    AO22x1_ASAP7_75t_L   1
+    XOR2x1_ASAP7_75t_L   1
+    SDFHx1_ASAP7_75t_L   1
+    TIEHIx1_ASAP7_75t_L  1
+    TIELOx1_ASAP7_75t_L  1
+}
+set spare_pitch          20.0
+set spare_reach          20.0
+set spare_rows           3
+set spare_port_clearance 8.0
+set spare_cfg_reach      20.0
+set spare_cfg_ports      {cfg_*}
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
@@ -207,7 +238,10 @@ switch -- $outline {
         set seam_blockage {}
         # Each bank's output register is fenced in front of the middle of
         # its read field: depth from the macro's halo, and height, in um.
+        # FLOW_FENCE=off builds a trial without the fences.
         set output_fence {10.0 36.8}
+        if {[info exists ::env(FLOW_FENCE)] && $::env(FLOW_FENCE) eq "off"} { set output_fence {} }
+        set spare_islands 1
         if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
             set aspect_ratio $::env(FLOW_ASPECT)
             set frozen_core  {}

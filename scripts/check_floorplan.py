@@ -58,7 +58,7 @@ class Failures:
 SETTINGS_NEEDED = [
     "grade", "outline", "macro_master", "target_util", "aspect_ratio", "frozen_core", "die_margin", "macro_halo",
     "pin_layer_ns", "pin_layer_ew", "centre_span", "pin_order_reference", "signal_layers", "clock_layers",
-    "sync_first_stage", "bank_macros",
+    "sync_first_stage", "bank_macros", "spare_islands", "spare_mix", "spare_reach",
 ]
 
 # tclsh runs this in the repository root, because settings.tcl globs the RTL
@@ -79,10 +79,7 @@ foreach name [lrange $argv 3 end] {
         exit 1
     }
     set value [set $name]
-    if {[string first "\n" $value] >= 0} {
-        puts stderr "$name spans several lines"
-        exit 1
-    }
+    if {[string first "\n" $value] >= 0} { set value [join $value " "] }
     puts "$name\t$value"
 }
 puts "settings-end"
@@ -164,15 +161,20 @@ def read_def(path):
             (float(start) / units, float(step) / units, int(count)))
     rows = [(float(x) / units, float(y) / units) for x, y in
             re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.M)]
+    row_spans = [(float(x) / units, float(y) / units, int(count) * float(step) / units) for x, y, count, step in
+                 re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0",
+                            text, re.M)]
     parts = sections(text)
 
     components = []
+    status = {}
     for statement in parts.get("COMPONENTS", "").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                           statement, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
+            name, master, placement, x, y, orient = match.groups()
             components.append((name, master, float(x) / units, float(y) / units, orient))
+            status[name] = placement
         elif re.search(r"-\s+\S+\s+\S+", statement):
             name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
             components.append((name, master, None, None, None))
@@ -209,7 +211,8 @@ def read_def(path):
         if name:
             body = statement.split("+", 1)[0]
             nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    return {"units": units, "die": die, "tracks": tracks, "rows": rows, "components": components, "pins": pins,
+    return {"units": units, "die": die, "tracks": tracks, "rows": rows, "row_spans": row_spans,
+            "components": components, "status": status, "pins": pins,
             "special_layers": special_layers, "supply_pin_layers": supply_pin_layers, "vias45": vias,
             "signal_layers": signal_layers, "nets": nets}
 
@@ -448,6 +451,103 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     return figures
 
 
+def check_spares(design, settings, sizes, banned, failures, figures):
+    """Spare islands: the mix in each, fixed, none banned, every input on its
+    island's tie, outputs open, and every point of the rows within reach."""
+    words = settings["spare_mix"].split()
+    mix = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
+    islands = {}
+    for name, master, x, y, _ in design["components"]:
+        match = re.match(r"(spare_c\d+_r\d+[a-z]?)_", name.replace("\\", ""))
+        if match:
+            islands.setdefault(match.group(1), []).append((name, master, x, y))
+    spares = [cell for cells in islands.values() for cell in cells]
+    by_type = {}
+    for _, master, _, _ in spares:
+        by_type[master] = by_type.get(master, 0) + 1
+    figures["spare_islands"] = str(len(islands))
+    figures["spare_cells"] = " ".join(f"{master}={count}" for master, count in sorted(by_type.items())) or "none"
+    if not failures.check(islands, "spares: no spare islands"):
+        return
+
+    # mix, fixed, banned
+    for island, cells in sorted(islands.items()):
+        held = {}
+        for _, master, _, _ in cells:
+            held[master] = held.get(master, 0) + 1
+        failures.check(held == mix, f"spares: {island} holds {held}, not the mix")
+    loose = [name for name, *_ in spares if design["status"].get(name) != "FIXED"]
+    failures.check(not loose, f"spares: {len(loose)} spare cells are not fixed, such as {' '.join(loose[:3])}")
+    bad = sorted({master for _, master, _, _ in spares if master in banned or not master.endswith("_ASAP7_75t_L")})
+    failures.check(not bad, f"spares: banned or not LVT: {' '.join(bad)}")
+
+    # ties and open outputs
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst.replace("\\", ""), pin)] = net
+    untied, driven = [], []
+    for island, cells in sorted(islands.items()):
+        tie = next((name for name, master, *_ in cells if master.startswith("TIELO")), None)
+        tie_net = pin_net.get((tie.replace("\\", ""), "L")) if tie else None
+        if not failures.check(tie_net is not None, f"spares: {island} has no tie low net"):
+            continue
+        for name, master, *_ in cells:
+            plain = name.replace("\\", "")
+            pins = [pin for (inst, pin) in pin_net if inst == plain]
+            if master.startswith("SDFH"):
+                if pin_net.get((plain, "D")) != tie_net:
+                    untied.append(f"{plain}/D")
+                continue
+            if master.startswith("TIE"):
+                continue
+            for pin in pins:
+                if pin == "Y":
+                    loads = [c for c in design["nets"][pin_net[(plain, pin)]] if c != (name, pin)]
+                    if loads:
+                        driven.append(plain)
+                elif pin_net[(plain, pin)] != tie_net:
+                    untied.append(f"{plain}/{pin}")
+            if len([pin for pin in pins if pin != "Y"]) == 0:
+                untied.append(f"{plain} (no inputs on a net)")
+    failures.check(not untied, f"spares: {len(untied)} spare inputs are not on their island's tie low net, such as "
+                               f"{' '.join(untied[:3])}")
+    failures.check(not driven, f"spares: {len(driven)} spare outputs drive a load, such as {' '.join(driven[:3])}")
+
+    # reach: every point of the rows within spare_reach of a whole island
+    reach = float(settings["spare_reach"])
+    boxes = []
+    for cells in islands.values():
+        x1 = min(x for _, _, x, _ in cells)
+        y1 = min(y for _, _, _, y in cells)
+        x2 = max(x + sizes[master][0] for _, master, x, _ in cells)
+        y2 = max(y + sizes[master][1] for _, master, _, y in cells)
+        boxes.append((x1, y1, x2, y2))
+    ys = sorted({y for _, y, _ in design["row_spans"]})
+    if not failures.check(len(ys) > 1, "spares: the layout has no rows"):
+        return
+    row_h = min(b - a for a, b in zip(ys, ys[1:]) if b - a > 1e-6)
+    step = 0.25
+    worst = (0.0, None, None)
+    for x0, y0, width in design["row_spans"]:
+        y = y0 + row_h / 2
+        near = []
+        for x1, y1, x2, y2 in boxes:
+            dy = max(0.0, y1 - y, y - y2)
+            if dy <= reach + 1.0:
+                near.append((dy, x1, x2))
+        count = max(1, int(math.ceil(width / step)))
+        for index in range(count + 1):
+            x = x0 + min(width, index * step)
+            distance = min((dy + max(0.0, x1 - x, x - x2) for dy, x1, x2 in near), default=math.inf)
+            if distance > worst[0]:
+                worst = (distance, x, y)
+    distance, x, y = worst
+    figures["spare_farthest_um"] = f"{distance:.2f} at {x:.2f} {y:.2f}" if x is not None else "0"
+    failures.check(distance <= reach, f"spares: the point {x:.2f} {y:.2f} of the rows is {distance:.2f} um from the "
+                                      f"nearest island, over {reach:.1f} um")
+
+
 def check_columns(banks, core, macro_h, failures, figures):
     """One macro a bank: the south macro of each column on the core's south
     edge, the north one within a pitch of the north edge, and the gap between
@@ -611,6 +711,7 @@ def main():
     parser.add_argument("--grade", help="speed grade of the settings, in place of FLOW_GRADE")
     parser.add_argument("--outline", help="outline of the settings, in place of FLOW_OUTLINE")
     parser.add_argument("--chains", action="store_true", help="trace the stitched scan chains too")
+    parser.add_argument("--banned", help="the kit update's list of banned cells, for the spare cells")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -636,6 +737,13 @@ def main():
     figures = check(design, settings, sizes, macro_pins, failures, scan_design)
     if args.chains:
         trace_chains(design, settings, failures, figures)
+    if settings["spare_islands"] == "1":
+        banned = set()
+        if failures.check(args.banned is not None and os.path.isfile(args.banned),
+                          f"spares: no list of banned cells ({args.banned})"):
+            with open(args.banned) as file:
+                banned = {line.split()[1] for line in file if line.strip() and not line.startswith("#")}
+        check_spares(design, settings, sizes, banned, failures, figures)
 
     for key, value in figures.items():
         print(f"{key:28s} {value}")

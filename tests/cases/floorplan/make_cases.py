@@ -68,9 +68,23 @@ def read_source(path, settings):
     flop, flop_master, x, y, orient = flops[0]
     components.append((flop, flop_master, round(x * units), round(y * units), orient))
 
+    # The spare islands, with their rows and tie nets, where the outline has them
+    rows, fixed, nets = [], set(), {}
+    if settings["spare_islands"] == "1":
+        rows = re.findall(r"^ROW .*$", text, re.M)
+        for name, cell, x, y, orient in design["components"]:
+            if re.match(r"spare_c\d+_r\d+[a-z]?_", name):
+                components.append((name, cell, round(x * units), round(y * units), orient))
+                fixed.add(name)
+        nets = {net: pins for net, pins in design["nets"].items()
+                if net.startswith("spare_")}
+        if not fixed or not rows:
+            sys.exit(f"make_cases: {path} has no spare islands or no rows")
+
     return {"source": os.path.relpath(path, ROOT), "units": units, "die": die, "margin": float(settings["die_margin"]),
             "tracks": tracks, "m6": design["tracks"][("M6", "Y")][0], "pins": pins, "master": master,
-            "components": components, "vias": strap_vias(design, components, units, master)}
+            "components": components, "vias": strap_vias(design, components, units, master),
+            "rows": rows, "fixed": fixed, "nets": nets}
 
 
 def strap_vias(design, components, units, macro_master):
@@ -176,11 +190,12 @@ def write_case(path, layout, description):
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN spree_oc ;",
         f"UNITS DISTANCE MICRONS {units} ;",
         f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;",
+        *layout["rows"],
         *layout["tracks"],
         f"COMPONENTS {len(layout['components'])} ;",
     ]
     for component, master, x, y, orient in layout["components"]:
-        status = "FIXED" if master == layout["master"] else "PLACED"
+        status = "FIXED" if master == layout["master"] or component in layout["fixed"] else "PLACED"
         lines.append(f"    - {component} {master} + {status} ( {x} {y} ) {orient} ;")
     lines.append("END COMPONENTS")
 
@@ -206,6 +221,12 @@ def write_case(path, layout, description):
                 lines.append(f"      NEW M4 0 + SHAPE STRIPE ( {x} {y} ) {via}")
         lines.append("    ;")
     lines.append("END SPECIALNETS")
+    if layout["nets"]:
+        lines.append(f"NETS {len(layout['nets'])} ;")
+        for net, pins in sorted(layout["nets"].items()):
+            kept = [(inst, pin) for inst, pin in pins if inst in layout["fixed"]]
+            lines.append(f"    - {net} " + " ".join(f"( {inst} {pin} )" for inst, pin in kept) + " ;")
+        lines.append("END NETS")
     lines.append("END DESIGN")
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -299,6 +320,21 @@ def main():
     turned["components"] = [(name, master, x, y, "FN" if re.search(r"u_bank1\.u_sram\.", name) else orient)
                             for name, master, x, y, orient in turned["components"]]
     write_case(os.path.join(HERE, "bad_w32_read.def"), turned, "32-warp outline, bank 1 upright")
+
+    # One spare island taken out of the middle of the channel
+    holed = copy.deepcopy(w32_layout)
+    trim(holed)
+    islands = sorted({re.match(r"(spare_c\d+_r\d+[a-z]?)_", name).group(1) for name in holed["fixed"]})
+    centre = [(holed["die"][0] + holed["die"][2]) / 2, (holed["die"][1] + holed["die"][3]) / 2]
+    def offset(island):
+        cells = [c for c in holed["components"] if c[0].startswith(island + "_")]
+        return abs(cells[0][2] - centre[0]) + abs(cells[0][3] - centre[1])
+    removed = min(islands, key=offset)
+    holed["components"] = [c for c in holed["components"] if not c[0].startswith(removed + "_")]
+    holed["fixed"] = {name for name in holed["fixed"] if not name.startswith(removed + "_")}
+    holed["nets"] = {net: pins for net, pins in holed["nets"].items()
+                     if not any(inst.startswith(removed + "_") for inst, _ in pins)}
+    write_case(os.path.join(HERE, "bad_w32_spare.def"), holed, f"32-warp outline, spare island {removed} taken out")
 
 
 if __name__ == "__main__":
