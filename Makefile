@@ -25,17 +25,22 @@ include w32/w32.mk
 
 .PHONY: lock bench mutants coverage
 
+# Cores of each check; CI pins fewer
+BENCH_JOBS    ?= 8
+COVERAGE_JOBS ?= 8
+MUTANTS_JOBS  ?= 12
+
 lock:
 	signoff lock
 
 bench:
-	$(SIGNOFF) --only lock,design,bench -j 8 --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only mutants -j 12 --out build/signoff/mutants
+	$(SIGNOFF) --only mutants -j $(MUTANTS_JOBS) --out build/signoff/mutants
 
 coverage:
-	$(SIGNOFF) --only coverage -j 8 --out build/signoff/coverage
+	$(SIGNOFF) --only coverage -j $(COVERAGE_JOBS) --out build/signoff/coverage
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -175,9 +180,10 @@ check-usage-cases:
 # release built. The sums were written by make released-netlists in a checkout
 # whose build folder held the release's own rebuild (RELEASE_ROOT).
 RELEASED_NETLISTS := tests/releases/netlists.sha256
-RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v build/flow_compact/synth/spree_oc.v
+RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v build/flow_compact/synth/spree_oc.v \
+                     build/flow_w32/synth/spree_oc_w32.v
 RELEASE_ROOT      ?= .
-RELEASE_NAME      ?= release 1.2
+RELEASE_NAME      ?= release 1.3
 
 .PHONY: released-netlists check-released-netlists check-released-netlists-cases
 released-netlists:
@@ -214,13 +220,98 @@ CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-pl
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
             check-pin-order-w32-placed early-w32 equivalence-w32
 
+# The steps run in lanes side by side, each lane's one after another. A step
+# is NAME:THREADS:NEEDS, with the threads that it pins and the steps of any lane
+# that it waits for; one whose need failed fails without running. No step
+# starts while the threads of the running steps would then pass CI_THREADS.
+CI_THREADS      := 15
+CI_BENCH_JOBS   := 4
+CI_MUTANTS_JOBS := 4
+CI_EARLY_JOBS   := 4
+
+# A bench builds on four cores at most. An early run times its six modes and
+# corners in two rounds on four cores, then audits its two modes side by side,
+# which it does one after the other on three.
+CI_JOBS := BENCH_JOBS=$(CI_BENCH_JOBS) COVERAGE_JOBS=$(CI_BENCH_JOBS) MUTANTS_JOBS=$(CI_MUTANTS_JOBS) \
+           EARLY_JOBS=$(CI_EARLY_JOBS)
+
+# 937.5 MHz grade and compact outline
+CI_GRADES := place-938:6:place,kit-update \
+             check-floorplan-938:1:place-938 \
+             place-compact:6:place,kit-update \
+             check-floorplan-compact:1:place-compact \
+             check-pin-order-placed:1:place,place-compact \
+             check-released-netlists:1:place,place-938,place-compact,place-w32 \
+             check-released-netlists-cases:1:place,place-938,place-compact,place-w32 \
+             early-compact:$(CI_EARLY_JOBS):place-compact
+
+# Function and failing cases
+CI_FUNCTION := model-test:1 \
+               xcheck:1 \
+               bench:$(CI_BENCH_JOBS) \
+               coverage:$(CI_BENCH_JOBS) \
+               mutants:$(CI_MUTANTS_JOBS) \
+               check-placed-cases:4 \
+               check-floorplan-cases:1:kit-update \
+               check-views-cases:1 \
+               kit-update-cases:1 \
+               check-sdc:1 \
+               check-sdc-cases:1 \
+               check-outline-cases:1 \
+               check-slvt-cases:1 \
+               check-pin-order-cases:1 \
+               check-usage-cases:1
+
+# Kit update and 32-warp derivative
+CI_W32 := w32-rtl-cases:1 \
+          kit-update:1 \
+          eco-check-cases:1:kit-update \
+          place-w32:6:place,kit-update,w32-rtl-cases \
+          check-floorplan-w32:1:place-w32 \
+          check-pin-order-w32-placed:1:place,place-w32 \
+          early-w32:$(CI_EARLY_JOBS):place-w32 \
+          equivalence-w32:6:place-w32
+
+# Function of the 32-warp derivative
+CI_FUNCTION_W32 := xcheck-w32:1:w32-rtl-cases \
+                   bench-w32:$(CI_BENCH_JOBS):w32-rtl-cases \
+                   coverage-w32:$(CI_BENCH_JOBS):w32-rtl-cases \
+                   mutants-w32:$(CI_MUTANTS_JOBS):w32-rtl-cases
+
+# 800 MHz grade
+CI_800 := place:6 \
+          check-placed:4:place \
+          check-floorplan:1:place,kit-update \
+          equivalence:6:place \
+          scan-shift:1:place \
+          early:$(CI_EARLY_JOBS):place
+
+# Earlier lanes go first when threads are short.
+CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_800
+
+# What a step builds for the steps of other lanes: the synthesized, floorplanned
+# and placed databases of each flow, the kit update and the 32-warp RTL. Every
+# other step takes it as built (make -o, in inner makes too), so that no two
+# makes rewrite one input hash at once.
+ci_stages = $(foreach stage,synth floorplan place,$(1):$(2)/$(stage)/inputs.sha256)
+CI_BUILT  = $(call ci_stages,place,$(FLOW_BUILD)) $(call ci_stages,place-938,$(FLOW_938_BUILD)) \
+            $(call ci_stages,place-compact,$(COMPACT_BUILD)) $(call ci_stages,place-w32,$(W32_BUILD)) \
+            kit-update:$(KIT_BUILD)/inputs.sha256 w32-rtl-cases:$(W32_RTL)/inputs.sha256
+
 .PHONY: ci
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	@rm -rf build/ci
+	@$(CI_JOBS) python3 scripts/run_lanes.py --threads $(CI_THREADS) --log-dir build/ci --steps "$(CI_STEPS)" \
+	    $(addprefix --built ,$(CI_BUILT)) $(foreach lane,$(CI_LANES),"$($(lane))")
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
+
+# make signoff runs SIGNOFF_PARALLEL jobs side by side: whole runs, each on
+# SIGNOFF_JOBS cores, layout builds and groups of own checks.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS     ?= 5
 
 # The whole run judges the routed layout of build/flow, then the ECO applies
 # the kit update to it and its own whole run judges the ECO database. The
@@ -231,31 +322,89 @@ CLOCK_CORNERS   := SS TT FF
 
 # The 937.5 MHz grade, the compact outline and the 32-warp derivative follow:
 # each layout is built, judged by its own whole run and by one against the
-# 800 MHz limits, and the own checks of all run last. Every whole run goes one at a time. SIGNOFF_FLAGS=--release gives each the
-# release bars.
+# 800 MHz limits, and held to its own checks. SIGNOFF_FLAGS=--release gives
+# each run the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := clock-report check-floorplan xcheck scan-shift-routed scan-shift-eco eco-checks check-views \
-                 check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938 \
-                 check-floorplan-compact check-pin-order-compact check-banned-compact clock-report-compact \
-                 scan-shift-compact check-views-compact check-floorplan-w32 check-pin-order-w32 check-banned-w32 \
-                 clock-report-w32 xcheck-w32 scan-shift-w32 check-views-w32
 
-.PHONY: signoff signoff-run eco-signoff-run clock-report margins
-signoff: finish
-	$(MAKE) signoff-run
+# Own checks by layout
+OWN_CHECKS_800     := clock-report check-floorplan xcheck scan-shift-routed
+OWN_CHECKS_eco     := scan-shift-eco eco-checks check-views
+OWN_CHECKS_938     := check-outline-938 slvt-share clock-report-938 check-floorplan-938 scan-shift-938 check-views-938
+OWN_CHECKS_compact := check-floorplan-compact check-pin-order-compact check-banned-compact clock-report-compact \
+                      scan-shift-compact check-views-compact
+OWN_CHECKS_w32     := check-floorplan-w32 check-pin-order-w32 check-banned-w32 clock-report-w32 xcheck-w32 \
+                      scan-shift-w32 check-views-w32
+OWN_GROUPS         := 800 eco 938 compact w32
+OWN_CHECKS         := $(foreach group,$(OWN_GROUPS),$(OWN_CHECKS_$(group)))
+OWN_CHECKS_LOGS    := build/own_checks
+
+# Each whole run writes its wall time, processor time, cores and peak memory
+# to NAME.usage beside its folder.
+SIGNOFF_RUNS = $(SIGNOFF_OUT) $(ECO_SIGNOFF_RUN) $(SIGNOFF_938_OUT) $(SIGNOFF_938_800) $(COMPACT_OUT) $(COMPACT_800_OUT) \
+               $(W32_OUT) $(W32_800_OUT)
+measured     = python3 scripts/measure_run.py --out $(1).usage --
+USAGE_ROW   := awk '{ key = $$1; sub(/^[^ ]+ +/, ""); value[key] = $$0 } \
+                 END { printf "%s: status %s, %s s, %s cores on average, %s GiB at most\n", FILENAME, \
+                       value["status"], value["wall_s"], value["mean_cores"], value["peak_rss_gib"] }'
+
+# The jobs share the 800 MHz floorplan, the kit update and the 32-warp RTL.
+# The make that orders them builds these, and every make under it takes them
+# as built (make -o), so that no two rewrite one input hash at once. The own
+# checks take every layout as built too, so that they judge what the runs
+# judged.
+SIGNOFF_SHARED    := $(FLOW_BUILD)/floorplan/inputs.sha256 $(KIT_BUILD)/inputs.sha256 $(W32_RTL)/inputs.sha256
+OWN_CHECKS_LAYOUT  = $(SIGNOFF_SHARED) $(ECO_BUILD)/inputs.sha256 \
+                     $(foreach build,$(FLOW_BUILD) $(FLOW_938_BUILD) $(COMPACT_BUILD) $(W32_BUILD), \
+                       $(build)/place/inputs.sha256 $(build)/final/inputs.sha256)
+
+.PHONY: signoff signoff-jobs eco-layout $(OWN_GROUPS:%=own-checks-%) signoff-run eco-signoff-run clock-report \
+        margins
+signoff:
+	@rm -rf $(OWN_CHECKS_LOGS) $(SIGNOFF_RUNS:%=%.usage) && mkdir -p build/signoff
+	@status=0; \
+	  $(call measured,build/signoff/signoff) $(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
+	    MAKE="$(MAKE) $(addprefix -o ,$(SIGNOFF_SHARED))" signoff-jobs || status=1; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    if [ -f $$run.usage ]; then $(USAGE_ROW) $$run.usage; else echo "$$run: did not run"; fi; \
+	  done; \
+	  python3 scripts/run_lanes.py --report --log-dir $(OWN_CHECKS_LOGS) "$(OWN_CHECKS)" || status=1; \
+	  exit $$status
+
+# Jobs of make signoff, each after what it reads. The ECO's run starts from
+# the database that the 800 MHz run wrote, the runs of the 937.5 MHz grade and
+# the compact outline from the ECO's DEF, and the clock reports and the
+# 937.5 MHz, compact and 32-warp views read a run's layout and parasitics.
+# Alone, each run and group takes what it reads as it is.
+signoff-jobs: signoff-run eco-signoff-run signoff-938-run signoff-compact-run signoff-w32-run signoff-938-800-run \
+              signoff-w32-800-run signoff-compact-800-run $(OWN_GROUPS:%=own-checks-%)
+
+ifneq ($(filter signoff-jobs,$(MAKECMDGOALS)),)
+signoff-run:             finish
+eco-signoff-run:         eco-layout signoff-run
+signoff-938-run:         finish-938 eco-layout
+signoff-938-800-run:     finish-938
+signoff-compact-run:     finish-compact eco-layout
+signoff-compact-800-run: finish-compact
+signoff-w32-run:         finish-w32
+signoff-w32-800-run:     finish-w32
+own-checks-800:          finish signoff-run
+own-checks-eco:          eco-layout
+own-checks-938:          finish finish-938 finish-compact finish-w32 eco-layout eco-signoff-run signoff-938-run
+own-checks-compact:      finish-compact eco-layout signoff-compact-run
+own-checks-w32:          finish-w32 eco-layout signoff-w32-run
+
+# Every run waits for the 800 MHz layout, so that the 800 MHz run, which heads
+# the longest chain of runs, takes the first free place.
+signoff-938-800-run signoff-compact-800-run signoff-w32-run signoff-w32-800-run: | finish
+endif
+
+# The ECO starts from the routed DEF of build/flow.
+eco-layout: finish kit-update
 	$(MAKE) eco
-	$(MAKE) eco-signoff-run
-	$(MAKE) finish-938
-	$(MAKE) signoff-938-run
-	$(MAKE) signoff-938-800-run
-	$(MAKE) finish-compact
-	$(MAKE) signoff-compact-run
-	$(MAKE) signoff-compact-800-run
-	$(MAKE) finish-w32
-	$(MAKE) signoff-w32-run
-	$(MAKE) signoff-w32-800-run
-	scripts/run_steps.sh $(OWN_CHECKS) | tee build/own_checks.log
-	@! grep -q '^failed:' build/own_checks.log
+
+$(OWN_GROUPS:%=own-checks-%): own-checks-%:
+	@python3 scripts/run_lanes.py --log-dir $(OWN_CHECKS_LOGS) $(addprefix --built ,$(OWN_CHECKS_LAYOUT)) \
+	    "$(OWN_CHECKS_$*)"
 
 # Scan shift through every chain of the ECO's routed netlist
 .PHONY: scan-shift-eco
@@ -263,16 +412,19 @@ scan-shift-eco: eco
 	$(MAKE) scan-shift-routed ROUTED_DEF=$(ECO_BUILD)/$(DESIGN).def VERIF_BUILD=build/verif/eco
 
 signoff-run:
-	$(SIGNOFF) -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(call measured,$(SIGNOFF_OUT)) $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 eco-signoff-run:
-	signoff run signoff/$(DESIGN)_eco.toml -j 10 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN)
+	$(call measured,$(ECO_SIGNOFF_RUN)) signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_SIGNOFF_RUN)
 
-CLOCKS_OUT ?= build/clocks
+# Register clock pins of each clock in the 16-warp levels
+CLOCKS_OUT      ?= build/clocks
+CLOCK_REGISTERS ?= clk_core 12940 clk_cfg 31
 clock-report:
 	@mkdir -p $(CLOCKS_OUT)
 	@for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(SIGNOFF_OUT)/layout/final.def \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(SIGNOFF_OUT)/layout/final.def CLOCK_REGISTERS="$(CLOCK_REGISTERS)" \
 	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_OUT=$(CLOCKS_OUT)/$$corner.txt \
 	  $(CLOCK_REPORT) > $(CLOCKS_OUT)/$$corner.log 2>&1 \
 	    || { tail -5 $(CLOCKS_OUT)/$$corner.log; exit 1; }; \
@@ -308,10 +460,12 @@ W32_SLVT_LEFS     = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_
         check-slvt-cases check-outline-cases clock-report-938 scan-shift-938 views-938 check-views-938
 
 signoff-938-run:
-	signoff run signoff/$(DESIGN)_938.toml -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_938_OUT)
+	$(call measured,$(SIGNOFF_938_OUT)) signoff run signoff/$(DESIGN)_938.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_938_OUT)
 
 signoff-938-800-run:
-	signoff run signoff/$(DESIGN)_938_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(SIGNOFF_938_800)
+	$(call measured,$(SIGNOFF_938_800)) signoff run signoff/$(DESIGN)_938_at_800.toml -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_938_800)
 
 # The released 800 MHz ECO database at this grade's constraints, timing only,
 # and its misses by class: the cost of the grade before any change.
@@ -393,10 +547,12 @@ COMPACT_800_OUT := build/signoff/compact_at_800
         check-pin-order-placed
 
 signoff-compact-run:
-	signoff run signoff/$(DESIGN)_compact.toml -j 10 $(SIGNOFF_FLAGS) --out $(COMPACT_OUT)
+	$(call measured,$(COMPACT_OUT)) signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(COMPACT_OUT)
 
 signoff-compact-800-run:
-	signoff run signoff/$(DESIGN)_compact_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(COMPACT_800_OUT)
+	$(call measured,$(COMPACT_800_OUT)) signoff run signoff/$(DESIGN)_compact_at_800.toml -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_FLAGS) --out $(COMPACT_800_OUT)
 
 margins-compact:
 	$(MAKE) margins MARGINS_OUT=$(COMPACT_OUT) MARGINS_BUILD=build/margins/compact $(COMPACT)
@@ -454,13 +610,13 @@ $(addsuffix -w32,$(FLOW_W32)): kit-update floorplan w32-rtl
 W32_SIGNOFF := signoff run signoff/$(W32_DESIGN).toml
 .PHONY: bench-w32 coverage-w32 mutants-w32
 bench-w32: w32-rtl
-	$(W32_SIGNOFF) --only lock,design,bench -j 8 --out build/signoff/bench_w32
+	$(W32_SIGNOFF) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/bench_w32
 
 coverage-w32: w32-rtl
-	$(W32_SIGNOFF) --only coverage -j 8 --out build/signoff/coverage_w32
+	$(W32_SIGNOFF) --only coverage -j $(COVERAGE_JOBS) --out build/signoff/coverage_w32
 
 mutants-w32: w32-rtl
-	$(W32_SIGNOFF) --only mutants -j 12 --out build/signoff/mutants_w32
+	$(W32_SIGNOFF) --only mutants -j $(MUTANTS_JOBS) --out build/signoff/mutants_w32
 
 # Every pin of the derivative keeps its side, layer and order from the released
 # 800 MHz database, with each new warp bit after bit 3 of its field, and its
@@ -490,10 +646,11 @@ W32_800_OUT := build/signoff/w32_at_800
         clock-report-w32 scan-shift-w32 views-w32 check-views-w32
 
 signoff-w32-run: w32-rtl
-	$(W32_SIGNOFF) -j 10 $(SIGNOFF_FLAGS) --out $(W32_OUT)
+	$(call measured,$(W32_OUT)) $(W32_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(W32_OUT)
 
 signoff-w32-800-run: w32-rtl
-	signoff run signoff/$(W32_DESIGN)_at_800.toml -j 10 $(SIGNOFF_FLAGS) --out $(W32_800_OUT)
+	$(call measured,$(W32_800_OUT)) signoff run signoff/$(W32_DESIGN)_at_800.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(W32_800_OUT)
 
 margins-w32:
 	$(MAKE) margins MARGINS_OUT=$(W32_OUT) MARGINS_BUILD=build/margins/w32 $(W32)
@@ -508,8 +665,11 @@ port-timing-w32:
 check-banned-w32:
 	python3 scripts/check_banned.py $(W32_BUILD)/final/$(W32_DESIGN).def --banned $(KIT_BUILD)/banned.txt
 
+# The 32-warp level's registers, with a spare register in each island (40 on
+# clk_core, 3 on clk_cfg)
 clock-report-w32:
-	$(MAKE) clock-report SIGNOFF_OUT=$(W32_OUT) CLOCKS_OUT=build/clocks/w32 $(W32)
+	$(MAKE) clock-report SIGNOFF_OUT=$(W32_OUT) CLOCKS_OUT=build/clocks/w32 $(W32) \
+	    CLOCK_REGISTERS="clk_core 13015 clk_cfg 34"
 
 scan-shift-w32:
 	$(MAKE) scan-shift-routed ROUTED_DEF=$(W32_BUILD)/final/$(W32_DESIGN).def \
