@@ -6,7 +6,9 @@
 # Reads the routed DEF and the extracted parasitics of one corner and writes,
 # for each clock, the late arrival at every register clock pin and macro clock
 # pin: least, mean and most, for registers and macros apart. Any clock without
-# sinks, or a sink whose arrival cannot be read, stops the report with an error.
+# sinks, a register count other than the level's (CLOCK_REGISTERS, a count for
+# each clock), or a sink whose arrival cannot be read, stops the report with an
+# error.
 
 source flow/settings.tcl
 
@@ -14,6 +16,7 @@ set corner   $::env(CLOCK_CORNER)
 set def_file $::env(CLOCK_DEF)
 set spef     $::env(CLOCK_SPEF)
 set out_file $::env(CLOCK_OUT)
+set expected $::env(CLOCK_REGISTERS)
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -55,6 +58,9 @@ foreach clock {clk_core clk_cfg} {
     }
     if {[llength $registers] == 0} {
         error "clock $clock reaches no register"
+    }
+    if {![dict exists $expected $clock] || [llength $registers] != [dict get $expected $clock]} {
+        error "clock $clock reaches [llength $registers] registers, not the level's [dict get $expected $clock]"
     }
     set groups [list registers $registers]
     if {$clock eq "clk_core"} {

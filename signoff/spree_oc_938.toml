@@ -14,7 +14,7 @@ patience = 3
 synth  = "build/flow_938/synth"
 layout = "build/flow_938/final"
 kit    = "build/kit"
-eco_db = "build/signoff/eco/layout/final.odb"
+eco_db = "build/eco/spree_oc.def"
 
 [files]
 synth = "$synth/spree_oc.v"
@@ -48,9 +48,9 @@ rcx  = "$kit/rcx_patterns.rules"
 # ------------------------------------------------------------------------------
 
 # One layout serves both parts of the GPU, so the grade keeps the ports, pins,
-# pin order and outline of the 800 MHz grade's ECO database, as that grade's
-# whole sign-off run wrote it; make runs that sign-off first. The logic, clock
-# tree and placement are rebuilt from synthesis on.
+# pin order and outline of the 800 MHz grade's ECO database, read from the DEF
+# that make eco writes, so that this run need not wait for the ECO's own. The
+# logic, clock tree and placement are rebuilt from synthesis on.
 [frozen]
 start  = "$eco_db"
 keep   = ["ports", "pins", "pin_order", "outline"]

@@ -14,7 +14,7 @@ patience = 3
 synth  = "build/flow_compact/synth"
 layout = "build/flow_compact/final"
 kit    = "build/kit"
-eco_db = "build/signoff/eco/layout/final.odb"
+eco_db = "build/eco/spree_oc.def"
 
 [files]
 synth = "$synth/spree_oc.v"
@@ -49,7 +49,7 @@ rcx  = "$kit/rcx_patterns.rules"
 
 # The outline is smaller and the pins stand in other places, but the ports and
 # each pin's side and order along that side are the 800 MHz grade's, as that
-# grade's ECO database holds them; make runs that sign-off first.
+# grade's ECO database holds them in the DEF that make eco writes.
 [frozen]
 start  = "$eco_db"
 keep   = ["ports", "pin_order"]

@@ -68,6 +68,9 @@ model = ["sim/fakeram7_256x256.sv"]
 # Scan
 # ------------------------------------------------------------------------------
 
+# The spare islands' registers are scan flops that the RTL lacks, with their
+# data inputs tied low, and are compared like the others with the scan enable
+# held low. The other spares drive nothing, and no check needs them listed.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
