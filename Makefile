@@ -309,9 +309,12 @@ ci:
 # ------------------------------------------------------------------------------
 
 # make signoff runs SIGNOFF_PARALLEL jobs side by side: whole runs, each on
-# SIGNOFF_JOBS cores, layout builds and groups of own checks.
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_JOBS     ?= 5
+# SIGNOFF_JOBS cores, layout builds and groups of own checks. A whole run of
+# the 32-warp database peaked at 20.0 GiB on 10 cores (7.0 in use on average)
+# and at 15.5 GiB on 5 (4.9), so three runs at once could pass the 47 GiB of
+# the machine when their peaks meet. Two runs on 7 cores keep within it.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS     ?= 7
 
 # The whole run judges the routed layout of build/flow, then the ECO applies
 # the kit update to it and its own whole run judges the ECO database. The

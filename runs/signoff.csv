@@ -92,31 +92,31 @@ spree_oc_eco,timed_endpoints,57860
 spree_oc_eco,wire_length_um,799654
 spree_oc_w32,bench_dispatch_ipc,0.7474
 spree_oc_w32,bench_uncontended_latency_cycles,6
-spree_oc_w32,cell_area_um2,8754.17
+spree_oc_w32,cell_area_um2,8792.22
 spree_oc_w32,core_area_um2,28811
 spree_oc_w32,die_area_um2,29559.4
 spree_oc_w32,excepted_endpoints,322
 spree_oc_w32,exceptions,16
-spree_oc_w32,hold_slack_ns,0.01017
+spree_oc_w32,hold_slack_ns,0.010434
 spree_oc_w32,max_delays_ns,11.066
 spree_oc_w32,period_ns,1.066
-spree_oc_w32,power_mw,56.9386
-spree_oc_w32,setup_slack_ns,0.074236
+spree_oc_w32,power_mw,56.9767
+spree_oc_w32,setup_slack_ns,0.098263
 spree_oc_w32,synth_cells,48584
-spree_oc_w32,timed_endpoints,55906
-spree_oc_w32,wire_length_um,678132
+spree_oc_w32,timed_endpoints,55992
+spree_oc_w32,wire_length_um,681687
 spree_oc_w32_at_800,bench_dispatch_ipc,0.7508
 spree_oc_w32_at_800,bench_uncontended_latency_cycles,6
-spree_oc_w32_at_800,cell_area_um2,8754.17
+spree_oc_w32_at_800,cell_area_um2,8792.22
 spree_oc_w32_at_800,core_area_um2,28811
 spree_oc_w32_at_800,die_area_um2,29559.4
 spree_oc_w32_at_800,excepted_endpoints,322
 spree_oc_w32_at_800,exceptions,16
-spree_oc_w32_at_800,hold_slack_ns,0.01017
+spree_oc_w32_at_800,hold_slack_ns,0.010434
 spree_oc_w32_at_800,max_delays_ns,11.25
 spree_oc_w32_at_800,period_ns,1.25
-spree_oc_w32_at_800,power_mw,48.6904
-spree_oc_w32_at_800,setup_slack_ns,0.158236
+spree_oc_w32_at_800,power_mw,48.7229
+spree_oc_w32_at_800,setup_slack_ns,0.182263
 spree_oc_w32_at_800,synth_cells,48584
-spree_oc_w32_at_800,timed_endpoints,55906
-spree_oc_w32_at_800,wire_length_um,678132
+spree_oc_w32_at_800,timed_endpoints,55992
+spree_oc_w32_at_800,wire_length_um,681687
