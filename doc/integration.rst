@@ -279,8 +279,8 @@ ECO (run 11)                 1.25 ns     8       24.00 mW         18.47 mW      
 Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.46 mW         42.46 mW
 Compact outline (run 19)     1.066 ns    8       28.16 mW         21.48 mW         49.64 mW
 Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.47 mW         42.47 mW
-32-warp derivative (run 26)  1.066 ns    4       4 x 7.04 = 28.16 10.81 mW         38.97 mW
-Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00    9.30 mW          33.30 mW
+32-warp derivative (run 31)  1.066 ns    4       4 x 7.04 = 28.16 10.81 mW         38.97 mW
+Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00    9.29 mW          33.29 mW
 ===========================  ==========  ======  ===============  ===============  ============
 
 The added figures are in mW. Every database adds the same total for its
@@ -683,12 +683,14 @@ at TT and 225.8 ps at FF.
 
 The 32-warp database holds 32 warps in four 256x256 macros (the Spree-OC
 specification, Section 20) in a die of 145.584 x 203.040 um, 29,559 um2. It
-is built on the kit update at 1.066 ns, and whole sign-off runs passed it at
-the 937.5 MHz limits (run 26 of the run records) and at the 800 MHz limits
-(run 27), each with the block's 1.5% drop share. The one database therefore
-serves both parts of the GPU. Its top is ``spree_oc_w32``, and its views,
-from ``make views-w32`` into ``build/views/w32``, carry that name. The
-figures below are from runs 26 and 27.
+is built on the kit update at 1.066 ns, with spare cell islands in its base
+layers (Section 13.8), and whole sign-off runs passed it at the 937.5 MHz
+limits and at the 800 MHz limits (run 31 of the run records), each with the
+block's 1.5% drop share. The one database therefore serves both parts of the
+GPU. Its top is ``spree_oc_w32``, and its views, from ``make views-w32`` into
+``build/views/w32``, carry that name. The figures below are from run 31.
+Release 1.3's 32-warp database (runs 26 and 27) had no spares and the same
+ports, pins and outline.
 
 13.2 Ports
 ----------
@@ -741,27 +743,30 @@ and has 1,506 signal pins and 28 M7 supply straps.
 -------------
 
 The clock arrival at the block's sinks, counted from the clock pin, from the
-clock report on the parasitics of run 26, is listed below.
+clock report on the parasitics of run 31, is listed below. The register
+counts include the 43 spare registers.
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,975  294.9 ps   308.7 ps   318.5 ps   23.6 ps
-SS      ``clk_core``  macros     4       212.4 ps   214.5 ps   216.5 ps   4.1 ps
-SS      ``clk_cfg``   registers  31      40.0 ps    40.4 ps    40.9 ps    1.0 ps
-TT      ``clk_core``  registers  12,975  216.9 ps   228.1 ps   236.2 ps   19.3 ps
-TT      ``clk_core``  macros     4       158.7 ps   160.6 ps   162.6 ps   3.9 ps
-TT      ``clk_cfg``   registers  31      28.8 ps    29.2 ps    29.8 ps    1.0 ps
-FF      ``clk_core``  registers  12,975  172.6 ps   182.3 ps   189.9 ps   17.3 ps
-FF      ``clk_core``  macros     4       128.0 ps   129.8 ps   131.6 ps   3.6 ps
-FF      ``clk_cfg``   registers  31      22.6 ps    23.1 ps    23.6 ps    1.1 ps
+SS      ``clk_core``  registers  13,015  279.3 ps   294.2 ps   310.1 ps   30.8 ps
+SS      ``clk_core``  macros     4       211.6 ps   213.0 ps   214.4 ps   2.9 ps
+SS      ``clk_cfg``   registers  34      62.5 ps    63.8 ps    64.3 ps    1.8 ps
+TT      ``clk_core``  registers  13,015  205.8 ps   216.8 ps   228.7 ps   22.9 ps
+TT      ``clk_core``  macros     4       158.8 ps   159.9 ps   161.1 ps   2.3 ps
+TT      ``clk_cfg``   registers  34      45.7 ps    46.7 ps    47.3 ps    1.5 ps
+FF      ``clk_core``  registers  13,015  163.8 ps   172.8 ps   182.8 ps   19.0 ps
+FF      ``clk_core``  macros     4       128.4 ps   129.4 ps   130.4 ps   2.0 ps
+FF      ``clk_cfg``   registers  34      36.3 ps    37.2 ps    37.7 ps    1.4 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 308.7 ps at SS, 228.1 ps at TT
-and 182.3 ps at FF, about 20 ps more than in the compact database
-(Section 12.3). A top that changes from the released or compact database to
-this one must balance its tree again.
+registers by the block's mean register latency: 294.2 ps at SS, 216.8 ps at TT
+and 172.8 ps at FF, about 8 to 10 ps more than in the compact database
+(Section 12.3). The spare registers of the register port's islands gave
+``clk_cfg`` a buffered tree, so its latency rose from about 40 ps to 63.8 ps
+at SS. A top that changes from the released, compact or release 1.3 database
+to this one must balance its trees again.
 
 13.5 Port timing
 ----------------
@@ -770,31 +775,33 @@ The port budgets are those of Section 11.3 at 937.5 MHz and those of the
 Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
 clock arrival. The worst setup slack at SS and hold slack at FF of each input
 group at both clocks, in the ``func`` mode and for the scan inputs in the
-``shift`` mode (``make port-timing-w32`` on runs 26 and 27), are listed below.
+``shift`` mode (``make port-timing-w32`` on run 31), are listed below.
 
 ==================  ============  ============  =========  ============================
 Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
                     937.5 MHz     800 MHz
 ==================  ============  ============  =========  ============================
-``issue_*``         +336.4 ps     +447.4 ps     +19.5 ps   ``issue_ctrl[29]``
-``alu_wb_*``        +134.3 ps     +226.3 ps     +16.3 ps   ``alu_wb_data[120]``
-``load_*``          +74.2 ps      +158.2 ps     +16.5 ps   ``load_data[87]``
-``dispatch_ready``  +163.5 ps     +260.7 ps     +34.0 ps   ``dispatch_ready``
-``cfg_*``           +5.844 ns     +5.844 ns     +17.0 ps   ``cfg_req``
-``scan_in``         +5.736 ns     +5.736 ns     +19.0 ps   ``scan_in[1]``
+``issue_*``         +330.2 ps     +441.2 ps     +17.5 ps   ``issue_mask[2]``
+``alu_wb_*``        +131.9 ps     +223.9 ps     +15.4 ps   ``alu_wb_warp[0]``
+``load_*``          +98.3 ps      +182.3 ps     +15.1 ps   ``load_data[72]``
+``dispatch_ready``  +159.2 ps     +261.2 ps     +23.8 ps   ``dispatch_ready``
+``cfg_*``           +5.837 ns     +5.837 ns     +17.0 ps   ``cfg_req``
+``scan_in``         +5.643 ns     +5.643 ns     +15.1 ps   ``scan_in[8]``
 ==================  ============  ============  =========  ============================
 
 Hold at an input is the same at both clocks, because the minimum input delays
 are 0 and count from the same clock arrival. The outputs keep at least
-+185.6 ps of setup at 937.5 MHz (``load_ready``) and +48.9 ps of hold
-(``cfg_rdata[9]``).
++194.4 ps of setup at 937.5 MHz (``load_ready``) and +46.3 ps of hold
+(``scan_out[8]``).
 
 13.6 Power and drop
 -------------------
 
-On the workload run, the 32-warp database takes 56.94 mW at TT at 1.066 ns,
-of which 0.59 mW is leakage and 38.97 mW the macros, and 48.69 mW at
-1.25 ns, of which 0.59 mW is leakage and 33.30 mW the macros. Section 5 gives
+On the workload run, the 32-warp database takes 56.98 mW at TT at 1.066 ns,
+of which 0.59 mW is leakage and 38.97 mW the macros, and 48.72 mW at
+1.25 ns, of which 0.59 mW is leakage and 33.29 mW the macros. The spare
+registers take clock power like any register, and the other spares do not
+switch. Section 5 gives
 what each macro figure is made of.
 
 The block's share of the 3% static drop limit is 1.5% of the supply on each
@@ -804,13 +811,13 @@ shares and the measured drop are listed below.
 =======================================  ===========  ==========  ==========================
 Part of the drop                         Share        At 0.70 V   Measured
 =======================================  ===========  ==========  ==========================
-Block, from the M7 pins to the cells     1.5%         10.5 mV     0.58% (4.07 mV) on VSS,
-                                                                  0.55% on VDD at 937.5 MHz
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.63% (4.41 mV) on VSS,
+                                                                  0.51% on VDD at 937.5 MHz
 Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========  ==========================
 
-At 800 MHz the block drops 0.50% on VSS and 0.47% on VDD. The supply pins are
+At 800 MHz the block drops 0.54% on VSS and 0.43% on VDD. The supply pins are
 the block's M7 straps, listed below. The straps are vertical and run the
 height of the core. The chip's grid must connect to every M7 strap from M8
 straps that cross it.
@@ -829,12 +836,22 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 201.969 um
 into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
 functional constraints, and ``make check-views-w32`` checks them, with every
 pin held to its place in the database as its whole sign-off run wrote it. Its
-delay from ``clk_core`` to ``dispatch_valid`` is 542.3 ps at SS, 386.0 ps at
-TT and 295.2 ps at FF, against 399.6 ps at SS in the compact database. In
-both databases the ``dispatch_valid`` register stands about 63 um from its
-pin. In this one its output drives 9.8 fF of its own fanout and three small
-inverters ahead of the port buffer, 290 ps from its clock pin to the port at
-SS against 191 ps in the compact database, where a buffer takes the fanout,
-and its clock arrives 22 ps later. Timing repair stops once the budget is
-met, and the dispatch outputs keep +203.4 ps of their budget at SS in
-sign-off.
+delay from ``clk_core`` to ``dispatch_valid`` is 464.0 ps at SS, 333.1 ps at
+TT and 257.6 ps at FF, against 399.6 ps at SS in the compact database and
+542.3 ps in release 1.3's 32-warp database. Timing repair stops once the
+budget is met, so the path is not made shorter than it needs, and the
+dispatch outputs keep +195.2 ps of their budget at SS in sign-off.
+
+13.8 Spare cells
+----------------
+
+The 32-warp database is a base-layer revision that holds 43 islands of
+spare cells, 731 cells in all (the Spree-OC specification, Section 21). The
+netlist, the DEF, the GDS and the hand-off views include them. Their outputs
+are open and their inputs tied low, so they add no timing arc between ports
+and no load on a port. Each island has one spare register, so the level
+holds 13,015 register clock pins on ``clk_core`` and 34 on ``clk_cfg``, and
+the nine scan chains hold 1,626 or 1,627 registers each on ``clk_core`` and
+34 on ``clk_cfg``, the spares among them. A top that tests the block by scan
+must shift those lengths. A later logic fix of this database changes only
+metal and vias, and keeps the ports, pins, clocks and chains of the views.

@@ -960,7 +960,9 @@ Check                         What it holds
 ============================  ==================================================
 Floorplan check               core aspect, starting utilization, keep-outs, pin
                               sides, macro orientation and pin tracks, routing
-                              layers, scan chains and their clocks
+                              layers, scan chains and their clocks; in the
+                              32-warp derivative the spare islands' mix,
+                              fixed places, ties and reach (Section 21)
 Placed-design check           every supply pin on its net, macros fixed, on
                               grid, inside the core and apart, no constraint
                               query that matches nothing
@@ -968,11 +970,14 @@ Flow report                   no slew, load or port-buffer miss, SLVT share at
                               most 35%, no cell of the kit update's banned
                               classes
 Clock report                  insertion delay and skew of each clock over all
-                              register and macro sinks at SS, TT and FF
+                              register and macro sinks at SS, TT and FF, with
+                              the level's own register count on each clock
 Four-state reset simulation   no control output unknown after reset
 Scan shift simulation         a pattern through each of the nine chains, on the
                               placed, the routed and the ECO netlist and the
-                              937.5 MHz grade's routed netlist
+                              routed netlists of the 937.5 MHz grade, the
+                              compact outline and the 32-warp derivative, whose
+                              chains hold the spare registers
 View check                    ports, size and corners of the hand-off views,
                               their source, and every pin in its frozen place
                               (for the 937.5 MHz grade, its place in the ECO
@@ -1605,7 +1610,10 @@ The gap is 32.856 um (0.024 um plus 684 pitches).
 Each bank's output register is fenced in front of the middle of its read
 field, 10 um deep and 36.8 um tall, starting at the macro's 3 um halo.
 Without the fence the placer drew the registers of banks 0 and 2 toward the
-gap, away from most of the field. Other cells may enter the fence.
+gap, away from most of the field. Other cells may enter the fence. The fence
+was kept in the base-layer revision of Section 21 because it measured better
+than no fence there: the routed layout led by 34 ps of setup in the flow's
+own timing and 44 ps after global routing, with 30% less read wire (run 30).
 
 Every signal pin keeps its side, its layer and its order along that side from
 the 800 MHz grade's pin order, as in Section 19.3, and each new warp bit
@@ -1641,3 +1649,125 @@ the clocks and port budgets, the OCV derates, hold at SS and FF, SLVT on at
 most 35% of the cells, the routing layers, the cell ceiling, the kit update
 and its banned cells, the clock tree with the macros' early tap, and the hold
 repair after routing.
+
+21. Spare cells
+===============
+
+21.1 Purpose
+------------
+
+The block is placed 48 times in each GPU, so a logic fix found after the base
+layers are made must be possible with new metal and via masks alone. That
+needs spare cells in the base layers within a short wire of any logic. The
+32-warp derivative's base-layer revision holds islands of spare cells over
+its whole standard-cell area. Its outline, pins, pin order, macros and grid
+are those of Section 20. The 16-warp layouts have no spares and can take a
+logic change only on every layer.
+
+21.2 Mix
+--------
+
+Each island holds the same 17 cells, all LVT and none of the kit update's
+banned classes. The mix covers the fixes that a metal change most often
+needs, and is listed below.
+
+==================  =====  ==========================================================
+Cell                Count  Use
+==================  =====  ==========================================================
+``INVx2``           4      inversion, small buffer
+``BUFx2``           2      buffer, delay for a hold fix
+``NAND2x1``         2      gate term, decode
+``NOR2x1``          2      gate term, decode
+``AOI22x1``         1      two-term function
+``OAI22x1``         1      two-term function
+``AO22x1``          1      2:1 select with a decoded select
+``XOR2x1``          1      compare, polarity
+``SDFHx1``          1      register bit, already a clock-tree sink and a chain link
+``TIELOx1``         1      ties the island's inputs, and a constant 0
+``TIEHIx1``         1      constant 1
+==================  =====  ==========================================================
+
+The cells take 1.78 um2 of cell area. They are packed into three rows of at
+most 42 sites, so an island is 2.268 x 0.810 um, with the tie cell in the
+middle row.
+
+21.3 Reach and grid
+-------------------
+
+A spare is useful only where the wire from it to the logic that it serves
+costs little time. The wire that an island's x1 gate drives is held to 2% of
+the 1.066 ns period at SS (21.3 ps). The table below gives each gate's delay
+at SS against the length of M2/M3 wire that it drives, with a 20 ps input
+slew and one 0.6 fF load at the far end (``scripts/spare_reach.py``, from the
+kit update's Liberty and wire values).
+
+=========  ======  =======  =======  =======  =======  =========
+Gate       0 um    10 um    20 um    30 um    40 um    ps per um
+=========  ======  =======  =======  =======  =======  =========
+INVx2      8.7     15.1     21.5     28.5     36.2     0.64
+BUFx2      23.4    28.8     34.4     40.6     48.2     0.55
+NAND2x1    16.1    26.4     37.3     49.0     61.4     1.06
+NOR2x1     13.3    23.3     33.8     45.1     57.1     1.02
+XOR2x1     27.9    34.1     43.5     54.8     66.9     0.78
+AOI22x1    15.3    25.2     35.7     46.9     58.8     1.02
+OAI22x1    13.4    23.5     34.1     45.3     57.3     1.03
+AO22x1     28.8    38.9     48.3     58.7     71.1     0.97
+=========  ======  =======  =======  =======  =======  =========
+
+The slowest x1 gate, ``NAND2x1``, adds 1.06 ps for each um of wire, so
+20 um of wire costs 21.2 ps. The reach is therefore 20 um of wire, measured
+in x plus y, from any point of the standard-cell rows to the nearest edge of
+a whole island.
+
+The core is cut into tiles of equal size, none over 20 um on a side: 8 x 11
+tiles of 17.928 x 18.262 um. Because wire runs in x and y, an island in every
+other tile, as on a checkerboard, already keeps every point within one tile
+size of an island, which a full grid would need twice the islands for. The
+checkerboard island of a tile stands as near the centre of the tile's rows as
+it fits, on whole sites and rows. A tile whose rows are then still beyond the
+reach, next to a macro or a keep-out, gets up to three more islands, each as
+near its farthest point as fits. Islands keep clear of the macro halos, of the
+output register fences, and by 8 um of wire of each pin's nearest point in
+the rows, where its port buffer is placed.
+
+The revision holds 43 islands, 28 on the checkerboard and 15 added near the
+macros and the pins, with 731 cells and 76.5 um2 of cell area. That is 0.87%
+of the standard-cell area and 0.27% of the core, so the 65% sizing and the
+outline of Section 20.3 stand. The farthest point of the rows lies 18.28 um of
+wire from an island (run 30).
+
+21.4 Ties, clocks and scan
+--------------------------
+
+Every input of an island's spares is tied low by the island's ``TIELOx1``.
+That is 29 inputs and 26.8 fF of pin load at SS, below the 46.08 fF that the
+Liberty allows an x1 gate. The Liberty gives the tie cells no limit of their
+own. Outputs stay open. A fix cuts only the short tie wire of each input that
+it uses.
+
+Each island's ``SDFHx1`` has its data input tied low and its scan enable on
+``scan_en``. It is clocked from the root net of ``clk_core``, or of ``clk_cfg``
+for the islands within 20 um of a register-port pin, so the tree builder
+gives it a leaf of the tree around it. The scan stitch takes it into a chain
+by location like any other register. The 43 spare registers (40 on
+``clk_core``, 3 on ``clk_cfg``) make 13,015 register clock pins on
+``clk_core`` and 34 on ``clk_cfg``, and the chains hold 1,626 or 1,627
+registers on ``clk_core`` and 34 on ``clk_cfg``. A fix can therefore use a
+spare register without adding a clock-tree sink or breaking a chain, and full
+scan stays whole.
+
+Every spare is placed, fixed and held from repair and resizing before global
+placement, so the placer flows around it. The logic spares and the ties are
+marked dont-touch. The spare registers are left free for the tree builder and
+the scan stitch, and the floorplan check finds them unchanged.
+
+21.5 Metal-only changes
+-----------------------
+
+A metal-only change may rewire any spare: cut its input ties, connect its
+inputs and output, and use the tie cells as constants. It must keep every
+cell, its place and orientation, the fill and the taps, which are the base
+layers, and route on M2 to M7 only. A spare register keeps its clock and its
+place in the chain, and its data input is taken off the tie. The change's own
+sign-off configuration holds the base layers with a frozen table on this
+revision's routed database.

@@ -15,9 +15,9 @@ derivative, `spree_oc_w32`, holds twice the registers in four 256x256 macros
 in a die smaller still. The 937.5 MHz, compact and 32-warp layouts also meet
 the 800 MHz limits, so each serves both parts of the GPU.
 
-<img src="runs/spree_oc_w32_routed.png" alt="Routed 32-warp derivative: one macro a bank, two to a column with a gap between them, output register fences in front of the read fields" width="218">
+<img src="runs/spree_oc_w32_spares_routed.png" alt="Routed 32-warp derivative with spare cell islands: one macro a bank, two to a column with a gap between them, output register fences in front of the read fields" width="218">
 
-*Routed 32-warp derivative (run 26), with one macro a bank and the output registers fenced in front of the read fields.*
+*Routed 32-warp derivative with its spare cell islands (run 31), one macro a bank and the output registers fenced in front of the read fields.*
 
 The specification, interface, integration notes, kit-update ECO and design
 review are in `doc/`. The table of runs is `runs/runs.rst`, and each run has
@@ -69,34 +69,38 @@ their typical-only Liberty and is an estimate.
 
 ### 32-warp databases
 
-| Target | Limit (800 MHz) | 32-warp derivative (runs 26, 27, `8766966`) |
+| Target | Limit (800 MHz) | 32-warp derivative with spare cells (run 31, layout of `ef0b55b`) |
 |---|---|---|
-| Core clock period | 1.25 ns, or 1.066 ns for the grade, the compact outline and the 32-warp derivative | 1.066 ns (also 1.25 ns, run 27) |
+| Core clock period | 1.25 ns, or 1.066 ns for the grade, the compact outline and the 32-warp derivative | 1.066 ns (also 1.25 ns) |
 | Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7474 (0.7508 at 1.25 ns) |
 | Issue to dispatch, uncontended | <= 6 cycles | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +74.2 ps (+158.2 ps at 1.25 ns) |
-| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.2 ps |
-| Port budgets from the mean clock arrival | as specified | met, within 8.5 ps |
-| SLVT share of cells | <= 35% | 0.64% (own count as well) |
+| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +98.3 ps (+182.3 ps at 1.25 ns) |
+| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.4 ps |
+| Port budgets from the mean clock arrival | as specified | met, within 11.8 ps |
+| SLVT share of cells | <= 35% | 0.60% (own count as well) |
 | Outline aspect, height over width | 1.3 to 1.6 | 1.40 (core 143.424 x 200.880 um), chosen after global routing (run 24) |
 | Die area (outline goal) | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 29,559 um2 (goal <= 31,800 um2) |
 | Starting utilization | 48%, or 65% compact and 32-warp | 64.96% (target 65%) |
 | Pin sides | issue N, dispatch and ALU E, load S, register port W | every pin on its side and in its order, new warp bits after bit 3 (pin-order check) |
 | Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 |
-| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.58% (limit 1.5%, 7.04 mW per macro), 0.50% at 800 MHz |
-| Power, workload at TT | reported | 56.9 mW (0.59 mW leakage), 48.7 mW at 800 MHz |
-| Cells (estimate) | about 50,000 | 62,203 placed, 48,584 after synthesis |
+| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.63% (limit 1.5%, 7.04 mW per macro), 0.54% at 800 MHz |
+| Power, workload at TT | reported | 57.0 mW (0.59 mW leakage), 48.7 mW at 800 MHz |
+| Cells (estimate) | about 50,000 | 61,927 placed (731 spares among them), 48,584 after synthesis |
+| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | 43 islands of 17 cells, farthest point 18.28 um (floorplan check) |
 | Banned cells of the kit update | 0 after the ECO, and in the grade | 0 (own check) |
 | Instances changed by the ECO | <= 4% | not applicable |
 | Power grid | kept by the ECO, shared by the grade | the released grid's layers and pitches, rebuilt for the outline |
-| Clock skew at SS | reported | 23.5 ps (sign-off), 23.6 ps over all registers and 4.1 ps over the macros (clock report) |
+| Clock skew at SS | reported | 30.2 ps (sign-off), 30.8 ps over all registers and 2.9 ps over the macros (clock report) |
+
+Release 1.3's 32-warp database, without spares, gave +74.2 ps of setup, 0.58%
+of drop and 56.9 mW (runs 26 and 27) and stays buildable from its tag.
 
 The cell count is above the specification's estimate, because only five
 collectors reach the rate with margin, and nothing was added or removed to
 move it (run 1). The compact and 32-warp outlines were sized at 65% of their
 content, with the aspect chosen from three outlines by timing and routing
 usage (runs 18 and 24). The margins of every path class, and what limits
-each, are in runs 10, 16, 21 and 28.
+each, are in runs 10, 16, 21, 28 and 31.
 
 ## State
 
