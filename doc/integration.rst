@@ -270,18 +270,18 @@ workload run, which is the same for a clock edge of either macro and is a
 placeholder. The parts, from the whole sign-off run of each database at TT,
 are listed below.
 
-===========================  ==========  ======  ===============  ===============  ============
-Database                     Clock       Macros  Added figure     Liberty's own    Macro power
-===========================  ==========  ======  ===============  ===============  ============
-Frozen, 800 MHz (run 9)      1.25 ns     8       8 x 3 = 24.00    18.45 mW         42.45 mW
-ECO (run 11)                 1.25 ns     8       24.00 mW         18.47 mW         42.47 mW
-937.5 MHz grade (run 14)     1.066 ns    8       8 x 3.52 = 28.16 21.47 mW         49.63 mW
-Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.46 mW         42.46 mW
-Compact outline (run 19)     1.066 ns    8       28.16 mW         21.48 mW         49.64 mW
-Same, 800 MHz limits         1.25 ns     8       24.00 mW         18.47 mW         42.47 mW
-32-warp derivative (run 31)  1.066 ns    4       4 x 7.04 = 28.16 10.81 mW         38.97 mW
-Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00    9.29 mW          33.29 mW
-===========================  ==========  ======  ===============  ===============  ============
+===========================  ==========  ======  ================  ===============  ============
+Database                     Clock       Macros  Added figure      Liberty's own    Macro power
+===========================  ==========  ======  ================  ===============  ============
+Frozen, 800 MHz (run 9)      1.25 ns     8       8 x 3 = 24.00     18.45 mW         42.45 mW
+ECO (run 11)                 1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
+937.5 MHz grade (run 14)     1.066 ns    8       8 x 3.52 = 28.16  21.47 mW         49.63 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.46 mW         42.46 mW
+Compact outline (run 19)     1.066 ns    8       28.16 mW          21.48 mW         49.64 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
+32-warp derivative (run 31)  1.066 ns    4       4 x 7.04 = 28.16  10.81 mW         38.97 mW
+Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00     9.29 mW          33.29 mW
+===========================  ==========  ======  ================  ===============  ============
 
 The added figures are in mW. Every database adds the same total for its
 clock, so the derivative's lower macro power comes from the Liberty's part

@@ -82,6 +82,10 @@ setup after routing and took 0.07 mW less on the workload (the fenced
 figure is run 31's). The fence therefore stays, with this measurement as its
 reason (the specification, Section 20.4).
 
+The first global routing of the fenced layout left one M5 edge one track
+over its adjusted capacity, with tracks free (at 90.1, 88.9 um), where run 26
+had none, and detailed routing ended with no violation.
+
 Unchecked here
 --------------
 

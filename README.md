@@ -123,6 +123,9 @@ Closed:
   both limits, with its trial, own checks, views, margins and port timing (runs 18 to 21).
 - The 32-warp derivative as a patch of the frozen RTL (released netlists compared in
   CI), signed off at both limits, with its bench, trial, own checks and views (runs 24 to 28).
+- Its base-layer revision with 43 spare cell islands within 20 um of wire of every
+  row, signed off at both limits with its own checks, margins and views, and the
+  output register fence kept because it measured better (runs 30 and 31).
 - Mutant 5 is traced and now caught at both periods and warp counts, and every
   reset pulse of the bench lasts at least three edges (run 25).
 - Releases 1.1, 1.2 and 1.3 each passed `signoff run --release` in every
@@ -134,9 +137,11 @@ Open:
   on planted copies of the layout (run 11).
 - Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps in the compact outline on a
   macro's write data, which the repair read at +11.9 ps, under its 12 ps target (run 19).
+- The 16-warp layouts have no spare cells, so a logic change to them needs every
+  layer (specification, Section 21).
 - With legal reset pulses no dropped result reaches cycles R+2 and R+3 of the ignore
   window, and the twin-warp case misses a wrong hold on the twin register (run 25).
-- `clk_core` to `dispatch_valid` is 542.3 ps at SS in the 32-warp views (399.6 ps compact),
+- `clk_core` to `dispatch_valid` is 464.0 ps at SS in the 32-warp views (399.6 ps compact),
   within budget. A top that wants less must ask for it (integration notes, Section 13.7).
 - The 32-warp configurations have no frozen table, and the project's pin-order check
   holds their pin order instead (run 24).
