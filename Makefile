@@ -272,11 +272,12 @@ CI_W32 := w32-rtl-cases:1 \
           early-w32:$(CI_EARLY_JOBS):place-w32 \
           equivalence-w32:6:place-w32
 
-# Function of the 32-warp derivative
+# Function of the 32-warp derivative, whose configuration reads the kit
+# update's Liberty
 CI_FUNCTION_W32 := xcheck-w32:1:w32-rtl-cases \
-                   bench-w32:$(CI_BENCH_JOBS):w32-rtl-cases \
-                   coverage-w32:$(CI_BENCH_JOBS):w32-rtl-cases \
-                   mutants-w32:$(CI_MUTANTS_JOBS):w32-rtl-cases
+                   bench-w32:$(CI_BENCH_JOBS):w32-rtl-cases,kit-update \
+                   coverage-w32:$(CI_BENCH_JOBS):w32-rtl-cases,kit-update \
+                   mutants-w32:$(CI_MUTANTS_JOBS):w32-rtl-cases,kit-update
 
 # 800 MHz grade
 CI_800 := place:6 \
