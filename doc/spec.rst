@@ -1759,7 +1759,8 @@ scan stays whole.
 Every spare is placed, fixed and held from repair and resizing before global
 placement, so the placer flows around it. The logic spares and the ties are
 marked dont-touch. The spare registers are left free for the tree builder and
-the scan stitch, and the floorplan check finds them unchanged.
+the scan stitch, and the floorplan check finds each still an ``SDFHx1`` and
+fixed in its island.
 
 21.5 Metal-only changes
 -----------------------

@@ -160,7 +160,7 @@ Open:
 | `make eco` | the kit update in `build/kit` and the ECO database in `build/eco` |
 | `make finish-938`, `make finish-compact`, `make finish-w32` | the grade, the compact outline and the 32-warp derivative (from `make w32-rtl`) on the kit update, in `build/flow_938`, `build/flow_compact` and `build/flow_w32` (every flow target takes the suffix, and `FLOW_ASPECT` with `COMPACT_BUILD` or `W32_BUILD` builds a trial outline) |
 | `make views`, `make views-938`, `make views-compact`, `make views-w32` | hand-off views in `build/views/`, each checked by its `check-views` target |
-| `make signoff` | every database from the RTL and the whole sign-off of each configuration, one at a time, then the project's own checks on all (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | every database from the RTL and the whole sign-off of each configuration, two runs at a time (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), each measured into `build/signoff/NAME.usage`, and the project's own checks after what they read (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make margins`, `make port-timing` | worst setup and hold of each path class or port group from a whole sign-off run (each also with `-938`, `-compact` and `-w32`) |
 | `make bench-w32`, `make coverage-w32`, `make mutants-w32` | sign-off's bench, coverage and mutants checks of the 32-warp derivative |
 | `make xcheck`, `make scan-shift-routed` | four-state reset simulation of the RTL, and scan shift through every chain of the routed netlist |
