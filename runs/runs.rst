@@ -55,6 +55,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 29    release 1.3, all eight      sign-off     +74 (1)   0         +8.4       0         M3 41.1%    0      8,754      62,203  ``29_release_1_3.rst``
 30    32-warp spare islands       detailed     +104 (1)  0         +11.6      1 (2)     M3 40.5%    0      8,792      61,927  ``30_w32_spares.rst``
 31    revision with spares        sign-off     +98 (1)   0         +10.4      1 (2)     M3 40.5%    0      8,792      61,927  ``31_w32_spares_signoff.rst``
+32    release 1.4, all eight      sign-off     +98 (1)   0         +8.4       1 (2)     M3 40.5%    0      8,792      61,927  ``32_release_1_4.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
@@ -69,7 +70,7 @@ byte those of the runs. The earlier runs' kept reports do not hold it.
 
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
 worst hold over its four sign-off runs. Run 22's row gives the compact
-outline's, and the worst hold over its six sign-off runs. Run 29's row gives the
-32-warp derivative's, and the worst hold over its eight sign-off runs.
+outline's, and the worst hold over its six sign-off runs. Runs 29 and 32 give the
+32-warp derivative's, and the worst hold over their eight sign-off runs.
 
 n.r. marks a figure that the run's kept reports do not hold.

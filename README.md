@@ -130,6 +130,9 @@ Closed:
   reset pulse of the bench lasts at least three edges (run 25).
 - Releases 1.1, 1.2 and 1.3 each passed `signoff run --release` in every
   configuration on a fresh clone rebuilt from the RTL (runs 17, 22 and 29).
+- Release 1.4 passed `make signoff SIGNOFF_FLAGS=--release` as one command on a fresh
+  clone in 178 minutes: eight SIGNOFF PASS and 26 own checks, with the 16-warp layouts
+  equal to release 1.3's byte for byte (run 32).
 
 Open:
 
@@ -147,8 +150,6 @@ Open:
   holds their pin order instead (run 24).
 - A compact outline at 70% (29,487 um2) passed every check but record at 937.5 MHz. It
   was not taken into release 1.2, judged at 800 MHz or given its own checks (run 23).
-- Release 1.3's `make signoff` ran as separate make targets after its first two runs,
-  and its 32-warp routed DEF was compared with run 26's by figures only (run 29).
 - The router's timer reads port paths with a reference pin 16 to 17 ps below sign-off
   at FF, so the margins re-timing stays in sign-off's timer (`tools/README.rst`, Section 3).
 
@@ -174,11 +175,12 @@ CI runs `bash .ci/run`, which installs what the checks need and runs
 and the four-state reset simulation at both warp counts, each level's flow
 through placement with its floorplan check, sign-off's early checks, the
 pin-order checks, the equivalence proof and the scan shift on the placed
-layouts, the comparison of the released netlists with release 1.2's, and the
-failing cases of the checks (`CI_STEPS` in the Makefile lists every step). Its
-41 steps took 29 minutes on a clean clone of commit `247ea0f` on this machine
-(12 on the one before it), above the 20-minute aim, and it ends with a count
-of passed and failed steps.
+layouts, the comparison of the released netlists with release 1.3's, and the
+failing cases of the checks (`CI_STEPS` in the Makefile lists every step). The
+41 steps run in five lanes side by side within 15 pinned threads, each logged
+in `build/ci`, and CI ends with a count of passed and failed steps. They took
+10.6 minutes on a clean clone of commit `b60d6d0` with an empty home on this
+machine (run 32), within the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project
 needs and does not copy or wrap. Its configurations are in `signoff/`, one
@@ -196,3 +198,4 @@ from the repository.
 - Release 1.1, tag `v1.1` on commit `9d14317`, adds the 937.5 MHz grade (`runs/17_release_1_1.rst`).
 - Release 1.2, tag `v1.2` on commit `89c85b5`, adds the compact outline (`runs/22_release_1_2.rst`).
 - Release 1.3, tag `v1.3` on commit `85a9776`, adds the 32-warp derivative (`runs/29_release_1_3.rst`).
+- Release 1.4, tag `v1.4` on commit `7523bc3`, gives the 32-warp derivative spare cells in its base layers (`runs/32_release_1_4.rst`).
