@@ -103,7 +103,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/place/$(DESIGN).def FLOW_IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 
-# The routed picture of the README, runs/spree_oc_routed.png, is a copy of
+# The routed pictures in runs/ and the README are copies of
 # the small one.
 .PHONY: picture
 picture: $(FLOW_BUILD)/final_small.png
