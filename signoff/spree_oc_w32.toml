@@ -122,3 +122,14 @@ reason = "every register field fits in bits 4:0, so bits 15:5 of the write data 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# A hold on the twin register of warp w XOR 16 passed the bench's twin-warp
+# case until it checked each read's latency exactly.
+[[fault]]
+patch = "tests/faults/w32_twin_hold.patch"
+build = "make w32-rtl"
+fails = "bench"

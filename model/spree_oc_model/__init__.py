@@ -5,7 +5,7 @@
 from .pipeline import Config, Pipeline
 from .workload import MixedWorkload, ScriptedWorkload, SparseWorkload, StreamWorkload
 from .regfile import RegisterFileReference
-from .register_port import RegisterPort
+from .register_port import RegisterMap, RegisterPort
 
 __all__ = [
     "Config",
@@ -15,5 +15,6 @@ __all__ = [
     "SparseWorkload",
     "StreamWorkload",
     "RegisterFileReference",
+    "RegisterMap",
     "RegisterPort",
 ]

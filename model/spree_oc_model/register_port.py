@@ -1,14 +1,23 @@
 # ----------------------------------------------------------------------------
-# register_port.py : register port handshake at the pins, by clk_cfg cycle
+# register_port.py : register port handshake at the pins, and register map
 # ----------------------------------------------------------------------------
 
 # Cycles are counted on clk_cfg. The levels given for cycle c are those that
 # the rising edge ending c samples, and cfg_ack of cycle c is the value that
 # the edge beginning c sets.
 
+from .pipeline import B_RESET, W_RESET
+
 RESET_ENTRY = 3     # cycle A is this many cycles after the one in which rst_cfg_n falls
 RESET_EXIT = 2      # cycle R is this many cycles after the one in which it rises
 ACK_LATENCY = 4     # cfg_ack follows a change of cfg_req this many cycles later
+
+# Identification registers at addresses 6 and 7, read as 0 where the build
+# has none
+IDENT = 0
+REVISION = 0
+
+RESET_VALUES = (W_RESET, B_RESET, B_RESET, B_RESET, B_RESET, 1, IDENT, REVISION)
 
 
 class RegisterPort:
@@ -112,3 +121,43 @@ def check_trace(rst_cfg_n, cfg_req, cfg_ack, core_ready=None, start=None):
         if all(ready[taken:cycle]):
             faults.append((cycle, "cfg_ack low, predicted high"))
     return faults
+
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+def stored_value(address, data):
+    """Value that a write of the 16-bit data leaves at the address."""
+    field = data & 0x1F
+    if address == 0:
+        return min(max(field, 1), 16)
+    if address <= 4:
+        return max(field, 1)
+    if address == 5:
+        return data & 1
+    return RESET_VALUES[address]
+
+
+class RegisterMap:
+    """Register values and cfg_rdata, one access at a time.
+
+    cfg_rdata is loaded at every acknowledge from the core side's read data,
+    which only a read loads, so a write returns the data of the last read.
+    Neither is reset, and cfg_rdata is None before the first read.
+    """
+
+    def __init__(self):
+        self.values = list(RESET_VALUES)
+        self.read_data = None
+
+    def core_reset(self):
+        self.values = list(RESET_VALUES)
+
+    def access(self, write, address, data=0):
+        """Perform one access and return cfg_rdata at its acknowledge."""
+        if write:
+            self.values[address] = stored_value(address, data)
+        else:
+            self.read_data = self.values[address]
+        return self.read_data

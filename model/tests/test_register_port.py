@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------------
-# test_register_port.py : register port handshake and its reset at the pins
+# test_register_port.py : register port handshake, its reset, and register map
 # ----------------------------------------------------------------------------
 
-from spree_oc_model.register_port import (ACK_LATENCY, RegisterPort, acknowledges, check_trace,
-                                          reset_windows)
+from spree_oc_model.register_port import (ACK_LATENCY, RegisterMap, RegisterPort, acknowledges,
+                                          check_trace, reset_windows)
 
 CYCLES = 60
+
+# Values read at addresses 6 and 7
+IDENTIFICATION = {6: 0, 7: 0}
 
 
 def pin_low(*spans):
@@ -146,3 +149,44 @@ def test_trace_check_rejects_an_early_acknowledge_after_reset():
     early[r + ACK_LATENCY - 2] = early[r + ACK_LATENCY - 1] = True
     assert check_trace(pins, requests, early) == [(r + 2, "cfg_ack high, predicted low"),
                                                   (r + 3, "cfg_ack high, predicted low")]
+
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+def test_reset_values_and_clamping():
+    registers = RegisterMap()
+    assert [registers.access(False, address) for address in range(6)] == [13, 7, 7, 7, 7, 1]
+    for data, window in ((0, 1), (5, 5), (16, 16), (17, 16), (31, 16), (0x25, 5), (0x20, 1)):
+        registers.access(True, 0, data)
+        assert registers.access(False, 0) == window, data
+    for data, budget in ((0, 1), (1, 1), (31, 31), (0xFFE3, 3)):
+        registers.access(True, 2, data)
+        assert registers.access(False, 2) == budget, data
+    registers.access(True, 5, 0xFFFE)
+    assert registers.access(False, 5) == 0
+    registers.core_reset()
+    assert registers.access(False, 2) == 7
+
+
+def test_identification_reads_and_ignores_writes():
+    registers = RegisterMap()
+    for address, value in IDENTIFICATION.items():
+        assert registers.access(False, address) == value
+        registers.access(True, address, 0xFFFF)
+        assert registers.access(False, address) == value
+        registers.core_reset()
+        assert registers.access(False, address) == value
+
+
+def test_write_returns_the_last_read():
+    registers = RegisterMap()
+    assert registers.access(True, 1, 9) is None
+    last = registers.access(False, 1)
+    assert last == 9
+    for address in range(8):
+        assert registers.access(True, address, 0xFFFF) == last
+    registers.core_reset()
+    assert registers.access(True, 0, 3) == last
+    assert registers.access(False, 0) == 3
