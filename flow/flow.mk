@@ -124,7 +124,9 @@ check-floorplan: $(FLOW_BUILD)/place/$(DESIGN).odb
 # must fail on its own finding. The 32-warp cases fail on a gap between a
 # column's macros off the M4 pitch, on a read field that faces away from it,
 # and on a point of the rows out of a spare island's reach once the island
-# nearest the centre is taken out. The compact good case must fail the released
+# nearest the centre is taken out. A layout with one spare wired in must fail
+# the base's spare rules, pass with its count of used spares and fail with
+# another count. The compact good case must fail the released
 # targets, and the compact pins on the released core must pass them, because
 # only the compact core size tells that case apart.
 FLOORPLAN_CASES := tests/cases/floorplan
@@ -148,6 +150,11 @@ check-floorplan-cases: kit-update
 	$(W32_CASE)/bad_w32_gap.def | grep "^FAIL macros: the gap between banks 0 and 1"
 	$(W32_CASE)/bad_w32_read.def | grep "^FAIL macros: the read field of u_bank1"
 	$(W32_CASE)/bad_w32_spare.def | grep "^FAIL spares: the point .* from the nearest island, over"
+	$(W32_CASE)/used_w32_spare.def | grep "^FAIL spares: 1 spare inputs are not on their island's tie low net"
+	out=$$($(W32_CASE)/used_w32_spare.def --used-spares 1 --spare-reference $(FLOORPLAN_CASES)/good_w32.def) && \
+	    echo "$$out" | grep "^spare_used spare_c3_r05_xor2x1_0 "
+	$(W32_CASE)/used_w32_spare.def --used-spares 2 --spare-reference $(FLOORPLAN_CASES)/good_w32.def | \
+	    grep "^FAIL spares: 1 used spares, not 2"
 
 # Global routing usage by layer in the regions that set the outline (the east
 # column's M6, the vertical layers across the channel, the seams), with a

@@ -451,9 +451,11 @@ def check(design, settings, sizes, macro_pins, failures, scan_design=None):
     return figures
 
 
-def check_spares(design, settings, sizes, banned, failures, figures):
+def check_spares(design, settings, sizes, banned, failures, figures, revision=None):
     """Spare islands: the mix in each, fixed, none banned, every input on its
-    island's tie, outputs open, and every point of the rows within reach."""
+    island's tie, outputs open, and every point of the rows within reach.
+    A revision names how many spares it uses: those are told apart from the
+    rest, and the reach is reported over the islands that are still whole."""
     words = settings["spare_mix"].split()
     mix = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
     islands = {}
@@ -486,6 +488,9 @@ def check_spares(design, settings, sizes, banned, failures, figures):
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             pin_net[(inst.replace("\\", ""), pin)] = net
+    used = {}
+    if revision is not None:
+        used = used_spares(design, islands, pin_net, revision, failures)
     untied, driven = [], []
     for island, cells in sorted(islands.items()):
         tie = next((name for name, master, *_ in cells if master.startswith("TIELO")), None)
@@ -494,6 +499,8 @@ def check_spares(design, settings, sizes, banned, failures, figures):
             continue
         for name, master, *_ in cells:
             plain = name.replace("\\", "")
+            if plain in used:
+                continue
             pins = [pin for (inst, pin) in pin_net if inst == plain]
             if master.startswith("SDFH"):
                 if pin_net.get((plain, "D")) != tie_net:
@@ -516,15 +523,24 @@ def check_spares(design, settings, sizes, banned, failures, figures):
 
     # reach: every point of the rows within spare_reach of a whole island
     reach = float(settings["spare_reach"])
+    broken = {island for island, cells in islands.items()
+              if any(name.replace("\\", "") in used for name, *_ in cells)}
     boxes = []
-    for cells in islands.values():
+    for island, cells in islands.items():
+        if island in broken:
+            continue
         x1 = min(x for _, _, x, _ in cells)
         y1 = min(y for _, _, _, y in cells)
         x2 = max(x + sizes[master][0] for _, master, x, _ in cells)
         y2 = max(y + sizes[master][1] for _, master, _, y in cells)
         boxes.append((x1, y1, x2, y2))
+    if revision is not None:
+        figures["spare_islands_whole"] = f"{len(boxes)} of {len(islands)}" + \
+            (f", used spares in {' '.join(sorted(broken))}" if broken else "")
     ys = sorted({y for _, y, _ in design["row_spans"]})
     if not failures.check(len(ys) > 1, "spares: the layout has no rows"):
+        return
+    if not failures.check(boxes, "spares: no island is whole"):
         return
     row_h = min(b - a for a, b in zip(ys, ys[1:]) if b - a > 1e-6)
     step = 0.25
@@ -534,7 +550,7 @@ def check_spares(design, settings, sizes, banned, failures, figures):
         near = []
         for x1, y1, x2, y2 in boxes:
             dy = max(0.0, y1 - y, y - y2)
-            if dy <= reach + 1.0:
+            if dy <= reach + 1.0 or revision is not None:
                 near.append((dy, x1, x2))
         count = max(1, int(math.ceil(width / step)))
         for index in range(count + 1):
@@ -544,8 +560,118 @@ def check_spares(design, settings, sizes, banned, failures, figures):
                 worst = (distance, x, y)
     distance, x, y = worst
     figures["spare_farthest_um"] = f"{distance:.2f} at {x:.2f} {y:.2f}" if x is not None else "0"
+    if revision is not None:
+        # A revision spends spares, so the reach of the whole islands left is
+        # reported and not held to the base layout's bound.
+        figures["spare_farthest_um"] += f" from a whole island, not held to {reach:.1f} um"
+        return
     failures.check(distance <= reach, f"spares: the point {x:.2f} {y:.2f} of the rows is {distance:.2f} um from the "
                                       f"nearest island, over {reach:.1f} um")
+
+
+def used_spares(design, islands, pin_net, revision, failures):
+    """Spares that a revision wired in: a gate with an input off its island's
+    tie net or an output with a load, a register with D off the tie net (its
+    QN always feeds the scan chain), a tie cell that ties cells outside its
+    island. Each keeps its master, place and status from the reference, and
+    every input of it is on a net."""
+    pins_of, reference = revision["pins"], revision["reference"]
+    used = {}
+    for island, cells in sorted(islands.items()):
+        members = {name.replace("\\", "") for name, *_ in cells}
+        tie = next((name.replace("\\", "") for name, master, *_ in cells if master.startswith("TIELO")), None)
+        tie_net = pin_net.get((tie, "L")) if tie else None
+        for name, master, *_ in cells:
+            plain = name.replace("\\", "")
+            directions = pins_of.get(master)
+            if not failures.check(directions, f"spares: no LEF pins of {master}"):
+                continue
+            reasons = []
+            for pin, direction in sorted(directions.items()):
+                net = pin_net.get((plain, pin))
+                if direction == "OUTPUT":
+                    if master.startswith("SDFH") or net is None:
+                        continue
+                    others = [(inst, other) for inst, other in design["nets"][net]
+                              if (inst.replace("\\", ""), other) != (plain, pin)]
+                    if master.startswith("TIELO"):
+                        others = [(inst, other) for inst, other in others if inst.replace("\\", "") not in members]
+                    if others:
+                        reasons.append(f"{pin} drives {net}")
+                elif direction == "INPUT" and not (master.startswith("SDFH") and pin != "D"):
+                    if net != tie_net:
+                        reasons.append(f"{pin} on {net or 'no net'}")
+            if reasons:
+                used[plain] = (master, reasons)
+
+    loose = []
+    for plain, (master, reasons) in used.items():
+        kind = re.match(r"spare_c\d+_r\d+[a-z]?_([a-z0-9]+)_\d+$", plain)
+        failures.check(kind is not None and master.lower().startswith(kind.group(1) + "_"),
+                       f"spares: used spare {plain} is a {master}, not the type of its name")
+        floating = [pin for pin, direction in pins_of.get(master, {}).items()
+                    if direction == "INPUT" and (plain, pin) not in pin_net]
+        if floating:
+            loose.append(f"{plain}/{' '.join(floating)}")
+    failures.check(not loose, f"spares: {len(loose)} used spares have inputs on no net, such as {' '.join(loose[:3])}")
+
+    # place, master and status against the reference layout
+    status = design["status"]
+    current = {name.replace("\\", ""): (master, x, y, orient) for name, master, x, y, orient in design["components"]}
+    moved = []
+    for name, (master, x, y, orient, state) in sorted(reference.items()):
+        here = current.get(name)
+        if here is None or here[0] != master or here[3] != orient or abs(here[1] - x) > 1e-6 or \
+                abs(here[2] - y) > 1e-6 or status.get(name) != state:
+            moved.append(name)
+    failures.check(reference, "spares: the reference layout has no spare cells")
+    failures.check(not moved, f"spares: {len(moved)} spare cells differ from the reference in master, place, "
+                              f"orientation or status, such as {' '.join(moved[:3])}")
+
+    counts = {}
+    for master, _ in used.values():
+        counts[master] = counts.get(master, 0) + 1
+    revision["figures"]["spare_used"] = f"{len(used)} of {sum(len(cells) for cells in islands.values())}"
+    revision["figures"]["spare_used_types"] = " ".join(f"{m}={n}" for m, n in sorted(counts.items())) or "none"
+    for plain, (master, reasons) in sorted(used.items()):
+        revision["figures"][f"spare_used {plain}"] = f"{master}: {', '.join(reasons)}"
+    failures.check(len(used) == revision["count"], f"spares: {len(used)} used spares, not {revision['count']}")
+    return used
+
+
+def read_spare_reference(path):
+    """Master, place, orientation and status of every spare cell of a DEF, read line by line."""
+    reference, units = {}, None
+    pattern = re.compile(r"^\s*-\s+(spare_c\d+_r\d+[a-z]?_\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|FIRM|COVER)\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(path) as file:
+        for line in file:
+            if units is None:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = float(match.group(1))
+                continue
+            match = pattern.match(line)
+            if match:
+                name, master, state, x, y, orient = match.groups()
+                reference[name.replace("\\", "")] = (master, float(x) / units, float(y) / units, orient, state)
+            elif line.startswith("END COMPONENTS"):
+                break
+    return reference
+
+
+def read_pin_directions(paths, masters):
+    """Direction of every pin of the given masters, from the LEF files."""
+    pins = {}
+    for path in paths:
+        with open(path) as file:
+            text = file.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            if match.group(1) not in masters:
+                continue
+            pins[match.group(1)] = {pin.group(1): pin.group(2) for pin in re.finditer(
+                r"^\s*PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", match.group(2), re.S | re.M)}
+    return pins
 
 
 def check_columns(banks, core, macro_h, failures, figures):
@@ -714,7 +840,12 @@ def main():
     parser.add_argument("--banned", help="the kit update's list of banned cells, for the spare cells")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
+    parser.add_argument("--used-spares", type=int, help="spare cells that a revision wires in")
+    parser.add_argument("--spare-reference", help="DEF of the base layout, whose spare cells a revision keeps")
     args = parser.parse_args()
+    if args.used_spares is not None and not (args.spare_reference and os.path.isfile(args.spare_reference)):
+        print(f"FAIL --used-spares needs the base layout's DEF as --spare-reference ({args.spare_reference})")
+        return 1
 
     try:
         settings = read_settings(args.settings, args.grade, args.outline)
@@ -743,7 +874,13 @@ def main():
                           f"spares: no list of banned cells ({args.banned})"):
             with open(args.banned) as file:
                 banned = {line.split()[1] for line in file if line.strip() and not line.startswith("#")}
-        check_spares(design, settings, sizes, banned, failures, figures)
+        revision = None
+        if args.used_spares is not None:
+            masters = {master for name, master, *_ in design["components"]
+                       if re.match(r"spare_c\d+_r\d+[a-z]?_", name.replace("\\", ""))}
+            revision = {"count": args.used_spares, "pins": read_pin_directions(lefs, masters),
+                        "reference": read_spare_reference(args.spare_reference), "figures": figures}
+        check_spares(design, settings, sizes, banned, failures, figures, revision)
 
     for key, value in figures.items():
         print(f"{key:28s} {value}")
