@@ -18,6 +18,10 @@ include tools/checks.mk
 include tools/eco.mk
 include eco/eco.mk
 include w32/w32.mk
+include eco/rev1/rev1.mk
+include eco/rev1/bench.mk
+include eco/rev1/checks.mk
+include tools/rev1.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -211,14 +215,16 @@ check-released-netlists-cases:
 # The flow runs through global placement, then the placed netlist is proved
 # equal to the RTL and the placed layout is held to the floorplan targets. The
 # released levels' netlists are compared with their releases', and the 32-warp
-# derivative gets its own bench, coverage, mutants and placed checks.
+# derivative gets its own bench, coverage, mutants and placed checks, as does
+# its metal revision 1 with the failing cases of its patch stage.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
             check-floorplan-938 check-pin-order-cases check-usage-cases place-compact check-floorplan-compact \
             check-pin-order-placed early-compact check-released-netlists check-released-netlists-cases \
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
-            check-pin-order-w32-placed early-w32 equivalence-w32
+            check-pin-order-w32-placed early-w32 equivalence-w32 rev1-rtl-cases rev1-tb model-test-rev1 bench-rev1 \
+            coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases
 
 # The steps run in lanes side by side, each lane's one after another. A step
 # is NAME:THREADS:NEEDS, with the threads that it pins and the steps of any lane
@@ -279,6 +285,18 @@ CI_FUNCTION_W32 := xcheck-w32:1:w32-rtl-cases \
                    coverage-w32:$(CI_BENCH_JOBS):w32-rtl-cases,kit-update \
                    mutants-w32:$(CI_MUTANTS_JOBS):w32-rtl-cases,kit-update
 
+# Metal revision 1 of the 32-warp derivative: its bench, coverage, mutants
+# and model, the patch stage's failing cases on the placed database, and the
+# layer comparison's
+CI_REV1 := rev1-rtl-cases:1:w32-rtl-cases \
+           rev1-tb:1 \
+           model-test-rev1:1 \
+           bench-rev1:$(CI_BENCH_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
+           coverage-rev1:$(CI_BENCH_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
+           mutants-rev1:$(CI_MUTANTS_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
+           rev1-patch-cases:1:place-w32 \
+           check-layers-cases:1
+
 # 800 MHz grade
 CI_800 := place:6 \
           check-placed:4:place \
@@ -288,16 +306,17 @@ CI_800 := place:6 \
           early:$(CI_EARLY_JOBS):place
 
 # Earlier lanes go first when threads are short.
-CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_800
+CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_REV1 CI_800
 
 # What a step builds for the steps of other lanes: the synthesized, floorplanned
-# and placed databases of each flow, the kit update and the 32-warp RTL. Every
-# other step takes it as built (make -o, in inner makes too), so that no two
-# makes rewrite one input hash at once.
+# and placed databases of each flow, the kit update, both 32-warp RTLs and
+# revision 1's bench. Every other step takes it as built (make -o, in inner
+# makes too), so that no two makes rewrite one input hash at once.
 ci_stages = $(foreach stage,synth floorplan place,$(1):$(2)/$(stage)/inputs.sha256)
 CI_BUILT  = $(call ci_stages,place,$(FLOW_BUILD)) $(call ci_stages,place-938,$(FLOW_938_BUILD)) \
             $(call ci_stages,place-compact,$(COMPACT_BUILD)) $(call ci_stages,place-w32,$(W32_BUILD)) \
-            kit-update:$(KIT_BUILD)/inputs.sha256 w32-rtl-cases:$(W32_RTL)/inputs.sha256
+            kit-update:$(KIT_BUILD)/inputs.sha256 w32-rtl-cases:$(W32_RTL)/inputs.sha256 \
+            rev1-rtl-cases:$(REV1_RTL)/inputs.sha256 rev1-tb:$(REV1_TB)/inputs.sha256
 
 .PHONY: ci
 ci:
@@ -338,28 +357,32 @@ OWN_CHECKS_compact := check-floorplan-compact check-pin-order-compact check-bann
                       scan-shift-compact check-views-compact
 OWN_CHECKS_w32     := check-floorplan-w32 check-pin-order-w32 check-banned-w32 clock-report-w32 xcheck-w32 \
                       scan-shift-w32 check-views-w32
-OWN_GROUPS         := 800 eco 938 compact w32
+OWN_CHECKS_rev1    := check-floorplan-rev1 check-layers-rev1 check-pin-order-rev1 check-banned-rev1 clock-report-rev1 \
+                      scan-shift-rev1 check-views-rev1
+OWN_GROUPS         := 800 eco 938 compact w32 rev1
 OWN_CHECKS         := $(foreach group,$(OWN_GROUPS),$(OWN_CHECKS_$(group)))
 OWN_CHECKS_LOGS    := build/own_checks
 
 # Each whole run writes its wall time, processor time, cores and peak memory
 # to NAME.usage beside its folder.
 SIGNOFF_RUNS = $(SIGNOFF_OUT) $(ECO_SIGNOFF_RUN) $(SIGNOFF_938_OUT) $(SIGNOFF_938_800) $(COMPACT_OUT) $(COMPACT_800_OUT) \
-               $(W32_OUT) $(W32_800_OUT)
+               $(W32_OUT) $(W32_800_OUT) $(REV1_OUT) $(REV1_800_OUT)
 measured     = python3 scripts/measure_run.py --out $(1).usage --
 USAGE_ROW   := awk '{ key = $$1; sub(/^[^ ]+ +/, ""); value[key] = $$0 } \
                  END { printf "%s: status %s, %s s, %s cores on average, %s GiB at most\n", FILENAME, \
                        value["status"], value["wall_s"], value["mean_cores"], value["peak_rss_gib"] }'
 
-# The jobs share the 800 MHz floorplan, the kit update and the 32-warp RTL.
+# The jobs share the 800 MHz floorplan, the kit update and both 32-warp RTLs.
 # The make that orders them builds these, and every make under it takes them
 # as built (make -o), so that no two rewrite one input hash at once. The own
 # checks take every layout as built too, so that they judge what the runs
 # judged.
-SIGNOFF_SHARED    := $(FLOW_BUILD)/floorplan/inputs.sha256 $(KIT_BUILD)/inputs.sha256 $(W32_RTL)/inputs.sha256
+SIGNOFF_SHARED    := $(FLOW_BUILD)/floorplan/inputs.sha256 $(KIT_BUILD)/inputs.sha256 $(W32_RTL)/inputs.sha256 \
+                     $(REV1_RTL)/inputs.sha256
 OWN_CHECKS_LAYOUT  = $(SIGNOFF_SHARED) $(ECO_BUILD)/inputs.sha256 \
                      $(foreach build,$(FLOW_BUILD) $(FLOW_938_BUILD) $(COMPACT_BUILD) $(W32_BUILD), \
-                       $(build)/place/inputs.sha256 $(build)/final/inputs.sha256)
+                       $(build)/place/inputs.sha256 $(build)/final/inputs.sha256) \
+                     $(REV1_BUILD)/synth/inputs.sha256 $(addprefix $(REV1_LAYOUT)/,patch.sha256 route.sha256 final.sha256)
 
 .PHONY: signoff signoff-jobs eco-layout $(OWN_GROUPS:%=own-checks-%) signoff-run eco-signoff-run clock-report \
         margins
@@ -378,9 +401,11 @@ signoff:
 # the database that the 800 MHz run wrote, the runs of the 937.5 MHz grade and
 # the compact outline from the ECO's DEF, and the clock reports and the
 # 937.5 MHz, compact and 32-warp views read a run's layout and parasitics.
+# Revision 1's layout is patched from the 32-warp routed database.
 # Alone, each run and group takes what it reads as it is.
 signoff-jobs: signoff-run eco-signoff-run signoff-938-run signoff-compact-run signoff-w32-run signoff-938-800-run \
-              signoff-w32-800-run signoff-compact-800-run $(OWN_GROUPS:%=own-checks-%)
+              signoff-w32-800-run signoff-compact-800-run signoff-rev1-run signoff-rev1-800-run \
+              $(OWN_GROUPS:%=own-checks-%)
 
 ifneq ($(filter signoff-jobs,$(MAKECMDGOALS)),)
 signoff-run:             finish
@@ -396,10 +421,14 @@ own-checks-eco:          eco-layout
 own-checks-938:          finish finish-938 finish-compact finish-w32 eco-layout eco-signoff-run signoff-938-run
 own-checks-compact:      finish-compact eco-layout signoff-compact-run
 own-checks-w32:          finish-w32 eco-layout signoff-w32-run
+signoff-rev1-run:        rev1
+signoff-rev1-800-run:    rev1
+own-checks-rev1:         rev1 eco-layout signoff-rev1-run
 
 # Every run waits for the 800 MHz layout, so that the 800 MHz run, which heads
 # the longest chain of runs, takes the first free place.
-signoff-938-800-run signoff-compact-800-run signoff-w32-run signoff-w32-800-run: | finish
+signoff-938-800-run signoff-compact-800-run signoff-w32-run signoff-w32-800-run signoff-rev1-run \
+signoff-rev1-800-run: | finish
 endif
 
 # The ECO starts from the routed DEF of build/flow.

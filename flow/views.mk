@@ -17,8 +17,9 @@ VIEWS_KIT_DIR ?= build/kit
 # database's, as that database's whole sign-off run wrote it, so that nothing
 # here rebuilds the ECO in the grade's setting. VIEWS_SOURCE=compact builds
 # those of the compact outline (make views-compact), and VIEWS_SOURCE=w32
-# those of the 32-warp derivative (make views-w32), each with the pins of its
-# own database as its whole sign-off run wrote it.
+# those of the 32-warp derivative (make views-w32), and VIEWS_SOURCE=rev1 those
+# of its metal revision 1 (make views-rev1), each with the pins of its own
+# database as its whole sign-off run wrote it.
 VIEWS_SOURCE ?= $(if $(wildcard $(VIEWS_ECO_DIR)/$(DESIGN).odb),eco,frozen)
 
 ifeq ($(VIEWS_SOURCE),eco)
@@ -40,12 +41,17 @@ VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
 VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
 PINS_FROM     ?= build/signoff/w32/layout/final.def
+else ifeq ($(VIEWS_SOURCE),rev1)
+VIEWS_DB_DIR  ?= build/rev1
+VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
+VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+PINS_FROM     ?= build/signoff/w32_rev1/layout/final.def
 else ifeq ($(VIEWS_SOURCE),frozen)
 VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?=
 VIEWS_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else
-$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938, compact or w32)
+$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938, compact, w32 or rev1)
 endif
 PINS_FROM    ?= $(FLOW_BUILD)/final/$(DESIGN).def
 
