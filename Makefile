@@ -21,6 +21,7 @@ include w32/w32.mk
 include eco/rev1/rev1.mk
 include eco/rev1/bench.mk
 include eco/rev1/checks.mk
+include eco/rev1/views.mk
 include tools/rev1.mk
 
 # ------------------------------------------------------------------------------
@@ -224,7 +225,7 @@ CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-pl
             check-pin-order-placed early-compact check-released-netlists check-released-netlists-cases \
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
             check-pin-order-w32-placed early-w32 equivalence-w32 rev1-rtl-cases rev1-tb model-test-rev1 bench-rev1 \
-            coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases
+            coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases compare-views-cases
 
 # The steps run in lanes side by side, each lane's one after another. A step
 # is NAME:THREADS:NEEDS, with the threads that it pins and the steps of any lane
@@ -287,7 +288,7 @@ CI_FUNCTION_W32 := xcheck-w32:1:w32-rtl-cases \
 
 # Metal revision 1 of the 32-warp derivative: its bench, coverage, mutants
 # and model, the patch stage's failing cases on the placed database, and the
-# layer comparison's
+# layer and view comparisons'
 CI_REV1 := rev1-rtl-cases:1:w32-rtl-cases \
            rev1-tb:1 \
            model-test-rev1:1 \
@@ -295,7 +296,8 @@ CI_REV1 := rev1-rtl-cases:1:w32-rtl-cases \
            coverage-rev1:$(CI_BENCH_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
            mutants-rev1:$(CI_MUTANTS_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
            rev1-patch-cases:1:place-w32 \
-           check-layers-cases:1
+           check-layers-cases:1 \
+           compare-views-cases:1
 
 # 800 MHz grade
 CI_800 := place:6 \
@@ -358,7 +360,7 @@ OWN_CHECKS_compact := check-floorplan-compact check-pin-order-compact check-bann
 OWN_CHECKS_w32     := check-floorplan-w32 check-pin-order-w32 check-banned-w32 clock-report-w32 xcheck-w32 \
                       scan-shift-w32 check-views-w32
 OWN_CHECKS_rev1    := check-floorplan-rev1 check-layers-rev1 check-pin-order-rev1 check-banned-rev1 clock-report-rev1 \
-                      scan-shift-rev1 check-views-rev1
+                      scan-shift-rev1 check-views-rev1 compare-views-rev1
 OWN_GROUPS         := 800 eco 938 compact w32 rev1
 OWN_CHECKS         := $(foreach group,$(OWN_GROUPS),$(OWN_CHECKS_$(group)))
 OWN_CHECKS_LOGS    := build/own_checks
@@ -401,7 +403,8 @@ signoff:
 # the database that the 800 MHz run wrote, the runs of the 937.5 MHz grade and
 # the compact outline from the ECO's DEF, and the clock reports and the
 # 937.5 MHz, compact and 32-warp views read a run's layout and parasitics.
-# Revision 1's layout is patched from the 32-warp routed database.
+# Revision 1's layout is patched from the 32-warp routed database, and its
+# views are compared with the 32-warp views.
 # Alone, each run and group takes what it reads as it is.
 signoff-jobs: signoff-run eco-signoff-run signoff-938-run signoff-compact-run signoff-w32-run signoff-938-800-run \
               signoff-w32-800-run signoff-compact-800-run signoff-rev1-run signoff-rev1-800-run \
@@ -423,7 +426,7 @@ own-checks-compact:      finish-compact eco-layout signoff-compact-run
 own-checks-w32:          finish-w32 eco-layout signoff-w32-run
 signoff-rev1-run:        rev1
 signoff-rev1-800-run:    rev1
-own-checks-rev1:         rev1 eco-layout signoff-rev1-run
+own-checks-rev1:         rev1 eco-layout signoff-rev1-run own-checks-w32
 
 # Every run waits for the 800 MHz layout, so that the 800 MHz run, which heads
 # the longest chain of runs, takes the first free place.
