@@ -120,3 +120,33 @@ spree_oc_w32_at_800,setup_slack_ns,0.182263
 spree_oc_w32_at_800,synth_cells,48584
 spree_oc_w32_at_800,timed_endpoints,55992
 spree_oc_w32_at_800,wire_length_um,681687
+spree_oc_w32_rev1,bench_dispatch_ipc,0.7474
+spree_oc_w32_rev1,bench_uncontended_latency_cycles,6
+spree_oc_w32_rev1,cell_area_um2,8792.22
+spree_oc_w32_rev1,core_area_um2,28811
+spree_oc_w32_rev1,die_area_um2,29559.4
+spree_oc_w32_rev1,excepted_endpoints,322
+spree_oc_w32_rev1,exceptions,16
+spree_oc_w32_rev1,hold_slack_ns,0.010434
+spree_oc_w32_rev1,max_delays_ns,11.066
+spree_oc_w32_rev1,period_ns,1.066
+spree_oc_w32_rev1,power_mw,56.977
+spree_oc_w32_rev1,setup_slack_ns,0.098263
+spree_oc_w32_rev1,synth_cells,49332
+spree_oc_w32_rev1,timed_endpoints,55992
+spree_oc_w32_rev1,wire_length_um,681912
+spree_oc_w32_rev1_at_800,bench_dispatch_ipc,0.7508
+spree_oc_w32_rev1_at_800,bench_uncontended_latency_cycles,6
+spree_oc_w32_rev1_at_800,cell_area_um2,8792.22
+spree_oc_w32_rev1_at_800,core_area_um2,28811
+spree_oc_w32_rev1_at_800,die_area_um2,29559.4
+spree_oc_w32_rev1_at_800,excepted_endpoints,322
+spree_oc_w32_rev1_at_800,exceptions,16
+spree_oc_w32_rev1_at_800,hold_slack_ns,0.010434
+spree_oc_w32_rev1_at_800,max_delays_ns,11.25
+spree_oc_w32_rev1_at_800,period_ns,1.25
+spree_oc_w32_rev1_at_800,power_mw,48.7231
+spree_oc_w32_rev1_at_800,setup_slack_ns,0.182263
+spree_oc_w32_rev1_at_800,synth_cells,49332
+spree_oc_w32_rev1_at_800,timed_endpoints,55992
+spree_oc_w32_rev1_at_800,wire_length_um,681912

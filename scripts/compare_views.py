@@ -520,8 +520,17 @@ def compare_netlist(base_path, revision_path, design, limit, findings, out):
                f"{len(assigns_removed)} removed")
     out.extend(f"    added    {left} = {right}" for left, right in listed(assigns_added, limit))
     out.extend(f"    removed  {left} = {right}" for left, right in listed(assigns_removed, limit))
-    out.append(f"  ports             {len(base.ports)} base, "
-               f"{'equal' if ports_base == ports_revision else 'differ'}")
+    # Ports are connected by name, so only their names, directions and widths
+    # must agree. An order that differs is reported.
+    same_ports = sorted(ports_base, key=str) == sorted(ports_revision, key=str)
+    if not same_ports:
+        state = "differ"
+    elif ports_base != ports_revision:
+        moved = [name for (name, _, _), (other, _, _) in zip(ports_base, ports_revision) if name != other]
+        state = f"equal, in another order ({len(moved)} places differ)"
+    else:
+        state = "equal"
+    out.append(f"  ports             {len(base.ports)} base, {state}")
     out.append("")
 
     # A metal revision keeps every cell and the interface.
@@ -529,7 +538,7 @@ def compare_netlist(base_path, revision_path, design, limit, findings, out):
         findings.fail(f"{label}: {len(masters)} instances changed master, such as {masters[0]}")
     if added or removed:
         findings.fail(f"{label}: {len(added)} instances added, {len(removed)} removed")
-    if ports_base != ports_revision:
+    if not same_ports:
         findings.fail(f"{label}: ports differ from the base's")
 
 

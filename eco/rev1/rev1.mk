@@ -69,16 +69,19 @@ synth-rev1: kit-update floorplan rev1-rtl
 
 # The patch starts from release 1.4's routed database, as make rebuilds it, and
 # writes every stage into a folder of its own. A stage reruns when the content
-# of its inputs changes.
+# of its inputs changes. The inputs are named for the derivative whatever the
+# make that asks for them, so that every caller sees the same sums.
 REV1_DESIGN  := spree_oc_w32
 REV1_LAYOUT  ?= build/rev1
 REV1_START   ?= $(W32_BUILD)/final
 REV1_LAYERS  := M3 M4 M5 M6 M7
+REV1_SDC     := constraints/$(REV1_DESIGN)_938_func.sdc constraints/$(REV1_DESIGN)_shift.sdc
 REV1_ENV      = REV1_START=$(REV1_START)/$(REV1_DESIGN).odb REV1_BUILD=$(REV1_LAYOUT) FLOW_GRADE=938 FLOW_OUTLINE=w32
 
 INPUTS_rev1_patch = eco/rev1/patch.tcl $(REV1_START)/$(REV1_DESIGN).def
 INPUTS_rev1_route = flow/settings.tcl eco/rev1/route.tcl $(REV1_LAYOUT)/patched.def $(REV1_LAYOUT)/changed_nets.txt
-INPUTS_rev1_final = $(FLOW_BASE) eco/rev1/finish.tcl $(MODE_SDC) $(REV1_LAYOUT)/spliced.def
+INPUTS_rev1_final = flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl $(KIT_FILES) $(KIT_BUILD)/inputs.sha256 \
+                    eco/rev1/finish.tcl $(REV1_SDC) $(REV1_LAYOUT)/spliced.def
 
 $(REV1_LAYOUT)/%.sha256: $$(INPUTS_rev1_$$*) FORCE
 	@mkdir -p $(@D)
