@@ -425,3 +425,114 @@ from the kit's views of both macros. Its findings are listed below.
        the core's north edge by the remainder.
      - the floorplan check of orientations, gaps and pin tracks, with its
        failing case ``bad_w32_gap``, and pin access at routing
+
+5. Metal revision 1
+===================
+
+Metal revision 1 of the 32-warp derivative (specification Section 22) was
+checked against release 1.4's synthesized netlist and routed database before
+the patch was built. The patch function, the spares, the routing of the
+changed nets and the sign-off configuration were worked through on them. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 31
+     - ``read_data`` loads only when a read is performed, through an enable
+       multiplexer in front of each D pin. An OR of the address decode at the
+       D pin would sit behind that enable and load the decode in every core
+       cycle of a write to 6 or 7. ``cfg_rdata`` would then repeat the last
+       read with bit 0 set after such a write, where the interface says that
+       it repeats the last read, and the address would reach ``read_data``
+       unqualified by the request.
+     - medium
+     - fixed
+     - The patch function is stated with the load enable kept, and is built
+       in front of the netlist's own enable multiplexer, by changing only the
+       read value that reaches its A2 input. The bench checks ``cfg_rdata``
+       after every write in every build.
+     - sign-off's equiv and crossings checks on revision 1, the bench's
+       check after writes, and the planted fault that loads ``read_data`` on
+       writes
+   * - 32
+     - Rerouting the changed nets incrementally on the routed database moves
+       neighbouring wires and clock trunks. The clock wiring lies on M4 to
+       M7, and hold at FF has 10.4 ps of margin in the base revision. The
+       chosen spares are also dont-touch, which stops their reconnection.
+     - medium
+     - fixed
+     - Dont-touch is cleared on the chosen spares and their island's tie net
+       only. The changed nets are routed in a scratch session with every
+       other net held as special wiring, and only their wiring is spliced
+       into the patched DEF.
+     - the layer-by-layer GDS comparison, the clock-wiring check, and hold at
+       FF near the patch in run 33
+   * - 33
+     - The register count was wrong. Bits 15:5 of ``read_data`` and
+       ``cfg_rdata`` were taken to have no register, but synthesis keeps
+       every RTL register. The clock report counts 31 ``clk_cfg`` registers
+       in the 16-warp level, 16 of them ``cfg_rdata``.
+     - low
+     - fixed
+     - Bits 15:5 are registers that always load 0.
+     - the register map of the interface specification, Section 9, and the
+       bench's 16-bit reads of addresses 6 and 7
+   * - 34
+     - Two of the change's own targets, the masks changed and the spares
+       used, could not be judged by sign-off goals, which bound only figures
+       that the run produces.
+     - low
+     - fixed
+     - Goals of at most 0 cells added, removed, resized and moved, with the
+       base layers kept in the frozen table. The masks, the clock wiring and
+       the spares used are measured by the project's own scripts.
+     - the frozen check and goals in both revision-1 runs, and the own
+       scripts' output in runs 33 and 35
+   * - 35
+     - Sign-off's drawn mutants would seldom reach two constants, so its
+       faults check would seldom test the bench's reads of addresses 6
+       and 7.
+     - low
+     - fixed
+     - Revision 1's configuration plants three faults of its own
+       (``IDENT`` read as 4, ``REVISION`` read as 0, ``read_data`` loaded on
+       writes), each of which must fail the bench.
+     - sign-off's faults check on ``spree_oc_w32_rev1``
+
+Two points were raised without a failing case, and the runs named below
+recorded them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Case
+     - Severity
+     - Status
+     - Reason for no fix
+     - Covered by
+   * - 36
+     - A rerouted net may break an antenna rule, and a diode to repair it
+       would be a new cell.
+     - not shown
+     - recorded
+     - No failing case. An antenna is fixed only by the router's change to a
+       higher top layer, and the route on M3 reported none (run 33).
+     - the router's antenna count for the changed nets in run 33
+   * - 37
+     - The time of the equivalence check on a hand-patched layout against a
+       fresh resynthesis was not known.
+     - not shown
+     - recorded
+     - No failing case. The equiv check took 442 s and 492 s in the whole
+       runs, within the time-out, so ``patience`` stayed at 3.
+     - the equiv time of the whole runs in run 35 (442 and 492 s)

@@ -323,20 +323,22 @@ rules and the reset pulse widths of Section 7.
 ===============
 
 The register map is listed below. The registers are 16 bits wide. Reserved
-bits and reserved addresses read 0 and ignore writes. A write is stored with
-the clamping given in the last column.
+bits read 0 and ignore writes. A write is stored with the clamping given in
+the last column. Addresses 6 and 7 hold read-only constants, which read 0 in
+every layout but metal revision 1 of the 32-warp derivative (Section 9).
 
-=======  ===========  ====  =========  =======  ======================================
-Address  Name         Bits  Reset      Legal    Write
-=======  ===========  ====  =========  =======  ======================================
-0        ``WINDOW``   4:0   W_RESET    1..16    0 stores 1, 17 to 31 store 16
-1        ``BUDGET0``  4:0   B_RESET    1..31    0 stores 1
-2        ``BUDGET1``  4:0   B_RESET    1..31    0 stores 1
-3        ``BUDGET2``  4:0   B_RESET    1..31    0 stores 1
-4        ``BUDGET3``  4:0   B_RESET    1..31    0 stores 1
-5        ``CONTROL``  0     1          0, 1     bit 0 is split enable
-6, 7     reserved     --    0          --       ignored
-=======  ===========  ====  =========  =======  ======================================
+=======  ============  ====  =========  =======  ======================================
+Address  Name          Bits  Reset      Legal    Write
+=======  ============  ====  =========  =======  ======================================
+0        ``WINDOW``    4:0   W_RESET    1..16    0 stores 1, 17 to 31 store 16
+1        ``BUDGET0``   4:0   B_RESET    1..31    0 stores 1
+2        ``BUDGET1``   4:0   B_RESET    1..31    0 stores 1
+3        ``BUDGET2``   4:0   B_RESET    1..31    0 stores 1
+4        ``BUDGET3``   4:0   B_RESET    1..31    0 stores 1
+5        ``CONTROL``   0     1          0, 1     bit 0 is split enable
+6        ``IDENT``     4:0   0 or 5     --       ignored
+7        ``REVISION``  4:0   0 or 1     --       ignored
+=======  ============  ====  =========  =======  ======================================
 
 Only bits 4:0 of ``cfg_wdata`` reach ``WINDOW`` and the budgets, so a write of
 16'h0025 to ``WINDOW`` stores 5 and a write of 16'h0020 stores 1. ``WINDOW`` is
@@ -620,3 +622,47 @@ block's 1,502.
 
 Two registers whose warps differ only in bit 4 are different registers, and
 the rules of Section 6 treat them as any two registers of different warps.
+
+From metal revision 1 on, the derivative identifies itself and its metal
+revision at addresses 6 and 7 (Section 9).
+
+9. Identification registers
+===========================
+
+Software can read which part it drives at two addresses of the register port,
+which are reserved in the register map of Section 4. In metal revision 1 of
+the 32-warp derivative they hold the constants listed below. Both are
+read-only, and neither reset changes them.
+
+=======  ============  ====  =====  ========================================  =======
+Address  Name          Bits  Value  Meaning                                   Write
+=======  ============  ====  =====  ========================================  =======
+6        ``IDENT``     4:0   5      log2 of the warp count                    ignored
+7        ``REVISION``  4:0   1      metal revision of the layout              ignored
+=======  ============  ====  =====  ========================================  =======
+
+Bits 15:5 of both registers read 0. A read of either takes the handshake,
+latencies and reset rules of Sections 3.3 and 7 like any other register, and
+``cfg_rdata`` holds its value until the acknowledge of the next read. A write
+to either is acknowledged and changes nothing, and ``cfg_rdata`` then repeats
+the data of the last read, as after any write.
+
+A layout without the identification reads 0 at both addresses. The values of
+each layout are listed below.
+
+==================================================  =========  ============
+Layout                                              ``IDENT``  ``REVISION``
+==================================================  =========  ============
+16-warp block, frozen and ECO databases (800 MHz)   0          0
+16-warp block, 937.5 MHz grade                      0          0
+16-warp block, compact outline                      0          0
+32-warp derivative, base revision of release 1.4    0          0
+32-warp derivative, metal revision 1                5          1
+==================================================  =========  ============
+
+An ``IDENT`` of 0 therefore means that the part is not identified, and
+software falls back to what it knew of the part before. Otherwise the part
+holds 2 to the power ``IDENT`` warps. The base revision of the 32-warp
+derivative counts as revision 0, and each later metal change of the part adds
+1 to ``REVISION``. Only bits 4:0 carry a value, so ``REVISION`` can count to
+31.

@@ -769,8 +769,10 @@ Run               Coverage
 ``loads``         loads against a bank saturated by reads at W = 4, 10 and 16,
                   read-merge-writes of loads, loads behind queued ALU writes to
                   their register and the reverse, many loads in flight
-``cfg``           reset values, clamping, reserved addresses, settings changed
-                  under traffic, budgets of 1 against three-source instructions
+``cfg``           reset values, clamping, the identification registers
+                  (addresses 6 and 7, read and written with ones), settings
+                  changed under traffic, budgets of 1 against three-source
+                  instructions
 ``core_reset``    core resets in mid-traffic with results and loads outstanding,
                   results of dropped instructions in the ignore window,
                   register-port requests at each phase and during the reset,
@@ -793,7 +795,13 @@ At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
 0.7478, and the ``uncontended`` run a latency of 6 cycles.
 
 Each access after a reset is checked to be taken in its cycle, and its data
-by the scoreboard, which reads back the registers written. Every reset pulse
+by the scoreboard, which reads back the registers written. Every run reads
+both identification registers, all 16 bits, while it fills the register
+file, and from then on every register write is checked to return the data of
+the last read (the interface specification, Section 3.3). A read abandoned
+by a port reset may still have been performed, so the check resumes at the
+next read. The expected identification is 0 and 0 in every build but
+revision 1 of the 32-warp derivative (Section 22). Every reset pulse
 of the testbench holds its pin low for at least three rising edges of each
 clock that synchronizes it, as the interface requires, and a run that applies
 a shorter pulse fails. A shorter pulse can fall inside a synchronizer's setup
@@ -801,9 +809,17 @@ window and be seen or missed, so the block's response to it is not specified.
 With a legal pulse, the results of instructions dropped by a core reset can
 land from cycle A-1 to cycle R+1 of the ignore window. The ``core_reset`` run
 places them in each of these cycles, into registers that it has written
-beforehand, and reads the registers back. Cycles R+2 and R+3 of the window
-cover a pin change that a synchronizer takes one edge late, which a
-simulation with the pin changed between edges does not produce.
+beforehand, and reads the registers back. No legal sequence reaches cycles
+R+2 and R+3. The ALU rule returns each result exactly 4 cycles after its
+dispatch, and nothing is dispatched from cycle A on, so the last result of a
+dropped instruction is due in A+3. A pin held low for N edges is seen low
+for N edges, so R = A + N - 1, and with N of at least 3, A+3 is at most R+1.
+The first result of an instruction issued after the reset is due in R+11 at
+the earliest. Cycles R+2 and R+3 cover a pin change that a synchronizer
+takes one edge late, inside its setup or hold window, which a simulation can
+produce only with a pulse shorter than the interface allows. A sweep of the
+case over pulses of 1 to 8 edges, with the pulse check turned off, put
+results in R+2 only with pulses of 1 and 2 edges, and never in R+3 (run 34).
 
 The bench draws its random stimulus every core cycle, and the register port
 runs on the fixed 10 ns ``clk_cfg``, so the random part of every run differs
@@ -878,7 +894,11 @@ Its ten tests check the latency of 4 cycles each way, the cycles A and R, a
 request held through the reset or raised from A-1 to R+2, a request dropped
 in the reset, the acknowledge of the old request in A-2 and A-1, the absence
 of a needed low phase, a rise held back by a core reset, and that its trace
-check rejects an acknowledge two cycles early after a reset.
+check rejects an acknowledge two cycles early after a reset. The model also
+holds the register map, and three more tests check the reset values and the
+clamping, that the identification registers read their values and ignore
+writes, and that a write returns the data of the last read. Revision 1's
+copy of the model and its tests read 5 and 1 there (``make model-test-rev1``).
 
 16.3 Murphi models
 ------------------
@@ -949,7 +969,8 @@ decks of the routed block against the specification's limits, once for the
 frozen database, once for the ECO database (Spree-OC Kit-Update ECO), and
 twice for the 937.5 MHz grade's database, at its own limits and at the
 800 MHz limits (Section 18), and likewise twice for the compact outline's
-database (Section 19) and twice for the 32-warp derivative's (Section 20).
+database (Section 19), twice for the 32-warp derivative's (Section 20) and
+twice for its metal revision 1 (Section 22).
 The block is a
 single hardened level, so flat timing across levels does not apply to it.
 The project's own checks cover what sign-off does not measure. They are
@@ -962,7 +983,8 @@ Floorplan check               core aspect, starting utilization, keep-outs, pin
                               sides, macro orientation and pin tracks, routing
                               layers, scan chains and their clocks; in the
                               32-warp derivative the spare islands' mix,
-                              fixed places, ties and reach (Section 21)
+                              fixed places, ties and reach (Section 21), and
+                              in revision 1 the spares used
 Placed-design check           every supply pin on its net, macros fixed, on
                               grid, inside the core and apart, no constraint
                               query that matches nothing
@@ -976,8 +998,8 @@ Four-state reset simulation   no control output unknown after reset
 Scan shift simulation         a pattern through each of the nine chains, on the
                               placed, the routed and the ECO netlist and the
                               routed netlists of the 937.5 MHz grade, the
-                              compact outline and the 32-warp derivative, whose
-                              chains hold the spare registers
+                              compact outline, the 32-warp derivative, whose
+                              chains hold the spare registers, and revision 1
 View check                    ports, size and corners of the hand-off views,
                               their source, and every pin in its frozen place
                               (for the 937.5 MHz grade, its place in the ECO
@@ -1003,6 +1025,14 @@ Pin-order check               each pin's side, layer and order along its side
                               port list
 Released-netlist check        each released level's synthesized netlist equal
                               to its release's, byte for byte
+Layer comparison              revision 1's masks changed, its base layers, cell
+                              references and pins equal to release 1.4's, and
+                              every clock net's wiring unchanged
+View comparison               revision 1's LEF equal to release 1.4's, no
+                              instance added, removed or remastered, and the
+                              Liberty arcs and connections that moved
+Patch-stage cases             the patch stage refuses a missing spare, one of
+                              the wrong type and one already used
 ============================  ==================================================
 
 17. Sizes and margins
@@ -1549,7 +1579,12 @@ patch ``w32/rtl.patch``, which make applies to a copy in ``build/w32/rtl``
 each bank's pair and its mux by one macro behind the wrapper ``rf_sram_256``
 (``u_bank<N>.u_sram.u_macro``), and names the top ``spree_oc_w32``. The
 testbench reaches 32 warps through the define ``SPREE_OC_W32``, and the
-reference model through its warp-count setting. CI compares the synthesized
+reference model through its warp-count setting. At 32 warps the ``hazards``
+run also issues a read of each register's twin in warp w XOR 16 in the
+handshake cycle of a write to warp w and in the cycle before, and requires
+its exact latency: 7 cycles in the handshake cycle of an ALU result, whose
+write takes the bank first, and 6 otherwise. A read held behind its twin's
+write fails it, and ``signoff/spree_oc_w32.toml`` plants such a hold. CI compares the synthesized
 netlist of each released level that it builds with its release's
 (``make check-released-netlists``).
 
@@ -1771,4 +1806,311 @@ cell, its place and orientation, the fill and the taps, which are the base
 layers, and route on M2 to M7 only. A spare register keeps its clock and its
 place in the chain, and its data input is taken off the tie. The change's own
 sign-off configuration holds the base layers with a frozen table on this
-revision's routed database.
+revision's routed database. Section 22 gives the first such change, metal
+revision 1.
+
+22. Metal revision 1
+====================
+
+22.1 Purpose
+------------
+
+Software on the register port could not tell the 32-warp derivative from the
+16-warp block, nor one metal revision from another. Metal revision 1 of the
+32-warp derivative gives the reserved addresses 6 and 7 a meaning. ``IDENT``
+reads 5, the log2 of the warp count, and ``REVISION`` reads 1 (the Spree-OC
+interface specification, Section 9). Every other layout, the base revision of
+release 1.4 (revision 0) among them, reads 0 at both addresses.
+
+Revision 1 is the first metal-only change of Section 21.5. It keeps every
+cell, place, base layer, pin and clock-tree cell of release 1.4's 32-warp
+database and changes metal and via masks alone, so that release 1.4's base
+layers serve both revisions. The top keeps its name ``spree_oc_w32``, its
+ports and its pin order. The frozen RTL, the derivative's patch
+``w32/rtl.patch`` and every released netlist stay as they are.
+
+Revision 1's RTL is the derivative's RTL with the patch ``eco/rev1/rtl.patch``,
+which ``make rev1-rtl`` applies to a copy. The patch adds the localparams
+``IDENT`` = 5 and ``REVISION`` = 1 to ``cfg_registers.sv`` and replaces the
+default of the read case, which read 0 at 6 and 7, by a case for each
+address. The resynthesis of that RTL is revision 1's synthesized netlist,
+against which equivalence proves the patched layout. The testbench and the
+reference model take revision 1's values through patches of the same kind
+(``eco/rev1/bench.patch`` and ``eco/rev1/model.patch``). The builds of the
+revision are listed below.
+
+=====================  =============================  =====================
+Item                   Folder                         Target
+=====================  =============================  =====================
+RTL                    ``build/w32_rev1/rtl``         ``make rev1-rtl``
+Synthesized netlist    ``build/flow_w32_rev1/synth``  ``make synth-rev1``
+Patched layout         ``build/rev1``                 ``make rev1-layout``
+=====================  =============================  =====================
+
+``make rev1`` builds the last two.
+
+22.2 Read path
+--------------
+
+``u_cfg_registers`` selects the read value in ``clk_core`` from the
+registered address of the port (``u_cfg_port.address``, a qualified crossing
+from ``clk_cfg``). It loads the value into ``u_cfg_registers.read_data`` only
+when a read is performed (``perform && !write``). ``read_data`` has no reset,
+and a scan flop has no enable pin, so synthesis builds the load enable into
+the gates in front of D. In the netlist each bit of ``read_data`` loads
+through an ``OAI22`` in front of its D pin, whose inputs are listed below.
+
+======  ===================================================================
+Pin     Net
+======  ===================================================================
+A1      inverted load enable
+A2      inverted read value of the bit
+B1, B2  the register's own QN (through a buffer on some bits) and the load
+        enable
+======  ===================================================================
+
+Bits 15:5 of ``u_cfg_registers.read_data`` and of ``cfg_rdata`` are
+registers that always load 0, because synthesis keeps every register of the
+RTL. The clock report counts 31 ``clk_cfg`` registers in the 16-warp level,
+16 of them ``cfg_rdata``, and the integration notes time hold at the port's
+outputs to ``cfg_rdata[14]``. ``IDENT`` and ``REVISION`` use bits 4:0 only,
+to keep the patch to a few gates.
+
+Of the two constants, only bit 0 at both addresses and bit 2 at address 6 are
+1. The resynthesis of the patched RTL keeps exactly the enable multiplexer of
+bits 0 and 2 and changes only the cone of the read value, so the patch
+changes only the net at A2 of those two bits. With ``en`` for
+``perform && !write``, the patched bits load as follows.
+
+.. code-block:: text
+
+   read_data[0] next = en ? (read_value[0] | (address[2] & address[1]))               : read_data[0]
+   read_data[2] next = en ? (read_value[2] | (address[2] & address[1] & !address[0])) : read_data[2]
+
+The decode must stay behind the load enable. An OR at the D pin, outside the
+enable, would load the decode in every core cycle of a write to 6 or 7.
+``cfg_rdata`` would then repeat the last read with bit 0 set after a write to
+either address, and with bit 2 set too after a write to 6, where the
+interface specification, Section 3.3, has it repeat the last read unchanged.
+The address would also reach ``read_data`` unqualified by the request, which
+sign-off's crossing and equivalence checks reject.
+
+22.3 Patch
+----------
+
+``make rev1-layout`` runs ``eco/rev1/patch.tcl`` in the router on release
+1.4's routed 32-warp database (``build/flow_w32/final``), which make rebuilds
+byte for byte. The stage finds everything that it connects by query:
+
+* the two read multiplexers, as the drivers of the D pins of
+  ``read_data[0]`` and ``read_data[2]``, each of which must be an ``OAI22``
+  that holds the register's QN and the shared enable
+* the inverted address bits, at the QN of the port's address registers
+* the start of each bit's data leg, traced back from A2 through repair
+  buffers and inverter pairs to the gate that computes the read value
+* for each new function, the nearest free spare of its type, by the sum of
+  the Manhattan distances to the nearest cell of each net that it joins
+
+A spare is free while every input is on its island's tie net and no output
+drives a net. Only the chosen spares and their island's tie net lose their
+dont-touch. The stage stops on a spare that is missing, of the wrong type or
+already used. ``make rev1-patch-cases`` shows it stopping on planted inputs,
+on the placed database, which CI builds: a missing name, an ``INVx2`` named
+for a ``NOR2x1``, and, on the database that it has just patched, the spares
+that it used there.
+
+The read values are computed beside the window and budget registers, near
+(38, 168) um, and repair carried each to its multiplexer beside the port,
+near (5, 115) um, through a buffer (bit 0) or an inverter pair (bit 2) with
+wires on up to M6. The stage traces each bit's data leg back from A2 through
+buffers and inverter pairs and enters it at the gate's end, between the gate
+and the first repair cell. Every repair wire then stays as routed, and only
+the gate's own short net is cut. A first patch at A2 itself rerouted bit 0's
+80 um repair wire and changed ten masks (run 33).
+
+The functions and the spares that they use are listed below. The decode lies
+in island ``spare_c0_r06``, a ``clk_cfg`` island beside the register port,
+and the other four in island ``spare_c2_r09a`` beside the read logic. The
+wire is the sum of the Manhattan distances from the spare to the nearest
+cell of each net that it reads and to the pin that it drives, by which each
+spare was chosen.
+
+==========  ===========  ===========================  ================================================  =========
+Function    Cell         Spare                        Output                                            Wire
+==========  ===========  ===========================  ================================================  =========
+decode      ``NOR2x1``   ``spare_c0_r06_nor2x1_1``    ``address[2] & address[1]``, from the two QN      19.44 um
+bit0_in     ``INVx2``    ``spare_c2_r09a_invx2_2``    ``read_value[0]``, from its gate                  6.83 um
+bit0_out    ``NOR2x1``   ``spare_c2_r09a_nor2x1_0``   ``!(read_value[0] | decode)``, to the repair      98.90 um
+                                                      buffer of bit 0
+bit2_in     ``INVx2``    ``spare_c2_r09a_invx2_3``    ``read_value[2]``, from its gate                  4.67 um
+bit2_out    ``AOI22x1``  ``spare_c2_r09a_aoi22x1_0``  ``!(decode & !address[0] | read_value[2])``, to   100.63 um
+                                                      the first inverter of bit 2
+==========  ===========  ===========================  ================================================  =========
+
+The port registers give only QN, so the decode is a ``NOR2x1`` of two QN. The
+gates give the inverted read value, so each OR with an inverted output is a
+``NOR2x1`` behind an ``INVx2``. Bit 2's three-term function fits one
+``AOI22x1`` whose second term takes ``read_value[2]`` on both inputs, so no
+``TIEHIx1`` is needed. The island's spare register is left unused, and no
+register, clock-tree sink or chain element is added. The decode and the
+address bit 0 are the two nets that run from the port to the read logic,
+about 90 um each, and the path through them keeps more than 490 ps of setup
+at SS (Section 22.4).
+
+Ten tie pins are cut. Twelve nets are routed again: the five new nets, the
+three address QN nets, the two gate nets, now into the ``INVx2`` cells, and
+the tie nets of the two islands. Island ``spare_c0_r06`` keeps all its cells
+but one ``NOR2x1`` free, and island ``spare_c2_r09a`` keeps an ``OAI22x1``, an
+``AO22x1``, an ``XOR2x1``, two ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, two
+``BUFx2``, the ``SDFHx1`` and both ties free.
+
+22.4 Layout
+-----------
+
+The router moves neighbouring wires and clock trunks when it reroutes a routed
+database. The clock wiring lies on M4 to M7, and the base revision keeps
+10.4 ps of hold at FF (run 31). The changed nets are therefore routed in a
+scratch session (``eco/rev1/route.tcl``) read from the patched DEF, in which
+the wiring of every other net is turned into special wiring, which the router
+never moves. That is 63,075 nets and 1,484,255 shapes. The route tries the
+top layers M3, M4 and so on up to M7, and stops at the first that leaves no
+routing or antenna violation. An antenna is fixed by a higher top layer and
+never by a diode, which would be a new cell. M3 left 0 violations and 0
+antennas, so the changed nets lie on M2 and M3, with the vias down to the M1
+pins (run 33).
+
+Only the changed nets' wiring is spliced into the patched DEF, and
+``eco/rev1/splice.py`` checks that each spliced net joins the same pins. The
+DEF, GDS, netlist and database of revision 1 lie in ``build/rev1``.
+
+``scripts/compare_layers.py`` (``make check-layers-rev1``) compares the
+revision with the base layer by layer. It lists the masks changed and checks
+that the base layers are equal and that every clock net's wiring is
+unchanged. A metal revision may change only the M1 to M9 and V0 to V9
+drawings. ``make check-layers-cases`` passes a small base and a metal-only
+revision, and fails a moved clock root wire, a moved leaf clock wire, a
+shape on a base layer, a moved cell, a missing GDS and an unparsed DEF line.
+Its results on revision 1 are listed below.
+
+==============================  ======================================================
+Item                            Revision 1 against release 1.4 (run 33)
+==============================  ======================================================
+Masks changed                   V1, M2, V2 and M3
+M1                              via landing pads inside the cell pins, mask unchanged
+Cell references and layouts     135,396 and 178, all equal
+Base, pin and label layers      equal
+Clock nets, wiring unchanged    873 of 873
+Signal nets changed             12 of 63,097, 5 of them new
+==============================  ======================================================
+
+The timing of the paths through the nets that enter the data legs, in the
+flow's own extraction and the ``func`` mode, is listed below (run 33). The
+decode has no hold check, because it crosses from ``clk_cfg`` to
+``clk_core``.
+
+=================  ==========  ==========
+Net                Hold, FF    Setup, SS
+=================  ==========  ==========
+``rev1_decode``    none        +715.2 ps
+``rev1_bit0_out``  +76.6 ps    +535.8 ps
+``rev1_bit2_out``  +85.2 ps    +494.8 ps
+=================  ==========  ==========
+
+22.5 Sign-off and own checks
+----------------------------
+
+Revision 1 has two sign-off configurations of its own.
+``signoff/spree_oc_w32_rev1.toml`` includes the locked limits of
+``spree_oc_w32``, and ``signoff/spree_oc_w32_rev1_at_800.toml`` the locked
+800 MHz limits of the derivative. The base revision's two configurations stay
+as they are. The differences from the base revision's configurations are
+listed below.
+
+===================  ==========================================================
+Entry                Setting
+===================  ==========================================================
+Files                revision 1's DEF and GDS, and the resynthesis of its RTL
+Frozen               start at release 1.4's routed 32-warp DEF, keeping ports,
+                     placement, base layers, clock tree, pins, pin order and
+                     outline
+Goals                at most 0 cells added, removed, resized and moved
+Faults               in ``spree_oc_w32_rev1.toml``, three planted faults of
+                     the revision's own, each of which must fail the bench
+===================  ==========================================================
+
+The frozen table gives its reason as "revision 1 changes metal and via masks
+only, so that release 1.4's base layers serve both revisions". The goals
+bound only figures that the run produces, so the masks changed, the clock
+wiring and the spares used are measured by the project's own scripts.
+
+The testbench reads addresses 6 and 7, all 16 bits, and writes ones to them
+in every build, with that build's expected values. It checks in every build
+that ``cfg_rdata`` after a write still holds the data of the last read.
+Sign-off's drawn mutants seldom land on two constants, so the configuration
+plants three faults of its own, each of which must fail the bench. They are
+listed below.
+
+==================================  ===========================================
+Fault                               Caught by
+==================================  ===========================================
+``IDENT`` read as 4                 the bench's read of address 6
+``REVISION`` read as 0              the bench's read of address 7
+``read_data`` loaded on writes      the bench's check of ``cfg_rdata`` after a
+                                    write
+==================================  ===========================================
+
+The whole runs at both limits gave the results below.
+
+=========================  ===================================  ===================================
+Figure                     937.5 MHz limits (run 35)            800 MHz limits (run 35)
+=========================  ===================================  ===================================
+Status                     SIGNOFF PASS, 30 checks              SIGNOFF PASS, 29 checks
+Setup at SS                +98.3 ps                             +182.3 ps
+Hold at SS and FF          +10.4 ps                             +10.4 ps
+Frozen check               7 of 7 items                         7 of 7 items
+Goals                      cells added, removed, resized and    the same
+                           moved 0, 12 nets rerouted
+Planted faults             3 of 3 caught                        none listed
+Equivalence check          6 of 6 items, 442 s                  6 of 6 items, 492 s
+Power, workload at TT      56.98 mW                             48.72 mW
+=========================  ===================================  ===================================
+
+Setup, hold and power equal the base revision's (run 31) to the figures
+given, because the patch lies off the worst paths. The equivalence check of
+the hand-patched layout against the fresh resynthesis finished within the
+run's time-out, so ``patience`` stayed at 3.
+
+The project's own checks on revision 1 are listed below.
+
+==========================  ============================================  ==================================
+Check                       What it holds on revision 1                   Result (runs 33 and 35)
+==========================  ============================================  ==================================
+Layer comparison            masks changed, base layers equal, every       4 masks, 873 clock nets equal
+                            clock net's wiring unchanged
+Scan shift simulation       a pattern through each of the nine chains     9 chains in 1,755 cycles
+                            of the revision's routed netlist
+Clock report                13,015 ``clk_core`` and 34 ``clk_cfg``        both counts, skew 30.8 ps at SS
+                            register clock pins
+Pin-order check             1,506 signal pins in their sides, layers      1,506 pins kept
+                            and order
+Banned-cell check           no cell of the kit update's banned classes    0 of 135,396 cells
+Floorplan check             the spares used counted, and the reach of     5 of 731 used, 41 islands whole
+                            the islands still whole
+View check and comparison   revision 1's views at SS, TT and FF, and      views pass, LEF equal
+                            their differences from release 1.4's
+==========================  ============================================  ==================================
+
+Near a used island the reach of Section 21.3 no longer holds, because the
+island is no longer whole. The floorplan check therefore gives the reach of
+the 41 islands that are still whole, 26.61 um at its farthest point, next to
+island ``spare_c0_r06`` (run 33).
+
+22.6 Later revisions
+--------------------
+
+Each later metal change of the derivative adds 1 to ``REVISION``. Its RTL
+patch sets ``REVISION`` to the next value. Its layout patch is derived
+against the previous revision's resynthesis and routed database, which
+becomes its frozen start, and uses spares that are still free. The two
+islands used keep the cells listed in Section 22.3, and their neighbours are
+whole. Each revision gets its own pair of sign-off configurations.

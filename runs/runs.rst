@@ -7,16 +7,17 @@ Spree-OC runs
 =============
 
 Every run that decided something is listed below, failed ones too, with the
-stage it reached. Runs 11, 13 to 24 and 26 to 31 are timed with the kit
+stage it reached. Runs 11, 13 to 24, 26 to 33 and 35 are timed with the kit
 update's Liberty and its 10% higher capacitance of M2 to M5. Runs 13, 14, 16,
-18, 19, 21, 23, 24, 26, 28, 30 and 31 are timed at the 937.5 MHz grade's
+18, 19, 21, 23, 24, 26, 28, 30, 31, 33 and 35 are timed at the 937.5 MHz grade's
 1.066 ns and its port budgets, the others at 1.25 ns. Runs 18 to 23 are the compact
 outline, and run 18's row gives its chosen aspect, 1.4, through hold repair in
 the flow's own timing. Runs 24 to 28 are the 32-warp derivative, and run 24's
 row gives its chosen outline, with the output register fence, likewise. Runs
 30 and 31 are its base-layer revision with spare cells, and run 30's row
-gives the fenced layout in the flow's own timing. Run
-25 changed the testbench and built no layout. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+gives the fenced layout in the flow's own timing. Runs 33 and 35 are its
+metal revision 1, patched from run 32's routed layout. Runs 25 and 34
+changed the testbench and built no layout. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -56,12 +57,18 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 30    32-warp spare islands       detailed     +104 (1)  0         +11.6      1 (2)     M3 40.5%    0      8,792      61,927  ``30_w32_spares.rst``
 31    revision with spares        sign-off     +98 (1)   0         +10.4      1 (2)     M3 40.5%    0      8,792      61,927  ``31_w32_spares_signoff.rst``
 32    release 1.4, all eight      sign-off     +98 (1)   0         +8.4       1 (2)     M3 40.5%    0      8,792      61,927  ``32_release_1_4.rst``
+33    revision 1, metal patch     detailed     n.r.      n.r.      n.r.       n/a (3)   n/a (3)     0      8,792      61,927  ``33_rev1_patch.rst``
+34    identification in bench     bench        n/a       n/a       n/a        n/a       n/a         n/a    n/a        n/a     ``34_rev1_bench.rst``
+35    revision 1, both limits     sign-off     +98 (1)   0         +10.4      n/a (3)   n/a (3)     0      8,792      61,927  ``35_rev1_signoff.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
 
 (2) The first global routing left one M5 edge one track over its adjusted
 capacity, with tracks free, and detailed routing ended with no violation.
+
+(3) Revision 1 routes only its twelve changed nets, around every other net
+held as special wiring, so no global routing of the whole layout was run.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
 the first global routing, with its layer adjustments counted. For runs 9 to 29

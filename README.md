@@ -13,7 +13,10 @@ placed 48 times in the GPU. It comes in two speed grades of one outline:
 25.8% smaller, saves 0.530 mm2 of die area in each GPU. The 32-warp
 derivative, `spree_oc_w32`, holds twice the registers in four 256x256 macros
 in a die smaller still. The 937.5 MHz, compact and 32-warp layouts also meet
-the 800 MHz limits, so each serves both parts of the GPU.
+the 800 MHz limits, so each serves both parts of the GPU. Metal revision 1 of
+the 32-warp derivative reads `IDENT` = 5 and `REVISION` = 1 at the register
+port's addresses 6 and 7, which read 0 in every other layout, and is built
+from the base revision's spare cells on four new metal and via masks.
 
 <img src="runs/spree_oc_w32_spares_routed.png" alt="Routed 32-warp derivative with spare cell islands: one macro a bank, two to a column with a gap between them, output register fences in front of the read fields" width="218">
 
@@ -33,8 +36,10 @@ compact outline (`make finish-compact`, with the released ports and pin
 order) and the 32-warp derivative (`make finish-w32`, the frozen RTL with
 `w32/rtl.patch`, with the released pin order and four new warp bits) are
 built on the kit update at 1.066 ns. Each of these three is judged at its own
-limits and at the 800 MHz limits. All eight whole sign-off runs ended with
-`SIGNOFF PASS`. Each column below names its runs and the commit of the layout
+limits and at the 800 MHz limits. Metal revision 1 (`make rev1`) patches the
+32-warp routed layout from its spare cells, and is judged at both limits with
+a frozen table on release 1.4's database. All ten whole sign-off runs ended
+with `SIGNOFF PASS`. Each column below names its runs and the commit of the layout
 that they judged.
 
 The limits are the specification's (`doc/spec.rst`, with the grade, the
@@ -69,28 +74,28 @@ their typical-only Liberty and is an estimate.
 
 ### 32-warp databases
 
-| Target | Limit (800 MHz) | 32-warp derivative with spare cells (run 31, layout of `ef0b55b`) |
-|---|---|---|
-| Core clock period | 1.25 ns, or 1.066 ns for the grade, the compact outline and the 32-warp derivative | 1.066 ns (also 1.25 ns) |
-| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7474 (0.7508 at 1.25 ns) |
-| Issue to dispatch, uncontended | <= 6 cycles | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +98.3 ps (+182.3 ps at 1.25 ns) |
-| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.4 ps |
-| Port budgets from the mean clock arrival | as specified | met, within 11.8 ps |
-| SLVT share of cells | <= 35% | 0.60% (own count as well) |
-| Outline aspect, height over width | 1.3 to 1.6 | 1.40 (core 143.424 x 200.880 um), chosen after global routing (run 24) |
-| Die area (outline goal) | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 29,559 um2 (goal <= 31,800 um2) |
-| Starting utilization | 48%, or 65% compact and 32-warp | 64.96% (target 65%) |
-| Pin sides | issue N, dispatch and ALU E, load S, register port W | every pin on its side and in its order, new warp bits after bit 3 (pin-order check) |
-| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 |
-| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.63% (limit 1.5%, 7.04 mW per macro), 0.54% at 800 MHz |
-| Power, workload at TT | reported | 57.0 mW (0.59 mW leakage), 48.7 mW at 800 MHz |
-| Cells (estimate) | about 50,000 | 61,927 placed (731 spares among them), 48,584 after synthesis |
-| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | 43 islands of 17 cells, farthest point 18.28 um (floorplan check) |
-| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 (own check) |
-| Instances changed by the ECO | <= 4% | not applicable |
-| Power grid | kept by the ECO, shared by the grade | the released grid's layers and pitches, rebuilt for the outline |
-| Clock skew at SS | reported | 30.2 ps (sign-off), 30.8 ps over all registers and 2.9 ps over the macros (clock report) |
+| Target | Limit (800 MHz) | 32-warp derivative with spare cells (run 31, layout of `ef0b55b`) | Metal revision 1 (runs 33 and 35, layout of `335f501`) |
+|---|---|---|---|
+| Core clock period | 1.25 ns, or 1.066 ns for the grade, the compact outline and the 32-warp derivative | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) |
+| Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7474 (0.7508 at 1.25 ns) | 0.7474 (0.7508 at 1.25 ns) |
+| Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 |
+| Setup at SS, 5% OCV, 35 ps uncertainty, both modes | >= 0 | +98.3 ps (+182.3 ps at 1.25 ns) | +98.3 ps (+182.3 ps at 1.25 ns) |
+| Hold at SS and FF, 10 ps uncertainty, both modes | >= 0 | +10.4 ps | +10.4 ps |
+| Port budgets from the mean clock arrival | as specified | met, within 11.8 ps | met, within 11.8 ps |
+| SLVT share of cells | <= 35% | 0.60% (own count as well) | 0.60%, the base revision's cells (frozen check) |
+| Outline aspect, height over width | 1.3 to 1.6 | 1.40 (core 143.424 x 200.880 um), chosen after global routing (run 24) | unchanged (frozen check) |
+| Die area (outline goal) | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 29,559 um2 (goal <= 31,800 um2) | 29,559 um2 (frozen check) |
+| Starting utilization | 48%, or 65% compact and 32-warp | 64.96% (target 65%) | not applicable |
+| Pin sides | issue N, dispatch and ALU E, load S, register port W | every pin on its side and in its order, new warp bits after bit 3 (pin-order check) | every pin kept (frozen and pin-order checks) |
+| Signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | M2 to M7, the changed nets on M2 and M3, masks V1 to M3 changed |
+| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.63% (limit 1.5%, 7.04 mW per macro), 0.54% at 800 MHz | 0.63%, 0.54% at 800 MHz |
+| Power, workload at TT | reported | 57.0 mW (0.59 mW leakage), 48.7 mW at 800 MHz | 57.0 mW, 48.7 mW at 800 MHz |
+| Cells (estimate) | about 50,000 | 61,927 placed (731 spares among them), 48,584 after synthesis | 61,927 placed, 0 added, removed, resized or moved |
+| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | 43 islands of 17 cells, farthest point 18.28 um (floorplan check) | 5 used in 2 islands, 41 islands whole, farthest point 26.61 um from one |
+| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 (own check) | 0 (own check) |
+| Instances changed by the ECO | <= 4% | not applicable | not applicable |
+| Power grid | kept by the ECO, shared by the grade | the released grid's layers and pitches, rebuilt for the outline | the base revision's (frozen check) |
+| Clock skew at SS | reported | 30.2 ps (sign-off), 30.8 ps over all registers and 2.9 ps over the macros (clock report) | 30.2 ps (sign-off), 30.8 ps over all registers and 2.9 ps over the macros (clock report), every clock net's wiring unchanged |
 
 Release 1.3's 32-warp database, without spares, gave +74.2 ps of setup, 0.58%
 of drop and 56.9 mW (runs 26 and 27) and stays buildable from its tag.
@@ -128,6 +133,14 @@ Closed:
   output register fence kept because it measured better (runs 30 and 31).
 - Mutant 5 is traced and now caught at both periods and warp counts, and every
   reset pulse of the bench lasts at least three edges (run 25).
+- Metal revision 1 of the 32-warp derivative, the identification registers at
+  addresses 6 and 7 built from five spare cells by a scripted patch stage and a
+  route of the changed nets alone: masks V1 to M3 changed, base layers, cells and
+  every clock net's wiring equal, signed off at both limits with a frozen table on
+  release 1.4's database, with its own checks, margins and views (runs 33 and 35).
+- Every register write is checked to return the last read, the twin-warp case
+  catches a hold on the twin register, and no legal reset reaches cycles R+2 and
+  R+3 of the ignore window, which the specification now shows (run 34).
 - Releases 1.1, 1.2 and 1.3 each passed `signoff run --release` in every
   configuration on a fresh clone rebuilt from the RTL (runs 17, 22 and 29).
 - Release 1.4 passed `make signoff SIGNOFF_FLAGS=--release` as one command on a fresh
@@ -142,12 +155,15 @@ Open:
   macro's write data, which the repair read at +11.9 ps, under its 12 ps target (run 19).
 - The 16-warp layouts have no spare cells, so a logic change to them needs every
   layer (specification, Section 21).
-- With legal reset pulses no dropped result reaches cycles R+2 and R+3 of the ignore
-  window, and the twin-warp case misses a wrong hold on the twin register (run 25).
 - `clk_core` to `dispatch_valid` is 464.0 ps at SS in the 32-warp views (399.6 ps compact),
   within budget. A top that wants less must ask for it (integration notes, Section 13.7).
-- The 32-warp configurations have no frozen table, and the project's pin-order check
-  holds their pin order instead (run 24).
+- The base 32-warp configurations have no frozen table, and the project's pin-order
+  check holds their pin order instead (run 24). Revision 1's configurations have one.
+- The other configurations were not run whole with the bench of run 34, and revision
+  1's synthesized netlist has no released sum yet.
+- Revision 1 reroutes the address nets whole, because the router routes a net that
+  gains a pin whole. The decode and one address net run about 90 um on M2 and M3 to
+  the read logic, with +513.4 ps of setup at SS (run 35).
 - A compact outline at 70% (29,487 um2) passed every check but record at 937.5 MHz. It
   was not taken into release 1.2, judged at 800 MHz or given its own checks (run 23).
 - The router's timer reads port paths with a reference pin 16 to 17 ps below sign-off
@@ -160,10 +176,11 @@ Open:
 | `make finish` | the frozen flow from RTL to the routed DEF and GDS in `build/flow/final` |
 | `make eco` | the kit update in `build/kit` and the ECO database in `build/eco` |
 | `make finish-938`, `make finish-compact`, `make finish-w32` | the grade, the compact outline and the 32-warp derivative (from `make w32-rtl`) on the kit update, in `build/flow_938`, `build/flow_compact` and `build/flow_w32` (every flow target takes the suffix, and `FLOW_ASPECT` with `COMPACT_BUILD` or `W32_BUILD` builds a trial outline) |
-| `make views`, `make views-938`, `make views-compact`, `make views-w32` | hand-off views in `build/views/`, each checked by its `check-views` target |
+| `make views`, `make views-938`, `make views-compact`, `make views-w32`, `make views-rev1` | hand-off views in `build/views/`, each checked by its `check-views` target |
+| `make rev1` | revision 1's resynthesis and its patched layout in `build/rev1`, from the 32-warp routed layout |
 | `make signoff` | every database from the RTL and the whole sign-off of each configuration, two runs at a time (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), each measured into `build/signoff/NAME.usage`, and the project's own checks after what they read (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make margins`, `make port-timing` | worst setup and hold of each path class or port group from a whole sign-off run (each also with `-938`, `-compact` and `-w32`) |
-| `make bench-w32`, `make coverage-w32`, `make mutants-w32` | sign-off's bench, coverage and mutants checks of the 32-warp derivative |
+| `make margins`, `make port-timing` | worst setup and hold of each path class or port group from a whole sign-off run (each also with `-938`, `-compact`, `-w32` and `-rev1`) |
+| `make bench-w32`, `make coverage-w32`, `make mutants-w32` | sign-off's bench, coverage and mutants checks of the 32-warp derivative (also `-rev1`) |
 | `make xcheck`, `make scan-shift-routed` | four-state reset simulation of the RTL, and scan shift through every chain of the routed netlist |
 | `make check-released-netlists` | each released level's synthesized netlist against the sums in `tests/releases/netlists.sha256` |
 | `make sdc`, `make check-sdc` | write or check both grades' functional SDC from `constraints/func.sdc.in` and `constraints/grades.tsv` |
@@ -184,9 +201,9 @@ machine (run 32), within the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project
 needs and does not copy or wrap. Its configurations are in `signoff/`, one
-`.toml` file for each of the eight configurations with the limits in the
-`.limits.toml` files, and the design files of the grade and the 32-warp
-derivative are in `designs/`. The tools of synthesis, layout, simulation and
+`.toml` file for each of the ten configurations with the limits in the
+`.limits.toml` files, and the design files of the grade, the 32-warp
+derivative and its revision 1 are in `designs/`. The tools of synthesis, layout, simulation and
 equivalence checking, with their versions, are listed in `tools/README.rst`.
 `make model` needs the model checker that `model/model.mk` names. `build/`
 holds every result and is never committed, and one make command rebuilds it
