@@ -75,13 +75,15 @@ Margins
 crossing moved: its worst path now runs from ``u_cfg_port.address[0]``
 through the patch's AOI22 into ``read_data[2]``.
 
-==========================  =====================================  =====================================
-Class, setup SS / TT / FF   Base (run 31)                          Revision 1
-==========================  =====================================  =====================================
-register port crossing      +545.7 / +694.1 / +777.4 ps            +513.4 / +675.8 / +764.8 ps
-==========================  =====================================  =====================================
+==============================  =====================================  =====================================
+Class, setup SS / TT / FF       Base (run 31)                          Revision 1
+==============================  =====================================  =====================================
+register port crossing          +545.7 / +694.1 / +777.4 ps            +513.4 / +675.8 / +764.8 ps
+the same, 800 MHz limits        +729.7 / +878.1 / +961.4 ps            +697.4 / +859.8 / +948.8 ps
+==============================  =====================================  =====================================
 
-Every other class is within 0.1 ps of the base's.
+Every other class, and every port group of ``make port-timing-rev1`` at
+both limits, is within 0.1 ps of the base's.
 
 Views
 -----

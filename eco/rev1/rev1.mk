@@ -116,10 +116,10 @@ REV1_FLOW     = $(W32) FLOW_BUILD=$(REV1_BUILD) FLOW_RTL=$(REV1_RTL)
 .PHONY: signoff-rev1-run signoff-rev1-800-run margins-rev1 margins-rev1-800 port-timing-rev1 check-banned-rev1 \
         clock-report-rev1 scan-shift-rev1 check-pin-order-rev1 views-rev1 check-views-rev1
 
-signoff-rev1-run: rev1-rtl
+signoff-rev1-run: rev1-rtl rev1-tb
 	$(call measured,$(REV1_OUT)) $(REV1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REV1_OUT)
 
-signoff-rev1-800-run: rev1-rtl
+signoff-rev1-800-run: rev1-rtl rev1-tb
 	$(call measured,$(REV1_800_OUT)) signoff run signoff/$(REV1_DESIGN)_rev1_at_800.toml -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_FLAGS) --out $(REV1_800_OUT)
 
