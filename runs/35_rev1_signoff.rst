@@ -108,5 +108,15 @@ release 1.4's:
 The power netlist, written from the revision's DEF, lists ``VDD`` and
 ``VSS`` first, and the comparison holds ports by name, direction and width.
 
+CI
+--
+
+A clean clone of ``553b8c2`` ran ``bash .ci/run`` with an empty home, alone
+on the machine: 50 steps in six lanes, 50 passed and 0 failed in 915 s, and
+15.3 minutes with the installs. The eight new steps are revision 1's RTL
+patch cases, testbench copy, model tests, bench, coverage and mutants, the
+patch stage's cases on the placed database, and the cases of the layer and
+view comparisons.
+
 Not run: the base revision's two configurations with the bench of run 34,
 which the release run repeats.

@@ -189,15 +189,16 @@ Open:
 
 CI runs `bash .ci/run`, which installs what the checks need and runs
 `make ci`. It runs the model's tests, the bench, coverage and mutants checks
-and the four-state reset simulation at both warp counts, each level's flow
-through placement with its floorplan check, sign-off's early checks, the
-pin-order checks, the equivalence proof and the scan shift on the placed
-layouts, the comparison of the released netlists with release 1.3's, and the
-failing cases of the checks (`CI_STEPS` in the Makefile lists every step). The
-41 steps run in five lanes side by side within 15 pinned threads, each logged
-in `build/ci`, and CI ends with a count of passed and failed steps. They took
-10.6 minutes on a clean clone of commit `b60d6d0` with an empty home on this
-machine (run 32), within the 20-minute aim.
+and the four-state reset simulation at both warp counts and for revision 1,
+each level's flow through placement with its floorplan check, sign-off's early
+checks, the pin-order checks, the equivalence proof and the scan shift on the
+placed layouts, the comparison of the released netlists with release 1.3's,
+and the failing cases of the checks, the patch stage's among them
+(`CI_STEPS` in the Makefile lists every step). The 50 steps run in six lanes
+side by side within 15 pinned threads, each logged in `build/ci`, and CI ends
+with a count of passed and failed steps. They took 15.3 minutes on a clean
+clone of commit `553b8c2` with an empty home on this machine (run 35), within
+the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project
 needs and does not copy or wrap. Its configurations are in `signoff/`, one
