@@ -160,10 +160,10 @@ Checks
 The patch stage's failing cases (``make rev1-patch-cases``) ran on the placed
 32-warp database. They refused a missing spare, an ``INVx2`` named for a
 ``NOR2x1``, and the spares that the stage itself had used in the database
-that it had just patched. Sign-off's logic checks on this layout passed
-frozen (7 of 7, with cells added, removed, resized and moved all 0 and 11
-nets rerouted in the first attempt, 12 in the second), equiv (6 of 6, 141 s),
-crossings and structure. The whole runs are run 34.
+that it had just patched. Sign-off's logic checks passed on both attempts:
+frozen 7 of 7, with cells added, removed, resized and moved all 0 and 11
+nets rerouted in the first attempt, 12 in the second, equiv 6 of 6 (141 s
+on the first), crossings and structure. The whole runs are run 35.
 
 Not checked here: the masks of a patch that kept the address nets' old
 wiring and added only the new branches, which the router can't do on a net
