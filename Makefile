@@ -388,8 +388,17 @@ OWN_CHECKS_LAYOUT  = $(SIGNOFF_SHARED) $(ECO_BUILD)/inputs.sha256 \
 
 .PHONY: signoff signoff-jobs eco-layout $(OWN_GROUPS:%=own-checks-%) signoff-run eco-signoff-run clock-report \
         margins
+# A whole run writes about 2 GiB and the rebuilt layouts about 8 GiB more, so
+# the ten runs of a fresh build need about 30 GiB. A disk that fills halfway
+# fails every run after it, so the command refuses to start without room.
+SIGNOFF_DISK_GIB ?= 40
+
 signoff:
-	@rm -rf $(OWN_CHECKS_LOGS) $(SIGNOFF_RUNS:%=%.usage) && mkdir -p build/signoff
+	@mkdir -p build/signoff
+	@free=$$(df --output=avail -B1G build/signoff/ | tail -1 | tr -dc 0-9); \
+	  if [ -z "$$free" ] || [ $$free -lt $(SIGNOFF_DISK_GIB) ]; then \
+	    echo "signoff: $${free:-no} GiB free under build/, $(SIGNOFF_DISK_GIB) GiB needed"; exit 1; fi
+	@rm -rf $(OWN_CHECKS_LOGS) $(SIGNOFF_RUNS:%=%.usage)
 	@status=0; \
 	  $(call measured,build/signoff/signoff) $(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
 	    MAKE="$(MAKE) $(addprefix -o ,$(SIGNOFF_SHARED))" signoff-jobs || status=1; \

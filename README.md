@@ -149,6 +149,9 @@ Closed:
 
 Open:
 
+- Release 1.5 is not tagged. Its release run on a fresh clone of `aa5301e` passed four
+  whole runs and rebuilt every layout byte for byte, then failed when the disk ran full
+  (run 36). `make signoff` now refuses to start with less than 40 GiB free.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only
   on planted copies of the layout (run 11).
 - Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps in the compact outline on a
@@ -159,8 +162,9 @@ Open:
   within budget. A top that wants less must ask for it (integration notes, Section 13.7).
 - The base 32-warp configurations have no frozen table, and the project's pin-order
   check holds their pin order instead (run 24). Revision 1's configurations have one.
-- The other configurations were not run whole with the bench of run 34, and revision
-  1's synthesized netlist has no released sum yet.
+- Four of the other configurations were run whole with the bench of run 34 (run 36),
+  not yet the ECO, 937.5 MHz and compact ones, and revision 1's synthesized netlist has
+  no released sum yet.
 - Revision 1 reroutes the address nets whole, because the router routes a net that
   gains a pin whole. The decode and one address net run about 90 um on M2 and M3 to
   the read logic, with +513.4 ps of setup at SS (run 35).
@@ -178,7 +182,7 @@ Open:
 | `make finish-938`, `make finish-compact`, `make finish-w32` | the grade, the compact outline and the 32-warp derivative (from `make w32-rtl`) on the kit update, in `build/flow_938`, `build/flow_compact` and `build/flow_w32` (every flow target takes the suffix, and `FLOW_ASPECT` with `COMPACT_BUILD` or `W32_BUILD` builds a trial outline) |
 | `make views`, `make views-938`, `make views-compact`, `make views-w32`, `make views-rev1` | hand-off views in `build/views/`, each checked by its `check-views` target |
 | `make rev1` | revision 1's resynthesis and its patched layout in `build/rev1`, from the 32-warp routed layout |
-| `make signoff` | every database from the RTL and the whole sign-off of each configuration, two runs at a time (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), each measured into `build/signoff/NAME.usage`, and the project's own checks after what they read (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | every database from the RTL and the whole sign-off of each configuration, two runs at a time (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), each measured into `build/signoff/NAME.usage`, and the project's own checks after what they read (`SIGNOFF_FLAGS=--release` for the release bars); it needs `SIGNOFF_DISK_GIB` (40) GiB free under `build/` |
 | `make margins`, `make port-timing` | worst setup and hold of each path class or port group from a whole sign-off run (each also with `-938`, `-compact`, `-w32` and `-rev1`) |
 | `make bench-w32`, `make coverage-w32`, `make mutants-w32` | sign-off's bench, coverage and mutants checks of the 32-warp derivative (also `-rev1`) |
 | `make xcheck`, `make scan-shift-routed` | four-state reset simulation of the RTL, and scan shift through every chain of the routed netlist |
