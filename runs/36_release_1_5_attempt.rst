@@ -66,6 +66,18 @@ revision 1's DEF and routed netlist     the working build's (runs 33 and 35)
 The patch stage and the route of the changed nets behaved as in run 33
 (12 nets, M3 with no violation).
 
+After the disk was cleared, the four configurations whose runs had failed
+were run in the working build with the checks that the bench of run 34 can
+move (``--only bench,gatesim,power,record``). All passed, with the figures
+that the README gives:
+
+.. code-block:: text
+
+   spree_oc_eco             bench_dispatch_ipc=0.7478 bench_uncontended_latency_cycles=6 power_mw=58.957
+   spree_oc_938             bench_dispatch_ipc=0.7516 bench_uncontended_latency_cycles=6 power_mw=69.779
+   spree_oc_compact         bench_dispatch_ipc=0.7516 bench_uncontended_latency_cycles=6 power_mw=69.002
+   spree_oc_compact_at_800  bench_dispatch_ipc=0.7478 bench_uncontended_latency_cycles=6 power_mw=58.943
+
 Fix
 ---
 

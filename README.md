@@ -162,9 +162,9 @@ Open:
   within budget. A top that wants less must ask for it (integration notes, Section 13.7).
 - The base 32-warp configurations have no frozen table, and the project's pin-order
   check holds their pin order instead (run 24). Revision 1's configurations have one.
-- Four of the other configurations were run whole with the bench of run 34 (run 36),
-  not yet the ECO, 937.5 MHz and compact ones, and revision 1's synthesized netlist has
-  no released sum yet.
+- Four of the other configurations were run whole with the bench of run 34, and the
+  ECO, 937.5 MHz and compact ones only with the checks that it can move (run 36).
+  Revision 1's synthesized netlist has no released sum yet.
 - Revision 1 reroutes the address nets whole, because the router routes a net that
   gains a pin whole. The decode and one address net run about 90 um on M2 and M3 to
   the read logic, with +513.4 ps of setup at SS (run 35).
