@@ -186,9 +186,9 @@ check-usage-cases:
 # whose build folder held the release's own rebuild (RELEASE_ROOT).
 RELEASED_NETLISTS := tests/releases/netlists.sha256
 RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v build/flow_compact/synth/spree_oc.v \
-                     build/flow_w32/synth/spree_oc_w32.v
+                     build/flow_w32/synth/spree_oc_w32.v build/flow_w32_rev1/synth/spree_oc_w32.v
 RELEASE_ROOT      ?= .
-RELEASE_NAME      ?= release 1.3
+RELEASE_NAME      ?= release 1.5
 
 .PHONY: released-netlists check-released-netlists check-released-netlists-cases
 released-netlists:
@@ -215,14 +215,15 @@ check-released-netlists-cases:
 
 # The flow runs through global placement, then the placed netlist is proved
 # equal to the RTL and the placed layout is held to the floorplan targets. The
-# released levels' netlists are compared with their releases', and the 32-warp
-# derivative gets its own bench, coverage, mutants and placed checks, as does
-# its metal revision 1 with the failing cases of its patch stage.
+# released levels' netlists, revision 1's resynthesis among them, are compared
+# with their releases', and the 32-warp derivative gets its own bench,
+# coverage, mutants and placed checks, as does its metal revision 1 with the
+# failing cases of its patch stage.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
             check-floorplan-938 check-pin-order-cases check-usage-cases place-compact check-floorplan-compact \
-            check-pin-order-placed early-compact check-released-netlists check-released-netlists-cases \
+            check-pin-order-placed early-compact synth-rev1 check-released-netlists check-released-netlists-cases \
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
             check-pin-order-w32-placed early-w32 equivalence-w32 rev1-rtl-cases rev1-tb model-test-rev1 bench-rev1 \
             coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases compare-views-cases
@@ -248,8 +249,9 @@ CI_GRADES := place-938:6:place,kit-update \
              place-compact:6:place,kit-update \
              check-floorplan-compact:1:place-compact \
              check-pin-order-placed:1:place,place-compact \
-             check-released-netlists:1:place,place-938,place-compact,place-w32 \
-             check-released-netlists-cases:1:place,place-938,place-compact,place-w32 \
+             synth-rev1:1:place,kit-update,rev1-rtl-cases \
+             check-released-netlists:1:place,place-938,place-compact,place-w32,synth-rev1 \
+             check-released-netlists-cases:1:place,place-938,place-compact,place-w32,synth-rev1 \
              early-compact:$(CI_EARLY_JOBS):place-compact
 
 # Function and failing cases
@@ -311,14 +313,16 @@ CI_800 := place:6 \
 CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_REV1 CI_800
 
 # What a step builds for the steps of other lanes: the synthesized, floorplanned
-# and placed databases of each flow, the kit update, both 32-warp RTLs and
-# revision 1's bench. Every other step takes it as built (make -o, in inner
-# makes too), so that no two makes rewrite one input hash at once.
+# and placed databases of each flow, the kit update, both 32-warp RTLs,
+# revision 1's bench and its resynthesis. Every other step takes it as built
+# (make -o, in inner makes too), so that no two makes rewrite one input hash
+# at once.
 ci_stages = $(foreach stage,synth floorplan place,$(1):$(2)/$(stage)/inputs.sha256)
 CI_BUILT  = $(call ci_stages,place,$(FLOW_BUILD)) $(call ci_stages,place-938,$(FLOW_938_BUILD)) \
             $(call ci_stages,place-compact,$(COMPACT_BUILD)) $(call ci_stages,place-w32,$(W32_BUILD)) \
             kit-update:$(KIT_BUILD)/inputs.sha256 w32-rtl-cases:$(W32_RTL)/inputs.sha256 \
-            rev1-rtl-cases:$(REV1_RTL)/inputs.sha256 rev1-tb:$(REV1_TB)/inputs.sha256
+            rev1-rtl-cases:$(REV1_RTL)/inputs.sha256 rev1-tb:$(REV1_TB)/inputs.sha256 \
+            synth-rev1:$(REV1_BUILD)/synth/inputs.sha256
 
 .PHONY: ci
 ci:
