@@ -18,7 +18,8 @@ row gives its chosen outline, with the output register fence, likewise. Runs
 gives the fenced layout in the flow's own timing. Runs 33 and 35 are its
 metal revision 1, patched from run 32's routed layout. Runs 25 and 34
 changed the testbench and built no layout. Run 36 failed when the disk ran
-full, and its row gives the four whole runs that passed. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+full, and its row gives the four whole runs that passed. Run 37 is release
+1.5, and its row gives the worst over its ten whole runs. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -62,6 +63,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 34    identification in bench     bench        n/a       n/a       n/a        n/a       n/a         n/a    n/a        n/a     ``34_rev1_bench.rst``
 35    revision 1, both limits     sign-off     +98 (1)   0         +10.4      n/a (3)   n/a (3)     0      8,792      61,927  ``35_rev1_signoff.rst``
 36    release 1.5, disk full      sign-off     +98 (1)   0         +10.2      1 (2)     M3 40.5%    0      8,792      61,927  ``36_release_1_5_attempt.rst``
+37    release 1.5, all ten        sign-off     +98 (1)   0         +8.4       1 (2)     M3 40.5%    0      8,792      61,927  ``37_release_1_5.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
@@ -80,6 +82,7 @@ byte those of the runs. The earlier runs' kept reports do not hold it.
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
 worst hold over its four sign-off runs. Run 22's row gives the compact
 outline's, and the worst hold over its six sign-off runs. Runs 29 and 32 give the
-32-warp derivative's, and the worst hold over their eight sign-off runs.
+32-warp derivative's, and the worst hold over their eight sign-off runs, and run 37
+over its ten.
 
 n.r. marks a figure that the run's kept reports do not hold.

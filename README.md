@@ -40,7 +40,8 @@ limits and at the 800 MHz limits. Metal revision 1 (`make rev1`) patches the
 32-warp routed layout from its spare cells, and is judged at both limits with
 a frozen table on release 1.4's database. All ten whole sign-off runs ended
 with `SIGNOFF PASS`. Each column below names its runs and the commit of the layout
-that they judged.
+that they judged, and release 1.5's run of all ten on a fresh clone of `e8f9689`
+gave the same figures (run 37).
 
 The limits are the specification's (`doc/spec.rst`, with the grade, the
 compact outline and the 32-warp derivative in Sections 18 to 20). Every
@@ -146,12 +147,12 @@ Closed:
 - Release 1.4 passed `make signoff SIGNOFF_FLAGS=--release` as one command on a fresh
   clone in 178 minutes: eight SIGNOFF PASS and 26 own checks, with the 16-warp layouts
   equal to release 1.3's byte for byte (run 32).
+- Release 1.5 passed `make signoff SIGNOFF_FLAGS=--release` as one command on a fresh
+  clone in 89 minutes at up to 31.7 GiB: ten SIGNOFF PASS and 34 own checks, with every
+  DEF and netlist of release 1.4 rebuilt byte for byte (run 37).
 
 Open:
 
-- Release 1.5 is not tagged. Its release run on a fresh clone of `aa5301e` passed four
-  whole runs and rebuilt every layout byte for byte, then failed when the disk ran full
-  (run 36). `make signoff` now refuses to start with less than 40 GiB free.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only
   on planted copies of the layout (run 11).
 - Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps in the compact outline on a
@@ -162,9 +163,8 @@ Open:
   within budget. A top that wants less must ask for it (integration notes, Section 13.7).
 - The base 32-warp configurations have no frozen table, and the project's pin-order
   check holds their pin order instead (run 24). Revision 1's configurations have one.
-- Four of the other configurations were run whole with the bench of run 34, and the
-  ECO, 937.5 MHz and compact ones only with the checks that it can move (run 36).
-  Revision 1's synthesized netlist has no released sum yet.
+- Revision 1's layout was rebuilt and signed off in run 37 but not compared byte for
+  byte with that of runs 33 and 35, whose build the machine's restart took away.
 - Revision 1 reroutes the address nets whole, because the router routes a net that
   gains a pin whole. The decode and one address net run about 90 um on M2 and M3 to
   the read logic, with +513.4 ps of setup at SS (run 35).
@@ -196,13 +196,14 @@ CI runs `bash .ci/run`, which installs what the checks need and runs
 and the four-state reset simulation at both warp counts and for revision 1,
 each level's flow through placement with its floorplan check, sign-off's early
 checks, the pin-order checks, the equivalence proof and the scan shift on the
-placed layouts, the comparison of the released netlists with release 1.3's,
-and the failing cases of the checks, the patch stage's among them
-(`CI_STEPS` in the Makefile lists every step). The 50 steps run in six lanes
-side by side within 15 pinned threads, each logged in `build/ci`, and CI ends
-with a count of passed and failed steps. They took 15.3 minutes on a clean
-clone of commit `553b8c2` with an empty home on this machine (run 35), within
-the 20-minute aim.
+placed layouts, the comparison of the released netlists with release 1.5's
+(revision 1's resynthesis among them), and the failing cases of the checks,
+the patch stage's among them (`CI_STEPS` in the Makefile lists every step).
+The 51 steps run in six lanes side by side within 15 pinned threads, each
+logged in `build/ci`, and CI ends with a count of passed and failed steps.
+They took 5.7 minutes on a clean clone of commit `ba7c2c2` with an empty home
+on this machine after its restart (run 37), and 15.3 minutes for 50 of them
+before it (run 35), within the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project
 needs and does not copy or wrap. Its configurations are in `signoff/`, one
@@ -221,3 +222,4 @@ from the repository.
 - Release 1.2, tag `v1.2` on commit `89c85b5`, adds the compact outline (`runs/22_release_1_2.rst`).
 - Release 1.3, tag `v1.3` on commit `85a9776`, adds the 32-warp derivative (`runs/29_release_1_3.rst`).
 - Release 1.4, tag `v1.4` on commit `7523bc3`, gives the 32-warp derivative spare cells in its base layers (`runs/32_release_1_4.rst`).
+- Release 1.5, tag `v1.5` on commit `e8f9689`, metal revision 1 of the 32-warp derivative (`runs/37_release_1_5.rst`).
