@@ -23,6 +23,8 @@ include eco/rev1/bench.mk
 include eco/rev1/checks.mk
 include eco/rev1/views.mk
 include tools/rev1.mk
+include lp/lp.mk
+include lp/breakdown.mk
 
 # ------------------------------------------------------------------------------
 # Function

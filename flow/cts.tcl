@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
     -root_buf $clock_root \
     -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew \
+    {*}$clock_tree_args
 
 # Port budgets now count from the mean arrival of the built tree, in both modes.
 set ::clock_tree_built 1

@@ -193,6 +193,7 @@ set spare_cfg_ports      {cfg_*}
 # pins.tcl spreads each side over the new edges.
 set outline          [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "released"}]
 set pin_order_reference ""
+set lp_layout          0
 switch -- $outline {
     released {}
     compact {
@@ -212,6 +213,20 @@ switch -- $outline {
         }
         set pin_order_reference $pin_reference
         set pin_reference       ""
+    }
+    lp {
+        # The low-power layout of the 16-warp part: the compact outline, core,
+        # pins and pin order, with the spare islands of the 32-warp base layers
+        # and the power settings below. It is built from a patched copy of rtl/
+        # (make passes it in FLOW_RTL).
+        if {$grade ne "938"} { error "settings: the low-power layout is built at the 938 grade" }
+        set target_util         0.65
+        set aspect_ratio        1.4
+        set frozen_core         {148.662 208.17}
+        set spare_islands       1
+        set pin_order_reference $pin_reference
+        set pin_reference       ""
+        set lp_layout           1
     }
     w32 {
         # The 32-warp derivative: its own RTL (a patched copy of rtl/, which
@@ -319,5 +334,19 @@ set fill_cells       {}
 foreach flavour {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+
+# Only the low-power layout sets these: clock_tree_args are added to the
+# register tree's command line. A trial may set them from LP_CTS_ARGS, and the
+# port buffer from LP_PORT_BUFFER.
+set clock_tree_args  {}
+if {$lp_layout} {
+    foreach {variable name} {clock_tree_args LP_CTS_ARGS port_buffer LP_PORT_BUFFER} {
+        if {[info exists ::env($name)] && $::env($name) ne ""} { set $variable $::env($name) }
     }
 }

@@ -1,0 +1,87 @@
+{
+  "top": "spree_oc",
+  "files": [
+    "build/lp/rtl/clock_gate.sv",
+    "build/lp/rtl/sync_cell.sv",
+    "build/lp/rtl/reset_sync.sv",
+    "build/lp/rtl/rf_sram.sv",
+    "build/lp/rtl/issue_buffer.sv",
+    "build/lp/rtl/load_buffer.sv",
+    "build/lp/rtl/alu_wb_register.sv",
+    "build/lp/rtl/cfg_port.sv",
+    "build/lp/rtl/cfg_registers.sv",
+    "build/lp/rtl/budget_scoreboard.sv",
+    "build/lp/rtl/bank_arbiter.sv",
+    "build/lp/rtl/operand_crossbar.sv",
+    "build/lp/rtl/operand_collector.sv",
+    "build/lp/rtl/dispatch_stage.sv",
+    "build/lp/rtl/spree_oc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.066,
+      "target_ns": 1.066
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "spree_oc_tb",
+    "files": [
+      "tb/spree_oc_tb_pkg.sv",
+      "tb/spree_oc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=uncontended",
+      "+test=conflicts",
+      "+test=partial",
+      "+test=hazards",
+      "+test=loads",
+      "+test=cfg",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spree_oc_model/pipeline.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/spree_oc_938_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dispatch_ipc",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

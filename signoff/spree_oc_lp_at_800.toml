@@ -1,0 +1,129 @@
+# ==============================================================================
+# spree_oc_lp_at_800.toml
+# The low-power layout judged against the 800 MHz limits
+# ==============================================================================
+
+# One layout serves both parts of the GPU: the low-power layout's database, with
+# the 800 MHz grade's limits, constraints, design file and macro power, timed
+# with the kit update's corners that it is built on.
+include  = "signoff/spree_oc.limits.toml"
+name     = "spree_oc_lp_at_800"
+design   = "designs/spree_oc_lp_at_800.json"
+patience = 3
+
+[vars]
+synth  = "build/flow_lp/synth"
+layout = "build/flow_lp/final"
+kit    = "build/kit"
+
+[files]
+synth = "$synth/spree_oc.v"
+def   = "$layout/spree_oc.def"
+gds   = "$layout/spree_oc.gds"
+
+# ------------------------------------------------------------------------------
+# Corners of the kit update
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+lib  = ["$kit/lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib  = ["$kit/lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib  = ["$kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spree_oc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spree_oc_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit ships no behavioural model of this memory
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken through a two-flop reset synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request"]
+reason = "register-port request from clk_cfg into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_registers.ack"]
+reason = "register-port acknowledge from clk_core back into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.write", "u_cfg_port.address", "u_cfg_port.write_data"]
+reason = "held stable by the requester from before the request rises until the acknowledge; used only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_registers.read_data"]
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata"]
+reason = "every register field fits in bits 4:0, so bits 15:5 of the write data are not read"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Power target
+# ------------------------------------------------------------------------------
+
+# Standard-cell power on the workload at TT, at most 85% of the compact
+# layout's 16.47 mW at this period
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.00
