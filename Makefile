@@ -23,6 +23,7 @@ include eco/rev1/bench.mk
 include eco/rev1/checks.mk
 include eco/rev1/views.mk
 include tools/rev1.mk
+include tools/power.mk
 include lp/lp.mk
 include lp/breakdown.mk
 
@@ -220,7 +221,9 @@ check-released-netlists-cases:
 # released levels' netlists, revision 1's resynthesis among them, are compared
 # with their releases', and the 32-warp derivative gets its own bench,
 # coverage, mutants and placed checks, as does its metal revision 1 with the
-# failing cases of its patch stage.
+# failing cases of its patch stage. The low-power layout gets its bench,
+# coverage, mutants, four-state reset run and placed floorplan check, with the
+# failing cases of its patch and of the power breakdown.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
@@ -228,7 +231,8 @@ CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-pl
             check-pin-order-placed early-compact synth-rev1 check-released-netlists check-released-netlists-cases \
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
             check-pin-order-w32-placed early-w32 equivalence-w32 rev1-rtl-cases rev1-tb model-test-rev1 bench-rev1 \
-            coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases compare-views-cases
+            coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases compare-views-cases lp-rtl-cases \
+            xcheck-lp bench-lp coverage-lp mutants-lp place-lp check-floorplan-lp check-breakdown-cases
 
 # The steps run in lanes side by side, each lane's one after another. A step
 # is NAME:THREADS:NEEDS, with the threads that it pins and the steps of any lane
@@ -303,6 +307,16 @@ CI_REV1 := rev1-rtl-cases:1:w32-rtl-cases \
            check-layers-cases:1 \
            compare-views-cases:1
 
+# Low-power layout
+CI_LP := lp-rtl-cases:1 \
+         xcheck-lp:1:lp-rtl-cases \
+         bench-lp:$(CI_BENCH_JOBS):lp-rtl-cases,kit-update \
+         coverage-lp:$(CI_BENCH_JOBS):lp-rtl-cases,kit-update \
+         mutants-lp:$(CI_MUTANTS_JOBS):lp-rtl-cases,kit-update \
+         place-lp:6:place,kit-update,lp-rtl-cases \
+         check-floorplan-lp:1:place-lp \
+         check-breakdown-cases:1
+
 # 800 MHz grade
 CI_800 := place:6 \
           check-placed:4:place \
@@ -312,7 +326,7 @@ CI_800 := place:6 \
           early:$(CI_EARLY_JOBS):place
 
 # Earlier lanes go first when threads are short.
-CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_REV1 CI_800
+CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_REV1 CI_LP CI_800
 
 # What a step builds for the steps of other lanes: the synthesized, floorplanned
 # and placed databases of each flow, the kit update, both 32-warp RTLs,
@@ -324,7 +338,8 @@ CI_BUILT  = $(call ci_stages,place,$(FLOW_BUILD)) $(call ci_stages,place-938,$(F
             $(call ci_stages,place-compact,$(COMPACT_BUILD)) $(call ci_stages,place-w32,$(W32_BUILD)) \
             kit-update:$(KIT_BUILD)/inputs.sha256 w32-rtl-cases:$(W32_RTL)/inputs.sha256 \
             rev1-rtl-cases:$(REV1_RTL)/inputs.sha256 rev1-tb:$(REV1_TB)/inputs.sha256 \
-            synth-rev1:$(REV1_BUILD)/synth/inputs.sha256
+            synth-rev1:$(REV1_BUILD)/synth/inputs.sha256 $(call ci_stages,place-lp,$(LP_BUILD)) \
+            lp-rtl-cases:$(LP_RTL)/inputs.sha256
 
 .PHONY: ci
 ci:
@@ -367,14 +382,16 @@ OWN_CHECKS_w32     := check-floorplan-w32 check-pin-order-w32 check-banned-w32 c
                       scan-shift-w32 check-views-w32
 OWN_CHECKS_rev1    := check-floorplan-rev1 check-layers-rev1 check-pin-order-rev1 check-banned-rev1 clock-report-rev1 \
                       scan-shift-rev1 check-views-rev1 compare-views-rev1
-OWN_GROUPS         := 800 eco 938 compact w32 rev1
+OWN_CHECKS_lp      := check-floorplan-lp check-pin-order-lp check-banned-lp slvt-share-lp clock-report-lp xcheck-lp \
+                      scan-shift-lp check-views-lp breakdown-lp
+OWN_GROUPS         := 800 eco 938 compact w32 rev1 lp
 OWN_CHECKS         := $(foreach group,$(OWN_GROUPS),$(OWN_CHECKS_$(group)))
 OWN_CHECKS_LOGS    := build/own_checks
 
 # Each whole run writes its wall time, processor time, cores and peak memory
 # to NAME.usage beside its folder.
 SIGNOFF_RUNS = $(SIGNOFF_OUT) $(ECO_SIGNOFF_RUN) $(SIGNOFF_938_OUT) $(SIGNOFF_938_800) $(COMPACT_OUT) $(COMPACT_800_OUT) \
-               $(W32_OUT) $(W32_800_OUT) $(REV1_OUT) $(REV1_800_OUT)
+               $(W32_OUT) $(W32_800_OUT) $(REV1_OUT) $(REV1_800_OUT) $(LP_OUT) $(LP_800_OUT)
 measured     = python3 scripts/measure_run.py --out $(1).usage --
 USAGE_ROW   := awk '{ key = $$1; sub(/^[^ ]+ +/, ""); value[key] = $$0 } \
                  END { printf "%s: status %s, %s s, %s cores on average, %s GiB at most\n", FILENAME, \
@@ -386,16 +403,16 @@ USAGE_ROW   := awk '{ key = $$1; sub(/^[^ ]+ +/, ""); value[key] = $$0 } \
 # checks take every layout as built too, so that they judge what the runs
 # judged.
 SIGNOFF_SHARED    := $(FLOW_BUILD)/floorplan/inputs.sha256 $(KIT_BUILD)/inputs.sha256 $(W32_RTL)/inputs.sha256 \
-                     $(REV1_RTL)/inputs.sha256
+                     $(REV1_RTL)/inputs.sha256 $(LP_RTL)/inputs.sha256
 OWN_CHECKS_LAYOUT  = $(SIGNOFF_SHARED) $(ECO_BUILD)/inputs.sha256 \
-                     $(foreach build,$(FLOW_BUILD) $(FLOW_938_BUILD) $(COMPACT_BUILD) $(W32_BUILD), \
+                     $(foreach build,$(FLOW_BUILD) $(FLOW_938_BUILD) $(COMPACT_BUILD) $(W32_BUILD) $(LP_BUILD), \
                        $(build)/place/inputs.sha256 $(build)/final/inputs.sha256) \
                      $(REV1_BUILD)/synth/inputs.sha256 $(addprefix $(REV1_LAYOUT)/,patch.sha256 route.sha256 final.sha256)
 
 .PHONY: signoff signoff-jobs eco-layout $(OWN_GROUPS:%=own-checks-%) signoff-run eco-signoff-run clock-report \
         margins
 # A whole run writes about 2 GiB and the rebuilt layouts about 8 GiB more, so
-# the ten runs of a fresh build need about 30 GiB. A disk that fills halfway
+# the twelve runs of a fresh build need about 34 GiB. A disk that fills halfway
 # fails every run after it, so the command refuses to start without room.
 SIGNOFF_DISK_GIB ?= 40
 
@@ -422,8 +439,8 @@ signoff:
 # views are compared with the 32-warp views.
 # Alone, each run and group takes what it reads as it is.
 signoff-jobs: signoff-run eco-signoff-run signoff-938-run signoff-compact-run signoff-w32-run signoff-938-800-run \
-              signoff-w32-800-run signoff-compact-800-run signoff-rev1-run signoff-rev1-800-run \
-              $(OWN_GROUPS:%=own-checks-%)
+              signoff-w32-800-run signoff-compact-800-run signoff-rev1-run signoff-rev1-800-run signoff-lp-run \
+              signoff-lp-800-run $(OWN_GROUPS:%=own-checks-%)
 
 ifneq ($(filter signoff-jobs,$(MAKECMDGOALS)),)
 signoff-run:             finish
@@ -442,11 +459,15 @@ own-checks-w32:          finish-w32 eco-layout signoff-w32-run
 signoff-rev1-run:        rev1
 signoff-rev1-800-run:    rev1
 own-checks-rev1:         rev1 eco-layout signoff-rev1-run own-checks-w32
+signoff-lp-run:          finish-lp eco-layout
+signoff-lp-800-run:      finish-lp
+own-checks-lp:           finish-lp finish-compact eco-layout signoff-lp-run signoff-lp-800-run signoff-compact-run \
+                         signoff-compact-800-run
 
 # Every run waits for the 800 MHz layout, so that the 800 MHz run, which heads
 # the longest chain of runs, takes the first free place.
 signoff-938-800-run signoff-compact-800-run signoff-w32-run signoff-w32-800-run signoff-rev1-run \
-signoff-rev1-800-run: | finish
+signoff-rev1-800-run signoff-lp-run signoff-lp-800-run: | finish
 endif
 
 # The ECO starts from the routed DEF of build/flow.

@@ -16,7 +16,8 @@ VIEWS_KIT_DIR ?= build/kit
 # the kit update (make views-938). Its pins are held to the 800 MHz ECO
 # database's, as that database's whole sign-off run wrote it, so that nothing
 # here rebuilds the ECO in the grade's setting. VIEWS_SOURCE=compact builds
-# those of the compact outline (make views-compact), and VIEWS_SOURCE=w32
+# those of the compact outline (make views-compact), VIEWS_SOURCE=lp those of
+# the low-power layout (make views-lp), and VIEWS_SOURCE=w32
 # those of the 32-warp derivative (make views-w32), and VIEWS_SOURCE=rev1 those
 # of its metal revision 1 (make views-rev1), each with the pins of its own
 # database as its whole sign-off run wrote it.
@@ -36,6 +37,11 @@ VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
 VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
 PINS_FROM     ?= build/signoff/compact/layout/final.def
+else ifeq ($(VIEWS_SOURCE),lp)
+VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
+VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
+VIEWS_RULES   ?= $(VIEWS_KIT_DIR)/rcx_patterns.rules
+PINS_FROM     ?= build/signoff/lp/layout/final.def
 else ifeq ($(VIEWS_SOURCE),w32)
 VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?= $(VIEWS_KIT_DIR)/lib
@@ -51,7 +57,7 @@ VIEWS_DB_DIR  ?= $(FLOW_BUILD)/final
 VIEWS_LIB_DIR ?=
 VIEWS_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else
-$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938, compact, w32 or rev1)
+$(error VIEWS_SOURCE is '$(VIEWS_SOURCE)', not eco, frozen, 938, compact, lp, w32 or rev1)
 endif
 PINS_FROM    ?= $(FLOW_BUILD)/final/$(DESIGN).def
 

@@ -16,7 +16,7 @@ from pin_order import SIDES, read_pin_order
 
 CORNERS = ("SS", "TT", "FF")
 VOLTAGES = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
-SOURCES = ("eco", "frozen", "938", "compact", "w32", "rev1")
+SOURCES = ("eco", "frozen", "938", "compact", "lp", "w32", "rev1")
 MODES = ("func", "shift")
 CLOCKS = ("clk_core", "clk_cfg")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
