@@ -536,3 +536,75 @@ recorded them.
      - No failing case. The equiv check took 442 s and 492 s in the whole
        runs, within the time-out, so ``patience`` stayed at 3.
      - the equiv time of the whole runs in run 35 (442 and 492 s)
+
+6. Low-power layout
+===================
+
+The low-power layout of the 16-warp part (specification Section 23) was
+reviewed against its budgets before any change was made: the power figures
+and their split, the timing classes that new gates would touch, hold at the
+macros, the reset domains, the drop, the outline and the run time of twelve
+sign-off configurations. The power arithmetic, the baseline, the target's
+formula and leaving a macro clock gate's saving out of the target were found
+sound. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 38
+     - Only a macro clock gate had an enable rule. A gate on the window
+       counters or other control state moves the end of the grant path to a
+       gate's enable pin, whose clock comes about 166 ps before its
+       registers', so the register class (+135.2 ps at SS) would fall to
+       between about +70 and -40 ps.
+     - high
+     - fixed
+     - Every new gate takes its enable from registered state, or from a
+       superset computed a cycle earlier, never from this cycle's grant,
+       bank pass, bypass compare or a port input. A change is taken only
+       when the margins by class keep the enable and register classes.
+     - margins by class of the low-power layout at both limits, and its
+       whole sign-off runs (run 40)
+   * - 39
+     - A power estimate at placement has ideal clocks and no tree or hold
+       cells, so a tree or gating change shows no gain, and one that makes
+       registers early shows a gain that hold repair pays back. The estimate
+       had never been held to sign-off.
+     - medium
+     - fixed
+     - The project's own estimate first reproduces sign-off's 19.36 and
+       16.47 mW on the compact database within 2%. Each change is judged on
+       a routed database with hold repaired, by sign-off's power check, and
+       the set by whole runs.
+     - the calibration in run 38 and the trial table of run 39
+   * - 40
+     - The macros' lead was planned against the mean register, but hold at
+       their inputs is set by the earliest register that drives them: a load
+       buffer entry clocked 11.6 ps before its macro left +8.4 ps at FF. A
+       gate in the macros' branch would turn it negative, and delay cells on
+       the 2,112 macro inputs would toggle on every write.
+     - medium
+     - fixed
+     - The macros keep their own ungated tap, and hold at their pins is
+       repaired to the project's 12 ps target. Delay cells on macro inputs
+       are a line of the power breakdown.
+     - the clock report and hold at the macro pins at FF (run 41), and that
+       line of the breakdown (run 40)
+   * - 41
+     - A core-clock gate opened only by the core reset stays shut during a
+       reset of the register port alone, and a gated synchronizer stage is
+       no longer the structure that the crossing check expects.
+     - medium
+     - fixed
+     - Each gate on control state is forced open by the synchronized reset
+       of its own registers' domain, and synchronizer and reset-synchronizer
+       flops stay ungated.
+     - the bench's reset-alone runs on the patched RTL, sign-off's crossings
+       check, and the four-state reset simulation (run 40)

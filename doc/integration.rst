@@ -915,3 +915,38 @@ Netlist     no instance added, removed or remastered. 17 pin bits of the five
 
 The delay from ``clk_core`` to ``dispatch_valid`` in these views is within
 0.5 ps of release 1.4's (Section 13.7).
+
+14. Low-power layout
+====================
+
+14.1 Which layout each part takes
+---------------------------------
+
+Both parts of the GPU take the 16-warp block in the compact outline
+(Section 12). The low-power layout, ``spree_oc_lp``, is a new layout of the
+same block for the next tape-out of both parts. It has the same ports, pin
+sides, layers and pin order, the same outline and the same timing budgets,
+and it meets every limit of the compact outline at 1.066 ns and of the block
+at 800 MHz. Its standard-cell power target of 85% of the compact layout's is
+not met, so the compact layout stays the signed-off layout of both parts
+until a later release closes it (Spree-OC Specification, Section 23).
+
+14.2 What changes for the top
+-----------------------------
+
+Nothing changes at the pins. The power of each instance at TT on the
+workload is listed below (run 40).
+
+==========  ===================  ===================  ==========================
+Period      Compact layout       Low-power layout     Change for 48 instances
+==========  ===================  ===================  ==========================
+1.066 ns    69.00 mW             68.26 mW             -35.5 mW
+1.25 ns     58.94 mW             58.31 mW             -30.3 mW
+==========  ===================  ===================  ==========================
+
+The static drop inside the block is 0.57% at 1.066 ns and 0.48% at 1.25 ns.
+The clock arrives at the registers 315.8 ps after ``clk_core`` on average at
+SS, against 286.1 ps in the compact layout, so a top that balances its own tree
+against the block's views reads the new latency from them. ``make views-lp``
+writes the views of Section 2.1 into ``build/views/lp``, and
+``make check-views-lp`` checks them.

@@ -409,6 +409,21 @@ order counts and state machines. Payload (data, addresses, masks and ``ctrl``)
 is not reset. Control state is not behind a clock gate, which lets a reset
 clear it while the gate of its payload is closed.
 
+The low-power layout (Section 23) puts two gates in front of registers that
+are not payload. Each is forced open by the synchronized reset of its
+registers' domain or holds no reset state, as listed below. The acknowledge
+flop, ``window_update``, ``window_fix`` and every synchronizer and
+reset-synchronizer flop stay ungated.
+
+=============================  ==========================================  ===================================
+Gate                           Registers                                   Enable
+=============================  ==========================================  ===================================
+``u_cfg_registers``            ``WINDOW``, ``BUDGET0`` to ``BUDGET3``,     synchronized request high, or the
+``.u_gate_values``             ``CONTROL`` (reset by ``u_reset_core``)     ``u_reset_core`` reset asserted
+                               and ``read_data`` (not reset)
+``u_scoreboard.u_gate_window``  window totals (not reset)                  ``window_update``
+=============================  ==========================================  ===================================
+
 9.2 Core reset alone
 --------------------
 
@@ -461,6 +476,12 @@ The wide payload registers are clocked through ``clock_gate``, a wrapper of
 slots, the dispatch skid, the bank output registers, the write queue entries,
 the load buffer entries and the ALU bus register. Each gate opens only in the
 cycles in which its register may load. Control state is not gated (Section 9.1).
+
+The low-power layout adds the two gates of Section 9.1. It also holds the
+data inputs of two payload registers at zero while their gates are shut: the
+collector slots take their input only in a cycle in which the slot is
+written, and each write queue entry sees the ALU bus only when the bus writes
+to its bank (Section 23.3).
 
 The block has full scan. The flops are replaced by scan flops after the
 floorplan and stitched by location after a first global placement, into 8
@@ -2114,3 +2135,177 @@ against the previous revision's resynthesis and routed database, which
 becomes its frozen start, and uses spares that are still free. The two
 islands used keep the cells listed in Section 22.3, and their neighbours are
 whole. Each revision gets its own pair of sign-off configurations.
+
+23. Low-power layout
+====================
+
+23.1 Purpose and target
+-----------------------
+
+Both parts of the GPU take the 16-warp block in the compact outline
+(Section 19), 48 times each. The low-power layout, ``spree_oc_lp``, is a new
+layout of that block for the next tape-out of both parts. It keeps the top
+``spree_oc``, its ports and pin order, the compact outline and core, the macro
+places and the cycle behaviour. Its target is the standard-cell power,
+sign-off's ``power_mw`` less ``macro_power_mw``, on the workload at TT, as
+listed below. The target stands as a goal in both sign-off configurations.
+
+==========  ====================  =====================
+Period      Compact layout        Target (85%)
+==========  ====================  =====================
+1.066 ns    19.36 mW (run 19)     at most 16.46 mW
+1.25 ns     16.47 mW (run 20)     at most 14.00 mW
+==========  ====================  =====================
+
+Every limit of the compact outline at 1.066 ns and of the block at 800 MHz
+stays in force. The dispatch rate (0.7516 and 0.7478) and the latency
+(6 cycles) do not change, because no change may move a cycle. The total
+power must fall by at least as much as the standard-cell power. The macros'
+Liberty charges about 1.35 pJ on every clock edge, enabled or not, which no
+change to the standard cells reaches. A gate in front of a macro's clock would
+lower ``macro_power_mw``, largely in the model, and would not count toward the
+target.
+
+23.2 Breakdown
+--------------
+
+``scripts/power_breakdown.py`` rolls sign-off's ``power/instances.tsv`` up by
+class and unit. A register's class is the kind of clock gate in front of it,
+and a gate that has no name takes the unit of the registers that its fanout
+reaches first. The script fails on an instance that it cannot classify, on a
+report that it cannot read and on a sum that differs from sign-off's by more
+than 0.5%. The project's own estimate (``make power-estimate``) reproduces
+sign-off's standard-cell power on the compact layout within 0.24% at both
+periods (run 38). The classes of the compact layout at 1.066 ns are listed
+below. At 1.25 ns each is 14% to 15% lower.
+
+=============================================  ======  ======
+Class                                              mW   Share
+=============================================  ======  ======
+repair buffers                                  4.033   20.8%
+other logic                                     2.636   13.6%
+clock tree buffers                              2.269   11.7%
+port buffers                                    1.958   10.1%
+crossbar and collector selects                  1.564    8.1%
+registers behind the dispatch output gate       1.306    6.7%
+registers behind the bank output gates          1.144    5.9%
+registers behind the collector slot gates       1.124    5.8%
+registers behind the write queue entry gates    0.853    4.4%
+ungated registers                               0.802    4.1%
+all other classes                               1.677    8.7%
+=============================================  ======  ======
+
+Most of the power moves data over the wide buses. The testbench drives the
+data ports with new random values in most cycles, so the port buffers and
+the hold cells behind them toggle whatever the block does. Gated registers
+that are not clocked still drew about 0.2 uW each, because their data inputs
+followed the buses. Leakage is 1.11 mW, of which the macros hold 1.03 mW, so
+threshold swaps gain nothing.
+
+23.3 Changes
+------------
+
+The changes to the frozen RTL are a patch, ``lp/rtl.patch``, which make
+applies to a copy (``make lp-rtl``). Each names its line of the breakdown as
+its reason. Each was judged on a routed layout with hold repaired, by
+sign-off's power check, because placement has ideal clocks and no hold
+cells. The layouts of one RTL vary by about 0.3 mW from one build to the
+next (the spare islands alone moved the compact layout's 19.37 mW to 19.66),
+so a smaller difference was not taken as a gain. The changes that were kept
+are listed below, with the gain of each against the layout with the frozen
+RTL and the spare islands (run 39).
+
+=====================================  ===========================  ===========================  ============
+Change                                 Line attacked                Enable or select             Gain
+=====================================  ===========================  ===========================  ============
+A collector slot's input is held at    registers behind the slot    the slot's own write,        -1.14 mW
+zero unless the slot is written        gates, selects               which opens its gate         together
+A write queue entry sees the ALU bus   registers behind the entry   the bus register's valid
+only when the bus writes to its bank   gates, repair buffers        bit and bank (registered)
+Gate on the register values and        ungated registers            synchronized request, or     -0.09 mW on
+``read_data``                                                       the core reset               its class
+Gate on the window totals              ungated registers            ``window_update``            (registered)
+=====================================  ===========================  ===========================  ============
+
+The changes tried and not kept are listed below.
+
+=====================================  ============================================================
+Change                                 Result (run 39)
+=====================================  ============================================================
+Slot inputs held at zero except in     +0.22 mW. The collector that a grant would take changes in
+the collector a grant would take       most cycles, so the slot inputs toggled more, not less.
+Each macro's write data held at zero   No net gain: other logic -0.66 mW, repair buffers +0.52 and
+unless a write would go to it          hold cells +0.10, with 4,776 more cells.
+Clock tree leaves at 50 ps of slew     Clock tree -0.13 mW, but the registers' internal power rose
+instead of 33 ps                       with the slower edges, +0.12 mW in all.
+Placement and repair priced by the     +0.05 mW, within the spread of the layouts.
+workload's port activity
+Cells made smaller where setup         The flow's worst setup fell from +61.5 to +33.8 ps, which the
+slack allowed                          timing classes could not spare, so it was not measured.
+=====================================  ============================================================
+
+No change moves a cycle: the bench, its coverage (100% of lines and
+branches), its 30 mutants and the four-state reset simulation pass on the
+patched RTL with the same dispatch rates and latency.
+
+23.4 Gates and resets
+---------------------
+
+Both new gates go through ``clock_gate`` with ``scan_en`` as test enable, and
+take their enables from registered state. The register values are reset by
+``u_reset_core``, so their gate opens while that reset is asserted, and a
+reset of the register port alone, which does not reset the values, needs no
+opening. The acknowledge flop, ``window_update``, ``window_fix`` and every
+synchronizer stay ungated (Section 9.1). The slot and entry inputs are not
+gates: a slot's write is this cycle's bypass compare and bank fill, which may
+select data but must not enable a gate, and the entry's select is the ALU bus
+register's own valid bit and bank.
+
+23.5 Layout
+-----------
+
+The layout is the compact outline's core of 148.662 x 208.170 um with the
+released pins and pin order, the compact grid and the macro places, built by
+the flow's ``lp`` outline (``make finish-lp``). The spare islands of
+Section 21 are added by the same script, 40 islands of 17 cells with every
+point of the rows within 20 um of one. Their 40 spare registers hang on
+``clk_core``. The clock tree keeps the compact layout's settings, a 33 ps
+leaf slew and the macros on their own tap, because the breakdown showed the
+registers' internal power rising with slower leaves, and because a gate in
+the macros' branch would make them later than the registers that drive them.
+No macro clock gate was built. Hold is repaired at FF against the project's
+12 ps target.
+
+23.6 Results
+------------
+
+Both configurations pass every check but the standard-cell power goal, which
+stands open in ``signoff/pending`` (run 40). The figures are listed below
+against the compact layout's.
+
+===================================  ===================  ===================
+Figure                               Compact layout       Low-power layout
+===================================  ===================  ===================
+Standard-cell power at 1.066 ns      19.366 mW            18.626 mW (-3.8%)
+Standard-cell power at 1.25 ns       16.477 mW            15.849 mW (-3.8%)
+Total power at 1.066 and 1.25 ns     69.00 and 58.94 mW   68.26 and 58.31 mW
+Setup at SS, 1.066 and 1.25 ns       +97.5 and +181.5 ps  +54.1 and +138.1 ps
+Hold at SS and FF                    +8.4 ps              +9.9 ps
+Enable class at SS (1.066 ns)        +97.5 ps             +54.1 ps
+Register class at SS (1.066 ns)      +135.2 ps            +131.8 ps
+Macro write hold at FF               +8.4 ps              +25.8 ps
+Delay cells on macro inputs          15                   0
+Static IR drop, 1.066 and 1.25 ns    0.61% and 0.52%      0.57% and 0.48%
+Cells placed, after synthesis        63,017 and 50,340    64,883 and 51,165
+===================================  ===================  ===================
+
+The target is missed by 2.17 mW at 1.066 ns and 1.85 mW at 1.25 ns, after
+the three attempts of run 39: input isolation of the gated registers, the
+gates on control state and a macro's write data, and the clock tree, power
+pricing and sizing of the layout. What remains is data that the block must
+move, the port buffers fed by the bench's random port data, and the clock
+tree. The enable class is limited by ``load_valid`` into the load buffer's
+head gate, which the spare islands' deeper clock tree reaches later than the
+compact layout's, and hold at FF by a dispatch skid bit into the output
+register, 2.1 ps under the project's 12 ps target. Neither path is touched by
+a power change.

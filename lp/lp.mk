@@ -112,7 +112,9 @@ check-pin-order-lp:
 slvt-share-lp:
 	python3 scripts/slvt_share.py $(LP_BUILD)/final/$(DESIGN).def $(addprefix --lef ,$(SLVT_LEFS))
 
-# The 16-warp registers with a spare register in each island
+# The 16-warp registers with a spare register in each island (38 on clk_core,
+# 2 on clk_cfg)
+LP_CLOCK_REGISTERS := clk_core 12978 clk_cfg 33
 clock-report-lp:
 	$(MAKE) clock-report SIGNOFF_OUT=$(LP_OUT) CLOCKS_OUT=build/clocks/lp $(LP) \
 	    CLOCK_REGISTERS="$(LP_CLOCK_REGISTERS)"
@@ -132,6 +134,6 @@ breakdown-lp:
 	$(MAKE) breakdown BREAKDOWN_RUN=$(COMPACT_800_OUT) BREAKDOWN_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def \
 	    BREAKDOWN_LABEL="compact layout, 1.25 ns"
 	$(MAKE) breakdown BREAKDOWN_RUN=$(LP_OUT) BREAKDOWN_DEF=$(LP_BUILD)/final/$(DESIGN).def \
-	    BREAKDOWN_LABEL="low-power layout, 1.066 ns" BREAKDOWN_COMPARE=build/power/compact.csv
+	    BREAKDOWN_LABEL="low-power layout, 1.066 ns" BREAKDOWN_COMPARE=build/power/$(notdir $(COMPACT_OUT)).csv
 	$(MAKE) breakdown BREAKDOWN_RUN=$(LP_800_OUT) BREAKDOWN_DEF=$(LP_BUILD)/final/$(DESIGN).def \
-	    BREAKDOWN_LABEL="low-power layout, 1.25 ns" BREAKDOWN_COMPARE=build/power/compact_at_800.csv
+	    BREAKDOWN_LABEL="low-power layout, 1.25 ns" BREAKDOWN_COMPARE=build/power/$(notdir $(COMPACT_800_OUT)).csv

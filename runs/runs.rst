@@ -19,7 +19,8 @@ gives the fenced layout in the flow's own timing. Runs 33 and 35 are its
 metal revision 1, patched from run 32's routed layout. Runs 25 and 34
 changed the testbench and built no layout. Run 36 failed when the disk ran
 full, and its row gives the four whole runs that passed. Run 37 is release
-1.5, and its row gives the worst over its ten whole runs. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+1.5, and its row gives the worst over its ten whole runs. Runs 38 to 41 are
+the low-power layout of the 16-warp part in the compact outline, at 1.066 ns. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -64,6 +65,10 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 35    revision 1, both limits     sign-off     +98 (1)   0         +10.4      n/a (3)   n/a (3)     0      8,792      61,927  ``35_rev1_signoff.rst``
 36    release 1.5, disk full      sign-off     +98 (1)   0         +10.2      1 (2)     M3 40.5%    0      8,792      61,927  ``36_release_1_5_attempt.rst``
 37    release 1.5, all ten        sign-off     +98 (1)   0         +8.4       1 (2)     M3 40.5%    0      8,792      61,927  ``37_release_1_5.rst``
+38    compact power breakdown     power check  n/a       n/a       n/a        n/a       n/a         n/a    8,825      63,017  ``38_power_breakdown.rst``
+39    low-power trials            detailed     +97 (4)   0         +12.0 (4)  0         n.r.        n.r.   8,852      63,928  ``39_power_trials.rst``
+40    low-power, both limits      sign-off     +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``40_lp_signoff.rst``
+41    low-power own checks        own checks   +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``41_lp_checks.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
@@ -73,6 +78,9 @@ capacity, with tracks free, and detailed routing ended with no violation.
 
 (3) Revision 1 routes only its twelve changed nets, around every other net
 held as special wiring, so no global routing of the whole layout was run.
+
+(4) The trial taken, t4, in the flow's own timing after hold repair on
+the extracted wires.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
 the first global routing, with its layer adjustments counted. For runs 9 to 29

@@ -90,6 +90,38 @@ spree_oc_eco,setup_slack_ns,0.151177
 spree_oc_eco,synth_cells,50325
 spree_oc_eco,timed_endpoints,57860
 spree_oc_eco,wire_length_um,799654
+spree_oc_lp,bench_dispatch_ipc,0.7516
+spree_oc_lp,bench_uncontended_latency_cycles,6
+spree_oc_lp,cell_area_um2,9006.98
+spree_oc_lp,core_area_um2,30947
+spree_oc_lp,die_area_um2,31722.4
+spree_oc_lp,excepted_endpoints,322
+spree_oc_lp,exceptions,16
+spree_oc_lp,hold_slack_ns,0.009884
+spree_oc_lp,max_delays_ns,11.066
+spree_oc_lp,period_ns,1.066
+spree_oc_lp,power_mw,68.2572
+spree_oc_lp,setup_slack_ns,0.054051
+spree_oc_lp,standard_cell_power_mw,18.6263
+spree_oc_lp,synth_cells,51165
+spree_oc_lp,timed_endpoints,57944
+spree_oc_lp,wire_length_um,737736
+spree_oc_lp_at_800,bench_dispatch_ipc,0.7478
+spree_oc_lp_at_800,bench_uncontended_latency_cycles,6
+spree_oc_lp_at_800,cell_area_um2,9006.98
+spree_oc_lp_at_800,core_area_um2,30947
+spree_oc_lp_at_800,die_area_um2,31722.4
+spree_oc_lp_at_800,excepted_endpoints,322
+spree_oc_lp_at_800,exceptions,16
+spree_oc_lp_at_800,hold_slack_ns,0.009884
+spree_oc_lp_at_800,max_delays_ns,11.25
+spree_oc_lp_at_800,period_ns,1.25
+spree_oc_lp_at_800,power_mw,58.3109
+spree_oc_lp_at_800,setup_slack_ns,0.138051
+spree_oc_lp_at_800,standard_cell_power_mw,15.8491
+spree_oc_lp_at_800,synth_cells,51165
+spree_oc_lp_at_800,timed_endpoints,57944
+spree_oc_lp_at_800,wire_length_um,737736
 spree_oc_w32,bench_dispatch_ipc,0.7474
 spree_oc_w32,bench_uncontended_latency_cycles,6
 spree_oc_w32,cell_area_um2,8792.22
