@@ -104,13 +104,13 @@ Open:
 | `make model` | the two protocol models |
 
 CI runs `bash .ci/run`, which installs what the checks need and runs
-`make ci`: model, bench, coverage, mutants and reset checks at both warp counts
-and for revision 1, each flow through placement with its early, pin-order,
-equivalence and scan-shift checks, the released netlists against release 1.5's,
-and the checks' failing cases (`CI_STEPS` in the Makefile). The 51 steps run in
-six lanes within 15 pinned threads, logged in `build/ci`, and took 5.7 minutes
-on a clean clone of `ba7c2c2` (run 37), and 15.3 minutes for 50 of them before
-the machine's restart (run 35), within the 20-minute aim.
+`make ci`: model, bench, coverage, mutants and reset checks at both warp counts,
+for revision 1 and for the low-power layout, each flow through placement with
+its early, pin-order, equivalence and scan-shift checks, the released netlists
+against release 1.5's, and the checks' failing cases, the power breakdown's
+among them (`CI_STEPS` in the Makefile). The 59 steps run in seven lanes within
+15 pinned threads, logged in `build/ci`, and took 8.7 minutes on a clean clone
+of `a6efdd6` with an empty home (run 42), within the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project needs
 and does not copy or wrap; its twelve configurations and limits are in `signoff/`,
