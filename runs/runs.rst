@@ -20,7 +20,9 @@ metal revision 1, patched from run 32's routed layout. Runs 25 and 34
 changed the testbench and built no layout. Run 36 failed when the disk ran
 full, and its row gives the four whole runs that passed. Run 37 is release
 1.5, and its row gives the worst over its ten whole runs. Runs 38 to 41 are
-the low-power layout of the 16-warp part in the compact outline, at 1.066 ns. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+the low-power layout of the 16-warp part in the compact outline, at 1.066 ns,
+and run 42 is release 1.6, its row giving the low-power layout's setup and
+area and the worst hold over its twelve whole runs. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -69,6 +71,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 39    low-power trials            detailed     +97 (4)   0         +12.0 (4)  0         n.r.        n.r.   8,852      63,928  ``39_power_trials.rst``
 40    low-power, both limits      sign-off     +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``40_lp_signoff.rst``
 41    low-power own checks        own checks   +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``41_lp_checks.rst``
+42    release 1.6, all twelve     sign-off     +54 (1)   0         +8.4       0         M3 41.3%    0      9,007      64,883  ``42_release_1_6.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.

@@ -25,8 +25,8 @@ compact outline and the 32-warp derivative. The low-power layout `spree_oc_lp`
 is the compact outline with 16 warps. Timing that touches the macros rests on
 their typical-only Liberty and is an estimate. Figures come from the runs named
 in each column; each header names the commit of the layout those runs judged,
-and release 1.5's run of all ten sign-off configurations on a fresh clone of
-`e8f9689` gave the same figures (run 37).
+and release 1.6's run of all twelve sign-off configurations on a fresh clone of
+`823bd58` gave the same figures (run 42).
 
 | Target | Limit (800 MHz) | ECO (run 11, on `a4f482f`) | Compact layout (runs 19, 20, `71c2f45`) | Low-power layout (runs 40 and 41, layout of `16b46f5`) | Metal revision 1 (runs 33 and 35, layout of `335f501`) |
 |---|---|---|---|---|---|
@@ -65,6 +65,7 @@ RTL freeze is at commit `2fa62ce`. Closed (in full in `doc/results.rst`):
 - Releases 1.1, 1.2 and 1.3 passed the release sign-off on a fresh clone (runs 17, 22 and 29).
 - Release 1.4 passed the release sign-off as one command in 178 minutes, 16-warp layouts equal byte for byte (run 32).
 - Release 1.5 passed the release sign-off as one command in 89 minutes, release 1.4 rebuilt byte for byte (run 37).
+- Release 1.6's release sign-off, one command in 124 minutes at 33.8 GiB: the ten released configurations pass, the two low-power ones fail only their power goal (run 42).
 - The power breakdown by class and unit, and the project's power estimate within 0.24% of sign-off (run 38).
 - The low-power layout `spree_oc_lp`: RTL patch, spare islands, every limit met at both periods, own checks and views (runs 39 to 41).
 
@@ -127,4 +128,4 @@ never committed, and one make command rebuilds it from the repository.
 - Release 1.3, tag `v1.3` on `85a9776`: the 32-warp derivative (run 29).
 - Release 1.4, tag `v1.4` on `7523bc3`: spare cells in the 32-warp base layers (run 32).
 - Release 1.5, tag `v1.5` on `e8f9689`: metal revision 1 of the 32-warp derivative (run 37).
-- Release 1.6: LP-TBD
+- Release 1.6, tag `v1.6` on `823bd58`: the low-power layout of the 16-warp part, every limit met, its power target open (run 42).
