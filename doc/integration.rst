@@ -405,6 +405,9 @@ functional mode, where ``scan_in`` is not used. The chains shift at 100 MHz.
 In the frozen layout, chains 0 to 7 hold 1,617 or 1,618 flops each and chain
 8 holds 31, so a full load takes 1,618 shift cycles. The delivered netlist
 gives the final lengths. The register file macros are not on the chains.
+Their enables (``ce_in`` and ``we_in``) are not blocked in shift, so the
+register file is not kept through a shift and holds no defined contents after
+it.
 
 ``scan_en`` is held constant in both modes of the block's constraints, so its
 change is not timed. The top must switch it while both clocks are stopped. Each

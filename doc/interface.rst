@@ -438,9 +438,9 @@ register map settings do not change any outcome in the table.
    * - Two sources of one instruction naming one register
      - The register is read once and both sources dispatch the same value.
    * - A load return and an operand read on one bank (different registers)
-     - Order free. The operand read is normally first. Once a load return has
-       been at the head of the load buffer for W cycles, it goes ahead of
-       operand reads. Neither value is affected.
+     - Order free. The operand read is normally first. A load return that
+       became the head of the load buffer in cycle s goes ahead of operand
+       reads from cycle s+W. Neither value is affected.
    * - A load return and an ALU write on one bank (different registers)
      - Order free. Neither value is affected.
    * - An ALU write or load return with a zero mask
@@ -506,8 +506,9 @@ synchronizer's setup window.
        dropped.
    * - ``dispatch_valid``
      - Low from cycle A until the first instruction issued after the reset
-       reaches dispatch, at the earliest in R+7. A dispatch handshake before
-       cycle A is a normal dispatch.
+       reaches dispatch, at the earliest in R+4 for an instruction without a
+       bank read and in R+7 for one with a bank read. A dispatch handshake
+       before cycle A is a normal dispatch.
    * - ``alu_wb_valid``
      - Ignored from cycle A-1 to cycle R+3, which covers the results of all
        instructions dispatched before the reset. Honoured from R+4. A result

@@ -108,8 +108,8 @@ Cycle  Stage  Work
 The latency from the issue handshake to ``dispatch_valid`` is 6 cycles, which
 is the specification's limit. The pipeline has no spare cycle. A timing fix
 that adds a register must remove one elsewhere. An instruction with no source,
-or with all its sources served by the bypass of Section 6, can reach dispatch
-sooner.
+or with all its sources served by the bypass of Section 6, needs no bank read
+and reaches ``dispatch_valid`` 3 cycles after the issue handshake.
 
 An ALU result is written as follows. The ALU bus handshake in cycle h is
 captured by ``alu_wb_register``, which holds the result in cycle h+1. The
@@ -131,7 +131,8 @@ coming W cycles (register ``WINDOW``, 1 to 16). For each bank b it keeps:
 
 * R[b], the operand reads granted to b and not yet performed. A bank works them
   off at most one per cycle from the next cycle on, and at most W of them fall
-  in the window.
+  in the window. A read still counts in C[b] for the grant of the cycle in
+  which it is performed, and leaves R[b] at the end of that cycle.
 * A timeline of the coming cycles. Slot k holds the number of ALU write
   accesses reserved on b for cycle now+k, and the timeline moves by one slot
   cycle. Reservations are made at offsets 11 and 13 (Section 4.2) and have
@@ -196,7 +197,8 @@ The grant rules are applied in the order below.
 2. An ALU destination (``dst_valid`` and ``dst_alu``) needs a free write credit
    of its bank. Each bank has Q = 4 credits and a write queue of exactly 4
    entries. A credit is taken at grant and returned when that write is
-   performed, or when a zero-mask write is retired.
+   performed, or when a zero-mask write is retired. A credit returned in cycle
+   t is free for a grant from cycle t+1, unlike a collector (rule 3).
 3. A free collector is needed. The collector that the dispatch stage empties in
    the same cycle counts as free, because the dispatch stage decides from
    registered state only.
@@ -206,12 +208,15 @@ The grant rules are applied in the order below.
 5. With split enabled, the instruction is granted when a credit and a collector
    are free and its destination bank b has room for the instruction's own
    reservations in the window, that is, when C[b] plus those reservations is at
-   most B[b], or when C[b] = 0. Only reads are split off. The collector, the
-   credit and the reservations are taken, and the reads of the passing banks
-   are granted. The reads of the failing banks stay at BC as the remainder.
-   The remainder is retried every cycle ahead of the next instruction, and the
-   reads of each bank are granted as soon as that bank passes. The issue
-   buffer pops when the last read has been granted.
+   most B[b], or when C[b] = 0. A destination with no reservation in the window
+   (every destination at W below 11) needs no room. Only reads are split off.
+   The collector, the credit and the reservations are taken, and the reads of
+   the passing banks are granted. The reads of the failing banks stay at BC as
+   the remainder. Its demand d[b] is its remaining reads in bank b alone,
+   because its reservations were placed at the first grant and A[b] counts them
+   once they lie in the window. The remainder is retried every cycle ahead of
+   the next instruction, and the reads of each bank are granted as soon as that
+   bank passes. The issue buffer pops when the last read has been granted.
 
 With W of 13 or more, both reservation offsets lie inside the window at grant,
 so each access planned for a bank was part of a demand at its grant, and C[b]
@@ -245,8 +250,8 @@ highest first.
    that cannot go, because its older load cannot go yet or because it is
    partial while a read-merge-write is in flight, leaves the cycle to the rules
    below.
-3. The load buffer head, if it targets this bank and has been the head for W
-   cycles or more.
+3. The load buffer head, if it targets this bank and became the head in cycle
+   s, from cycle s+W on.
 4. Operand reads, oldest collector first and lowest slot first, among the reads
    whose register has no pending write.
 5. The load buffer head. A full mask is written, and a partial mask starts a
@@ -566,7 +571,8 @@ above, so that the read data pins of both macros meet at the seam, where the
 pair mux and the bank output register are placed. Banks 0 and 2 stand against
 the north core edge and banks 1 and 3 against the south edge. The spare
 height of each column lies between its two banks. The macros keep a halo of
-1 um. The orientations are listed below.
+3 um on their east and west sides and 1 um on their north and south sides.
+The orientations are listed below.
 
 =========  ======  ==============  ==============
 Column     Banks   Upper macro     Lower macro
@@ -813,7 +819,28 @@ Run               Coverage
 ================  ==============================================================
 
 At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
-0.7478, and the ``uncontended`` run a latency of 6 cycles.
+0.7478, and the ``uncontended`` run a latency of 6 cycles. The rate depends on
+the mix, and a larger share of three-source instructions lowers it. The mix
+that the ``workload`` run draws is listed below.
+
+==================  ===========================================================
+Quantity            Draw
+==================  ===========================================================
+Used sources        none 0%, one 15%, two 35%, three 50%
+Destination         ALU 70%, load 15%, none 15%
+Mask                8'hFF 80%, 8'h00 2%, and 18% drawn uniformly from 8'h00 to
+                    8'hFE
+Registers           warp uniform over all warps, and the bank and index of each
+                    source and of the destination uniform
+Load return         due 20 to 60 cycles after the dispatch handshake (uniform),
+                    and offered from then, earliest due first
+``dispatch_ready``  low in 5% of cycles, drawn every cycle
+Issue               an instruction offered in every cycle without one pending,
+                    and held until its handshake
+==================  ===========================================================
+
+A draw that would break the scheduler rule is drawn again, up to 8 times, and
+no instruction is offered in a cycle in which all 8 draws break it.
 
 Each access after a reset is checked to be taken in its cycle, and its data
 by the scoreboard, which reads back the registers written. Every run reads
@@ -1123,13 +1150,14 @@ Allowance for larger cells and taps                400 um²
 
 At 48% utilization the core is about 41,700 um², and at a height of 1.5 times
 the width it is about 167 x 250 um. The two macro columns take 2 x 33.25 um of
-the width, which leaves a channel of about 98 um inside the 1 um macro halos. Each
-column stacks two pairs of 93.6 um, 187.3 um in all, and the remaining 63 um of
-height lies between the two banks of each column. The floorplan sizes the real
-core from the synthesized netlist, with each flop counted at the area of its
-scan equivalent. In the layout run recorded in runs/, it sets the core to
-166.9 x 250.3 um (aspect 1.50), which the scan netlist and the macros fill to
-47.99% at the floorplan.
+the width and their channel-side halos 2 x 3 um. In the frozen core, which is
+167.076 um wide (Section 12.1), that leaves a channel of 94.6 um inside the
+halos. Each column stacks two pairs of 93.6 um, 187.3 um in all, and the
+remaining 63 um of height lies between the two banks of each column. The
+floorplan sizes the real core from the synthesized netlist, with each flop
+counted at the area of its scan equivalent. In the layout run recorded in
+runs/, it sets the core to 166.9 x 250.3 um (aspect 1.50), which the scan
+netlist and the macros fill to 47.99% at the floorplan.
 
 17.3 East pins and M6 tracks
 ----------------------------
@@ -1201,11 +1229,14 @@ reach it.
 -------------------------------------
 
 The figures of this section come from the reference model of the
-transactions. ``model/sweep.py`` runs the mixed workload of the testbench over
+transactions. ``model/sweep.py`` runs the mixed workload over
 ``COLLECTORS``, W and B (one B for all four banks), with Q = 4, for 20,000
 cycles after a 1,000-cycle warm-up and with seeds 1, 2 and 3, and
-``model/ipc_table.py`` tabulates the mean ``dispatch_ipc``. The testbench's
-workload run measures the same figure on the RTL at the reset values.
+``model/ipc_table.py`` tabulates the mean ``dispatch_ipc``. The model draws
+the testbench's mix (Section 16.1) except for the masks, of which it draws 20%
+uniformly from 8'h00 to 8'hFE, with no separate share of 8'h00. The
+testbench's workload run measures the same figure on the RTL at the reset
+values.
 
 The reset values chosen from the model are listed below.
 
