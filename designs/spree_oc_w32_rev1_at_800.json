@@ -61,7 +61,8 @@
       "+test=cfg",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=scan_shift"
     ],
     "defines": [
       "SPREE_OC_W32"
