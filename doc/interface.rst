@@ -299,8 +299,9 @@ hold with both clocks at their rated periods, at which the core side answers
 within one ``clk_cfg`` cycle.
 
 ``cfg_rdata`` is not reset and holds no defined value before the first read.
-It is loaded at every acknowledge, so after a write it repeats the data of the
-last read.
+It is loaded at the acknowledge of a read alone, so after a write it repeats
+the data of the last acknowledged read, also after a read that a register port
+reset abandoned.
 
 The requester must also follow the rules below at a reset of the register
 port.

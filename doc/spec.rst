@@ -420,14 +420,14 @@ registers' domain or holds no reset state, as listed below. The acknowledge
 flop, ``window_update``, ``window_fix`` and every synchronizer and
 reset-synchronizer flop stay ungated.
 
-=============================  ==========================================  ===================================
-Gate                           Registers                                   Enable
-=============================  ==========================================  ===================================
-``u_cfg_registers``            ``WINDOW``, ``BUDGET0`` to ``BUDGET3``,     synchronized request high, or the
-``.u_gate_values``             ``CONTROL`` (reset by ``u_reset_core``)     ``u_reset_core`` reset asserted
-                               and ``read_data`` (not reset)
-``u_scoreboard.u_gate_window``  window totals (not reset)                  ``window_update``
-=============================  ==========================================  ===================================
+================================  ==========================================  ===================================
+Gate                              Registers                                   Enable
+================================  ==========================================  ===================================
+``u_cfg_registers``               ``WINDOW``, ``BUDGET0`` to ``BUDGET3``,     synchronized request high, or the
+``.u_gate_values``                ``CONTROL`` (reset by ``u_reset_core``)     ``u_reset_core`` reset asserted
+                                  and ``read_data`` (not reset)
+``u_scoreboard.u_gate_window``    window totals (not reset)                   ``window_update``
+================================  ==========================================  ===================================
 
 9.2 Core reset alone
 --------------------
@@ -772,7 +772,7 @@ specification and forward progress. In every ``clk_cfg`` cycle it predicts
 rules of the interface specification, Sections 3.3 and 7.2, and fails on any
 difference other than a rise that a core reset holds back. A run is selected
 by its plusarg (``+test=NAME``). Every run is made from zero state and from
-random state, and the ten runs take about 1.5 s together. The runs are listed
+random state, and the eleven runs take about 1.4 s together. The runs are listed
 below.
 
 ================  ==============================================================
@@ -812,10 +812,17 @@ Run               Coverage
                   from R-2 to R+1, and resets released under a conflict-free
                   stream, each followed by an issue, an ALU result and a load
                   in the first ``clk_core`` cycle after the core side leaves
-                  its reset, and a register write raised in R+1
+                  its reset, and a register write raised in R+1, then reads
+                  abandoned by a 3-edge reset that falls 1 to 4 cycles after
+                  the request, each followed by a write that returns the last
+                  acknowledged read
 ``backpressure``  ``dispatch_ready`` low most of the time, stalls that fill the
                   skid, the collectors and the issue buffer, and core resets
                   under full back-pressure
+``scan_shift``    four three-source instructions waiting on bank 1 when both
+                  clocks stop, 400 shift cycles at 10 ns with random
+                  ``scan_in`` and every functional input low, then both resets,
+                  a refill of the register file, the reset values and traffic
 ================  ==============================================================
 
 At the reset values the ``workload`` run measures a ``dispatch_ipc`` of
@@ -846,9 +853,8 @@ Each access after a reset is checked to be taken in its cycle, and its data
 by the scoreboard, which reads back the registers written. Every run reads
 both identification registers, all 16 bits, while it fills the register
 file, and from then on every register write is checked to return the data of
-the last read (the interface specification, Section 3.3). A read abandoned
-by a port reset may still have been performed, so the check resumes at the
-next read. The expected identification is 0 and 0 in every build but
+the last acknowledged read (the interface specification, Section 3.3), also
+after a read that a port reset abandoned. The expected identification is 0 and 0 in every build but
 revision 1 of the 32-warp derivative (Section 22). Every reset pulse
 of the testbench holds its pin low for at least three rising edges of each
 clock that synchronizes it, as the interface requires, and a run that applies
@@ -1940,12 +1946,9 @@ changes only the net at A2 of those two bits. With ``en`` for
    read_data[2] next = en ? (read_value[2] | (address[2] & address[1] & !address[0])) : read_data[2]
 
 The decode must stay behind the load enable. An OR at the D pin, outside the
-enable, would load the decode in every core cycle of a write to 6 or 7.
-``cfg_rdata`` would then repeat the last read with bit 0 set after a write to
-either address, and with bit 2 set too after a write to 6, where the
-interface specification, Section 3.3, has it repeat the last read unchanged.
-The address would also reach ``read_data`` unqualified by the request, which
-sign-off's crossing and equivalence checks reject.
+enable, would load the decode in every core cycle of a write to 6 or 7, so the
+address would reach ``read_data`` unqualified by the request, which sign-off's
+crossing and equivalence checks reject.
 
 22.3 Patch
 ----------
@@ -2097,18 +2100,19 @@ wiring and the spares used are measured by the project's own scripts.
 
 The testbench reads addresses 6 and 7, all 16 bits, and writes ones to them
 in every build, with that build's expected values. It checks in every build
-that ``cfg_rdata`` after a write still holds the data of the last read.
-Sign-off's drawn mutants seldom land on two constants, so the configuration
-plants three faults of its own, each of which must fail the bench. They are
-listed below.
+that ``cfg_rdata`` after a write still holds the data of the last acknowledged
+read. Sign-off's drawn mutants seldom land on two constants, so the
+configuration plants three faults of its own, each of which must fail the
+bench. They are listed below.
 
 ==================================  ===========================================
 Fault                               Caught by
 ==================================  ===========================================
 ``IDENT`` read as 4                 the bench's read of address 6
 ``REVISION`` read as 0              the bench's read of address 7
-``read_data`` loaded on writes      the bench's check of ``cfg_rdata`` after a
-                                    write
+``cfg_rdata`` loaded at a write's   the bench's check of ``cfg_rdata`` after a
+acknowledge                         write that follows a read abandoned by a
+                                    port reset
 ==================================  ===========================================
 
 The whole runs at both limits gave the results below.

@@ -396,7 +396,8 @@ module bank_arbiter #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Armed by the first reset, because the state before it is arbitrary
+  // Armed by a reset, because the state before it is arbitrary. Scan shift
+  // loads every register, so the checks stand down from it to the next reset.
   logic checks_armed;
 
   initial begin
@@ -404,13 +405,15 @@ module bank_arbiter #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !scan_en) begin
       assert (!(push && wq_valid[tail_ptr]));
       assert (!(wq_done && !wq_valid[head_ptr]));
       assert (!(rmw_start && (rmw1_valid || rmw2_valid)));

@@ -64,8 +64,10 @@ module cfg_port (
     end
   end
 
+  // Loaded at the acknowledge of a read alone, because the core side may have
+  // performed a read that a port reset then abandoned
   always_ff @(posedge clk) begin
-    if (ack_synced && !cfg_ack) begin
+    if (ack_synced && !cfg_ack && !write) begin
       cfg_rdata <= core_rdata;
     end
   end

@@ -145,7 +145,8 @@ module dispatch_stage #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Armed by the first reset, because the state before it is arbitrary
+  // Armed by a reset, because the state before it is arbitrary. Scan shift
+  // loads every register, so the checks stand down from it to the next reset.
   logic checks_armed;
 
   initial begin
@@ -153,13 +154,15 @@ module dispatch_stage #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !scan_en) begin
       assert ((take & (take - 1'b1)) == '0);
       assert (!(skid_valid && !dispatch_valid));
     end

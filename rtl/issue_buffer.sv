@@ -141,7 +141,8 @@ module issue_buffer (
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Armed by the first reset, because the state before it is arbitrary
+  // Armed by a reset, because the state before it is arbitrary. Scan shift
+  // loads every register, so the checks stand down from it to the next reset.
   logic checks_armed;
 
   initial begin
@@ -149,13 +150,15 @@ module issue_buffer (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !scan_en) begin
       assert (!(issue_valid && issue_ready && second_valid));
       assert (!(pop && !head_valid));
       assert (!(second_valid && !head_valid));

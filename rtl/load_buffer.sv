@@ -327,7 +327,8 @@ module load_buffer (
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Armed by the first reset, because the state before it is arbitrary
+  // Armed by a reset, because the state before it is arbitrary. Scan shift
+  // loads every register, so the checks stand down from it to the next reset.
   logic checks_armed;
 
   initial begin
@@ -335,13 +336,15 @@ module load_buffer (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !scan_en) begin
       assert (!(load_valid && load_ready && entry_valid[1]));
       assert (!(head_done && !(entry_valid[0] && head_ready)));
       assert (!(entry_valid[1] && !entry_valid[0]));

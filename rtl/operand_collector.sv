@@ -199,7 +199,8 @@ module operand_collector #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Armed by the first reset, because the state before it is arbitrary
+  // Armed by a reset, because the state before it is arbitrary. Scan shift
+  // loads every register, so the checks stand down from it to the next reset.
   logic checks_armed;
 
   initial begin
@@ -207,13 +208,15 @@ module operand_collector #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !scan_en) begin
       assert (!(allocate && busy && !take));
       assert (!(take && !complete));
       assert ((request & ~used) == 3'b000);

@@ -400,6 +400,7 @@ module spree_oc #(
   ) u_scoreboard (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_warp       (head_warp),
     .head_mask       (head_mask),

@@ -75,7 +75,7 @@ reason = "held stable by the requester from before the request rises until the a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_registers.read_data"]
-reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge"
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge of a read"
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -92,3 +92,13 @@ reason = "every register field fits in bits 4:0, so bits 15:5 of the write data 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# Only the check of the data that a write returns after a read abandoned by a
+# port reset catches cfg_rdata loaded at a write's acknowledge.
+[[fault]]
+patch = "tests/faults/cfg_rdata_on_writes.patch"
+fails = "bench"

@@ -115,7 +115,7 @@ reason = "held stable by the requester from before the request rises until the a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_registers.read_data"]
-reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge"
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge of a read"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -131,7 +131,7 @@ reason = "held stable by the requester from before the request rises until the a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_registers.read_data"]
-reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge"
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge of a read"
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -153,8 +153,9 @@ workload = "test=workload"
 # Planted faults
 # ------------------------------------------------------------------------------
 
-# Each must fail the bench. Only the check of the data that a register write
-# returns catches the read data loaded on writes.
+# Each must fail the bench. Only the check of the data that a write returns
+# after a read abandoned by a port reset catches cfg_rdata loaded at a write's
+# acknowledge.
 [[fault]]
 patch = "tests/faults/rev1_ident_4.patch"
 build = "make rev1-rtl"
@@ -166,6 +167,6 @@ build = "make rev1-rtl"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/read_data_on_writes.patch"
+patch = "tests/faults/cfg_rdata_on_writes.patch"
 build = "make rev1-rtl"
 fails = "bench"
