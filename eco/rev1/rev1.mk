@@ -76,9 +76,16 @@ REV1_LAYOUT  ?= build/rev1
 REV1_START   ?= $(W32_BUILD)/final
 REV1_LAYERS  := M3 M4 M5 M6 M7
 REV1_SDC     := constraints/$(REV1_DESIGN)_938_func.sdc constraints/$(REV1_DESIGN)_shift.sdc
-REV1_ENV      = REV1_START=$(REV1_START)/$(REV1_DESIGN).odb REV1_BUILD=$(REV1_LAYOUT) FLOW_GRADE=938 FLOW_OUTLINE=w32
+REV1_ENV      = REV1_START=$(REV1_START)/$(REV1_DESIGN).odb REV1_BUILD=$(REV1_LAYOUT) FLOW_GRADE=938 FLOW_OUTLINE=w32 \
+                REV1_SPARES="$(REV1_SPARES)"
 
-INPUTS_rev1_patch = eco/rev1/patch.tcl $(REV1_START)/$(REV1_DESIGN).def
+# The nearest inverter and NOR2 of island c2_r06 for bit 0 sit in its lower
+# row, whose pins the base's held wiring leaves no clean access to, so bit 0
+# names the upper row's instead. The other functions take the nearest spare.
+REV1_NAMED   := eco/rev1/spares.txt
+REV1_SPARES  := $(shell cat $(REV1_NAMED))
+
+INPUTS_rev1_patch = eco/rev1/patch.tcl $(REV1_NAMED) $(REV1_START)/$(REV1_DESIGN).def
 INPUTS_rev1_route = flow/settings.tcl eco/rev1/route.tcl $(REV1_LAYOUT)/patched.def $(REV1_LAYOUT)/changed_nets.txt
 INPUTS_rev1_final = flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl $(KIT_FILES) $(KIT_BUILD)/inputs.sha256 \
                     eco/rev1/finish.tcl $(REV1_SDC) $(REV1_LAYOUT)/spliced.def
