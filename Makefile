@@ -105,8 +105,8 @@ check-sdc-cases:
 
 # The 937.5 MHz grade: the flow's targets with -938 appended build it in its
 # own folder, on the kit update, with the pins of the 800 MHz floorplan.
-GRADE_938 := FLOW_GRADE=938 FLOW_BUILD=build/flow_938
-FLOW_938  := synth floorplan scan place cts route droute finish picture check-floorplan equivalence
+GRADE_938 := FLOW_GRADE=938 FLOW_BUILD=build/flow_938 EARLY_CONFIG=signoff/$(DESIGN)_938.toml
+FLOW_938  := synth floorplan scan place cts route droute finish picture check-floorplan equivalence early
 .PHONY: $(addsuffix -938,$(FLOW_938))
 $(addsuffix -938,$(FLOW_938)): kit-update floorplan
 	$(MAKE) $(patsubst %-938,%,$@) $(GRADE_938)
@@ -189,9 +189,10 @@ check-usage-cases:
 # whose build folder held the release's own rebuild (RELEASE_ROOT).
 RELEASED_NETLISTS := tests/releases/netlists.sha256
 RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v build/flow_compact/synth/spree_oc.v \
-                     build/flow_w32/synth/spree_oc_w32.v build/flow_w32_rev1/synth/spree_oc_w32.v
+                     build/flow_w32/synth/spree_oc_w32.v build/flow_w32_rev1/synth/spree_oc_w32.v \
+                     build/flow_lp/synth/spree_oc.v
 RELEASE_ROOT      ?= .
-RELEASE_NAME      ?= release 1.5
+RELEASE_NAME      ?= release 1.7
 
 .PHONY: released-netlists check-released-netlists check-released-netlists-cases
 released-netlists:
@@ -216,14 +217,13 @@ check-released-netlists-cases:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The flow runs through global placement, then the placed netlist is proved
-# equal to the RTL and the placed layout is held to the floorplan targets. The
-# released levels' netlists, revision 1's resynthesis among them, are compared
-# with their releases', and the 32-warp derivative gets its own bench,
-# coverage, mutants and placed checks, as does its metal revision 1 with the
-# failing cases of its patch stage. The low-power layout gets its bench,
-# coverage, mutants, four-state reset run and placed floorplan check, with the
-# failing cases of its patch and of the power breakdown.
+# Each flow runs through global placement. Its placed netlist is proved equal
+# to its RTL, its placed layout gets an early sign-off run, a scan shift
+# through its chains and the floorplan check, and its pins are held to the
+# placed 800 MHz layout's order. The released levels' netlists, revision 1's
+# resynthesis among them, are compared with their releases'. Every RTL, that
+# of revision 1 included, gets its bench, coverage, mutants and four-state
+# reset run, and the patch stages and other checks their failing cases.
 CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-placed-cases check-floorplan \
             check-floorplan-cases early equivalence scan-shift check-views-cases kit-update-cases kit-update \
             eco-check-cases check-sdc check-sdc-cases check-outline-cases check-slvt-cases place-938 \
@@ -232,7 +232,10 @@ CI_STEPS := model-test bench coverage mutants xcheck place check-placed check-pl
             w32-rtl-cases bench-w32 coverage-w32 mutants-w32 xcheck-w32 place-w32 check-floorplan-w32 \
             check-pin-order-w32-placed early-w32 equivalence-w32 rev1-rtl-cases rev1-tb model-test-rev1 bench-rev1 \
             coverage-rev1 mutants-rev1 rev1-patch-cases check-layers-cases compare-views-cases lp-rtl-cases \
-            xcheck-lp bench-lp coverage-lp mutants-lp place-lp check-floorplan-lp check-breakdown-cases
+            xcheck-lp bench-lp coverage-lp mutants-lp place-lp check-floorplan-lp check-breakdown-cases \
+            early-938 equivalence-938 scan-shift-938-placed check-pin-order-938-placed equivalence-compact \
+            scan-shift-compact-placed scan-shift-w32-placed xcheck-rev1 early-lp equivalence-lp \
+            scan-shift-lp-placed check-pin-order-lp-placed
 
 # The steps run in lanes side by side, each lane's one after another. A step
 # is NAME:THREADS:NEEDS, with the threads that it pins and the steps of any lane
@@ -252,12 +255,18 @@ CI_JOBS := BENCH_JOBS=$(CI_BENCH_JOBS) COVERAGE_JOBS=$(CI_BENCH_JOBS) MUTANTS_JO
 # 937.5 MHz grade and compact outline
 CI_GRADES := place-938:6:place,kit-update \
              check-floorplan-938:1:place-938 \
+             equivalence-938:6:place-938 \
+             scan-shift-938-placed:1:place-938 \
+             check-pin-order-938-placed:1:place,place-938 \
+             early-938:$(CI_EARLY_JOBS):place-938 \
              place-compact:6:place,kit-update \
              check-floorplan-compact:1:place-compact \
+             equivalence-compact:6:place-compact \
+             scan-shift-compact-placed:1:place-compact \
              check-pin-order-placed:1:place,place-compact \
              synth-rev1:1:place,kit-update,rev1-rtl-cases \
-             check-released-netlists:1:place,place-938,place-compact,place-w32,synth-rev1 \
-             check-released-netlists-cases:1:place,place-938,place-compact,place-w32,synth-rev1 \
+             check-released-netlists:1:place,place-938,place-compact,place-w32,synth-rev1,place-lp \
+             check-released-netlists-cases:1:place,place-938,place-compact,place-w32,synth-rev1,place-lp \
              early-compact:$(CI_EARLY_JOBS):place-compact
 
 # Function and failing cases
@@ -285,7 +294,8 @@ CI_W32 := w32-rtl-cases:1 \
           check-floorplan-w32:1:place-w32 \
           check-pin-order-w32-placed:1:place,place-w32 \
           early-w32:$(CI_EARLY_JOBS):place-w32 \
-          equivalence-w32:6:place-w32
+          equivalence-w32:6:place-w32 \
+          scan-shift-w32-placed:1:place-w32
 
 # Function of the 32-warp derivative, whose configuration reads the kit
 # update's Liberty
@@ -303,6 +313,7 @@ CI_REV1 := rev1-rtl-cases:1:w32-rtl-cases \
            bench-rev1:$(CI_BENCH_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
            coverage-rev1:$(CI_BENCH_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
            mutants-rev1:$(CI_MUTANTS_JOBS):rev1-rtl-cases,rev1-tb,kit-update \
+           xcheck-rev1:1:rev1-rtl-cases \
            rev1-patch-cases:1:place-w32 \
            check-layers-cases:1 \
            compare-views-cases:1
@@ -315,6 +326,10 @@ CI_LP := lp-rtl-cases:1 \
          mutants-lp:$(CI_MUTANTS_JOBS):lp-rtl-cases,kit-update \
          place-lp:6:place,kit-update,lp-rtl-cases \
          check-floorplan-lp:1:place-lp \
+         equivalence-lp:6:place-lp \
+         scan-shift-lp-placed:1:place-lp \
+         check-pin-order-lp-placed:1:place,place-lp \
+         early-lp:$(CI_EARLY_JOBS):place-lp \
          check-breakdown-cases:1
 
 # 800 MHz grade
@@ -324,6 +339,30 @@ CI_800 := place:6 \
           equivalence:6:place \
           scan-shift:1:place \
           early:$(CI_EARLY_JOBS):place
+
+# Scan shift and pin order of the placed layouts
+.PHONY: scan-shift-938-placed scan-shift-compact-placed scan-shift-w32-placed scan-shift-lp-placed \
+        check-pin-order-938-placed check-pin-order-lp-placed
+scan-shift-938-placed:
+	$(MAKE) scan-shift NETLIST=$(FLOW_938_BUILD)/place/$(DESIGN).v VERIF_BUILD=build/verif/938
+
+scan-shift-compact-placed:
+	$(MAKE) scan-shift NETLIST=$(COMPACT_BUILD)/place/$(DESIGN).v VERIF_BUILD=build/verif/compact
+
+scan-shift-w32-placed:
+	$(MAKE) scan-shift NETLIST=$(W32_BUILD)/place/$(W32_DESIGN).v VERIF_BUILD=build/verif/w32 $(W32) \
+	    SIM_MODELS="$(W32_SIM_MODELS)" SIM_DEFINES="-D SPREE_OC_W32"
+
+scan-shift-lp-placed:
+	$(MAKE) scan-shift NETLIST=$(LP_BUILD)/place/$(DESIGN).v VERIF_BUILD=build/verif/lp $(LP)
+
+# The grade keeps the 800 MHz outline, so its east pins keep that edge's span.
+check-pin-order-938-placed:
+	python3 scripts/check_pin_order.py $(FLOW_BUILD)/place/$(DESIGN).def $(FLOW_938_BUILD)/place/$(DESIGN).def
+
+check-pin-order-lp-placed:
+	$(MAKE) check-pin-order-compact PIN_ORDER_REFERENCE=$(FLOW_BUILD)/place/$(DESIGN).def \
+	    PIN_ORDER_LAYOUT=$(LP_BUILD)/place/$(DESIGN).def
 
 # Earlier lanes go first when threads are short.
 CI_LANES := CI_GRADES CI_FUNCTION CI_W32 CI_FUNCTION_W32 CI_REV1 CI_LP CI_800
@@ -381,7 +420,7 @@ OWN_CHECKS_compact := check-floorplan-compact check-pin-order-compact check-bann
 OWN_CHECKS_w32     := check-floorplan-w32 check-pin-order-w32 check-banned-w32 clock-report-w32 xcheck-w32 \
                       scan-shift-w32 check-views-w32
 OWN_CHECKS_rev1    := check-floorplan-rev1 check-layers-rev1 check-pin-order-rev1 check-banned-rev1 clock-report-rev1 \
-                      scan-shift-rev1 check-views-rev1 compare-views-rev1
+                      xcheck-rev1 scan-shift-rev1 check-views-rev1 compare-views-rev1
 OWN_CHECKS_lp      := check-floorplan-lp check-pin-order-lp check-banned-lp slvt-share-lp clock-report-lp xcheck-lp \
                       scan-shift-lp check-views-lp breakdown-lp
 OWN_GROUPS         := 800 eco 938 compact w32 rev1 lp

@@ -73,3 +73,14 @@ check-floorplan-rev1:
 	    --banned $(KIT_BUILD)/banned.txt --def $(REV1_LAYOUT)/$(REV1_TOP).def \
 	    --used-spares $(REV1_USED_SPARES) --spare-reference $(REV1_BASE)/$(REV1_TOP).def \
 	    > $(REV1_CHECKS)/rev1_floorplan.txt; status=$$?; cat $(REV1_CHECKS)/rev1_floorplan.txt; exit $$status
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+# The derivative's check on the revision's RTL
+REV1_RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/spree_oc_w32_rev1.json'))['files']))")
+
+.PHONY: xcheck-rev1
+xcheck-rev1: rev1-rtl
+	$(MAKE) xcheck-w32 W32_RTL_SOURCES="$(REV1_RTL_SOURCES)" VERIF_BUILD=build/verif/rev1
