@@ -7,7 +7,7 @@ include  = "signoff/spree_oc_w32.limits.toml"
 design   = "designs/spree_oc_w32_rev1.json"
 patience = 3
 
-# Revision 1 is release 1.4's routed database with the identification
+# Revision 1 is the base 32-warp routed database with the identification
 # registers built from its spares by a metal-only patch. Its synthesized
 # netlist is the resynthesis of the patched RTL, against which equivalence
 # proves the hand-patched layout.
@@ -29,7 +29,7 @@ gds   = "$layout/spree_oc_w32.gds"
 [frozen]
 start  = "$start/spree_oc_w32.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "revision 1 changes metal and via masks only, so that release 1.4's base layers serve both revisions"
+reason = "revision 1 changes metal and via masks only, so that the 32-warp base layers serve both revisions"
 
 [[goal]]
 figure = "cells_added"

@@ -16,7 +16,7 @@ LAYER_CASES_OUT ?= $(REV1_CHECKS)/rev1_layer_cases
 
 # The revision may change metal and via masks alone. Cell references, base
 # layers, pins, every clock net's wiring and the DEF outside its nets and vias
-# must equal release 1.4's routed layout.
+# must equal the base 32-warp routed layout.
 .PHONY: check-layers-rev1 check-layers-cases
 check-layers-rev1:
 	@mkdir -p $(REV1_CHECKS)

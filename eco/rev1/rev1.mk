@@ -6,7 +6,7 @@
 # Revision 1's RTL is the derivative's RTL with eco/rev1/rtl.patch applied,
 # built into its own folder (make rev1-rtl). Its synthesized netlist is the
 # resynthesis of that RTL, which equivalence proves the patched layout
-# against; the layout itself is patched from release 1.4's routed database.
+# against; the layout itself is patched from the base 32-warp routed database.
 REV1_RTL     ?= build/w32_rev1/rtl
 REV1_PATCH   ?= eco/rev1/rtl.patch
 REV1_BUILD   ?= build/flow_w32_rev1
@@ -67,7 +67,7 @@ synth-rev1: kit-update floorplan rev1-rtl
 # Metal-only layout
 # ------------------------------------------------------------------------------
 
-# The patch starts from release 1.4's routed database, as make rebuilds it, and
+# The patch starts from the base 32-warp routed database, as make builds it, and
 # writes every stage into a folder of its own. A stage reruns when the content
 # of its inputs changes. The inputs are named for the derivative whatever the
 # make that asks for them, so that every caller sees the same sums.
