@@ -786,6 +786,24 @@ class Liberty:
             self.arcs[unique] = tables
 
 
+def common_points(old_indices, new_indices):
+    """Positions in two row-major tables of the breakpoints that both hold,
+    as (old, new) pairs, or none when a dimension shares no breakpoint."""
+    if len(old_indices) != len(new_indices):
+        return []
+    axes = []
+    for old_axis, new_axis in zip(old_indices, new_indices):
+        matches = [(i, j) for i, x in enumerate(old_axis) for j, y in enumerate(new_axis)
+                   if abs(x - y) <= 1e-6 * max(1.0, abs(x))]
+        if not matches:
+            return []
+        axes.append((matches, len(old_axis), len(new_axis)))
+    pairs = [(0, 0)]
+    for matches, old_size, new_size in axes:
+        pairs = [(old * old_size + i, new * new_size + j) for old, new in pairs for i, j in matches]
+    return pairs
+
+
 def compare_liberty(corner, base_path, revision_path, design, options, findings, out):
     label = f"Liberty {corner}"
     base, revision = Liberty(base_path, design), Liberty(revision_path, design)
@@ -836,10 +854,17 @@ def compare_liberty(corner, base_path, revision_path, design, options, findings,
             old_indices, old_values = before[table]
             new_indices, new_values = after[table]
             if len(old_values) != len(new_values):
-                arc_failures.append(f"arc {key} {table}: {len(old_values)} values -> {len(new_values)}")
-                continue
-            if any(len(a) != len(b) or any(abs(x - y) > 1e-6 * max(1.0, abs(x)) for x, y in zip(a, b))
-                   for a, b in zip(old_indices, new_indices)):
+                pairs = common_points(old_indices, new_indices)
+                if not pairs:
+                    arc_failures.append(f"arc {key} {table}: {len(old_values)} values -> {len(new_values)}, "
+                                        f"no breakpoint in common")
+                    continue
+                indices_changed.append(f"{key} {table}: {len(old_values)} values -> {len(new_values)}, "
+                                       f"compared at the {len(pairs)} common breakpoints")
+                old_values = [old_values[old] for old, new in pairs]
+                new_values = [new_values[new] for old, new in pairs]
+            elif any(len(a) != len(b) or any(abs(x - y) > 1e-6 * max(1.0, abs(x)) for x, y in zip(a, b))
+                     for a, b in zip(old_indices, new_indices)):
                 indices_changed.append(f"{key} {table}")
             for old, new in zip(old_values, new_values):
                 change = abs(new - old)
@@ -880,7 +905,7 @@ def compare_liberty(corner, base_path, revision_path, design, options, findings,
             out.append(f"    ... and {len(rows) - options.top} more")
     if indices_changed:
         out.append(f"  table indices     {len(indices_changed)} tables with other breakpoints, values compared "
-                   f"position by position")
+                   f"position by position, or at the common breakpoints where the sizes differ")
         out.extend("    " + line for line in listed(indices_changed, min(options.list, 5)))
     out.append("")
 

@@ -30,8 +30,9 @@ compare-views-rev1:
 # ------------------------------------------------------------------------------
 
 # The revision folders are written from the base case by make_cases.py. The
-# base must equal itself, a rewired spare with slower timing and one corner in
-# ns must pass, and each planted fault must fail on its own finding.
+# base must equal itself, a rewired spare with slower timing, one corner in ns
+# and a table that drops a breakpoint must pass, and each planted fault, a
+# table that shares no breakpoint among them, must fail on its own finding.
 COMPARE_CASE = python3 scripts/compare_views.py --base $(COMPARE_CASES)/base --revision $(1) \
                --design spree_oc_case > $(COMPARE_CASES_OUT)/$(2).txt
 
@@ -53,6 +54,10 @@ compare-views-cases:
 	@test "$$(grep -c '^    spare_nor A  spare_tie_low -> a\[0\]$$' $(COMPARE_CASES_OUT)/good.txt)" = 2
 	@grep "clk -> a\[0\] setup_rising  rise_constraint .* +2.00$$" $(COMPARE_CASES_OUT)/good.txt
 	@grep "^  units .* 1000 ps" $(COMPARE_CASES_OUT)/good.txt
+	$(call COMPARE_CASE,$(COMPARE_CASES_OUT)/resampled,resampled)
+	@grep "setup_rising rise_constraint: 9 values -> 6, compared at the 6 common breakpoints$$" \
+	    $(COMPARE_CASES_OUT)/resampled.txt
+	$(call COMPARE_CASE_FAILS,no_common,Liberty TT: arcs differ from the base's: arc clk -> a\[0\] setup_rising rise_constraint: 9 values -> 6.* no breakpoint in common)
 	$(call COMPARE_CASE_FAILS,moved_pin,LEF differs from the base's in MACRO spree_oc_case / PIN a\[0\])
 	$(call COMPARE_CASE_FAILS,master,spree_oc_case.v: 1 instances changed master)
 	$(call COMPARE_CASE_FAILS,arc,Liberty SS: arcs differ from the base's: arc clk -> a\[0\] hold_rising only in the base)

@@ -45,7 +45,7 @@ def in_nanoseconds(folder, corner):
 
 def main():
     out = sys.argv[1]
-    cases = ("good", "moved_pin", "master", "arc", "missing", "unparsed")
+    cases = ("good", "moved_pin", "master", "arc", "missing", "unparsed", "resampled", "no_common")
     for case in cases:
         folder = os.path.join(out, case)
         shutil.rmtree(folder, ignore_errors=True)
@@ -58,6 +58,14 @@ def main():
     edit(folder, "_TT.lib", '"12.5,14.25,20.5"', '"12.5,16.25,20.5"')
     edit(folder, "_SS.lib", '"9.25,11.5,17.75"', '"9.25,11.75,17.75"')
     in_nanoseconds(folder, "FF")
+
+    # a table that drops a breakpoint, and one that shares none with the base
+    edit(os.path.join(out, "resampled"), "_TT.lib",
+         'rise_constraint(template_1) {\n values("12.5,14.25,20.5",\\\n "10.25,12.5,18.75",\\\n "6.5,8.25,14.5");',
+         'rise_constraint(template_1) {\n index_1("0,240");\n values("12.5,14.25,20.5",\\\n "6.5,8.25,14.5");')
+    edit(os.path.join(out, "no_common"), "_TT.lib",
+         'rise_constraint(template_1) {\n values("12.5,14.25,20.5",\\\n "10.25,12.5,18.75",\\\n "6.5,8.25,14.5");',
+         'rise_constraint(template_1) {\n index_1("20,160");\n values("12.5,14.25,20.5",\\\n "6.5,8.25,14.5");')
 
     edit(os.path.join(out, "moved_pin"), ".lef", "RECT  0 2.16 0.07 2.184 ;", "RECT  0 2.592 0.07 2.616 ;")
     edit(os.path.join(out, "master"), ".v", "NOR2xp33_ASAP7_75t_R spare_nor", "NAND2xp33_ASAP7_75t_R spare_nor")
