@@ -1,184 +1,184 @@
 name,figure,value
 spree_oc,bench_dispatch_ipc,0.7478
 spree_oc,bench_uncontended_latency_cycles,6
-spree_oc,cell_area_um2,8716.49
+spree_oc,cell_area_um2,8733.27
 spree_oc,core_area_um2,41862.6
 spree_oc,die_area_um2,42769.3
 spree_oc,excepted_endpoints,322
 spree_oc,exceptions,16
-spree_oc,hold_slack_ns,0.010167
+spree_oc,hold_slack_ns,0.009699
 spree_oc,max_delays_ns,11.25
 spree_oc,period_ns,1.25
-spree_oc,power_mw,58.6127
-spree_oc,setup_slack_ns,0.152883
-spree_oc,synth_cells,50325
+spree_oc,power_mw,58.7808
+spree_oc,setup_slack_ns,0.164309
+spree_oc,synth_cells,50144
 spree_oc,timed_endpoints,57860
-spree_oc,wire_length_um,799654
+spree_oc,wire_length_um,798673
 spree_oc_938,bench_dispatch_ipc,0.7516
 spree_oc_938,bench_uncontended_latency_cycles,6
-spree_oc_938,cell_area_um2,8911.86
+spree_oc_938,cell_area_um2,8784.64
 spree_oc_938,core_area_um2,41862.6
 spree_oc_938,die_area_um2,42769.3
 spree_oc_938,excepted_endpoints,322
 spree_oc_938,exceptions,16
-spree_oc_938,hold_slack_ns,0.010322
+spree_oc_938,hold_slack_ns,0.010669
 spree_oc_938,max_delays_ns,11.066
 spree_oc_938,period_ns,1.066
-spree_oc_938,power_mw,69.7786
-spree_oc_938,setup_slack_ns,0.103179
-spree_oc_938,synth_cells,50340
+spree_oc_938,power_mw,69.1107
+spree_oc_938,setup_slack_ns,0.098687
+spree_oc_938,synth_cells,50152
 spree_oc_938,timed_endpoints,57860
-spree_oc_938,wire_length_um,799392
+spree_oc_938,wire_length_um,781824
 spree_oc_938_at_800,bench_dispatch_ipc,0.7478
 spree_oc_938_at_800,bench_uncontended_latency_cycles,6
-spree_oc_938_at_800,cell_area_um2,8911.86
+spree_oc_938_at_800,cell_area_um2,8784.64
 spree_oc_938_at_800,core_area_um2,41862.6
 spree_oc_938_at_800,die_area_um2,42769.3
 spree_oc_938_at_800,excepted_endpoints,322
 spree_oc_938_at_800,exceptions,16
-spree_oc_938_at_800,hold_slack_ns,0.010322
+spree_oc_938_at_800,hold_slack_ns,0.010669
 spree_oc_938_at_800,max_delays_ns,11.25
 spree_oc_938_at_800,period_ns,1.25
-spree_oc_938_at_800,power_mw,59.6025
-spree_oc_938_at_800,setup_slack_ns,0.187179
-spree_oc_938_at_800,synth_cells,50340
+spree_oc_938_at_800,power_mw,59.0325
+spree_oc_938_at_800,setup_slack_ns,0.187589
+spree_oc_938_at_800,synth_cells,50152
 spree_oc_938_at_800,timed_endpoints,57860
-spree_oc_938_at_800,wire_length_um,799392
+spree_oc_938_at_800,wire_length_um,781824
 spree_oc_compact,bench_dispatch_ipc,0.7516
 spree_oc_compact,bench_uncontended_latency_cycles,6
-spree_oc_compact,cell_area_um2,8824.97
+spree_oc_compact,cell_area_um2,8794.35
 spree_oc_compact,core_area_um2,30947
 spree_oc_compact,die_area_um2,31722.4
 spree_oc_compact,excepted_endpoints,322
 spree_oc_compact,exceptions,16
-spree_oc_compact,hold_slack_ns,0.008414
+spree_oc_compact,hold_slack_ns,0.009274
 spree_oc_compact,max_delays_ns,11.066
 spree_oc_compact,period_ns,1.066
-spree_oc_compact,power_mw,69.0019
-spree_oc_compact,setup_slack_ns,0.097491
-spree_oc_compact,synth_cells,50340
+spree_oc_compact,power_mw,68.8379
+spree_oc_compact,setup_slack_ns,0.074977
+spree_oc_compact,synth_cells,50152
 spree_oc_compact,timed_endpoints,57860
-spree_oc_compact,wire_length_um,744092
+spree_oc_compact,wire_length_um,724762
 spree_oc_compact_at_800,bench_dispatch_ipc,0.7478
 spree_oc_compact_at_800,bench_uncontended_latency_cycles,6
-spree_oc_compact_at_800,cell_area_um2,8824.97
+spree_oc_compact_at_800,cell_area_um2,8794.35
 spree_oc_compact_at_800,core_area_um2,30947
 spree_oc_compact_at_800,die_area_um2,31722.4
 spree_oc_compact_at_800,excepted_endpoints,322
 spree_oc_compact_at_800,exceptions,16
-spree_oc_compact_at_800,hold_slack_ns,0.008414
+spree_oc_compact_at_800,hold_slack_ns,0.009274
 spree_oc_compact_at_800,max_delays_ns,11.25
 spree_oc_compact_at_800,period_ns,1.25
-spree_oc_compact_at_800,power_mw,58.9425
-spree_oc_compact_at_800,setup_slack_ns,0.181491
-spree_oc_compact_at_800,synth_cells,50340
+spree_oc_compact_at_800,power_mw,58.8013
+spree_oc_compact_at_800,setup_slack_ns,0.158977
+spree_oc_compact_at_800,synth_cells,50152
 spree_oc_compact_at_800,timed_endpoints,57860
-spree_oc_compact_at_800,wire_length_um,744092
+spree_oc_compact_at_800,wire_length_um,724762
 spree_oc_eco,bench_dispatch_ipc,0.7478
 spree_oc_eco,bench_uncontended_latency_cycles,6
-spree_oc_eco,cell_area_um2,8716.49
+spree_oc_eco,cell_area_um2,8733.27
 spree_oc_eco,core_area_um2,41862.6
 spree_oc_eco,die_area_um2,42769.3
 spree_oc_eco,eco_changed_pct,0
 spree_oc_eco,excepted_endpoints,322
 spree_oc_eco,exceptions,16
-spree_oc_eco,hold_slack_ns,0.010354
+spree_oc_eco,hold_slack_ns,0.010076
 spree_oc_eco,max_delays_ns,11.25
 spree_oc_eco,period_ns,1.25
-spree_oc_eco,power_mw,58.9574
-spree_oc_eco,setup_slack_ns,0.151177
-spree_oc_eco,synth_cells,50325
+spree_oc_eco,power_mw,59.1223
+spree_oc_eco,setup_slack_ns,0.163171
+spree_oc_eco,synth_cells,50144
 spree_oc_eco,timed_endpoints,57860
-spree_oc_eco,wire_length_um,799654
+spree_oc_eco,wire_length_um,798673
 spree_oc_lp,bench_dispatch_ipc,0.7516
 spree_oc_lp,bench_uncontended_latency_cycles,6
-spree_oc_lp,cell_area_um2,9006.98
+spree_oc_lp,cell_area_um2,8972.52
 spree_oc_lp,core_area_um2,30947
 spree_oc_lp,die_area_um2,31722.4
 spree_oc_lp,excepted_endpoints,322
 spree_oc_lp,exceptions,16
-spree_oc_lp,hold_slack_ns,0.009884
+spree_oc_lp,hold_slack_ns,0.009371
 spree_oc_lp,max_delays_ns,11.066
 spree_oc_lp,period_ns,1.066
-spree_oc_lp,power_mw,68.2572
-spree_oc_lp,setup_slack_ns,0.054051
-spree_oc_lp,standard_cell_power_mw,18.6263
-spree_oc_lp,synth_cells,51165
+spree_oc_lp,power_mw,68.3351
+spree_oc_lp,setup_slack_ns,0.069883
+spree_oc_lp,standard_cell_power_mw,18.6965
+spree_oc_lp,synth_cells,50771
 spree_oc_lp,timed_endpoints,57944
-spree_oc_lp,wire_length_um,737736
+spree_oc_lp,wire_length_um,733838
 spree_oc_lp_at_800,bench_dispatch_ipc,0.7478
 spree_oc_lp_at_800,bench_uncontended_latency_cycles,6
-spree_oc_lp_at_800,cell_area_um2,9006.98
+spree_oc_lp_at_800,cell_area_um2,8972.52
 spree_oc_lp_at_800,core_area_um2,30947
 spree_oc_lp_at_800,die_area_um2,31722.4
 spree_oc_lp_at_800,excepted_endpoints,322
 spree_oc_lp_at_800,exceptions,16
-spree_oc_lp_at_800,hold_slack_ns,0.009884
+spree_oc_lp_at_800,hold_slack_ns,0.009371
 spree_oc_lp_at_800,max_delays_ns,11.25
 spree_oc_lp_at_800,period_ns,1.25
-spree_oc_lp_at_800,power_mw,58.3109
-spree_oc_lp_at_800,setup_slack_ns,0.138051
-spree_oc_lp_at_800,standard_cell_power_mw,15.8491
-spree_oc_lp_at_800,synth_cells,51165
+spree_oc_lp_at_800,power_mw,58.3782
+spree_oc_lp_at_800,setup_slack_ns,0.153884
+spree_oc_lp_at_800,standard_cell_power_mw,15.9099
+spree_oc_lp_at_800,synth_cells,50771
 spree_oc_lp_at_800,timed_endpoints,57944
-spree_oc_lp_at_800,wire_length_um,737736
+spree_oc_lp_at_800,wire_length_um,733838
 spree_oc_w32,bench_dispatch_ipc,0.7474
 spree_oc_w32,bench_uncontended_latency_cycles,6
-spree_oc_w32,cell_area_um2,8792.22
+spree_oc_w32,cell_area_um2,8784.26
 spree_oc_w32,core_area_um2,28811
 spree_oc_w32,die_area_um2,29559.4
 spree_oc_w32,excepted_endpoints,322
 spree_oc_w32,exceptions,16
-spree_oc_w32,hold_slack_ns,0.010434
+spree_oc_w32,hold_slack_ns,0.009162
 spree_oc_w32,max_delays_ns,11.066
 spree_oc_w32,period_ns,1.066
-spree_oc_w32,power_mw,56.9767
-spree_oc_w32,setup_slack_ns,0.098263
-spree_oc_w32,synth_cells,48584
+spree_oc_w32,power_mw,56.9225
+spree_oc_w32,setup_slack_ns,0.097106
+spree_oc_w32,synth_cells,47979
 spree_oc_w32,timed_endpoints,55992
-spree_oc_w32,wire_length_um,681687
+spree_oc_w32,wire_length_um,676900
 spree_oc_w32_at_800,bench_dispatch_ipc,0.7508
 spree_oc_w32_at_800,bench_uncontended_latency_cycles,6
-spree_oc_w32_at_800,cell_area_um2,8792.22
+spree_oc_w32_at_800,cell_area_um2,8784.26
 spree_oc_w32_at_800,core_area_um2,28811
 spree_oc_w32_at_800,die_area_um2,29559.4
 spree_oc_w32_at_800,excepted_endpoints,322
 spree_oc_w32_at_800,exceptions,16
-spree_oc_w32_at_800,hold_slack_ns,0.010434
+spree_oc_w32_at_800,hold_slack_ns,0.009162
 spree_oc_w32_at_800,max_delays_ns,11.25
 spree_oc_w32_at_800,period_ns,1.25
-spree_oc_w32_at_800,power_mw,48.7229
-spree_oc_w32_at_800,setup_slack_ns,0.182263
-spree_oc_w32_at_800,synth_cells,48584
+spree_oc_w32_at_800,power_mw,48.6782
+spree_oc_w32_at_800,setup_slack_ns,0.181106
+spree_oc_w32_at_800,synth_cells,47979
 spree_oc_w32_at_800,timed_endpoints,55992
-spree_oc_w32_at_800,wire_length_um,681687
+spree_oc_w32_at_800,wire_length_um,676900
 spree_oc_w32_rev1,bench_dispatch_ipc,0.7474
 spree_oc_w32_rev1,bench_uncontended_latency_cycles,6
-spree_oc_w32_rev1,cell_area_um2,8792.22
+spree_oc_w32_rev1,cell_area_um2,8784.26
 spree_oc_w32_rev1,core_area_um2,28811
 spree_oc_w32_rev1,die_area_um2,29559.4
 spree_oc_w32_rev1,excepted_endpoints,322
 spree_oc_w32_rev1,exceptions,16
-spree_oc_w32_rev1,hold_slack_ns,0.010434
+spree_oc_w32_rev1,hold_slack_ns,0.009158
 spree_oc_w32_rev1,max_delays_ns,11.066
 spree_oc_w32_rev1,period_ns,1.066
-spree_oc_w32_rev1,power_mw,56.977
-spree_oc_w32_rev1,setup_slack_ns,0.098263
-spree_oc_w32_rev1,synth_cells,49332
+spree_oc_w32_rev1,power_mw,56.9225
+spree_oc_w32_rev1,setup_slack_ns,0.097106
+spree_oc_w32_rev1,synth_cells,48256
 spree_oc_w32_rev1,timed_endpoints,55992
-spree_oc_w32_rev1,wire_length_um,681912
+spree_oc_w32_rev1,wire_length_um,676980
 spree_oc_w32_rev1_at_800,bench_dispatch_ipc,0.7508
 spree_oc_w32_rev1_at_800,bench_uncontended_latency_cycles,6
-spree_oc_w32_rev1_at_800,cell_area_um2,8792.22
+spree_oc_w32_rev1_at_800,cell_area_um2,8784.26
 spree_oc_w32_rev1_at_800,core_area_um2,28811
 spree_oc_w32_rev1_at_800,die_area_um2,29559.4
 spree_oc_w32_rev1_at_800,excepted_endpoints,322
 spree_oc_w32_rev1_at_800,exceptions,16
-spree_oc_w32_rev1_at_800,hold_slack_ns,0.010434
+spree_oc_w32_rev1_at_800,hold_slack_ns,0.009158
 spree_oc_w32_rev1_at_800,max_delays_ns,11.25
 spree_oc_w32_rev1_at_800,period_ns,1.25
-spree_oc_w32_rev1_at_800,power_mw,48.7231
-spree_oc_w32_rev1_at_800,setup_slack_ns,0.182263
-spree_oc_w32_rev1_at_800,synth_cells,49332
+spree_oc_w32_rev1_at_800,power_mw,48.6782
+spree_oc_w32_rev1_at_800,setup_slack_ns,0.181106
+spree_oc_w32_rev1_at_800,synth_cells,48256
 spree_oc_w32_rev1_at_800,timed_endpoints,55992
-spree_oc_w32_rev1_at_800,wire_length_um,681912
+spree_oc_w32_rev1_at_800,wire_length_um,676980
