@@ -192,7 +192,7 @@ RELEASE_NETLISTS  := build/flow/synth/spree_oc.v build/flow_938/synth/spree_oc.v
                      build/flow_w32/synth/spree_oc_w32.v build/flow_w32_rev1/synth/spree_oc_w32.v \
                      build/flow_lp/synth/spree_oc.v
 RELEASE_ROOT      ?= .
-RELEASE_NAME      ?= release 1.7
+RELEASE_NAME      ?= the layouts of run 43
 
 .PHONY: released-netlists check-released-netlists check-released-netlists-cases
 released-netlists:

@@ -608,3 +608,66 @@ sound. The findings are listed below.
        flops stay ungated.
      - the bench's reset-alone runs on the patched RTL, sign-off's crossings
        check, and the four-state reset simulation (run 40)
+
+7. Register port and scan shift
+===============================
+
+Two faults of the RTL showed in legal modes after the layouts were built, and
+the rebuilt 32-warp base then showed one of revision 1's patch stage. Each is
+listed below with what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 9 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - 42
+     - The checks of every unit were armed by the first reset and stayed
+       armed in scan shift, where ``scan_en`` holds every clock gate open and
+       the payload registers load in every cycle. An RTL simulation of the
+       legal shift mode stopped at the scoreboard's check that a performed
+       read was counted, within five shift cycles of four reads waiting on
+       one bank.
+     - low
+     - fixed
+     - The checks stand down while ``scan_en`` is high and until the next
+       reset of their domain, as at power-up. They are not synthesized, so
+       the netlists stay as they were.
+     - the bench's ``scan_shift`` run on the RTL and on both netlists, and
+       the released netlists compared byte for byte with the check change
+       alone (run 43)
+   * - 43
+     - ``cfg_rdata`` was loaded at every acknowledge. A read that the core
+       side performed before a register port reset abandoned it left its
+       data in ``read_data``, and the next write's acknowledge copied it out,
+       where the interface specification, Section 3.3, has a write repeat the
+       last acknowledged read. The bench stopped comparing a write's data
+       after an abandoned read, so it did not see this.
+     - low
+     - fixed
+     - ``cfg_rdata`` is loaded at the acknowledge of a read alone. The bench
+       compares every write's data with the last acknowledged read, with a
+       directed case of reads abandoned 1 to 4 cycles after their request.
+       The planted fault of ``read_data`` loaded on writes shows at no output
+       once a write's acknowledge loads nothing, so the fault of
+       ``cfg_rdata`` loaded at a write's acknowledge takes its place.
+     - the ``cfg_reset`` run, and the planted fault in the 16-warp and
+       revision 1 configurations (run 43)
+   * - 44
+     - Revision 1's patch stage takes the nearest free spare of each type by
+       wire length and does not look at pin access. On the rebuilt 32-warp
+       base the nearest inverter and NOR2 for bit 0, in the lower row of
+       island c2_r06, had their pins under held wiring, and the changed nets
+       kept 7 routing violations with every layer up to M7.
+     - medium
+     - fixed
+     - Bit 0 names the inverter and NOR2 of the island's upper row
+       (``eco/rev1/spares.txt``), and the 12 changed nets route up to M3 with
+       no violation. A later base may need other names.
+     - the route stage's violation count and revision 1's whole runs
+       (run 43)

@@ -868,56 +868,56 @@ Metal revision 1 is the 32-warp database with the identification registers
 of the Spree-OC interface specification, Section 9, built from its spare cells
 by new metal and via masks alone (the Spree-OC specification, Section 22).
 Software reads 5 at address 6 (``IDENT``, the log2 of the warp count) and 1
-at address 7 (``REVISION``). Every other database, release 1.4's 32-warp
+at address 7 (``REVISION``). Every other database, the base 32-warp
 database among them, reads 0 at both, and software then falls back to what
-it knew of the part before. Revision 1's views replace release 1.4's for the
-32-warp part.
+it knew of the part before. Revision 1's views replace the base revision's
+for the 32-warp part.
 
 Sign-off's frozen check holds every cell, place, base layer, pin and
-clock-tree cell of release 1.4's 32-warp database in revision 1, so the
+clock-tree cell of the base 32-warp database in revision 1, so the
 ports, outline, pins, supply straps, register clock pins and scan chains of
 Sections 13.2 to 13.8 hold as written. What differs for the top is listed
 below.
 
 =====================================  ======================  ================================
-Item                                   Release 1.4             Metal revision 1
+Item                                   Base revision           Metal revision 1
 =====================================  ======================  ================================
 ``IDENT`` and ``REVISION``             0 and 0                 5 and 1
-Masks changed                          --                      V1, M2, V2 and M3
-Clock nets with changed wiring         --                      none of 873
+Masks changed                          --                      V1 to M6, ten in all
+Clock nets with changed wiring         --                      none of 905
 Spare islands whole                    43                      41, two with five spares used
 Views                                  ``build/views/w32``     ``build/views/rev1``
 =====================================  ======================  ================================
 
-Both whole sign-off runs of revision 1 passed (run 35), with +98.3 ps of
-setup at SS at 937.5 MHz, +182.3 ps at 800 MHz and +10.4 ps of hold, as in
-release 1.4. The clock report gives the mean register latencies of
-Section 13.4 unchanged (294.2 ps on ``clk_core`` and 63.8 ps on ``clk_cfg``
-at SS), and the port timing of Section 13.5 holds. The worst register-port
-crossing now runs through the patch's decode, with +513.4 ps of setup at SS
-against +545.7 ps in release 1.4.
+Both whole sign-off runs of revision 1 passed (run 43), with +97.1 ps of
+setup at SS at 937.5 MHz, +181.1 ps at 800 MHz and +9.2 ps of hold, as in
+the base revision. The clock report gives the mean register latencies of the
+base revision unchanged (305.7 ps on ``clk_core`` and 63.3 ps on ``clk_cfg``
+at SS), and sign-off's port budgets hold.
 
 ``make views-rev1`` writes the views of Section 2.1 from revision 1's
 database into ``build/views/rev1``, named ``spree_oc_w32``, with the
 937.5 MHz functional constraints, and ``make check-views-rev1`` checks them,
 with every pin held to its place in the database as its whole sign-off run
-wrote it. ``make compare-views-rev1`` compares them with release 1.4's. The
-LEF equals release 1.4's, comment lines aside, so a top keeps its footprint.
-The differences of the Liberty and netlist views are listed below (run 35).
-A Liberty arc is listed when a table value moves by more than 0.5 ps.
+wrote it. ``make compare-views-rev1`` compares them with the base revision's.
+The LEF equals the base revision's, comment lines aside, so a top keeps its
+footprint. The differences of the Liberty and netlist views are listed below
+(run 43). A Liberty arc is listed when a table value moves by more than
+0.5 ps.
 
 ==========  =====================================================================
-View        Difference from release 1.4's views
+View        Difference from the base revision's views
 ==========  =====================================================================
-Liberty     SS: the setup and hold constraints of ``cfg_write`` against
-            ``clk_cfg``, +0.59 and -0.52 ps. TT and FF: none, at most 0.37 ps
+Liberty     four arcs at each corner, ``clk_cfg`` to ``cfg_rdata[8]`` and
+            ``clk_core`` to ``scan_out[6]``, at most 1.28 ps at SS. One SS
+            table of ``cfg_rdata[3]`` has one input-slew breakpoint fewer
 Netlist     no instance added, removed or remastered. 17 pin bits of the five
             spares used and two repair cells on other nets, and five new nets
             (``rev1_*``). The power netlist lists ``VDD`` and ``VSS`` first
 ==========  =====================================================================
 
 The delay from ``clk_core`` to ``dispatch_valid`` in these views is within
-0.5 ps of release 1.4's (Section 13.7).
+0.5 ps of the base revision's (Section 13.7).
 
 14. Low-power layout
 ====================

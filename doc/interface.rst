@@ -658,7 +658,7 @@ Layout                                              ``IDENT``  ``REVISION``
 16-warp block, frozen and ECO databases (800 MHz)   0          0
 16-warp block, 937.5 MHz grade                      0          0
 16-warp block, compact outline                      0          0
-32-warp derivative, base revision of release 1.4    0          0
+32-warp derivative, base revision                   0          0
 32-warp derivative, metal revision 1                5          1
 ==================================================  =========  ============
 

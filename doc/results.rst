@@ -41,10 +41,35 @@ order) and the 32-warp derivative (``make finish-w32``, the frozen RTL with
 built on the kit update at 1.066 ns. Each of these three is judged at its own
 limits and at the 800 MHz limits. Metal revision 1 (``make rev1``) patches the
 32-warp routed layout from its spare cells, and is judged at both limits with
-a frozen table on release 1.4's database. All ten whole sign-off runs ended
-with ``SIGNOFF PASS``. Each column below names its runs and the commit of the
-layout that they judged, and release 1.5's run of all ten on a fresh clone of
-``e8f9689`` gave the same figures (run 37).
+a frozen table on the base 32-warp database. The low-power layout
+(``make finish-lp``) is the compact outline with ``lp/rtl.patch``.
+
+Run 43 rebuilt every database from the mended RTL of commit ``d4eabef`` and
+judged it with the twelve whole runs, listed below. Setup and hold are ps,
+power and standard-cell power (Std) mW at TT on the workload. Sections 3 and
+4 give the databases before the mend, each column with its runs and the
+commit of the layout that they judged, and release 1.5's run of its ten on a
+fresh clone of ``e8f9689`` gave the same figures (run 37).
+
+============================  ========  ========  ======  ======  ======  ======  ======  ========
+Configuration                 Verdict   Setup SS  Hold    Power   Std     Drop    Skew    Cells
+============================  ========  ========  ======  ======  ======  ======  ======  ========
+``spree_oc``                  PASS      +164.3    +9.7    58.78   16.33   0.86%   29.7    61,941
+``spree_oc_eco``              PASS      +163.2    +10.1   59.12   16.66   0.87%   28.7    61,941
+``spree_oc_938``              PASS      +98.7     +10.7   69.11   19.48   1.05%   27.4    63,311
+``spree_oc_938_at_800``       PASS      +187.6    +10.7   59.03   16.57   0.89%   27.4    63,311
+``spree_oc_compact``          PASS      +75.0     +9.3    68.84   19.20   0.62%   26.0    63,056
+``spree_oc_compact_at_800``   PASS      +159.0    +9.3    58.80   16.33   0.53%   26.0    63,056
+``spree_oc_w32``              PASS      +97.1     +9.2    56.92   17.95   0.52%   33.5    61,481
+``spree_oc_w32_at_800``       PASS      +181.1    +9.2    48.68   15.38   0.45%   33.5    61,481
+``spree_oc_w32_rev1``         PASS      +97.1     +9.2    56.92   17.95   0.52%   33.5    61,481
+``spree_oc_w32_rev1_at_800``  PASS      +181.1    +9.2    48.68   15.38   0.45%   33.5    61,481
+``spree_oc_lp``               OPEN      +69.9     +9.4    68.34   18.70   0.57%   30.8    63,840
+``spree_oc_lp_at_800``        OPEN      +153.9    +9.4    58.38   15.91   0.49%   30.8    63,840
+============================  ========  ========  ======  ======  ======  ======  ======  ========
+
+The two low-power runs are open on their standard-cell power goal alone.
+Skew is sign-off's clock skew at SS in ps, and Cells the placed cells.
 
 The limits are the specification's (the Spree-OC specification, with the
 grade, the compact outline and the 32-warp derivative in Sections 18 to 20).
@@ -286,11 +311,13 @@ each, are in runs 10, 16, 21, 28 and 31.
 ========
 
 RTL freeze is at commit ``2fa62ce``, with a die of 169.236 x 252.72 um and a
-core of 167.076 x 250.56 um, which the flow's settings fix.
+core of 167.076 x 250.56 um, which the flow's settings fix. The register port
+mend and the checks' stand-down in scan shift of commit ``ade7ffa`` followed
+it, and every layout was rebuilt on them (run 43).
 
 Closed:
 
-- RTL of every unit at full size, the testbench of ten runs (100% of lines and
+- RTL of every unit at full size, the testbench of eleven runs (100% of lines and
   branches, 30 of 30 mutants and 20 of 20 in control logic caught), the
   reference model and the two protocol models.
 - Constraints of the ``func`` and ``shift`` modes, the flow to a routed layout
@@ -334,8 +361,25 @@ Closed:
   checks, with every DEF and netlist of release 1.4 rebuilt byte for byte (run
   37).
 
+- ``cfg_rdata`` is loaded at the acknowledge of a read alone, and the unit
+  checks stand down from ``scan_en`` to the next reset of their domain. The
+  bench compares a write's data after an abandoned read and runs a scan
+  shift. Every layout was rebuilt and judged: ten SIGNOFF PASS, the two
+  low-power runs open on their power goal alone, 44 own checks passed, the
+  view comparison after it matched tables at their common breakpoints, and
+  revision 1 names bit 0's two spares (run 43).
+- CI holds every flow through placement to its early sign-off, equivalence,
+  scan shift, floorplan and pin order, and every RTL to its bench, coverage,
+  mutants and four-state reset run.
+
 Open:
 
+- No release run on a fresh clone has judged the layouts of run 43.
+- Revision 1 on the rebuilt base changes masks V1 to M6 (ten), because the
+  address nets that it reroutes whole ran up to M6 there, and its patch stage
+  does not weigh pin access, so bit 0's spares are named by hand (run 43).
+- The fault of ``read_data`` loaded on writes shows at no output after the
+  mend, which rests on reasoning and the bench, not on a proof (run 43).
 - The ECO changed nothing, so its replacement of banned cells was seen to work
   only on planted copies of the layout (run 11).
 - Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps in the compact outline

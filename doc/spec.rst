@@ -1080,9 +1080,9 @@ Pin-order check               each pin's side, layer and order along its side
 Released-netlist check        each released level's synthesized netlist equal
                               to its release's, byte for byte
 Layer comparison              revision 1's masks changed, its base layers, cell
-                              references and pins equal to release 1.4's, and
-                              every clock net's wiring unchanged
-View comparison               revision 1's LEF equal to release 1.4's, no
+                              references and pins equal to the base revision's,
+                              and every clock net's wiring unchanged
+View comparison               revision 1's LEF equal to the base revision's, no
                               instance added, removed or remastered, and the
                               Liberty arcs and connections that moved
 Patch-stage cases             the patch stage refuses a missing spare, one of
@@ -1877,13 +1877,13 @@ Software on the register port could not tell the 32-warp derivative from the
 16-warp block, nor one metal revision from another. Metal revision 1 of the
 32-warp derivative gives the reserved addresses 6 and 7 a meaning. ``IDENT``
 reads 5, the log2 of the warp count, and ``REVISION`` reads 1 (the Spree-OC
-interface specification, Section 9). Every other layout, the base revision of
-release 1.4 (revision 0) among them, reads 0 at both addresses.
+interface specification, Section 9). Every other layout, the base revision
+(revision 0) among them, reads 0 at both addresses.
 
 Revision 1 is the first metal-only change of Section 21.5. It keeps every
-cell, place, base layer, pin and clock-tree cell of release 1.4's 32-warp
-database and changes metal and via masks alone, so that release 1.4's base
-layers serve both revisions. The top keeps its name ``spree_oc_w32``, its
+cell, place, base layer, pin and clock-tree cell of the base 32-warp
+database and changes metal and via masks alone, so that the base layers
+serve both revisions. The top keeps its name ``spree_oc_w32``, its
 ports and its pin order. The frozen RTL, the derivative's patch
 ``w32/rtl.patch`` and every released netlist stay as they are.
 
@@ -1985,20 +1985,22 @@ the gate's own short net is cut. A first patch at A2 itself rerouted bit 0's
 
 The functions and the spares that they use are listed below. The decode lies
 in island ``spare_c0_r06``, a ``clk_cfg`` island beside the register port,
-and the other four in island ``spare_c2_r09a`` beside the read logic. The
+and the other four in island ``spare_c2_r06`` beside the read logic. The
 wire is the sum of the Manhattan distances from the spare to the nearest
 cell of each net that it reads and to the pin that it drives, by which each
-spare was chosen.
+spare is chosen. Bit 0 names its two spares from the upper row of the island
+(``eco/rev1/spares.txt``), because the nearest ones, in its lower row, have
+their pins under held wiring that leaves the changed nets no clean route.
 
 ==========  ===========  ===========================  ================================================  =========
 Function    Cell         Spare                        Output                                            Wire
 ==========  ===========  ===========================  ================================================  =========
-decode      ``NOR2x1``   ``spare_c0_r06_nor2x1_1``    ``address[2] & address[1]``, from the two QN      19.44 um
-bit0_in     ``INVx2``    ``spare_c2_r09a_invx2_2``    ``read_value[0]``, from its gate                  6.83 um
-bit0_out    ``NOR2x1``   ``spare_c2_r09a_nor2x1_0``   ``!(read_value[0] | decode)``, to the repair      98.90 um
+decode      ``NOR2x1``   ``spare_c0_r06_nor2x1_1``    ``address[2] & address[1]``, from the two QN      14.80 um
+bit0_in     ``INVx2``    ``spare_c2_r06_invx2_0``     ``read_value[0]``, from its gate                  4.29 um
+bit0_out    ``NOR2x1``   ``spare_c2_r06_nor2x1_1``    ``!(read_value[0] | decode)``, to the repair      53.05 um
                                                       buffer of bit 0
-bit2_in     ``INVx2``    ``spare_c2_r09a_invx2_3``    ``read_value[2]``, from its gate                  4.67 um
-bit2_out    ``AOI22x1``  ``spare_c2_r09a_aoi22x1_0``  ``!(decode & !address[0] | read_value[2])``, to   100.63 um
+bit2_in     ``INVx2``    ``spare_c2_r06_invx2_2``     ``read_value[2]``, from its gate                  2.51 um
+bit2_out    ``AOI22x1``  ``spare_c2_r06_aoi22x1_0``   ``!(decode & !address[0] | read_value[2])``, to   17.20 um
                                                       the first inverter of bit 2
 ==========  ===========  ===========================  ================================================  =========
 
@@ -2008,14 +2010,13 @@ gates give the inverted read value, so each OR with an inverted output is a
 ``AOI22x1`` whose second term takes ``read_value[2]`` on both inputs, so no
 ``TIEHIx1`` is needed. The island's spare register is left unused, and no
 register, clock-tree sink or chain element is added. The decode and the
-address bit 0 are the two nets that run from the port to the read logic,
-about 90 um each, and the path through them keeps more than 490 ps of setup
-at SS (Section 22.4).
+address bit 0 are the two nets that run from the port to the read logic, and
+the paths through them lie off the worst paths of sign-off (Section 22.5).
 
 Ten tie pins are cut. Twelve nets are routed again: the five new nets, the
 three address QN nets, the two gate nets, now into the ``INVx2`` cells, and
 the tie nets of the two islands. Island ``spare_c0_r06`` keeps all its cells
-but one ``NOR2x1`` free, and island ``spare_c2_r09a`` keeps an ``OAI22x1``, an
+but one ``NOR2x1`` free, and island ``spare_c2_r06`` keeps an ``OAI22x1``, an
 ``AO22x1``, an ``XOR2x1``, two ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, two
 ``BUFx2``, the ``SDFHx1`` and both ties free.
 
@@ -2024,15 +2025,16 @@ but one ``NOR2x1`` free, and island ``spare_c2_r09a`` keeps an ``OAI22x1``, an
 
 The router moves neighbouring wires and clock trunks when it reroutes a routed
 database. The clock wiring lies on M4 to M7, and the base revision keeps
-10.4 ps of hold at FF (run 31). The changed nets are therefore routed in a
+9.2 ps of hold at SS and FF (run 43). The changed nets are therefore routed in a
 scratch session (``eco/rev1/route.tcl``) read from the patched DEF, in which
 the wiring of every other net is turned into special wiring, which the router
-never moves. That is 63,075 nets and 1,484,255 shapes. The route tries the
+never moves. That is 62,628 nets and 1,480,680 shapes. The route tries the
 top layers M3, M4 and so on up to M7, and stops at the first that leaves no
 routing or antenna violation. An antenna is fixed by a higher top layer and
 never by a diode, which would be a new cell. M3 left 0 violations and 0
 antennas, so the changed nets lie on M2 and M3, with the vias down to the M1
-pins (run 33).
+pins (run 43). The two address nets that are routed again ran up to M6 in the
+base, so removing their old wiring changes the masks up to M6 as well.
 
 Only the changed nets' wiring is spliced into the patched DEF, and
 ``eco/rev1/splice.py`` checks that each spliced net joins the same pins. The
@@ -2048,28 +2050,15 @@ shape on a base layer, a moved cell, a missing GDS and an unparsed DEF line.
 Its results on revision 1 are listed below.
 
 ==============================  ======================================================
-Item                            Revision 1 against release 1.4 (run 33)
+Item                            Revision 1 against the base revision (run 43)
 ==============================  ======================================================
-Masks changed                   V1, M2, V2 and M3
+Masks changed                   V1 to M6, ten in all
 M1                              via landing pads inside the cell pins, mask unchanged
-Cell references and layouts     135,396 and 178, all equal
+Cell references and layouts     135,120 and 166, all equal
 Base, pin and label layers      equal
-Clock nets, wiring unchanged    873 of 873
-Signal nets changed             12 of 63,097, 5 of them new
+Clock nets, wiring unchanged    905 of 905
+Signal nets changed             12 of 62,650, 5 of them new
 ==============================  ======================================================
-
-The timing of the paths through the nets that enter the data legs, in the
-flow's own extraction and the ``func`` mode, is listed below (run 33). The
-decode has no hold check, because it crosses from ``clk_cfg`` to
-``clk_core``.
-
-=================  ==========  ==========
-Net                Hold, FF    Setup, SS
-=================  ==========  ==========
-``rev1_decode``    none        +715.2 ps
-``rev1_bit0_out``  +76.6 ps    +535.8 ps
-``rev1_bit2_out``  +85.2 ps    +494.8 ps
-=================  ==========  ==========
 
 22.5 Sign-off and own checks
 ----------------------------
@@ -2085,7 +2074,7 @@ listed below.
 Entry                Setting
 ===================  ==========================================================
 Files                revision 1's DEF and GDS, and the resynthesis of its RTL
-Frozen               start at release 1.4's routed 32-warp DEF, keeping ports,
+Frozen               start at the base revision's routed DEF, keeping ports,
                      placement, base layers, clock tree, pins, pin order and
                      outline
 Goals                at most 0 cells added, removed, resized and moved
@@ -2094,7 +2083,7 @@ Faults               in ``spree_oc_w32_rev1.toml``, three planted faults of
 ===================  ==========================================================
 
 The frozen table gives its reason as "revision 1 changes metal and via masks
-only, so that release 1.4's base layers serve both revisions". The goals
+only, so that the 32-warp base layers serve both revisions". The goals
 bound only figures that the run produces, so the masks changed, the clock
 wiring and the spares used are measured by the project's own scripts.
 
@@ -2118,20 +2107,20 @@ acknowledge                         write that follows a read abandoned by a
 The whole runs at both limits gave the results below.
 
 =========================  ===================================  ===================================
-Figure                     937.5 MHz limits (run 35)            800 MHz limits (run 35)
+Figure                     937.5 MHz limits (run 43)            800 MHz limits (run 43)
 =========================  ===================================  ===================================
 Status                     SIGNOFF PASS, 30 checks              SIGNOFF PASS, 29 checks
-Setup at SS                +98.3 ps                             +182.3 ps
-Hold at SS and FF          +10.4 ps                             +10.4 ps
+Setup at SS                +97.1 ps                             +181.1 ps
+Hold at SS and FF          +9.2 ps                              +9.2 ps
 Frozen check               7 of 7 items                         7 of 7 items
 Goals                      cells added, removed, resized and    the same
-                           moved 0, 12 nets rerouted
+                           moved 0
 Planted faults             3 of 3 caught                        none listed
-Equivalence check          6 of 6 items, 442 s                  6 of 6 items, 492 s
-Power, workload at TT      56.98 mW                             48.72 mW
+Equivalence check          6 of 6 items, 191 s                  6 of 6 items, 240 s
+Power, workload at TT      56.92 mW                             48.68 mW
 =========================  ===================================  ===================================
 
-Setup, hold and power equal the base revision's (run 31) to the figures
+Setup, hold and power equal the base revision's (run 43) to the figures
 given, because the patch lies off the worst paths. The equivalence check of
 the hand-patched layout against the fresh resynthesis finished within the
 run's time-out, so ``patience`` stayed at 3.
@@ -2139,27 +2128,27 @@ run's time-out, so ``patience`` stayed at 3.
 The project's own checks on revision 1 are listed below.
 
 ==========================  ============================================  ==================================
-Check                       What it holds on revision 1                   Result (runs 33 and 35)
+Check                       What it holds on revision 1                   Result (run 43)
 ==========================  ============================================  ==================================
-Layer comparison            masks changed, base layers equal, every       4 masks, 873 clock nets equal
+Layer comparison            masks changed, base layers equal, every       10 masks, 905 clock nets equal
                             clock net's wiring unchanged
 Scan shift simulation       a pattern through each of the nine chains     9 chains in 1,755 cycles
                             of the revision's routed netlist
-Clock report                13,015 ``clk_core`` and 34 ``clk_cfg``        both counts, skew 30.8 ps at SS
+Clock report                13,015 ``clk_core`` and 34 ``clk_cfg``        both counts, skew 35.3 ps at SS
                             register clock pins
 Pin-order check             1,506 signal pins in their sides, layers      1,506 pins kept
                             and order
-Banned-cell check           no cell of the kit update's banned classes    0 of 135,396 cells
+Banned-cell check           no cell of the kit update's banned classes    0 of 135,120 cells
 Floorplan check             the spares used counted, and the reach of     5 of 731 used, 41 islands whole
                             the islands still whole
 View check and comparison   revision 1's views at SS, TT and FF, and      views pass, LEF equal
-                            their differences from release 1.4's
+                            their differences from the base revision's
 ==========================  ============================================  ==================================
 
 Near a used island the reach of Section 21.3 no longer holds, because the
 island is no longer whole. The floorplan check therefore gives the reach of
-the 41 islands that are still whole, 26.61 um at its farthest point, next to
-island ``spare_c0_r06`` (run 33).
+the 41 islands that are still whole, 26.99 um at its farthest point, near
+island ``spare_c0_r06`` (run 43).
 
 22.6 Later revisions
 --------------------

@@ -22,7 +22,9 @@ full, and its row gives the four whole runs that passed. Run 37 is release
 1.5, and its row gives the worst over its ten whole runs. Runs 38 to 41 are
 the low-power layout of the 16-warp part in the compact outline, at 1.066 ns,
 and run 42 is release 1.6, its row giving the low-power layout's setup and
-area and the worst hold over its twelve whole runs. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+area and the worst hold over its twelve whole runs. Run 43 rebuilt every
+layout on the mended RTL, and its row gives the same figures for those
+layouts. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -72,6 +74,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 40    low-power, both limits      sign-off     +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``40_lp_signoff.rst``
 41    low-power own checks        own checks   +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``41_lp_checks.rst``
 42    release 1.6, all twelve     sign-off     +54 (1)   0         +8.4       0         M3 41.3%    0      9,007      64,883  ``42_release_1_6.rst``
+43    mended RTL, all twelve      sign-off     +70 (1)   0         +9.2       0         M3 41.5%    0      8,973      63,840  ``43_register_port_mend.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.
@@ -87,8 +90,8 @@ the extracted wires.
 
 Busiest GR is the usage of the busiest routing layer in the router's report of
 the first global routing, with its layer adjustments counted. For runs 9 to 29
-it is read from the layouts rebuilt from the current commit, which are byte for
-byte those of the runs. The earlier runs' kept reports do not hold it.
+it was read from layouts rebuilt later, byte for byte those of the runs. The
+earlier runs' kept reports do not hold it.
 
 Run 17's row gives the 937.5 MHz grade's setup, area and cells, and the
 worst hold over its four sign-off runs. Run 22's row gives the compact

@@ -8,11 +8,11 @@ one hardened level, `spree_oc`, on ASAP7, placed 48 times in the GPU, at 800 MHz
 and 937.5 MHz. A compact outline, 25.8% smaller, saves 0.530 mm2 in each GPU.
 The 32-warp derivative, `spree_oc_w32`, holds twice the registers, and its metal
 revision 1 reads `IDENT` = 5 and `REVISION` = 1 at the register port's
-addresses 6 and 7, built from spare cells on four new metal and via masks.
+addresses 6 and 7, built from spare cells on new metal and via masks alone.
 
 <img src="runs/spree_oc_lp_routed.png" alt="Routed low-power layout in the compact outline: two macro columns at the west and east edges, logic between them" width="218">
 
-*Routed low-power layout in the compact outline (run 40), the macros of banks 0 and 1 in the west column and of banks 2 and 3 in the east.*
+*Routed low-power layout in the compact outline (run 43), the macros of banks 0 and 1 in the west column and of banks 2 and 3 in the east.*
 
 The specification, interface, integration notes, kit-update ECO and design
 review are in `doc/`, each run's record in `runs/`, every full table and the
@@ -23,35 +23,35 @@ history in `doc/results.rst`.
 The limit column gives the 800 MHz part's limits, with those of the grade, the
 compact outline and the 32-warp derivative. The low-power layout `spree_oc_lp`
 is the compact outline with 16 warps. Timing that touches the macros rests on
-their typical-only Liberty and is an estimate. Figures come from the runs named
-in each column; each header names the commit of the layout those runs judged,
-and release 1.6's run of all twelve sign-off configurations on a fresh clone of
-`823bd58` gave the same figures (run 42).
+their typical-only Liberty and is an estimate. Every figure comes from run 43,
+which rebuilt every layout from the RTL of commit `d4eabef` and judged it with
+the twelve whole sign-off runs and the project's own checks. The 937.5 MHz
+grade and the base 32-warp derivative are in `doc/results.rst`.
 
-| Target | Limit (800 MHz) | ECO (run 11, on `a4f482f`) | Compact layout (runs 19, 20, `71c2f45`) | Low-power layout (runs 40 and 41, layout of `16b46f5`) | Metal revision 1 (runs 33 and 35, layout of `335f501`) |
+| Target | Limit (800 MHz) | ECO | Compact layout | Low-power layout | Metal revision 1 |
 |---|---|---|---|---|---|
-| Core clock period | 1.25 ns, or 1.066 ns for the grade, compact and 32-warp | 1.25 ns | 1.066 ns (also 1.25 ns, run 20) | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) |
+| Core clock period | 1.25 ns, or 1.066 ns for the grade, compact and 32-warp | 1.25 ns | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) |
 | Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7516 (0.7478 at 1.25 ns) | 0.7516 (0.7478 at 1.25 ns) | 0.7474 (0.7508 at 1.25 ns) |
 | Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 | 6 | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +151.2 ps | +97.5 ps (+181.5 ps at 1.25 ns) | +54.1 ps (+138.1 ps at 1.25 ns) | +98.3 ps (+182.3 ps at 1.25 ns) |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | +10.4 ps | +8.4 ps | +9.9 ps | +10.4 ps |
-| Port budgets from the mean clock arrival | as specified | met, within 17.0 ps | met, within 13.0 ps | met, within 9.3 ps | met, within 11.8 ps |
-| SLVT share of cells | <= 35% | 0.32% | 0.51% | 0.54% | 0.60% |
-| Outline aspect, height over width | 1.3 to 1.6 | 1.50 (run 9), unchanged | 1.40 | 1.40, the compact core | 1.40 (run 31), unchanged |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +163.2 ps | +75.0 ps (+159.0 ps at 1.25 ns) | +69.9 ps (+153.9 ps at 1.25 ns) | +97.1 ps (+181.1 ps at 1.25 ns) |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +10.1 ps | +9.3 ps | +9.4 ps | +9.2 ps |
+| Port budgets from the mean clock arrival | as specified | met, port registers within 12.9 ps | met, within 14.9 ps | met, within 16.1 ps | met, within 17.2 ps |
+| SLVT share of cells | <= 35% | 0.35% | 0.51% | 1.90% | 0.52%, the base's cells |
+| Outline aspect, height over width | 1.3 to 1.6 | 1.50 | 1.40 | 1.40, the compact core | 1.40 |
 | Die area | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 42,769 um2 | 31,722 um2 | 31,722 um2 | 29,559 um2 |
-| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.86% | 0.61%, 0.52% at 800 MHz | 0.57%, 0.48% at 800 MHz | 0.63%, 0.54% at 800 MHz |
-| Power, workload at TT | reported | 59.0 mW (1.10 mW leakage) | 69.0 mW (1.11 mW leakage), 58.9 mW at 800 MHz | 68.3 mW (1.11 mW leakage), 58.3 mW at 800 MHz | 57.0 mW, 48.7 mW at 800 MHz |
-| Standard-cell power at TT (power less macros) | <= 85% of the compact layout's: 16.46 mW at 1.066 ns, 14.00 mW at 1.25 ns (low-power layout only); reported for the others | not measured | 19.37 mW, 16.48 mW at 1.25 ns (run 38) | **18.63 mW, 15.85 mW at 1.25 ns (-3.8%), missed, pending** | not measured |
-| Cells (estimate) | about 50,000 | 61,752 | 63,017 placed, 50,340 after synthesis | 64,883 placed (680 spares), 51,165 after synthesis | 61,927, 0 added, removed, resized or moved |
+| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.87% | 0.62%, 0.53% at 800 MHz | 0.57%, 0.49% at 800 MHz | 0.52%, 0.45% at 800 MHz |
+| Power, workload at TT | reported | 59.1 mW (1.10 mW leakage) | 68.8 mW (1.10 mW leakage), 58.8 mW at 800 MHz | 68.3 mW (1.11 mW leakage), 58.4 mW at 800 MHz | 56.9 mW (0.59 mW leakage), 48.7 mW at 800 MHz |
+| Standard-cell power at TT (power less macros) | <= 85% of release 1.6's compact layout: 16.46 mW at 1.066 ns, 14.00 mW at 1.25 ns (low-power layout only); reported for the others | 16.66 mW | 19.20 mW, 16.33 mW at 1.25 ns | **18.70 mW, 15.91 mW at 1.25 ns (-2.6%), missed, pending** | 17.95 mW, 15.38 mW at 1.25 ns |
+| Cells (estimate) | about 50,000 | 61,941 placed, 50,144 after synthesis | 63,056 placed, 50,152 after synthesis | 63,840 placed (680 spares), 50,771 after synthesis | 61,481, 0 added, removed, resized or moved |
 | Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 | 0 | 0 |
-| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | none | none | 40 islands of 17 cells, farthest point 18.87 um | 5 used in 2 islands, 41 islands whole, farthest point 26.61 um from one |
-| Clock skew at SS | reported | 30.4 ps | 31.5 ps, 10.5 ps over the macros | 34.5 ps, 36.7 ps over all registers and 12.8 ps over the macros | 30.2 ps, 2.9 ps over the macros, clock wiring unchanged |
+| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | none | none | 40 islands of 17 cells, farthest point 19.25 um | 5 used in 2 islands, 41 islands whole, farthest point 26.99 um from one |
+| Clock skew at SS | reported | 28.7 ps | 26.0 ps, 10.0 ps over the macros | 30.8 ps, 32.7 ps over all registers and 11.2 ps over the macros | 33.5 ps, 0.7 ps over the macros, clock wiring unchanged |
 
 ## State
 
-RTL freeze is at commit `2fa62ce`. Closed (in full in `doc/results.rst`):
+RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' scan-shift stand-down of commit `ade7ffa` after it. Closed (in full in `doc/results.rst`):
 
-- RTL of every unit, the bench (100% of lines and branches, 30 of 30 mutants), the reference model and the two protocol models.
+- RTL of every unit, the bench of eleven runs (100% of lines and branches, 30 of 30 mutants), the reference model and the two protocol models.
 - Constraints of the `func` and `shift` modes, the flow to a routed layout, and sign-off of the frozen database.
 - The kit update by script, the ECO and its sign-off, and the hand-off views.
 - The project's own checks, each with a case that it fails on.
@@ -68,22 +68,26 @@ RTL freeze is at commit `2fa62ce`. Closed (in full in `doc/results.rst`):
 - Release 1.6's release sign-off, one command in 124 minutes at 33.8 GiB: the ten released configurations pass, the two low-power ones fail only their power goal (run 42).
 - The power breakdown by class and unit, and the project's power estimate within 0.24% of sign-off (run 38).
 - The low-power layout `spree_oc_lp`: RTL patch, spare islands, every limit met at both periods, own checks and views (runs 39 to 41).
+- `cfg_rdata` loaded at read acknowledges alone, so a write after a read abandoned by a port reset returns the last acknowledged read, and the unit checks stand down in scan shift; the bench checks both, and every layout was rebuilt and judged: ten SIGNOFF PASS, the two low-power runs open on their power goal alone, and 44 own checks passed, the view comparison after it matched tables at their common breakpoints (run 43).
+- CI holds every flow through placement to its early sign-off, equivalence, scan shift, floorplan and pin order, and every RTL to its bench, coverage, mutants and four-state reset run.
 
 Open:
 
+- The layouts of run 43 have passed the normal bars but no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before the mend.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
-- Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps compact on a macro's write data, read +11.9 ps by the repair, under its 12 ps target (run 19).
+- Hold at SS and FF is +9.2 to +10.7 ps in the layouts of run 43, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
-- `clk_core` to `dispatch_valid` is 464.0 ps at SS in the 32-warp views (399.6 ps compact), within budget; a top that wants less must ask (Spree-OC Integration Notes, Section 13.7).
+- `clk_core` to `dispatch_valid` was 464.0 ps at SS in release 1.6's 32-warp views (399.6 ps compact), within budget; a top that wants less must ask (Spree-OC Integration Notes, Section 13.7). The port timing of run 43's layouts was not tabulated.
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
-- Revision 1's layout rebuilt in run 37 was not compared byte for byte with that of runs 33 and 35, whose build the machine's restart took away.
-- Revision 1 reroutes the address nets whole: about 90 um on M2 and M3 to the read logic, +513.4 ps of setup at SS (run 35).
+- Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt base those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35 and 43).
+- Revision 1's patch stage does not weigh pin access: bit 0's two spares are named by hand, because the nearest ones left 7 routing violations with every layer (run 43).
+- The planted fault of `read_data` loaded on writes shows at no output once a write's acknowledge loads nothing, which rests on reasoning and the bench, not on a proof (run 43).
+- `cfg_rdata` would load at the first edge of a port reset if the synchronized acknowledge were high then, which the bench finds unreachable at the rated periods; not proved.
 - A compact outline at 70% (29,487 um2) passed every check but record at 937.5 MHz, and went no further (run 23).
 - The router's timer reads port paths 16 to 17 ps below sign-off at FF, so margins stay in sign-off's timer (Tools of the Spree-OC implementation flow, Section 3).
-- The low-power layout misses its standard-cell power target, 18.63 mW against 16.46 at 1.066 ns and 15.85 against 14.00 at 1.25 ns, after three attempts; the goal rows stand in `signoff/pending`, and what remains is data moved on wide buses, port buffers and the clock tree (runs 39 and 40).
-- In the low-power layout the enable class has +54.1 ps at SS against the compact layout's +97.5 (`load_valid` into the load buffer's gate, reached later by the spare islands' deeper tree), and the register class +131.8 against +135.2 (run 41).
-- Hold at FF in the low-power layout is +9.9 ps, on a dispatch skid bit, under the 12 ps repair target (run 41).
-- Sign-off's equivalence check settles 16 of 41,887 compare points of the low-power layout, the gated window totals, on 20,000 random cycles, not by proof (run 40).
+- The low-power layout misses its standard-cell power target, 18.70 mW against 16.46 at 1.066 ns and 15.91 against 14.00 at 1.25 ns, after three attempts; the goal rows stand in `signoff/pending`, and what remains is data moved on wide buses, port buffers and the clock tree (runs 39, 40 and 43).
+- In release 1.6's low-power layout the enable class had +54.1 ps at SS against the compact layout's +97.5 and the register class +131.8 against +135.2 (run 41); the margins by class of run 43's layouts were not measured.
+- Sign-off's equivalence check settles 16 of 41,885 compare points of the low-power layout, the gated window totals, on 20,000 random cycles, not by proof (run 43).
 
 ## Use
 
@@ -105,13 +109,27 @@ Open:
 | `make model` | the two protocol models |
 
 CI runs `bash .ci/run`, which installs what the checks need and runs
-`make ci`: model, bench, coverage, mutants and reset checks at both warp counts,
-for revision 1 and for the low-power layout, each flow through placement with
-its early, pin-order, equivalence and scan-shift checks, the released netlists
-against release 1.5's, and the checks' failing cases, the power breakdown's
-among them (`CI_STEPS` in the Makefile). The 59 steps run in seven lanes within
-15 pinned threads, logged in `build/ci`, and took 8.7 minutes on a clean clone
-of `a6efdd6` with an empty home (run 42), within the 20-minute aim.
+`make ci` (`CI_STEPS` in the Makefile). Every RTL, those of the 16-warp part,
+the 32-warp derivative, revision 1 and the low-power layout, gets its bench,
+coverage, mutants and four-state reset run, and the 16-warp part and revision
+1 their protocol model tests. Each flow runs through placement, and the checks
+below judge the placed layout.
+
+| Flow through placement | Early sign-off | Equivalence | Scan shift | Floorplan | Pin order |
+|---|---|---|---|---|---|
+| 800 MHz (`place`) | yes | yes | yes | yes | the reference of the others |
+| 937.5 MHz grade (`place-938`) | yes | yes | yes | yes | yes |
+| Compact outline (`place-compact`) | yes | yes | yes | yes | yes |
+| 32-warp derivative (`place-w32`) | yes | yes | yes | yes | yes |
+| Low-power layout (`place-lp`) | yes | yes | yes | yes | yes |
+
+Revision 1 has no flow of its own. CI compares its resynthesized netlist and
+the other released synthesized netlists with those of run 43, and runs the
+failing cases of its patch stage and layer comparison. The kit update and the
+failing cases of every own check, the power breakdown's among them, complete
+the list. The 71 steps run in seven lanes within 15 pinned threads, logged in
+`build/ci`, and took 9.0 minutes on a clean clone of `5855c3b` with an empty
+home, within the 20-minute aim.
 
 Sign-off is the machine's installed `signoff` command, which the project needs
 and does not copy or wrap; its twelve configurations and limits are in `signoff/`,
