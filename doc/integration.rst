@@ -20,6 +20,15 @@ database (run 11 of the run records), and the hold figures of Section 8 from
 that of the frozen layout (run 9), which differ from the ECO's by less than
 0.2 ps. No figure in these notes replaces the sign-off report.
 
+Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
+which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged
+again (run 43). The ports, pins, outlines, budgets and chains of these notes
+hold for the rebuilt layouts, which pass every budget in sign-off. The
+figures of Sections 13.9 and 14 are run 43's. The other sections quote the
+runs that they name, on the layouts before the mend, and the figures of run
+43 differ from them by a few ps of slack and clock arrival and a fraction of
+a mW, as the table of the Spree-OC results and history, Section 2, lists.
+
 2. Hand-off views
 =================
 
@@ -938,18 +947,18 @@ until a later release closes it (Spree-OC Specification, Section 23).
 -----------------------------
 
 Nothing changes at the pins. The power of each instance at TT on the
-workload is listed below (run 40).
+workload is listed below (run 43).
 
 ==========  ===================  ===================  ==========================
 Period      Compact layout       Low-power layout     Change for 48 instances
 ==========  ===================  ===================  ==========================
-1.066 ns    69.00 mW             68.26 mW             -35.5 mW
-1.25 ns     58.94 mW             58.31 mW             -30.3 mW
+1.066 ns    68.84 mW             68.34 mW             -24.1 mW
+1.25 ns     58.80 mW             58.38 mW             -20.3 mW
 ==========  ===================  ===================  ==========================
 
-The static drop inside the block is 0.57% at 1.066 ns and 0.48% at 1.25 ns.
-The clock arrives at the registers 315.8 ps after ``clk_core`` on average at
-SS, against 286.1 ps in the compact layout, so a top that balances its own tree
-against the block's views reads the new latency from them. ``make views-lp``
+The static drop inside the block is 0.57% at 1.066 ns and 0.49% at 1.25 ns.
+The clock arrives at the registers 295.7 ps after ``clk_core`` on average at
+SS, against 295.9 ps in the compact layout, so a top that balances its own tree
+against the block's views reads the latency from them. ``make views-lp``
 writes the views of Section 2.1 into ``build/views/lp``, and
 ``make check-views-lp`` checks them.

@@ -2304,32 +2304,31 @@ No macro clock gate was built. Hold is repaired at FF against the project's
 ------------
 
 Both configurations pass every check but the standard-cell power goal, which
-stands open in ``signoff/pending`` (run 40). The figures are listed below
-against the compact layout's.
+stands open in ``signoff/pending``. The figures of run 43, in which both
+layouts were rebuilt on the mended register port, are listed below against
+the compact layout's.
 
 ===================================  ===================  ===================
 Figure                               Compact layout       Low-power layout
 ===================================  ===================  ===================
-Standard-cell power at 1.066 ns      19.366 mW            18.626 mW (-3.8%)
-Standard-cell power at 1.25 ns       16.477 mW            15.849 mW (-3.8%)
-Total power at 1.066 and 1.25 ns     69.00 and 58.94 mW   68.26 and 58.31 mW
-Setup at SS, 1.066 and 1.25 ns       +97.5 and +181.5 ps  +54.1 and +138.1 ps
-Hold at SS and FF                    +8.4 ps              +9.9 ps
-Enable class at SS (1.066 ns)        +97.5 ps             +54.1 ps
-Register class at SS (1.066 ns)      +135.2 ps            +131.8 ps
-Macro write hold at FF               +8.4 ps              +25.8 ps
-Delay cells on macro inputs          15                   0
-Static IR drop, 1.066 and 1.25 ns    0.61% and 0.52%      0.57% and 0.48%
-Cells placed, after synthesis        63,017 and 50,340    64,883 and 51,165
+Standard-cell power at 1.066 ns      19.199 mW            18.696 mW (-2.6%)
+Standard-cell power at 1.25 ns       16.333 mW            15.910 mW (-2.6%)
+Total power at 1.066 and 1.25 ns     68.84 and 58.80 mW   68.34 and 58.38 mW
+Setup at SS, 1.066 and 1.25 ns       +75.0 and +159.0 ps  +69.9 and +153.9 ps
+Hold at SS and FF                    +9.3 ps              +9.4 ps
+Enable class at SS (1.066 ns)        +75.0 ps             +69.9 ps
+Register class at SS (1.066 ns)      +104.8 ps            +105.7 ps
+Macro write hold at FF               +18.6 ps             +18.9 ps
+Static IR drop, 1.066 and 1.25 ns    0.62% and 0.53%      0.57% and 0.49%
+Cells placed, after synthesis        63,056 and 50,152    63,840 and 50,771
 ===================================  ===================  ===================
 
-The target is missed by 2.17 mW at 1.066 ns and 1.85 mW at 1.25 ns, after
+The target is missed by 2.24 mW at 1.066 ns and 1.91 mW at 1.25 ns, after
 the three attempts of run 39: input isolation of the gated registers, the
 gates on control state and a macro's write data, and the clock tree, power
 pricing and sizing of the layout. What remains is data that the block must
 move, the port buffers fed by the bench's random port data, and the clock
-tree. The enable class is limited by ``load_valid`` into the load buffer's
-head gate, which the spare islands' deeper clock tree reaches later than the
-compact layout's, and hold at FF by a dispatch skid bit into the output
-register, 2.1 ps under the project's 12 ps target. Neither path is touched by
-a power change.
+tree. The enable class of both layouts is limited by ``load_valid`` into a
+load buffer gate, which the spare islands' deeper clock tree reaches later in
+the low-power layout, and hold at FF by scan-in links, under the project's
+12 ps target. Neither path is touched by a power change.

@@ -143,11 +143,29 @@ Scan shift          every routed layout, 9 chains
 Layers              revision 1 changes masks V1 to M6, none under M2
 ==================  =====================================================
 
+Margins and port timing
+-----------------------
+
+``make margins-compact`` and ``make margins-lp`` on the runs at 1.066 ns gave
+the classes below. Both enable classes end at ``load_valid`` into a load
+buffer gate, which the low-power layout's deeper tree reaches later.
+``scripts/port_timing.py`` on all twelve runs found no port group with
+negative slack at SS or FF.
+
+==================================  ==========  ==========
+Class at SS, 1.066 ns               Compact     Low-power
+==================================  ==========  ==========
+register to register                +104.8 ps   +105.7 ps
+clock-gate enable                   +75.0 ps    +69.9 ps
+macro write (setup)                 +116.5 ps   +95.2 ps
+register port crossing              +450.4 ps   +463.7 ps
+macro write hold at FF              +18.6 ps    +18.9 ps
+==================================  ==========  ==========
+
 Not run
 -------
 
 No release run on a fresh clone followed, so these layouts have passed the
 normal bars, not the release bars, and not from an empty build folder. The
-margins by class and the port timing tables (``make margins``,
-``make port-timing`` and their variants) were not run on these layouts, so
-the documents keep run 41's class margins for the low-power layout.
+integration notes outside Sections 13.9 and 14 keep the figures of the runs
+that they name, before the mend.

@@ -77,7 +77,7 @@ Open:
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
 - Hold at SS and FF is +9.2 to +10.7 ps in the layouts of run 43, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
-- `clk_core` to `dispatch_valid` was 464.0 ps at SS in release 1.6's 32-warp views (399.6 ps compact), within budget; a top that wants less must ask (Spree-OC Integration Notes, Section 13.7). The port timing of run 43's layouts was not tabulated.
+- `clk_core` to `dispatch_valid` was 464.0 ps at SS in release 1.6's 32-warp views (399.6 ps compact), within budget; a top that wants less must ask (Spree-OC Integration Notes, Section 13.7). The integration notes quote the runs before the mend outside Sections 13.9 and 14, and were not retabulated from run 43.
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
 - Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt base those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35 and 43).
 - Revision 1's patch stage does not weigh pin access: bit 0's two spares are named by hand, because the nearest ones left 7 routing violations with every layer (run 43).
@@ -86,7 +86,7 @@ Open:
 - A compact outline at 70% (29,487 um2) passed every check but record at 937.5 MHz, and went no further (run 23).
 - The router's timer reads port paths 16 to 17 ps below sign-off at FF, so margins stay in sign-off's timer (Tools of the Spree-OC implementation flow, Section 3).
 - The low-power layout misses its standard-cell power target, 18.70 mW against 16.46 at 1.066 ns and 15.91 against 14.00 at 1.25 ns, after three attempts; the goal rows stand in `signoff/pending`, and what remains is data moved on wide buses, port buffers and the clock tree (runs 39, 40 and 43).
-- In release 1.6's low-power layout the enable class had +54.1 ps at SS against the compact layout's +97.5 and the register class +131.8 against +135.2 (run 41); the margins by class of run 43's layouts were not measured.
+- In the low-power layout the enable class has +69.9 ps at SS against the compact layout's +75.0 (`load_valid` into a load buffer gate, reached later by the spare islands' deeper tree), and the register class +105.7 against +104.8 (run 43), so the enable class falls short of the rule that a change keeps each class.
 - Sign-off's equivalence check settles 16 of 41,885 compare points of the low-power layout, the gated window totals, on 20,000 random cycles, not by proof (run 43).
 
 ## Use
