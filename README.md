@@ -60,7 +60,7 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 - The 32-warp derivative as a patch of the frozen RTL, signed off at both limits (runs 24 to 28).
 - Its base layers with 43 spare cell islands, signed off at both limits (runs 30 and 31).
 - Mutant 5 caught at both periods and warp counts, reset pulses of at least three edges (run 25).
-- Metal revision 1 from five spare cells, masks V1 to M3 changed, signed off at both limits (runs 33 and 35).
+- Metal revision 1 from five spare cells, signed off at both limits on release 1.4's base (runs 33 and 35) and on the rebuilt base (run 43).
 - Every register write checked to return the last read, the twin-warp hold caught, the reset ignore window shown (run 34).
 - Releases 1.1, 1.2 and 1.3 passed the release sign-off on a fresh clone (runs 17, 22 and 29).
 - Release 1.4 passed the release sign-off as one command in 178 minutes, 16-warp layouts equal byte for byte (run 32).
@@ -68,7 +68,7 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 - Release 1.6's release sign-off, one command in 124 minutes at 33.8 GiB: the ten released configurations pass, the two low-power ones fail only their power goal (run 42).
 - The power breakdown by class and unit, and the project's power estimate within 0.24% of sign-off (run 38).
 - The low-power layout `spree_oc_lp`: RTL patch, spare islands, every limit met at both periods, own checks and views (runs 39 to 41).
-- `cfg_rdata` loaded at read acknowledges alone, so a write after a read abandoned by a port reset returns the last acknowledged read, and the unit checks stand down in scan shift; the bench checks both, and every layout was rebuilt and judged: ten SIGNOFF PASS, the two low-power runs open on their power goal alone, and 44 own checks passed, the view comparison after it matched tables at their common breakpoints (run 43).
+- `cfg_rdata` loaded at read acknowledges alone, so a write after a read abandoned by a port reset returns the last acknowledged read, and the unit checks stand down in scan shift; the bench checks both, and every layout was rebuilt and judged: ten SIGNOFF PASS, the two low-power runs open on their power goal alone, and the 44 own checks passed, the view comparison once it matched tables at their common breakpoints (run 43).
 - CI holds every flow through placement to its early sign-off, equivalence, scan shift, floorplan and pin order, and every RTL to its bench, coverage, mutants and four-state reset run.
 
 Open:
