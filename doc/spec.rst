@@ -36,6 +36,11 @@ Core                           166.9 x 250.3 um
 Size                           about 58,800 cells without taps, and 8 macros
 =============================  ==============================================
 
+Every layout was rebuilt on the register port of the interface
+specification, Section 3.3, and signed off in run 43. Sections that name
+earlier runs give the figures of the layouts before that rebuild, and the
+Spree-OC results and history, Section 2, lists those of run 43.
+
 A register is named by ``{warp[3:0], bank[1:0], index[2:0]}``. Inside bank
 ``bank`` its address is ``{warp, index}`` (7 bits). Address bit 6
 (``warp[3]``) selects the macro of the pair (0 for ``u_sram_lo``, 1 for
