@@ -24,7 +24,7 @@ Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
 which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged
 again (run 43). The ports, pins, outlines, budgets and chains of these notes
 hold for the rebuilt layouts, which pass every budget in sign-off. The
-figures of Sections 13.9 and 14 are run 43's. The other sections quote the
+figures of Sections 12, 13.9 and 14 are run 43's. The other sections quote the
 runs that they name, on the layouts before the mend, and the figures of run
 43 differ from them by a few ps of slack and clock arrival and a fraction of
 a mW, as the table of the Spree-OC results and history, Section 2, lists.
@@ -555,12 +555,13 @@ The compact database is the same block in a die of 150.822 x 210.330 um,
 31,722 um2 against the released 42,769 um2 (the Spree-OC specification,
 Section 19). It is built on the kit update at 1.066 ns, and whole sign-off
 runs passed it at the 937.5 MHz limits with the block's 1.5% drop share
-(run 19 of the run records) and at the 800 MHz limits (run 20). The one
+and at the 800 MHz limits (run 43 of the run records, on the mended register
+port, after runs 19 and 20 on the layout before it). The one
 database therefore serves both parts of the GPU. Its ports, their sides and
 their order along each side are those of Sections 3 and 11, which sign-off's
 frozen check and the project's pin-order check show. The pin positions, the
-supply straps and the views are its own. The figures below are from runs 19
-and 20.
+supply straps and the views are its own. The figures below are from run 43
+unless they name another run.
 
 12.2 Outline and pins
 ---------------------
@@ -592,27 +593,28 @@ the compact database, in the format of Section 3, is written with its views
 -------------
 
 The clock arrival at the block's sinks, counted from the clock pin, from the
-clock report on the parasitics of run 19, is listed below.
+clock report on the parasitics of run 43, is listed below.
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  271.3 ps   286.1 ps   302.8 ps   31.5 ps
-SS      ``clk_core``  macros     8       243.1 ps   248.0 ps   253.6 ps   10.5 ps
-SS      ``clk_cfg``   registers  31      39.6 ps    40.0 ps    40.4 ps    0.9 ps
-TT      ``clk_core``  registers  12,940  193.0 ps   207.0 ps   219.9 ps   26.9 ps
-TT      ``clk_core``  macros     8       178.7 ps   183.1 ps   188.4 ps   9.7 ps
-TT      ``clk_cfg``   registers  31      28.5 ps    28.9 ps    29.4 ps    0.9 ps
-FF      ``clk_core``  registers  12,940  150.1 ps   162.9 ps   174.1 ps   24.0 ps
-FF      ``clk_core``  macros     8       142.5 ps   146.4 ps   151.1 ps   8.7 ps
-FF      ``clk_cfg``   registers  31      22.3 ps    22.8 ps    23.3 ps    1.0 ps
+SS      ``clk_core``  registers  12,940  283.9 ps   295.9 ps   311.0 ps   27.1 ps
+SS      ``clk_core``  macros     8       210.0 ps   215.4 ps   220.0 ps   10.0 ps
+SS      ``clk_cfg``   registers  31      39.6 ps    40.0 ps    40.6 ps    1.0 ps
+TT      ``clk_core``  registers  12,940  210.7 ps   219.3 ps   233.1 ps   22.3 ps
+TT      ``clk_core``  macros     8       156.9 ps   161.9 ps   166.2 ps   9.4 ps
+TT      ``clk_cfg``   registers  31      28.6 ps    29.0 ps    29.7 ps    1.1 ps
+FF      ``clk_core``  registers  12,940  168.0 ps   175.7 ps   188.4 ps   20.5 ps
+FF      ``clk_core``  macros     8       127.0 ps   131.5 ps   135.4 ps   8.4 ps
+FF      ``clk_cfg``   registers  31      22.5 ps    23.0 ps    23.7 ps    1.1 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 286.1 ps at SS, 207.0 ps at TT
-and 162.9 ps at FF, about 30 ps less than in the 937.5 MHz grade's database
-(Section 11.2), because the tree spans a smaller die. A top that changes from
-the released database to the compact one must balance its tree again.
+registers by the block's mean register latency: 295.9 ps at SS, 219.3 ps at TT
+and 175.7 ps at FF, about 11 ps less than in the 937.5 MHz grade's database of
+run 43 (307.4 ps at SS), because the tree spans a smaller die. A top that
+changes from the released database to the compact one must balance its tree
+again.
 
 12.4 Port timing
 ----------------
@@ -622,31 +624,31 @@ Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
 clock arrival. The worst setup slack
 at SS and hold slack at FF of each input group at both clocks, in the
 ``func`` mode and for the scan inputs in the ``shift`` mode
-(``scripts/port_timing.py`` on runs 19 and 20), are listed below.
+(``scripts/port_timing.py`` on its two whole runs in run 43), are listed below.
 
 ==================  ============  ============  =========  ============================
 Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
                     937.5 MHz     800 MHz
 ==================  ============  ============  =========  ============================
-``issue_*``         +351.2 ps     +462.2 ps     +14.4 ps   ``issue_ctrl[7]``
-``alu_wb_*``        +135.3 ps     +227.3 ps     +13.0 ps   ``alu_wb_warp[1]``
-``load_*``          +97.5 ps      +181.5 ps     +12.9 ps   ``load_data[213]``
-``dispatch_ready``  +168.7 ps     +270.7 ps     +22.4 ps   ``dispatch_ready``
-``cfg_*``           +5.843 ns     +5.843 ns     +16.8 ps   ``cfg_req``
-``scan_in``         +5.775 ns     +5.775 ns     +14.3 ps   ``scan_in[1]``
+``issue_*``         +355.4 ps     +466.4 ps     +15.2 ps   ``issue_valid``
+``alu_wb_*``        +109.3 ps     +201.3 ps     +15.0 ps   ``alu_wb_data[247]``
+``load_*``          +75.0 ps      +159.0 ps     +13.8 ps   ``load_data[191]``
+``dispatch_ready``  +145.0 ps     +247.0 ps     +28.1 ps   ``dispatch_ready``
+``cfg_*``           +5.844 ns     +5.844 ns     +17.5 ps   ``cfg_req``
+``scan_in``         +5.702 ns     +5.702 ns     +14.2 ps   ``scan_in[0]``
 ==================  ============  ============  =========  ============================
 
 Hold at an input is the same at both clocks, because the minimum input delays
 are 0 and count from the same clock arrival. The outputs keep at least
-+202.9 ps of setup at 937.5 MHz (``load_ready``) and +48.6 ps of hold
-(``scan_out[8]``).
++224.1 ps of setup at 937.5 MHz (``load_ready``) and +50.9 ps of hold
+(``dispatch_src0_data[121]``).
 
 12.5 Power and drop
 -------------------
 
-On the workload run, the compact database takes 69.00 mW at TT at 1.066 ns, of
-which 1.11 mW is leakage and 49.64 mW the macros (3.52 mW each), and
-58.94 mW at 1.25 ns, of which 1.11 mW is leakage and 42.47 mW the macros
+On the workload run, the compact database takes 68.84 mW at TT at 1.066 ns, of
+which 1.10 mW is leakage and 49.64 mW the macros (3.52 mW each), and
+58.80 mW at 1.25 ns, of which 1.10 mW is leakage and 42.47 mW the macros
 (3 mW each).
 
 The block's share of the 3% static drop limit is fixed at 1.5% of the supply
@@ -656,13 +658,13 @@ block's M7 pins. The shares and the measured drop are listed below.
 =======================================  ===========  ==========  ==========================
 Part of the drop                         Share        At 0.70 V   Measured
 =======================================  ===========  ==========  ==========================
-Block, from the M7 pins to the cells     1.5%         10.5 mV     0.61% (4.27 mV) on VSS,
-                                                                  0.56% on VDD at 937.5 MHz
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.62% (4.34 mV) on VDD,
+                                                                  0.58% on VSS at 937.5 MHz
 Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========  ==========================
 
-At 800 MHz the block drops 0.52% on VSS and 0.48% on VDD. The chip must hold
+At 800 MHz the block drops 0.53% on VDD and 0.49% on VSS. The chip must hold
 its own share to 1.5% even where the block drops less, because the block's
 figure is a limit that a later change of the block may use.
 
@@ -684,8 +686,9 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 209.259 um
 database into ``build/views/compact``, with the 937.5 MHz functional
 constraints, and ``make check-views-compact`` checks them, with every pin
 held to its place in the compact database as its whole sign-off run wrote it.
-Its delay from ``clk_core`` to ``dispatch_valid`` is 399.6 ps at SS, 289.8 ps
-at TT and 225.8 ps at FF.
+Its delay from ``clk_core`` to ``dispatch_valid`` was 399.6 ps at SS, 289.8 ps
+at TT and 225.8 ps at FF in the views of the layout before the mend (run 21),
+and was not read again from run 43's views.
 
 13. 32-warp derivative
 ======================
