@@ -21,13 +21,14 @@ that of the frozen layout (run 9), which differ from the ECO's by less than
 0.2 ps. No figure in these notes replaces the sign-off report.
 
 Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
-which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged
-again (run 43). The ports, pins, outlines, budgets and chains of these notes
-hold for the rebuilt layouts, which pass every budget in sign-off. The
-figures of Sections 12, 13.9 and 14 are run 43's. The other sections quote the
-runs that they name, on the layouts before the mend, and the figures of run
-43 differ from them by a few ps of slack and clock arrival and a fraction of
-a mW, as the table of the Spree-OC results and history, Section 2, lists.
+which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged again
+(run 43). The ports, pins, outlines, budgets and chains of these notes hold for
+the rebuilt layouts, which pass every budget in sign-off. The figures of
+Sections 4 and 11 to 14 are run 43's, but for the views' delay to
+``dispatch_valid``. The other sections quote the runs that they name, on the
+layouts before the mend, and the table of the Spree-OC results and history,
+Section 2, lists run 43's figures. The mean register latency of the 800 MHz
+database fell by 30 ps in run 43 (Section 4).
 
 2. Hand-off views
 =================
@@ -201,29 +202,31 @@ register file macros are clocked from an early tap of the ``clk_core`` tree,
 which lets their inputs meet the macros' hold time without delay buffers (the
 Spree-OC specification, Section 8). The clock arrival at the block's sinks,
 counted from the clock pin, is listed below for the ECO database, from the
-clock report on the parasitics of its sign-off run (run 11).
+clock report on the parasitics of its sign-off run (run 43).
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  311.0 ps   330.2 ps   344.1 ps   33.1 ps
-SS      ``clk_core``  macros     8       246.0 ps   252.9 ps   260.1 ps   14.0 ps
-SS      ``clk_cfg``   registers  31      39.9 ps    40.4 ps    40.7 ps    0.8 ps
-TT      ``clk_core``  registers  12,940  231.8 ps   245.1 ps   257.0 ps   25.2 ps
-TT      ``clk_core``  macros     8       184.8 ps   190.9 ps   197.6 ps   12.8 ps
-TT      ``clk_cfg``   registers  31      28.7 ps    29.2 ps    29.6 ps    0.8 ps
-FF      ``clk_core``  registers  12,940  186.3 ps   196.6 ps   207.1 ps   20.8 ps
-FF      ``clk_core``  macros     8       150.0 ps   155.4 ps   161.3 ps   11.4 ps
-FF      ``clk_cfg``   registers  31      22.5 ps    23.1 ps    23.4 ps    0.9 ps
+SS      ``clk_core``  registers  12,940  286.2 ps   300.3 ps   315.4 ps   29.2 ps
+SS      ``clk_core``  macros     8       227.7 ps   233.7 ps   242.0 ps   14.3 ps
+SS      ``clk_cfg``   registers  31      39.1 ps    39.5 ps    40.0 ps    0.9 ps
+TT      ``clk_core``  registers  12,940  212.2 ps   223.2 ps   233.7 ps   21.4 ps
+TT      ``clk_core``  macros     8       172.8 ps   178.3 ps   186.3 ps   13.5 ps
+TT      ``clk_cfg``   registers  31      28.3 ps    28.7 ps    29.2 ps    1.0 ps
+FF      ``clk_core``  registers  12,940  168.9 ps   179.2 ps   189.5 ps   20.6 ps
+FF      ``clk_core``  macros     8       141.5 ps   146.5 ps   153.9 ps   12.4 ps
+FF      ``clk_cfg``   registers  31      22.3 ps    22.8 ps    23.3 ps    1.0 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The port budgets of the Spree-OC specification, Section 14, count from the
 mean clock arrival at the block's registers. The top-level tree must reach the
 block's ``clk_core`` pin ahead of the neighbours' registers by the block's
-mean register latency at each corner (330 ps at SS, 245 ps at TT and 197 ps at
-FF), so that the block's registers are clocked together with the neighbours'
-registers that talk to it. The macros' tap arrives 77 ps ahead of the mean
-register at SS, 54 ps at TT and 41 ps at FF. It is internal to the block,
+mean register latency at each corner (300 ps at SS, 223 ps at TT and 179 ps at
+FF, against 330, 245 and 197 ps in the layout before the mend of run 11, so a
+top balanced to that layout must balance again), so that the block's
+registers are clocked together with the neighbours' registers that talk to
+it. The macros' tap arrives 67 ps ahead of the mean register at SS, 45 ps at
+TT and 33 ps at FF. It is internal to the block,
 needs no pin or balancing at the top, and must never be taken as the block's
 latency. A top balanced to the macros' arrival would clock its own launching
 registers that much early and miss hold at the block's inputs by far more than
@@ -463,37 +466,39 @@ outline and grid checks and sign-off's frozen check show. The GPU's
 floorplan therefore does not change between the parts.
 
 The grade's database was judged twice by whole sign-off runs: at its own
-limits (run 14 of the run records), and at the 800 MHz limits with the kit
-update's corners (run 15). Both passed, so the one database serves both
-parts. The figures below are from run 14 unless they say otherwise. The ECO
+limits, and at the 800 MHz limits with the kit update's corners (run 43 of
+the run records, on the mended register port, after runs 14 and 15 on the
+layout before it). Both passed, so the one database serves both parts. The
+figures below are from run 43 at the grade's limits unless they say
+otherwise. The ECO
 database of Sections 2 to 10 stays signed off for the 800 MHz part.
 
 11.2 Clocking
 -------------
 
 The clock arrival at the block's sinks in the grade's database, counted from
-the clock pin, from the clock report on the parasitics of run 14:
+the clock pin, from the clock report on the parasitics of run 43:
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  304.9 ps   318.5 ps   332.3 ps   27.4 ps
-SS      ``clk_core``  macros     8       230.3 ps   235.8 ps   243.8 ps   13.5 ps
-SS      ``clk_cfg``   registers  31      39.0 ps    39.5 ps    40.1 ps    1.2 ps
-TT      ``clk_core``  registers  12,940  224.8 ps   236.1 ps   247.0 ps   22.2 ps
-TT      ``clk_core``  macros     8       173.8 ps   179.4 ps   187.5 ps   13.7 ps
-TT      ``clk_cfg``   registers  31      28.1 ps    28.7 ps    29.3 ps    1.2 ps
-FF      ``clk_core``  registers  12,940  178.8 ps   188.9 ps   199.0 ps   20.2 ps
-FF      ``clk_core``  macros     8       141.9 ps   147.1 ps   154.7 ps   12.8 ps
-FF      ``clk_cfg``   registers  31      22.1 ps    22.7 ps    23.4 ps    1.3 ps
+SS      ``clk_core``  registers  12,940  293.2 ps   307.4 ps   322.5 ps   29.2 ps
+SS      ``clk_core``  macros     8       223.8 ps   228.4 ps   233.5 ps   9.7 ps
+SS      ``clk_cfg``   registers  31      39.1 ps    39.5 ps    39.9 ps    0.8 ps
+TT      ``clk_core``  registers  12,940  217.1 ps   228.1 ps   241.9 ps   24.8 ps
+TT      ``clk_core``  macros     8       169.1 ps   173.6 ps   178.8 ps   9.7 ps
+TT      ``clk_cfg``   registers  31      28.2 ps    28.6 ps    29.0 ps    0.8 ps
+FF      ``clk_core``  registers  12,940  172.2 ps   182.6 ps   195.8 ps   23.6 ps
+FF      ``clk_core``  macros     8       138.1 ps   142.3 ps   147.2 ps   9.1 ps
+FF      ``clk_cfg``   registers  31      22.1 ps    22.6 ps    23.0 ps    0.8 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 318.5 ps at SS, 236.1 ps at
-TT and 188.9 ps at FF in this database, against 330, 245 and 197 ps in the
+registers by the block's mean register latency: 307.4 ps at SS, 228.1 ps at
+TT and 182.6 ps at FF in this database, against 300, 223 and 179 ps in the
 ECO database. A top that takes this database in its 800 MHz part balances to
-these figures too. The macros' tap arrives 83 ps ahead of the mean register
-at SS; as in Section 4, it is internal to the block.
+these figures too. The macros' tap arrives 79 ps ahead of the mean register
+at SS. As in Section 4, it is internal to the block.
 
 11.3 Port timing
 ----------------
@@ -503,22 +508,22 @@ writeback 533 ps, load return 580 ps and dispatch 478 ps, counted from the
 mean register clock arrival, with minimum delays of 0. The register port and
 the shift mode keep their budgets. The worst setup slack at SS and hold slack
 at FF of each port group, in the ``func`` mode and for the scan ports in the
-``shift`` mode (``scripts/port_timing.py`` on run 14), are listed below.
+``shift`` mode (``scripts/port_timing.py`` on run 43), are listed below.
 
 ==================  ======  ==========  =======================  =========  ============================
 Ports               Dir.    Setup SS    Worst port               Hold FF    Worst port
 ==================  ======  ==========  =======================  =========  ============================
-``issue_*``         in      +311.8 ps   ``issue_src_index[2]``   +14.1 ps   ``issue_warp[1]``
-``alu_wb_*``        in      +126.7 ps   ``alu_wb_valid``         +15.2 ps   ``alu_wb_data[173]``
-``load_*``          in      +103.2 ps   ``load_valid``           +12.2 ps   ``load_data[212]``
-``dispatch_ready``  in      +137.1 ps   ``dispatch_ready``       +17.8 ps   ``dispatch_ready``
-``cfg_*``           in      +5.840 ns   ``cfg_write``            +16.6 ps   ``cfg_req``
-``scan_in``         in      +5.719 ns   ``scan_in[0]``           +20.0 ps   ``scan_in[2]``
-``issue_ready``     out     +385.7 ps   ``issue_ready``          +85.4 ps   ``issue_ready``
-``load_ready``      out     +208.4 ps   ``load_ready``           +96.3 ps   ``load_ready``
-``dispatch_*``      out     +235.2 ps   ``dispatch_mask[7]``     +46.4 ps   ``dispatch_src1_data[141]``
-``cfg_*``           out     +5.802 ns   ``cfg_rdata[0]``         +51.2 ps   ``cfg_rdata[14]``
-``scan_out``        out     +5.620 ns   ``scan_out[0]``          +61.4 ps   ``scan_out[8]``
+``issue_*``         in      +333.3 ps   ``issue_src_index[4]``   +13.2 ps   ``issue_src_bank[1]``
+``alu_wb_*``        in      +115.6 ps   ``alu_wb_valid``         +15.8 ps   ``alu_wb_data[128]``
+``load_*``          in      +103.6 ps   ``load_valid``           +13.5 ps   ``load_data[126]``
+``dispatch_ready``  in      +140.3 ps   ``dispatch_ready``       +25.2 ps   ``dispatch_ready``
+``cfg_*``           in      +5.842 ns   ``cfg_wdata[4]``         +16.8 ps   ``cfg_req``
+``scan_in``         in      +5.712 ns   ``scan_in[3]``           +14.5 ps   ``scan_in[2]``
+``issue_ready``     out     +376.9 ps   ``issue_ready``          +91.6 ps   ``issue_ready``
+``load_ready``      out     +196.7 ps   ``load_ready``           +101.4 ps  ``load_ready``
+``dispatch_*``      out     +259.5 ps   ``dispatch_mask[6]``     +46.8 ps   ``dispatch_src2_data[154]``
+``cfg_*``           out     +5.797 ns   ``cfg_rdata[3]``         +51.3 ps   ``cfg_rdata[6]``
+``scan_out``        out     +5.623 ns   ``scan_out[5]``          +63.4 ps   ``scan_out[8]``
 ==================  ======  ==========  =======================  =========  ============================
 
 The hold figures at the inputs are the block's margin for the difference
@@ -529,11 +534,11 @@ worst path starts at one of its ports.
 11.4 Power and drop
 -------------------
 
-On the workload run at 1.066 ns, the grade's database takes 69.78 mW at TT,
-of which 1.11 mW is leakage and 49.63 mW the macros, with 3.52 mW for each
-macro at this clock. The ECO database takes 58.96 mW at 800 MHz. The static
-drop of the grade is 1.04% (7.29 mV at 0.70 V) on VSS and 1.00% (6.99 mV) on
-VDD, so the chip's share of the 3% limit at this grade is 1.96% (13.71 mV).
+On the workload run at 1.066 ns, the grade's database takes 69.11 mW at TT,
+of which 1.11 mW is leakage and 49.64 mW the macros, with 3.52 mW for each
+macro at this clock. The ECO database takes 59.12 mW at 800 MHz. The static
+drop of the grade is 1.05% (7.33 mV at 0.70 V) on VSS and 0.94% (6.57 mV) on
+VDD, so the chip's share of the 3% limit at this grade is 1.95% (13.67 mV).
 The supply pins and straps are those of Section 5.
 
 11.5 Views
@@ -542,8 +547,10 @@ The supply pins and straps are those of Section 5.
 ``make views-938`` writes the views of Section 2.1 from the grade's database
 into ``build/views/938``, with its own functional constraints, and
 ``make check-views-938`` checks them as in Section 2.1, with every pin held to
-its place in the ECO database. Its delay from ``clk_core`` to
-``dispatch_valid`` is 576.6 ps at SS, 411.1 ps at TT and 315.4 ps at FF.
+its place in the ECO database. In the views of the layout before the mend
+(run 16) its delay from ``clk_core`` to ``dispatch_valid`` was 576.6 ps at
+SS, 411.1 ps at TT and 315.4 ps at FF, and it was not read again from run
+43's views.
 
 12. Compact outline
 ===================
@@ -700,10 +707,12 @@ The 32-warp database holds 32 warps in four 256x256 macros (the Spree-OC
 specification, Section 20) in a die of 145.584 x 203.040 um, 29,559 um2. It
 is built on the kit update at 1.066 ns, with spare cell islands in its base
 layers (Section 13.8), and whole sign-off runs passed it at the 937.5 MHz
-limits and at the 800 MHz limits (run 31 of the run records), each with the
-block's 1.5% drop share. The one database therefore serves both parts of the
-GPU. Its top is ``spree_oc_w32``, and its views, from ``make views-w32`` into
-``build/views/w32``, carry that name. The figures below are from run 31.
+limits and at the 800 MHz limits (run 43 of the run records, on the mended
+register port, after run 31 on the layout before it), each with the block's
+1.5% drop share. The one database therefore serves both parts of the GPU. Its
+top is ``spree_oc_w32``, and its views, from ``make views-w32`` into
+``build/views/w32``, carry that name. The figures below are from run 43
+unless they name another run.
 Release 1.3's 32-warp database (runs 26 and 27) had no spares and the same
 ports, pins and outline.
 
@@ -758,29 +767,29 @@ and has 1,506 signal pins and 28 M7 supply straps.
 -------------
 
 The clock arrival at the block's sinks, counted from the clock pin, from the
-clock report on the parasitics of run 31, is listed below. The register
+clock report on the parasitics of run 43, is listed below. The register
 counts include the 43 spare registers.
 
 ======  ============  =========  ======  =========  =========  =========  ==========
 Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
 ======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  13,015  279.3 ps   294.2 ps   310.1 ps   30.8 ps
-SS      ``clk_core``  macros     4       211.6 ps   213.0 ps   214.4 ps   2.9 ps
-SS      ``clk_cfg``   registers  34      62.5 ps    63.8 ps    64.3 ps    1.8 ps
-TT      ``clk_core``  registers  13,015  205.8 ps   216.8 ps   228.7 ps   22.9 ps
-TT      ``clk_core``  macros     4       158.8 ps   159.9 ps   161.1 ps   2.3 ps
-TT      ``clk_cfg``   registers  34      45.7 ps    46.7 ps    47.3 ps    1.5 ps
-FF      ``clk_core``  registers  13,015  163.8 ps   172.8 ps   182.8 ps   19.0 ps
-FF      ``clk_core``  macros     4       128.4 ps   129.4 ps   130.4 ps   2.0 ps
-FF      ``clk_cfg``   registers  34      36.3 ps    37.2 ps    37.7 ps    1.4 ps
+SS      ``clk_core``  registers  13,015  288.1 ps   305.7 ps   323.4 ps   35.3 ps
+SS      ``clk_core``  macros     4       218.5 ps   219.0 ps   219.2 ps   0.7 ps
+SS      ``clk_cfg``   registers  34      62.0 ps    63.3 ps    63.8 ps    1.8 ps
+TT      ``clk_core``  registers  13,015  213.0 ps   225.8 ps   240.1 ps   27.0 ps
+TT      ``clk_core``  macros     4       163.6 ps   163.9 ps   164.2 ps   0.7 ps
+TT      ``clk_cfg``   registers  34      45.5 ps    46.5 ps    46.9 ps    1.4 ps
+FF      ``clk_core``  registers  13,015  169.8 ps   180.4 ps   192.6 ps   22.7 ps
+FF      ``clk_core``  macros     4       132.1 ps   132.4 ps   132.8 ps   0.7 ps
+FF      ``clk_cfg``   registers  34      36.2 ps    37.0 ps    37.4 ps    1.2 ps
 ======  ============  =========  ======  =========  =========  =========  ==========
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 294.2 ps at SS, 216.8 ps at TT
-and 172.8 ps at FF, about 8 to 10 ps more than in the compact database
+registers by the block's mean register latency: 305.7 ps at SS, 225.8 ps at TT
+and 180.4 ps at FF, about 5 to 10 ps more than in the compact database
 (Section 12.3). The spare registers of the register port's islands gave
-``clk_cfg`` a buffered tree, so its latency rose from about 40 ps to 63.8 ps
-at SS. A top that changes from the released, compact or release 1.3 database
+``clk_cfg`` a buffered tree, so its latency is 63.3 ps at SS against about
+40 ps without them. A top that changes from the released, compact or release 1.3 database
 to this one must balance its trees again.
 
 13.5 Port timing
@@ -790,31 +799,31 @@ The port budgets are those of Section 11.3 at 937.5 MHz and those of the
 Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
 clock arrival. The worst setup slack at SS and hold slack at FF of each input
 group at both clocks, in the ``func`` mode and for the scan inputs in the
-``shift`` mode (``make port-timing-w32`` on run 31), are listed below.
+``shift`` mode (``make port-timing-w32`` on run 43), are listed below.
 
 ==================  ============  ============  =========  ============================
 Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
                     937.5 MHz     800 MHz
 ==================  ============  ============  =========  ============================
-``issue_*``         +330.2 ps     +441.2 ps     +17.5 ps   ``issue_mask[2]``
-``alu_wb_*``        +131.9 ps     +223.9 ps     +15.4 ps   ``alu_wb_warp[0]``
-``load_*``          +98.3 ps      +182.3 ps     +15.1 ps   ``load_data[72]``
-``dispatch_ready``  +159.2 ps     +261.2 ps     +23.8 ps   ``dispatch_ready``
-``cfg_*``           +5.837 ns     +5.837 ns     +17.0 ps   ``cfg_req``
-``scan_in``         +5.643 ns     +5.643 ns     +15.1 ps   ``scan_in[8]``
+``issue_*``         +331.0 ps     +324.9 ps     +14.3 ps   ``issue_src_valid[2]``
+``alu_wb_*``        +158.5 ps     +250.5 ps     +12.6 ps   ``alu_wb_data[254]``
+``load_*``          +97.1 ps      +181.1 ps     +13.9 ps   ``load_mask[1]``
+``dispatch_ready``  +130.1 ps     +232.1 ps     +21.5 ps   ``dispatch_ready``
+``cfg_*``           +5.839 ns     +5.839 ns     +17.4 ps   ``cfg_req``
+``scan_in``         +5.775 ns     +5.775 ns     +15.0 ps   ``scan_in[8]``
 ==================  ============  ============  =========  ============================
 
 Hold at an input is the same at both clocks, because the minimum input delays
 are 0 and count from the same clock arrival. The outputs keep at least
-+194.4 ps of setup at 937.5 MHz (``load_ready``) and +46.3 ps of hold
++193.9 ps of setup at 937.5 MHz (``load_ready``) and +52.0 ps of hold
 (``scan_out[8]``).
 
 13.6 Power and drop
 -------------------
 
-On the workload run, the 32-warp database takes 56.98 mW at TT at 1.066 ns,
-of which 0.59 mW is leakage and 38.97 mW the macros, and 48.72 mW at
-1.25 ns, of which 0.59 mW is leakage and 33.29 mW the macros. The spare
+On the workload run, the 32-warp database takes 56.92 mW at TT at 1.066 ns,
+of which 0.59 mW is leakage and 38.98 mW the macros, and 48.68 mW at
+1.25 ns, of which 0.59 mW is leakage and 33.30 mW the macros. The spare
 registers take clock power like any register, and the other spares do not
 switch. Section 5 gives
 what each macro figure is made of.
@@ -826,13 +835,13 @@ shares and the measured drop are listed below.
 =======================================  ===========  ==========  ==========================
 Part of the drop                         Share        At 0.70 V   Measured
 =======================================  ===========  ==========  ==========================
-Block, from the M7 pins to the cells     1.5%         10.5 mV     0.63% (4.41 mV) on VSS,
-                                                                  0.51% on VDD at 937.5 MHz
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.52% (3.63 mV) on VSS,
+                                                                  0.50% on VDD at 937.5 MHz
 Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========  ==========================
 
-At 800 MHz the block drops 0.54% on VSS and 0.43% on VDD. The supply pins are
+At 800 MHz the block drops 0.45% on VSS and 0.43% on VDD. The supply pins are
 the block's M7 straps, listed below. The straps are vertical and run the
 height of the core. The chip's grid must connect to every M7 strap from M8
 straps that cross it.
@@ -850,12 +859,14 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 201.969 um
 ``make views-w32`` writes the views of Section 2.1 from the 32-warp database
 into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
 functional constraints, and ``make check-views-w32`` checks them, with every
-pin held to its place in the database as its whole sign-off run wrote it. Its
-delay from ``clk_core`` to ``dispatch_valid`` is 464.0 ps at SS, 333.1 ps at
-TT and 257.6 ps at FF, against 399.6 ps at SS in the compact database and
-542.3 ps in release 1.3's 32-warp database. Timing repair stops once the
-budget is met, so the path is not made shorter than it needs, and the
-dispatch outputs keep +195.2 ps of their budget at SS in sign-off. The
+pin held to its place in the database as its whole sign-off run wrote it. In
+the views of the layout before the mend (run 31) its delay from ``clk_core``
+to ``dispatch_valid`` was 464.0 ps at SS, 333.1 ps at TT and 257.6 ps at FF,
+against 399.6 ps at SS in the compact database and 542.3 ps in release 1.3's
+32-warp database, and it was not read again from run 43's views. Timing
+repair stops once the budget is met, so the path is not made shorter than it
+needs, and the dispatch outputs keep +216.2 ps of their budget at SS in
+sign-off (run 43). The
 32-warp part takes the views of metal revision 1 (Section 13.9), which
 replace these.
 
