@@ -134,7 +134,9 @@ Check               Result
 ==================  =====================================================
 Clock report        SS skew 29.6 ps (800 MHz), 29.2 (grade), 27.1
                     (compact), 35.3 (32-warp and revision 1), 32.7
-                    (low-power) over the registers
+                    (low-power) over the registers. On the ECO run's
+                    parasitics, run by hand, the mean register latency
+                    is 300.3 ps at SS, against 330.2 ps in run 11
 SLVT share          0.35% (ECO) to 1.90% (low-power), at most 35%
 Spare reach         low-power 40 islands, farthest point 19.25 um;
                     revision 1 41 of 43 islands whole, 26.99 um
