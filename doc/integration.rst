@@ -16,19 +16,18 @@ The delivered database is the one after the foundry's kit update, applied as an
 ECO to the frozen routed design (Section 10). The ECO changed no instance, so
 the ECO database holds the frozen layout, timed with the kit update's Liberty
 and extraction rules. Its figures come from the whole sign-off run of the ECO
-database (run 11 of the run records), and the hold figures of Section 8 from
-that of the frozen layout (run 9), which differ from the ECO's by less than
-0.2 ps. No figure in these notes replaces the sign-off report.
+database, and the hold figures of Section 8 from that of the frozen layout,
+whose input hold the ECO's exceeds by up to 0.9 ps. No figure in these notes
+replaces the sign-off report.
 
 Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
 which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged again
-(run 43). The ports, pins, outlines, budgets and chains of these notes hold for
-the rebuilt layouts, which pass every budget in sign-off. The figures of
-Sections 4 and 11 to 14 are run 43's, but for the views' delay to
-``dispatch_valid``. The other sections quote the runs that they name, on the
-layouts before the mend, and the table of the Spree-OC results and history,
-Section 2, lists run 43's figures. The mean register latency of the 800 MHz
-database fell by 30 ps in run 43 (Section 4).
+(run 43 of the run records), and the ECO again changed no instance. The ports,
+pins, outlines, budgets and chains of these notes hold for the rebuilt layouts,
+which pass every budget in sign-off. The figures of these notes are run 43's,
+but for the views' delay to ``dispatch_valid``, which is that of the views
+before the mend, as each of those sentences says. The mean register latency of
+the 800 MHz database fell by 30 ps in the rebuild (Section 4).
 
 2. Hand-off views
 =================
@@ -259,14 +258,14 @@ The specification's static drop limit of 3% of the supply covers the whole
 path from the chip's supply to the cells, so it is shared between the levels.
 The block's share is its own drop, measured with all M7 supply pins held at
 the supply and 3 mW added for each register file macro. The signed-off ECO
-database dropped 0.86% (6.03 mV at 0.70 V) at 59.0 mW of workload power. The
-chip's share is what remains, as listed below.
+database dropped 0.87% (6.10 mV at 0.70 V) at 59.1 mW of workload power (run
+43). The chip's share is what remains, as listed below.
 
 =======================================  ===========  ==========
 Part of the drop                         Share        At 0.70 V
 =======================================  ===========  ==========
-Block, from the M7 pins to the cells     0.86%        6.03 mV
-Chip, from its supply to the M7 pins     2.14%        14.97 mV
+Block, from the M7 pins to the cells     0.87%        6.10 mV
+Chip, from its supply to the M7 pins     2.13%        14.90 mV
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========
 
@@ -279,20 +278,20 @@ a fixed figure for each macro (3 mW for a 64x256 at 800 MHz, 3.52 mW at
 937.5 MHz, and for a 256x256 its bank's two 64x256 figures, 6 mW and
 7.04 mW). The macro Liberty adds its own clock and access energy on the
 workload run, which is the same for a clock edge of either macro and is a
-placeholder. The parts, from the whole sign-off run of each database at TT,
-are listed below.
+placeholder. The parts, from the whole sign-off runs of run 43 at TT, are
+listed below.
 
 ===========================  ==========  ======  ================  ===============  ============
 Database                     Clock       Macros  Added figure      Liberty's own    Macro power
 ===========================  ==========  ======  ================  ===============  ============
-Frozen, 800 MHz (run 9)      1.25 ns     8       8 x 3 = 24.00     18.45 mW         42.45 mW
-ECO (run 11)                 1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
-937.5 MHz grade (run 14)     1.066 ns    8       8 x 3.52 = 28.16  21.47 mW         49.63 mW
-Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.46 mW         42.46 mW
-Compact outline (run 19)     1.066 ns    8       28.16 mW          21.48 mW         49.64 mW
+Frozen, 800 MHz              1.25 ns     8       8 x 3 = 24.00     18.46 mW         42.46 mW
+ECO                          1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
+937.5 MHz grade              1.066 ns    8       8 x 3.52 = 28.16  21.48 mW         49.64 mW
 Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
-32-warp derivative (run 31)  1.066 ns    4       4 x 7.04 = 28.16  10.81 mW         38.97 mW
-Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00     9.29 mW          33.29 mW
+Compact outline              1.066 ns    8       28.16 mW          21.48 mW         49.64 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
+32-warp derivative           1.066 ns    4       4 x 7.04 = 28.16  10.82 mW         38.98 mW
+Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00     9.30 mW          33.30 mW
 ===========================  ==========  ======  ================  ===============  ============
 
 The added figures are in mW. Every database adds the same total for its
@@ -390,20 +389,18 @@ the pin.
 ==================  ===========  ==============  =========================
 Inputs              Clock        Slack at FF     Worst port
 ==================  ===========  ==============  =========================
-``issue_*``         clk_core     +15.0 ps        ``issue_src_index[8]``
-``alu_wb_*``        clk_core     +13.4 ps        ``alu_wb_data[232]``
-``load_*``          clk_core     +14.0 ps        ``load_index[0]``
-``dispatch_ready``  clk_core     +27.5 ps        ``dispatch_ready``
+``issue_*``         clk_core     +14.6 ps        ``issue_dst_bank[0]``
+``alu_wb_*``        clk_core     +14.1 ps        ``alu_wb_data[238]``
+``load_*``          clk_core     +15.6 ps        ``load_data[39]``
+``dispatch_ready``  clk_core     +27.6 ps        ``dispatch_ready``
 ``cfg_*``           clk_cfg      +16.5 ps        ``cfg_req``
-``scan_in``         both         +17.5 ps        ``scan_in[1]``
+``scan_in``         both         +23.0 ps        ``scan_in[8]``
 ==================  ===========  ==============  =========================
 
-The figures are from the sign-off run of the frozen layout (run 9 of the run
-records), in the ``func`` mode and for ``scan_in`` in the ``shift`` mode. The
-hold repair after routing gives every input path at least 15 ps in the
-router's own timing, and sign-off reads them up to 3.5 ps lower. The inputs
-have more slack at TT and SS (the worst input has 21.9 ps at TT and 32.4 ps
-at SS). The resets have no hold check, because they are asynchronous and
+The figures are from the sign-off run of the frozen layout in run 43 of the
+run records (``scripts/port_timing.py``), in the ``func`` mode and for
+``scan_in`` in the ``shift`` mode. The inputs have more slack at TT and
+SS. The resets have no hold check, because they are asynchronous and
 synchronized inside the block, and ``scan_en`` is held constant in both
 modes.
 

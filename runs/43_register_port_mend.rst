@@ -169,5 +169,5 @@ Not run
 
 No release run on a fresh clone followed, so these layouts have passed the
 normal bars, not the release bars, and not from an empty build folder. The
-integration notes outside Sections 4 and 11 to 14 keep the figures of the runs
-that they name, before the mend.
+views' delay from ``clk_core`` to ``dispatch_valid``, which the integration
+notes quote for each layout, was not read again from the rebuilt views.
