@@ -24,10 +24,11 @@ Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
 which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged again
 (run 43 of the run records), and the ECO again changed no instance. The ports,
 pins, outlines, budgets and chains of these notes hold for the rebuilt layouts,
-which pass every budget in sign-off. The figures of these notes are run 43's,
-but for the views' delay to ``dispatch_valid``, which is that of the views
-before the mend, as each of those sentences says. The mean register latency of
-the 800 MHz database fell by 30 ps in the rebuild (Section 4).
+which pass every budget in sign-off, and the figures of these notes are run
+43's. The mean register latency of the 800 MHz database fell by 30 ps in the
+rebuild (Section 4), and the compact database's delay from ``clk_core`` to
+``dispatch_valid`` rose by 131 ps at SS (Section 12.6), so a top built against
+the layouts before it must balance and time again.
 
 2. Hand-off views
 =================
@@ -544,10 +545,8 @@ The supply pins and straps are those of Section 5.
 ``make views-938`` writes the views of Section 2.1 from the grade's database
 into ``build/views/938``, with its own functional constraints, and
 ``make check-views-938`` checks them as in Section 2.1, with every pin held to
-its place in the ECO database. In the views of the layout before the mend
-(run 16) its delay from ``clk_core`` to ``dispatch_valid`` was 576.6 ps at
-SS, 411.1 ps at TT and 315.4 ps at FF, and it was not read again from run
-43's views.
+its place in the ECO database. Its delay from ``clk_core`` to
+``dispatch_valid`` is 545.5 ps at SS, 389.2 ps at TT and 298.6 ps at FF.
 
 12. Compact outline
 ===================
@@ -690,9 +689,9 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 209.259 um
 database into ``build/views/compact``, with the 937.5 MHz functional
 constraints, and ``make check-views-compact`` checks them, with every pin
 held to its place in the compact database as its whole sign-off run wrote it.
-Its delay from ``clk_core`` to ``dispatch_valid`` was 399.6 ps at SS, 289.8 ps
-at TT and 225.8 ps at FF in the views of the layout before the mend (run 21),
-and was not read again from run 43's views.
+Its delay from ``clk_core`` to ``dispatch_valid`` is 530.6 ps at SS, 377.8 ps
+at TT and 289.1 ps at FF, against 399.6 ps at SS in the views of the layout
+before the mend (run 21).
 
 13. 32-warp derivative
 ======================
@@ -856,14 +855,12 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 201.969 um
 ``make views-w32`` writes the views of Section 2.1 from the 32-warp database
 into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
 functional constraints, and ``make check-views-w32`` checks them, with every
-pin held to its place in the database as its whole sign-off run wrote it. In
-the views of the layout before the mend (run 31) its delay from ``clk_core``
-to ``dispatch_valid`` was 464.0 ps at SS, 333.1 ps at TT and 257.6 ps at FF,
-against 399.6 ps at SS in the compact database and 542.3 ps in release 1.3's
-32-warp database, and it was not read again from run 43's views. Timing
-repair stops once the budget is met, so the path is not made shorter than it
-needs, and the dispatch outputs keep +216.2 ps of their budget at SS in
-sign-off (run 43). The
+pin held to its place in the database as its whole sign-off run wrote it. Its
+delay from ``clk_core`` to ``dispatch_valid`` is 456.9 ps at SS, 329.4 ps at TT
+and 255.8 ps at FF, against 530.6 ps at SS in the compact database and 464.0 ps
+in the 32-warp views before the mend (run 31). Timing repair stops once the
+budget is met, so the path is not made shorter than it needs, and the dispatch
+outputs keep +216.2 ps of their budget at SS in sign-off. The
 32-warp part takes the views of metal revision 1 (Section 13.9), which
 replace these.
 

@@ -387,8 +387,9 @@ Open:
   target (run 19).
 - The 16-warp layouts have no spare cells, so a logic change to them needs
   every layer (Spree-OC Specification, Section 21).
-- ``clk_core`` to ``dispatch_valid`` is 464.0 ps at SS in the 32-warp views
-  (399.6 ps compact), within budget. A top that wants less must ask for it
+- ``clk_core`` to ``dispatch_valid`` is 530.6 ps at SS in the compact views
+  of run 43 (399.6 ps before the mend) and 456.9 ps at 32 warps, within
+  budget. A top that wants less must ask for it
   (Spree-OC Integration Notes, Section 13.7).
 - The base 32-warp configurations have no frozen table, and the project's
   pin-order check holds their pin order instead (run 24). Revision 1's

@@ -168,6 +168,9 @@ Not run
 -------
 
 No release run on a fresh clone followed, so these layouts have passed the
-normal bars, not the release bars, and not from an empty build folder. The
-views' delay from ``clk_core`` to ``dispatch_valid``, which the integration
-notes quote for each layout, was not read again from the rebuilt views.
+normal bars, not the release bars, and not from an empty build folder.
+
+The views' check gives the delay from ``clk_core`` to ``dispatch_valid`` at
+SS as 447.4 ps (ECO), 545.5 ps (grade), 530.6 ps (compact, 399.6 ps in run
+21), 456.9 ps (32-warp and revision 1) and 429.4 ps (low-power), all within
+the dispatch budget. Why the compact layout's rose by 131 ps was not traced.

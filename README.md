@@ -77,7 +77,7 @@ Open:
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
 - Hold at SS and FF is +9.2 to +10.7 ps in the layouts of run 43, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
-- `clk_core` to `dispatch_valid` was 464.0 ps at SS in release 1.6's 32-warp views (399.6 ps compact), within budget; a top that wants less must ask (Spree-OC Integration Notes, Section 13.7). The integration notes give run 43's figures, but for this delay, which was not read again from run 43's views. The 800 MHz database's mean register latency fell from 330.2 to 300.3 ps at SS in run 43, so a top balanced to release 1.6 must balance again (Section 4 of the notes).
+- `clk_core` to `dispatch_valid` is 530.6 ps at SS in the compact views (399.6 ps before the mend), 456.9 ps at 32 warps and 447.4 ps in the ECO database's, within budget; a top that wants less must ask (Spree-OC Integration Notes, Sections 12.6 and 13.7). The 800 MHz database's mean register latency fell from 330.2 to 300.3 ps at SS in run 43, so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
 - Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt base those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35 and 43).
 - Revision 1's patch stage does not weigh pin access: bit 0's two spares are named by hand, because the nearest ones left 7 routing violations with every layer (run 43).
