@@ -786,7 +786,8 @@ Run               Coverage
 ``workload``      mixed workload at the reset values, 20,000 cycles after 1,000
                   cycles of warm-up, ``dispatch_ipc`` of at least 0.7
 ``uncontended``   single instructions and conflict-free streams, latency of
-                  exactly 6 cycles and one dispatch per cycle
+                  exactly 6 cycles, or 3 for an instruction without a bank
+                  read, and one dispatch per cycle
 ``conflicts``     bank conflicts with split enabled and disabled, tight budgets
                   and windows, ALU writes behind reads of one bank at W = 4 to
                   16, one register named by every source, and the exact latency
