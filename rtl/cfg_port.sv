@@ -23,6 +23,7 @@ module cfg_port (
 );
 
   logic ack_synced;
+  logic taken_write;
 
   // ---------------------------------------------------------------------------
   // Request registers
@@ -36,13 +37,23 @@ module cfg_port (
     end
   end
 
-  // Held stable by the requester from before the request until the
-  // acknowledge, so the core side takes them as qualified data. Data bits
-  // above 4 belong to no register.
+  // Loaded with the request and held while it is high, so the core side takes
+  // them as qualified data even when a requester reset drops the fields with
+  // the request. Data bits above 4 belong to no register.
   always_ff @(posedge clk) begin
-    write      <= cfg_write;
-    address    <= cfg_addr;
-    write_data <= cfg_wdata[4:0];
+    if (!request) begin
+      write      <= cfg_write;
+      address    <= cfg_addr;
+      write_data <= cfg_wdata[4:0];
+    end
+  end
+
+  // Kind of the last request taken, kept until the next one, because an
+  // acknowledge can still rise after a port reset abandoned the request
+  always_ff @(posedge clk) begin
+    if (request) begin
+      taken_write <= write;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -64,10 +75,10 @@ module cfg_port (
     end
   end
 
-  // Loaded at the acknowledge of a read alone, because the core side may have
-  // performed a read that a port reset then abandoned
+  // Loaded exactly when cfg_ack rises for a read, because the core side may
+  // have performed a read that a port reset then abandoned
   always_ff @(posedge clk) begin
-    if (ack_synced && !cfg_ack && !write) begin
+    if (rst_n && ack_synced && !cfg_ack && !taken_write) begin
       cfg_rdata <= core_rdata;
     end
   end

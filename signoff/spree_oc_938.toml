@@ -110,12 +110,12 @@ reason = "register-port acknowledge from clk_core back into clk_cfg"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_port.write", "u_cfg_port.address", "u_cfg_port.write_data"]
-reason = "held stable by the requester from before the request rises until the acknowledge; used only while the synchronized request is high"
+reason = "loaded with the request register and held by the port while it is high and one clk_cfg cycle after it falls, longer than the synchronized request; used only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_registers.read_data"]
-reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg on the rise of the synchronized acknowledge of a read"
+reason = "loaded before the acknowledge rises and held until the next request; captured in clk_cfg at the edge at which cfg_ack rises for a read"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -171,7 +171,10 @@ end;
 -- ============================================================================
 
 procedure cfg_edge(ack_capture : boolean);
+var
+  request_before : boolean;
 begin
+  request_before := req_register;
   if rst_cfg_pin & cfg_side_reset < 3 then
     cfg_side_reset := cfg_side_reset + 1;
   end;
@@ -194,7 +197,10 @@ begin
       ack_sync1 := ack;
     end;
   end;
-  tag_register := tag;
+  -- the port holds the fields while its request register is high
+  if !request_before then
+    tag_register := tag;
+  end;
   rst_cfg_sync2 := rst_cfg_sync1;
   rst_cfg_sync1 := rst_cfg_pin;
 end;

@@ -142,8 +142,8 @@ def stored_value(address, data):
 class RegisterMap:
     """Register values and cfg_rdata, one access at a time.
 
-    cfg_rdata is loaded at every acknowledge from the core side's read data,
-    which only a read loads, so a write returns the data of the last read.
+    cfg_rdata is loaded at the acknowledge of a read alone, so a write returns
+    the data of the last read.
     Neither is reset, and cfg_rdata is None before the first read.
     """
 
