@@ -45,31 +45,54 @@ proc centre {inst} {
 # Read multiplexers
 # ------------------------------------------------------------------------------
 
-# Each bit of read_data loads through an OAI22 in front of its D pin: A1 takes
-# the inverted load enable (a performed read), B1 and B2 the register's own QN
-# and the enable, A2 the inverted read value. The patch changes only what
-# reaches A2, so that the load enable stays as synthesis built it.
-proc read_mux {bit} {
-    set flop [inst_named "u_cfg_registers.read_data\\\[$bit\\\]\$_DFFE_PP_"]
-    set mux  [[[net_of $flop D] getFirstOutput] getInst]
-    if {![string match OAI22* [[$mux getMaster] getName]]} {
-        fail "read_data\[$bit\] loads through [[$mux getMaster] getName], not an OAI22"
+# Each bit of read_data loads through one of two forms that synthesis builds
+# in front of its D pin. In the first, an OAI22 takes the inverted load enable
+# (a performed read) on A1, the inverted read value on A2, and the register's
+# own QN and the enable on B1 and B2. In the second, an OAI21 takes QN and the
+# enable on A1 and A2, and a NAND2 of the enable and the read value on B. The
+# patch changes only what reaches the read value's pin, so that the load
+# enable stays as synthesis built it.
+proc other_input {inst pins net} {
+    set found {}
+    foreach pin $pins {
+        if {[source_net [net_of $inst $pin]] ne $net} { lappend found $pin }
     }
-    set feedback [net_of $flop QN]
-    if {[source_net [net_of $mux B1]] ne $feedback && [source_net [net_of $mux B2]] ne $feedback} {
-        fail "read_data\[$bit\]'s multiplexer [$mux getName] does not hold the register's QN"
-    }
-    return $mux
+    if {[llength $found] != 1} { return "" }
+    return [lindex $found 0]
 }
 
-set mux(0) [read_mux 0]
-set mux(2) [read_mux 2]
-if {[net_of $mux(0) A1] ne [net_of $mux(2) A1]} { fail "bits 0 and 2 load on different enables" }
-puts "patch: enable [[net_of $mux(0) A1] getName], multiplexers [$mux(0) getName] and [$mux(2) getName]"
+proc read_mux {bit} {
+    set flop     [inst_named "u_cfg_registers.read_data\\\[$bit\\\]\$_DFFE_PP_"]
+    set mux      [[[net_of $flop D] getFirstOutput] getInst]
+    set type     [[$mux getMaster] getName]
+    set feedback [net_of $flop QN]
+    if {[string match OAI22* $type]} {
+        set pin [other_input $mux {B1 B2} $feedback]
+        if {$pin eq ""} { fail "read_data\[$bit\]'s multiplexer [$mux getName] does not hold the register's QN" }
+        return [list [$mux findITerm A2] [source_net [net_of $mux $pin]] inverted]
+    }
+    if {![string match OAI21* $type]} { fail "read_data\[$bit\] loads through $type, not an OAI22 or OAI21" }
+    set pin [other_input $mux {A1 A2} $feedback]
+    if {$pin eq ""} { fail "read_data\[$bit\]'s multiplexer [$mux getName] does not hold the register's QN" }
+    set enable [source_net [net_of $mux $pin]]
+    set gate   [[[net_of $mux B] getFirstOutput] getInst]
+    if {![string match NAND2* [[$gate getMaster] getName]]} {
+        fail "read_data\[$bit\]'s multiplexer [$mux getName] takes B from a [[$gate getMaster] getName], not a NAND2"
+    }
+    set pin [other_input $gate {A B} $enable]
+    if {$pin eq ""} { fail "read_data\[$bit\]'s NAND2 [$gate getName] does not take the load enable" }
+    return [list [$gate findITerm $pin] $enable true]
+}
+
+foreach bit {0 2} {
+    lassign [read_mux $bit] value($bit) enable($bit) polarity($bit)
+    puts "patch: bit $bit reads its $polarity($bit) value at [[$value($bit) getInst] getName]/[[$value($bit) getMTerm] getName], enable [$enable($bit) getName]"
+}
+if {$enable(0) ne $enable(2)} { fail "bits 0 and 2 load on different enables" }
 
 # Inverted address bits, from the port's registers
 foreach bit {0 1 2} {
-    set address_n($bit) [net_of [inst_named "u_cfg_port.address\\\[$bit\\\]\$_DFF_P_"] QN]
+    set address_n($bit) [net_of [inst_named "u_cfg_port.address\\\[$bit\\\]\$_DFFE_PP_"] QN]
 }
 
 # Repair carried each read value from its gates, beside the registers it
@@ -81,8 +104,7 @@ proc is_cell {iterm pattern} {
     expr {$iterm ne "NULL" && [string match $pattern [[[$iterm getInst] getMaster] getName]]}
 }
 
-proc data_leg {mux} {
-    set load [$mux findITerm A2]
+proc data_leg {load} {
     while {1} {
         set driver [[$load getNet] getFirstOutput]
         if {[is_cell $driver BUF*]} {
@@ -103,20 +125,24 @@ proc data_leg {mux} {
 # read_data[0] loads read_value[0] | (address == 6 or 7), read_data[2] loads
 # read_value[2] | (address == 6), each on a performed read only. A net is an
 # existing net or a function's output. Each bit's last function drives the
-# pin where its data leg starts (leg0, leg2), whose old net, the inverted read
-# value, becomes the function's input named data0 or data2.
+# pin where its data leg starts (leg0, leg2), whose old net, the read value in
+# the polarity of its form, becomes the function's input named data0 or data2.
 foreach bit {0 2} {
-    set leg($bit)  [data_leg $mux($bit)]
+    set leg($bit)  [data_leg $value($bit)]
     set data($bit) [$leg($bit) getNet]
     puts "patch: bit $bit enters its data leg at [[$leg($bit) getInst] getName]/[[$leg($bit) getMTerm] getName]"
 }
 
-set functions {
-    decode   NOR2x1  {A address_n2 B address_n1}
-    bit0_in  INVx2   {A data0}
-    bit0_out NOR2x1  {A bit0_in B decode}
-    bit2_in  INVx2   {A data2}
-    bit2_out AOI22x1 {A1 decode A2 address_n0 B1 bit2_in B2 bit2_in}
+set functions {decode NOR2x1 {A address_n2 B address_n1}}
+if {$polarity(0) eq "inverted"} {
+    lappend functions bit0_in INVx2 {A data0} bit0_out NOR2x1 {A bit0_in B decode}
+} else {
+    lappend functions bit0_in NOR2x1 {A data0 B decode} bit0_out INVx2 {A bit0_in}
+}
+if {$polarity(2) eq "inverted"} {
+    lappend functions bit2_in INVx2 {A data2} bit2_out AOI22x1 {A1 decode A2 address_n0 B1 bit2_in B2 bit2_in}
+} else {
+    lappend functions bit2_in AOI22x1 {A1 decode A2 address_n0 B1 data2 B2 data2} bit2_out INVx2 {A bit2_in}
 }
 set outputs {bit0_out leg0 bit2_out leg2}
 

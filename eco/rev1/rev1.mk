@@ -79,20 +79,18 @@ REV1_SDC     := constraints/$(REV1_DESIGN)_938_func.sdc constraints/$(REV1_DESIG
 REV1_ENV      = REV1_START=$(REV1_START)/$(REV1_DESIGN).odb REV1_BUILD=$(REV1_LAYOUT) FLOW_GRADE=938 FLOW_OUTLINE=w32 \
                 REV1_SPARES="$(REV1_SPARES)"
 
-# The nearest inverter and NOR2 of island c2_r06 for bit 0 sit in its lower
-# row, whose pins the base's held wiring leaves no clean access to, so bit 0
-# names the upper row's instead. The other functions take the nearest spare.
-REV1_NAMED   := eco/rev1/spares.txt
-REV1_SPARES  := $(shell cat $(REV1_NAMED))
+# Every function takes the nearest free spare. REV1_SPARES can name a spare
+# for a function (function=cell ...) where the nearest one cannot be routed.
+REV1_SPARES  ?=
 
-INPUTS_rev1_patch = eco/rev1/patch.tcl $(REV1_NAMED) $(REV1_START)/$(REV1_DESIGN).def
+INPUTS_rev1_patch = eco/rev1/patch.tcl $(REV1_START)/$(REV1_DESIGN).def
 INPUTS_rev1_route = flow/settings.tcl eco/rev1/route.tcl $(REV1_LAYOUT)/patched.def $(REV1_LAYOUT)/changed_nets.txt
 INPUTS_rev1_final = flow/settings.tcl flow/cell_rules.tcl flow/read_design.tcl $(KIT_FILES) $(KIT_BUILD)/inputs.sha256 \
                     eco/rev1/finish.tcl $(REV1_SDC) $(REV1_LAYOUT)/spliced.def
 
 $(REV1_LAYOUT)/%.sha256: $$(INPUTS_rev1_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_rev1_$*) > $@.new
+	@{ sha256sum $(INPUTS_rev1_$*); echo "spares $(REV1_SPARES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): $* inputs changed"; fi
 
 $(REV1_LAYOUT)/spliced.def: $(REV1_LAYOUT)/routed.def eco/rev1/splice.py
