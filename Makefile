@@ -531,7 +531,7 @@ eco-signoff-run:
 
 # Register clock pins of each clock in the 16-warp levels
 CLOCKS_OUT      ?= build/clocks
-CLOCK_REGISTERS ?= clk_core 12940 clk_cfg 31
+CLOCK_REGISTERS ?= clk_core 12940 clk_cfg 32
 clock-report:
 	@mkdir -p $(CLOCKS_OUT)
 	@for corner in $(CLOCK_CORNERS); do \
@@ -780,7 +780,7 @@ check-banned-w32:
 # clk_core, 3 on clk_cfg)
 clock-report-w32:
 	$(MAKE) clock-report SIGNOFF_OUT=$(W32_OUT) CLOCKS_OUT=build/clocks/w32 $(W32) \
-	    CLOCK_REGISTERS="clk_core 13015 clk_cfg 34"
+	    CLOCK_REGISTERS="clk_core 13015 clk_cfg 35"
 
 scan-shift-w32:
 	$(MAKE) scan-shift-routed ROUTED_DEF=$(W32_BUILD)/final/$(W32_DESIGN).def \

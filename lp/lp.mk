@@ -114,7 +114,7 @@ slvt-share-lp:
 
 # The 16-warp registers with a spare register in each island (38 on clk_core,
 # 2 on clk_cfg)
-LP_CLOCK_REGISTERS := clk_core 12978 clk_cfg 33
+LP_CLOCK_REGISTERS := clk_core 12978 clk_cfg 34
 clock-report-lp:
 	$(MAKE) clock-report SIGNOFF_OUT=$(LP_OUT) CLOCKS_OUT=build/clocks/lp $(LP) \
 	    CLOCK_REGISTERS="$(LP_CLOCK_REGISTERS)"
