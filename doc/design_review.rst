@@ -666,8 +666,40 @@ listed below with what covers it.
        kept 7 routing violations with every layer up to M7.
      - medium
      - fixed
-     - Bit 0 names the inverter and NOR2 of the island's upper row
-       (``eco/rev1/spares.txt``), and the 12 changed nets route up to M3 with
-       no violation. A later base may need other names.
+     - ``REV1_SPARES`` names a function's spare where the nearest one
+       cannot be routed. On the base of run 44 the nearest spares route the
+       12 changed nets up to M3 with no violation, so the build names none.
+       ``eco/rev1/spares.txt`` holds the names for the base of commit
+       ``9b826c6`` and is not read by the build.
      - the route stage's violation count and revision 1's whole runs
-       (run 43)
+       (runs 43 and 44)
+   * - 45
+     - ``cfg_rdata`` still took the data of a read that was never
+       acknowledged, in two cases at a register port reset. A pin that falls
+       less than about 2.5 ns before a ``clk_cfg`` edge lets the acknowledge
+       synchronizer take the core's acknowledge before the core side's own
+       reset clears it, and the load at the edge that begins cycle A was not
+       qualified by the port's reset. The field register ``write`` followed
+       ``cfg_write`` at every edge, so once the requester's reset dropped the
+       fields, a write acknowledged in A-1 was taken for a read.
+     - low
+     - fixed
+     - ``cfg_port`` holds its field registers while its request register is
+       high, keeps the kind of the last request taken, and loads
+       ``cfg_rdata`` exactly when ``cfg_ack`` rises for a read. The
+       testbench's requester is reset by the pin, which can fall at a chosen
+       time inside a cycle, and a watch checks every cycle that ``cfg_rdata``
+       changes only at a read's acknowledge.
+     - two directed cases of the ``cfg_reset`` run, which fail on the RTL
+       before the fix, the per-cycle watch, and the planted fault in the
+       16-warp and revision 1 configurations (run 44)
+   * - 46
+     - Revision 1's patch stage accepted only an ``OAI22`` as the read
+       multiplexer of ``read_data``. Synthesis of the mended 32-warp base
+       built bit 0's as an ``OAI21`` with a ``NAND2`` of the enable and the
+       true read value, and the stage stopped.
+     - medium
+     - fixed
+     - The stage recognises both forms, checks that both bits load on one
+       enable, and builds each bit's OR in the polarity of its form.
+     - the patch stage's failing cases and revision 1's whole runs (run 44)

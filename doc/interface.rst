@@ -301,7 +301,11 @@ within one ``clk_cfg`` cycle.
 ``cfg_rdata`` is not reset and holds no defined value before the first read.
 It is loaded at the acknowledge of a read alone, so after a write it repeats
 the data of the last acknowledged read, also after a read that a register port
-reset abandoned.
+reset abandoned. The port takes the fields with the request and keeps them,
+and the kind of the request, until the request is acknowledged or abandoned.
+``cfg_rdata`` is loaded exactly at the rising edge at which ``cfg_ack`` rises
+for a read, so an acknowledge that the port's reset holds low loads nothing,
+whenever in the cycle ``rst_cfg_n`` falls.
 
 The requester must also follow the rules below at a reset of the register
 port.
@@ -572,6 +576,8 @@ port is given below.
        first cycle after the reset, is performed and acknowledged in R+5.
    * - ``cfg_rdata``
      - Not reset. It keeps its last value until the next read is acknowledged.
+       A read or write whose ``cfg_ack`` rises in cycle A-2 or A-1 counts as
+       acknowledged.
    * - ``clk_core`` ports
      - Not affected. Transfers continue, and the register values are kept.
 

@@ -376,8 +376,11 @@ Mode       clk_core    clk_cfg    ``scan_en``  Use
 The clock uncertainty is 35 ps for setup and 10 ps for hold on both clocks in
 both modes. The register port crosses between the clocks by a 2-flop
 synchronizer on the request and another on the acknowledge. Address, write
-data and read data are qualified data, held stable by their sender from before
-the request rises until the acknowledge rises, and need no synchronizer.
+data and read data are qualified data and need no synchronizer. ``cfg_port``
+loads the request's fields with its request register and holds them while it
+is high and for one ``clk_cfg`` cycle after it falls, longer than the core side
+sees the synchronized request. The core side holds the read data from before
+the acknowledge rises until the next request.
 
 The macros' clock pins are fed from an early tap of the ``clk_core`` tree,
 about 60 ps ahead of the registers that drive the macro inputs. The macro
@@ -821,7 +824,9 @@ Run               Coverage
                   its reset, and a register write raised in R+1, then reads
                   abandoned by a 3-edge reset that falls 1 to 4 cycles after
                   the request, each followed by a write that returns the last
-                  acknowledged read
+                  acknowledged read, a read abandoned by a pin that falls 7.5
+                  or 8.3 ns into the next cycle, and a write acknowledged in
+                  A-1 after an abandoned read
 ``backpressure``  ``dispatch_ready`` low most of the time, stalls that fill the
                   skid, the collectors and the issue buffer, and core resets
                   under full back-pressure
@@ -860,7 +865,13 @@ by the scoreboard, which reads back the registers written. Every run reads
 both identification registers, all 16 bits, while it fills the register
 file, and from then on every register write is checked to return the data of
 the last acknowledged read (the interface specification, Section 3.3), also
-after a read that a port reset abandoned. The expected identification is 0 and 0 in every build but
+after a read that a port reset abandoned. In every ``clk_cfg`` cycle
+``cfg_rdata`` may change only at the edge at which ``cfg_ack`` rises for an
+open read, an abandoned one included. The testbench's requester is reset by
+``rst_cfg_n``, so from the pin's fall it drives ``cfg_req``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` low, unless it holds its request through the
+reset. The pin falls at the falling edge of ``clk_cfg``, or at a chosen time
+inside the cycle. The expected identification is 0 and 0 in every build but
 revision 1 of the 32-warp derivative (Section 22). Every reset pulse
 of the testbench holds its pin low for at least three rising edges of each
 clock that synchronizes it, as the interface requires, and a run that applies
@@ -1922,16 +1933,19 @@ from ``clk_cfg``). It loads the value into ``u_cfg_registers.read_data`` only
 when a read is performed (``perform && !write``). ``read_data`` has no reset,
 and a scan flop has no enable pin, so synthesis builds the load enable into
 the gates in front of D. In the netlist each bit of ``read_data`` loads
-through an ``OAI22`` in front of its D pin, whose inputs are listed below.
+through one of the two forms listed below. In the base of run 44, bit 0 takes
+the second and bit 2 the first.
 
-======  ===================================================================
-Pin     Net
-======  ===================================================================
-A1      inverted load enable
-A2      inverted read value of the bit
-B1, B2  the register's own QN (through a buffer on some bits) and the load
-        enable
-======  ===================================================================
+=====================  ======================================================
+Form                   Inputs
+=====================  ======================================================
+``OAI22``              A1 the inverted load enable, A2 the inverted read
+                       value, B1 and B2 the register's own QN (through a
+                       buffer on some bits) and the load enable
+``OAI21`` and          A1 and A2 of the ``OAI21`` the register's QN and the
+``NAND2``              load enable, B the ``NAND2`` of the load enable and
+                       the read value
+=====================  ======================================================
 
 Bits 15:5 of ``u_cfg_registers.read_data`` and of ``cfg_rdata`` are
 registers that always load 0, because synthesis keeps every register of the
@@ -1943,7 +1957,7 @@ to keep the patch to a few gates.
 Of the two constants, only bit 0 at both addresses and bit 2 at address 6 are
 1. The resynthesis of the patched RTL keeps exactly the enable multiplexer of
 bits 0 and 2 and changes only the cone of the read value, so the patch
-changes only the net at A2 of those two bits. With ``en`` for
+changes only the net at the read value's pin of those two bits. With ``en`` for
 ``perform && !write``, the patched bits load as follows.
 
 .. code-block:: text
@@ -1959,16 +1973,17 @@ crossing and equivalence checks reject.
 22.3 Patch
 ----------
 
-``make rev1-layout`` runs ``eco/rev1/patch.tcl`` in the router on release
-1.4's routed 32-warp database (``build/flow_w32/final``), which make rebuilds
-byte for byte. The stage finds everything that it connects by query:
+``make rev1-layout`` runs ``eco/rev1/patch.tcl`` in the router on the routed
+32-warp base database (``build/flow_w32/final``). The stage finds everything that it connects by query:
 
 * the two read multiplexers, as the drivers of the D pins of
-  ``read_data[0]`` and ``read_data[2]``, each of which must be an ``OAI22``
-  that holds the register's QN and the shared enable
+  ``read_data[0]`` and ``read_data[2]``, each of which must be of one of the
+  two forms of Section 22.2, hold the register's QN and load on the enable
+  that the other bit loads on
 * the inverted address bits, at the QN of the port's address registers
-* the start of each bit's data leg, traced back from A2 through repair
-  buffers and inverter pairs to the gate that computes the read value
+* the start of each bit's data leg, traced back from the read value's pin
+  through repair buffers and inverter pairs to the gate that computes the
+  read value
 * for each new function, the nearest free spare of its type, by the sum of
   the Manhattan distances to the nearest cell of each net that it joins
 
@@ -1980,51 +1995,48 @@ on the placed database, which CI builds: a missing name, an ``INVx2`` named
 for a ``NOR2x1``, and, on the database that it has just patched, the spares
 that it used there.
 
-The read values are computed beside the window and budget registers, near
-(38, 168) um, and repair carried each to its multiplexer beside the port,
-near (5, 115) um, through a buffer (bit 0) or an inverter pair (bit 2) with
-wires on up to M6. The stage traces each bit's data leg back from A2 through
-buffers and inverter pairs and enters it at the gate's end, between the gate
-and the first repair cell. Every repair wire then stays as routed, and only
-the gate's own short net is cut. A first patch at A2 itself rerouted bit 0's
-80 um repair wire and changed ten masks (run 33).
+The read values are computed beside the window and budget registers, and
+repair carried each to its multiplexer beside the port through buffers and
+inverter pairs. The stage enters each bit's data leg at the gate's end,
+between the gate and the first repair cell, so every repair wire stays as
+routed and only the gate's own short net is cut.
 
-The functions and the spares that they use are listed below. The decode lies
-in island ``spare_c0_r06``, a ``clk_cfg`` island beside the register port,
-and the other four in island ``spare_c2_r06`` beside the read logic. The
-wire is the sum of the Manhattan distances from the spare to the nearest
-cell of each net that it reads and to the pin that it drives, by which each
-spare is chosen. Bit 0 names its two spares from the upper row of the island
-(``eco/rev1/spares.txt``), because the nearest ones, in its lower row, have
-their pins under held wiring that leaves the changed nets no clean route.
+The functions and the spares that they use are listed below. Each function
+takes the nearest free spare of its type. The wire is the sum of the
+Manhattan distances from the spare to the nearest cell of each net that it
+reads and to the pin that it drives, by which each spare is chosen.
+``REV1_SPARES`` can name a function's spare (``function=cell``) where the
+nearest one cannot be routed. The build names none.
 
 ==========  ===========  ===========================  ================================================  =========
 Function    Cell         Spare                        Output                                            Wire
 ==========  ===========  ===========================  ================================================  =========
-decode      ``NOR2x1``   ``spare_c0_r06_nor2x1_1``    ``address[2] & address[1]``, from the two QN      14.80 um
-bit0_in     ``INVx2``    ``spare_c2_r06_invx2_0``     ``read_value[0]``, from its gate                  4.29 um
-bit0_out    ``NOR2x1``   ``spare_c2_r06_nor2x1_1``    ``!(read_value[0] | decode)``, to the repair      53.05 um
-                                                      buffer of bit 0
-bit2_in     ``INVx2``    ``spare_c2_r06_invx2_2``     ``read_value[2]``, from its gate                  2.51 um
-bit2_out    ``AOI22x1``  ``spare_c2_r06_aoi22x1_0``   ``!(decode & !address[0] | read_value[2])``, to   17.20 um
-                                                      the first inverter of bit 2
+decode      ``NOR2x1``   ``spare_c0_r06_nor2x1_1``    ``address[2] & address[1]``, from the two QN      14.28 um
+bit0_in     ``NOR2x1``   ``spare_c0_r06_nor2x1_0``    ``!(read_value[0] | decode)``, from the gate      17.66 um
+bit0_out    ``INVx2``    ``spare_c0_r06_invx2_0``     ``read_value[0] | decode``, to the ``NAND2`` of   17.06 um
+                                                      bit 0
+bit2_in     ``INVx2``    ``spare_c2_r09a_invx2_1``    ``read_value[2]``, from its gate                  5.26 um
+bit2_out    ``AOI22x1``  ``spare_c2_r09a_aoi22x1_0``  ``!(decode & !address[0] | read_value[2])``, to   156.65 um
+                                                      the first repair cell of bit 2
 ==========  ===========  ===========================  ================================================  =========
 
-The port registers give only QN, so the decode is a ``NOR2x1`` of two QN. The
-gates give the inverted read value, so each OR with an inverted output is a
-``NOR2x1`` behind an ``INVx2``. Bit 2's three-term function fits one
-``AOI22x1`` whose second term takes ``read_value[2]`` on both inputs, so no
-``TIEHIx1`` is needed. The island's spare register is left unused, and no
-register, clock-tree sink or chain element is added. The decode and the
-address bit 0 are the two nets that run from the port to the read logic, and
-the paths through them lie off the worst paths of sign-off (Section 22.5).
+The port registers give only QN, so the decode is a ``NOR2x1`` of two QN. A
+bit whose leg carries the inverted read value (the ``OAI22`` form) takes an
+``INVx2`` and then the OR with an inverted output; a bit whose leg carries
+the true value (the ``OAI21`` form) takes the OR with an inverted output and
+then an ``INVx2``. Bit 2's three-term function fits one ``AOI22x1`` whose
+second term takes ``read_value[2]`` on both inputs, so no ``TIEHIx1`` is
+needed. The islands' spare registers are left unused, and no register,
+clock-tree sink or chain element is added. The decode and the address bit 0
+are the two nets that run from the port to the read logic, and the paths
+through them lie off the worst paths of sign-off (Section 22.5).
 
 Ten tie pins are cut. Twelve nets are routed again: the five new nets, the
-three address QN nets, the two gate nets, now into the ``INVx2`` cells, and
-the tie nets of the two islands. Island ``spare_c0_r06`` keeps all its cells
-but one ``NOR2x1`` free, and island ``spare_c2_r06`` keeps an ``OAI22x1``, an
-``AO22x1``, an ``XOR2x1``, two ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, two
-``BUFx2``, the ``SDFHx1`` and both ties free.
+three address QN nets, the two gate nets, now into the first function of
+each bit, and the tie nets of the two islands. Island ``spare_c0_r06`` keeps
+an ``AO22x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, two ``NAND2x1``,
+three ``INVx2``, two ``BUFx2``, the ``SDFHx1`` and both ties free, and island
+``spare_c2_r09a`` the same with two ``NOR2x1`` and no ``AOI22x1``.
 
 22.4 Layout
 -----------
@@ -2034,7 +2046,7 @@ database. The clock wiring lies on M4 to M7, and the base revision keeps
 9.2 ps of hold at SS and FF (run 43). The changed nets are therefore routed in a
 scratch session (``eco/rev1/route.tcl``) read from the patched DEF, in which
 the wiring of every other net is turned into special wiring, which the router
-never moves. That is 62,628 nets and 1,480,680 shapes. The route tries the
+never moves. That is 64,779 nets and 1,486,751 shapes. The route tries the
 top layers M3, M4 and so on up to M7, and stops at the first that leaves no
 routing or antenna violation. An antenna is fixed by a higher top layer and
 never by a diode, which would be a new cell. M3 left 0 violations and 0
