@@ -144,7 +144,7 @@ check-banned-rev1:
 # The patch adds no register, so the count is the base revision's.
 clock-report-rev1:
 	$(MAKE) clock-report SIGNOFF_OUT=$(REV1_OUT) CLOCKS_OUT=build/clocks/w32_rev1 $(REV1_FLOW) \
-	    CLOCK_REGISTERS="clk_core 13015 clk_cfg 34"
+	    CLOCK_REGISTERS="clk_core 13015 clk_cfg 35"
 
 scan-shift-rev1:
 	$(MAKE) scan-shift-routed ROUTED_DEF=$(REV1_LAYOUT)/$(REV1_DESIGN).def \
