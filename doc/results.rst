@@ -44,8 +44,12 @@ limits and at the 800 MHz limits. Metal revision 1 (``make rev1``) patches the
 a frozen table on the base 32-warp database. The low-power layout
 (``make finish-lp``) is the compact outline with ``lp/rtl.patch``.
 
-Run 43 rebuilt every database from the mended RTL of commit ``d4eabef`` and
-judged it with the twelve whole runs, listed below. Setup and hold are ps,
+Run 44 rebuilt every database from the RTL of commit ``3fb9b21``, with the
+register port's reset mend, and its record (``runs/44_register_port_reset_mend.rst``)
+gives the ten whole runs that had finished at its commit. The table below is
+still run 43's, of the layouts before that mend. Run 43 rebuilt every
+database from the mended RTL of commit ``d4eabef`` and judged it with the
+twelve whole runs, listed below. Setup and hold are ps,
 power and standard-cell power (Std) mW at TT on the workload. Sections 3 and
 4 give the databases before the mend, each column with its runs and the
 commit of the layout that they judged, and release 1.5's run of its ten on a
@@ -374,7 +378,10 @@ Closed:
 
 Open:
 
-- No release run on a fresh clone has judged the layouts of run 43.
+- No release run on a fresh clone has judged the layouts of run 43 or run 44.
+- Run 44's whole runs of the grade and of the compact layout at 1.066 ns and
+  the own checks of the grade, compact and low-power groups had not finished
+  at its record's commit.
 - Revision 1 on the rebuilt base changes masks V1 to M6 (ten), because the
   address nets that it reroutes whole ran up to M6 there, and its patch stage
   does not weigh pin access, so bit 0's spares are named by hand (run 43).

@@ -23,9 +23,11 @@ history in `doc/results.rst`.
 The limit column gives the 800 MHz part's limits, with those of the grade, the
 compact outline and the 32-warp derivative. The low-power layout `spree_oc_lp`
 is the compact outline with 16 warps. Timing that touches the macros rests on
-their typical-only Liberty and is an estimate. Every figure comes from run 43,
-which rebuilt every layout from the RTL of commit `d4eabef` and judged it with
-the twelve whole sign-off runs and the project's own checks. The 937.5 MHz
+their typical-only Liberty and is an estimate. The figures come from run 44,
+which rebuilt every layout from the RTL of commit `3fb9b21` and judged it with
+the twelve whole sign-off runs and the project's own checks, except where a
+cell says otherwise: the runs and checks that had not finished at this commit
+keep run 43's figures of the layouts before the mend, marked so. The 937.5 MHz
 grade and the base 32-warp derivative are in `doc/results.rst`.
 
 | Target | Limit (800 MHz) | ECO | Compact layout | Low-power layout | Metal revision 1 |
@@ -33,23 +35,23 @@ grade and the base 32-warp derivative are in `doc/results.rst`.
 | Core clock period | 1.25 ns, or 1.066 ns for the grade, compact and 32-warp | 1.25 ns | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) | 1.066 ns (also 1.25 ns) |
 | Sustained dispatch rate (mixed workload) | >= 0.7 per cycle | 0.7478 | 0.7516 (0.7478 at 1.25 ns) | 0.7516 (0.7478 at 1.25 ns) | 0.7474 (0.7508 at 1.25 ns) |
 | Issue to dispatch, uncontended | <= 6 cycles | 6 | 6 | 6 | 6 |
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +163.2 ps | +75.0 ps (+159.0 ps at 1.25 ns) | +69.9 ps (+153.9 ps at 1.25 ns) | +97.1 ps (+181.1 ps at 1.25 ns) |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | +10.1 ps | +9.3 ps | +9.4 ps | +9.2 ps |
-| Port budgets from the mean clock arrival | as specified | met, port registers within 12.9 ps | met, within 14.9 ps | met, within 16.1 ps | met, within 17.2 ps |
-| SLVT share of cells | <= 35% | 0.35% | 0.51% | 1.90% | 0.52%, the base's cells |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +148.1 ps | +175.4 ps at 1.25 ns, 1.066 ns run not finished | +92.6 ps (+176.6 ps at 1.25 ns) | +68.9 ps (+163.5 ps at 1.25 ns) |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +10.6 ps | +10.7 ps at 1.25 ns | +10.5 ps | +9.4 ps |
+| Port budgets from the mean clock arrival | as specified | met, port skew 14.0 ps in sign-off's report | met at 1.25 ns, 13.4 ps | met, 15.0 ps | met, 11.0 ps |
+| SLVT share of cells | <= 35% | 0.35% (run 43, not measured again) | 0.51% (run 43, not measured again) | 1.90% (run 43, not measured again) | 0.52% (run 43, not measured again) |
 | Outline aspect, height over width | 1.3 to 1.6 | 1.50 | 1.40 | 1.40, the compact core | 1.40 |
 | Die area | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 42,769 um2 | 31,722 um2 | 31,722 um2 | 29,559 um2 |
-| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.87% | 0.62%, 0.53% at 800 MHz | 0.57%, 0.49% at 800 MHz | 0.52%, 0.45% at 800 MHz |
-| Power, workload at TT | reported | 59.1 mW (1.10 mW leakage) | 68.8 mW (1.10 mW leakage), 58.8 mW at 800 MHz | 68.3 mW (1.11 mW leakage), 58.4 mW at 800 MHz | 56.9 mW (0.59 mW leakage), 48.7 mW at 800 MHz |
-| Standard-cell power at TT (power less macros) | <= 85% of release 1.6's compact layout: 16.46 mW at 1.066 ns, 14.00 mW at 1.25 ns (low-power layout only); reported for the others | 16.66 mW | 19.20 mW, 16.33 mW at 1.25 ns | **18.70 mW, 15.91 mW at 1.25 ns (-2.6%), missed, pending** | 17.95 mW, 15.38 mW at 1.25 ns |
-| Cells (estimate) | about 50,000 | 61,941 placed, 50,144 after synthesis | 63,056 placed, 50,152 after synthesis | 63,840 placed (680 spares), 50,771 after synthesis | 61,481, 0 added, removed, resized or moved |
-| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 | 0 | 0 |
+| Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.82% | 0.50% at 800 MHz | 0.57%, 0.49% at 800 MHz | 0.51%, 0.44% at 800 MHz |
+| Power, workload at TT | reported | 59.2 mW (1.10 mW leakage) | 58.7 mW at 800 MHz (1.10 mW leakage) | 68.3 mW (1.11 mW leakage), 58.3 mW at 800 MHz | 56.8 mW (0.59 mW leakage), 48.6 mW at 800 MHz |
+| Standard-cell power at TT (power less macros) | <= 85% of release 1.6's compact layout: 16.46 mW at 1.066 ns, 14.00 mW at 1.25 ns (low-power layout only); reported for the others | 16.74 mW | 16.25 mW at 1.25 ns | **18.64 mW, 15.86 mW at 1.25 ns, missed, pending** | 17.81 mW, 15.26 mW at 1.25 ns |
+| Cells (estimate) | about 50,000 | 61,408 placed, 50,047 after synthesis | 62,491 placed, 50,159 after synthesis | 64,297 placed (680 spares), 50,850 after synthesis | the base's 63,633 placed, 0 added, removed, resized or moved |
+| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 (run 43, not checked again) | 0 (run 43, not checked again) | 0 |
 | Spare cells in the base layers | every point of the rows within 20 um of wire of an island | none | none | 40 islands of 17 cells, farthest point 19.25 um | 5 used in 2 islands, 41 islands whole, farthest point 26.99 um from one |
-| Clock skew at SS | reported | 28.7 ps | 26.0 ps, 10.0 ps over the macros | 30.8 ps, 32.7 ps over all registers and 11.2 ps over the macros | 33.5 ps, 0.7 ps over the macros, clock wiring unchanged |
+| Clock skew at SS | reported | 31.5 ps in sign-off's report | 26.0 ps, 10.0 ps over the macros (run 43, not measured again) | 30.8 ps, 32.7 ps over all registers and 11.2 ps over the macros (run 43, not measured again) | 31.1 ps, 1.9 ps over the macros, clock wiring unchanged |
 
 ## State
 
-RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' scan-shift stand-down of commit `ade7ffa` after it. Closed (in full in `doc/results.rst`):
+RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' scan-shift stand-down of commit `ade7ffa` and the register port's reset mend of commit `814651b` after it. Closed (in full in `doc/results.rst`):
 
 - RTL of every unit, the bench of eleven runs (100% of lines and branches, 30 of 30 mutants), the reference model and the two protocol models.
 - Constraints of the `func` and `shift` modes, the flow to a routed layout, and sign-off of the frozen database.
@@ -60,7 +62,7 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 - The 32-warp derivative as a patch of the frozen RTL, signed off at both limits (runs 24 to 28).
 - Its base layers with 43 spare cell islands, signed off at both limits (runs 30 and 31).
 - Mutant 5 caught at both periods and warp counts, reset pulses of at least three edges (run 25).
-- Metal revision 1 from five spare cells, signed off at both limits on release 1.4's base (runs 33 and 35) and on the rebuilt base (run 43).
+- Metal revision 1 from five spare cells, signed off at both limits on release 1.4's base (runs 33 and 35) and on the rebuilt bases (runs 43 and 44).
 - Every register write checked to return the last read, the twin-warp hold caught, the reset ignore window shown (run 34).
 - Releases 1.1, 1.2 and 1.3 passed the release sign-off on a fresh clone (runs 17, 22 and 29).
 - Release 1.4 passed the release sign-off as one command in 178 minutes, 16-warp layouts equal byte for byte (run 32).
@@ -69,25 +71,27 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 - The power breakdown by class and unit, and the project's power estimate within 0.24% of sign-off (run 38).
 - The low-power layout `spree_oc_lp`: RTL patch, spare islands, every limit met at both periods, own checks and views (runs 39 to 41).
 - `cfg_rdata` loaded at read acknowledges alone, so a write after a read abandoned by a port reset returns the last acknowledged read, and the unit checks stand down in scan shift; the bench checks both, and every layout was rebuilt and judged: ten SIGNOFF PASS, the two low-power runs open on their power goal alone, and the 44 own checks passed, the view comparison once it matched tables at their common breakpoints (run 43).
+- `cfg_rdata` loads exactly when `cfg_ack` rises for a read, and the port keeps each request's fields and kind until its acknowledge, so neither a pin that falls late in a `clk_cfg` cycle nor a write acknowledged in A-1 loads it; the bench resets its requester with the pin, which can fall inside a cycle, and watches `cfg_rdata` in every cycle. Every delivered layout (800 MHz, ECO, grade, compact, 32-warp, revision 1, low-power) was rebuilt from this RTL (run 44).
 - CI holds every flow through placement to its early sign-off, equivalence, scan shift, floorplan and pin order, and every RTL to its bench, coverage, mutants and four-state reset run.
 
 Open:
 
-- The layouts of run 43 have passed the normal bars but no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before the mend.
+- Run 44 had not finished at this commit: the whole runs of the grade and of the compact layout at 1.066 ns, and the own checks of the grade, compact and low-power groups, were still running. The other ten whole runs passed (eight SIGNOFF PASS, the two low-power runs SIGNOFF OPEN on their power goal alone), and the own checks of the 800 MHz, ECO, 32-warp and revision 1 groups passed.
+- The integration notes and the specification, outside the register port's sections, still give run 43's figures of the layouts before the reset mend; run 44's are in `runs/44_register_port_reset_mend.rst` and `runs/signoff.csv`.
+- The layouts of run 44 have passed no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before both mends.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
-- Hold at SS and FF is +9.2 to +10.7 ps in the layouts of run 43, under the repair's 12 ps target.
+- Hold at SS and FF is +9.4 to +10.7 ps in the finished runs of run 44, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
-- `clk_core` to `dispatch_valid` is 530.6 ps at SS in the compact views (399.6 ps before the mend), 456.9 ps at 32 warps and 447.4 ps in the ECO database's, within budget; a top that wants less must ask (Spree-OC Integration Notes, Sections 12.6 and 13.7). The 800 MHz database's mean register latency fell from 330.2 to 300.3 ps at SS in run 43, so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
+- `clk_core` to `dispatch_valid` is 472.2 ps at SS in the ECO database's views and 450.1 ps at 32 warps and in revision 1's (run 44), within budget; the compact views' figure of run 43 (530.6 ps, 399.6 ps before the first mend) was not measured again at this commit. A top that wants less must ask (Spree-OC Integration Notes, Sections 12.6 and 13.7). The 800 MHz database's clock report gives a mean register latency of 303.1 ps at SS (run 44), against 330.2 ps in release 1.6, so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
-- Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt base those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35 and 43).
-- Revision 1's patch stage does not weigh pin access: bit 0's two spares are named by hand, because the nearest ones left 7 routing violations with every layer (run 43).
+- Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt bases those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35, 43 and 44).
+- Revision 1's patch stage does not weigh pin access. On the base of run 44 the nearest spares route cleanly, so the build names none; `eco/rev1/spares.txt`, which named bit 0's two spares on the base of run 43, stays in the tree outside the build and CI, and runs at commit `9b826c6`.
 - The planted fault of `read_data` loaded on writes shows at no output once a write's acknowledge loads nothing, which rests on reasoning and the bench, not on a proof (run 43).
-- `cfg_rdata` would load at the first edge of a port reset if the synchronized acknowledge were high then, which the bench finds unreachable at the rated periods; not proved.
 - A compact outline at 70% (29,487 um2) passed every check but record at 937.5 MHz, and went no further (run 23).
 - The router's timer reads port paths 16 to 17 ps below sign-off at FF, so margins stay in sign-off's timer (Tools of the Spree-OC implementation flow, Section 3).
-- The low-power layout misses its standard-cell power target, 18.70 mW against 16.46 at 1.066 ns and 15.91 against 14.00 at 1.25 ns, after three attempts; the goal rows stand in `signoff/pending`, and what remains is data moved on wide buses, port buffers and the clock tree (runs 39, 40 and 43).
-- In the low-power layout the enable class has +69.9 ps at SS against the compact layout's +75.0 (`load_valid` into a load buffer gate, reached later by the spare islands' deeper tree), and the register class +105.7 against +104.8 (run 43), so the enable class falls short of the rule that a change keeps each class.
-- Sign-off's equivalence check settles 16 of 41,885 compare points of the low-power layout, the gated window totals, on 20,000 random cycles, not by proof (run 43).
+- The low-power layout misses its standard-cell power target, 18.64 mW against 16.46 at 1.066 ns and 15.86 against 14.00 at 1.25 ns (run 44), after three attempts; the goal rows stand in `signoff/pending`, and what remains is data moved on wide buses, port buffers and the clock tree (runs 39, 40, 43 and 44).
+- In the low-power layout the enable class has +69.9 ps at SS against the compact layout's +75.0 (`load_valid` into a load buffer gate, reached later by the spare islands' deeper tree), and the register class +105.7 against +104.8 (run 43), so the enable class falls short of the rule that a change keeps each class; the classes of run 44's layouts were not measured.
+- Sign-off's equivalence check settles 16 of 41,892 compare points of the low-power layout, the gated window totals, on 20,000 random cycles, not by proof (run 44).
 
 ## Use
 
@@ -124,7 +128,7 @@ below judge the placed layout.
 | Low-power layout (`place-lp`) | yes | yes | yes | yes | yes |
 
 Revision 1 has no flow of its own. CI compares its resynthesized netlist and
-the other released synthesized netlists with those of run 43, and runs the
+the other released synthesized netlists with those of run 44, and runs the
 failing cases of its patch stage and layer comparison. The kit update and the
 failing cases of every own check, the power breakdown's among them, complete
 the list. The 71 steps run in seven lanes within 15 pinned threads, logged in
