@@ -2043,7 +2043,7 @@ three ``INVx2``, two ``BUFx2``, the ``SDFHx1`` and both ties free, and island
 
 The router moves neighbouring wires and clock trunks when it reroutes a routed
 database. The clock wiring lies on M4 to M7, and the base revision keeps
-9.2 ps of hold at SS and FF (run 43). The changed nets are therefore routed in a
+9.4 ps of hold at SS and FF (run 44). The changed nets are therefore routed in a
 scratch session (``eco/rev1/route.tcl``) read from the patched DEF, in which
 the wiring of every other net is turned into special wiring, which the router
 never moves. That is 64,779 nets and 1,486,751 shapes. The route tries the
@@ -2051,7 +2051,7 @@ top layers M3, M4 and so on up to M7, and stops at the first that leaves no
 routing or antenna violation. An antenna is fixed by a higher top layer and
 never by a diode, which would be a new cell. M3 left 0 violations and 0
 antennas, so the changed nets lie on M2 and M3, with the vias down to the M1
-pins (run 43). The two address nets that are routed again ran up to M6 in the
+pins (run 44). The two address nets that are routed again ran up to M6 in the
 base, so removing their old wiring changes the masks up to M6 as well.
 
 Only the changed nets' wiring is spliced into the patched DEF, and
