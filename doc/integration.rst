@@ -20,12 +20,12 @@ database, and the hold figures of Section 8 from that of the frozen layout,
 whose input hold the ECO's exceeds by up to 0.9 ps. No figure in these notes
 replaces the sign-off report.
 
-Every layout was rebuilt on the mended register port of commit ``ade7ffa``,
-which loads ``cfg_rdata`` at the acknowledge of a read alone, and judged again
-(run 43 of the run records), and the ECO again changed no instance. The ports,
-pins, outlines, budgets and chains of these notes hold for the rebuilt layouts,
-which pass every budget in sign-off, and the figures of these notes are run
-43's. The mean register latency of the 800 MHz database fell by 30 ps in the
+Every layout was rebuilt on the register port of commit ``814651b``, which
+loads ``cfg_rdata`` exactly when ``cfg_ack`` rises for a read, and judged again
+(run 44 of the run records). The ports, pins, outlines, budgets and chains of
+these notes hold for the rebuilt layouts, and every finished whole run passes
+every budget in sign-off. The figures of these notes are still run 43's, of
+the layouts before that rebuild; run 44's are in its run record. The mean register latency of the 800 MHz database fell by 30 ps in the
 rebuild (Section 4), and the compact database's delay from ``clk_core`` to
 ``dispatch_valid`` rose by 131 ps at SS (Section 12.6), so a top built against
 the layouts before it must balance and time again.
