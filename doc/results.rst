@@ -46,7 +46,7 @@ a frozen table on the base 32-warp database. The low-power layout
 
 Run 44 rebuilt every database from the RTL of commit ``3fb9b21``, with the
 register port's reset mend, and its record (``runs/44_register_port_reset_mend.rst``)
-gives the ten whole runs that had finished at its commit. The table below is
+gives its twelve whole runs. The table below is
 still run 43's, of the layouts before that mend. Run 43 rebuilt every
 database from the mended RTL of commit ``d4eabef`` and judged it with the
 twelve whole runs, listed below. Setup and hold are ps,
@@ -379,9 +379,8 @@ Closed:
 Open:
 
 - No release run on a fresh clone has judged the layouts of run 43 or run 44.
-- Run 44's whole runs of the grade and of the compact layout at 1.066 ns and
-  the own checks of the grade, compact and low-power groups had not finished
-  at its record's commit.
+- Run 44's own checks of the grade, compact and low-power groups had not
+  finished at its record's commit.
 - Revision 1 on the rebuilt base changes masks V1 to M6 (ten), because the
   address nets that it reroutes whole ran up to M6 there, and its patch stage
   does not weigh pin access, so bit 0's spares are named by hand (run 43).

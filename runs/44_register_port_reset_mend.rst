@@ -82,19 +82,22 @@ Sign-off
 
 The twelve runs went two at a time on 7 cores each after the layouts had
 been built, at 34 to 48 minutes a run, against 16 to 24 minutes in run 43.
-Ten of the twelve had finished at the commit of this record. The 32-warp
-base and revision 1 lost 28.2 ps of setup at SS against run 43 and still
-pass; the low-power layout gained 22.7 ps, the 800 MHz and ECO databases lost
-13.6 and 15.1 ps, with the flow unchanged.
+Ten runs SIGNOFF PASS and the low-power pair SIGNOFF OPEN on its pending
+goal alone. The 32-warp base and revision 1 lost 28.2 ps of setup at SS
+against run 43 and still pass, which was not traced; the low-power layout
+gained 22.7 ps and the compact layout 5.1 ps, and the 800 MHz and ECO
+databases lost 13.6 and 15.1 ps, with the flow unchanged. The low-power
+layout's standard cells draw 2.5% less than the compact layout's at 1.066 ns
+(18.64 against 19.11 mW).
 
 ============================  ==========  ================  ==============  ======  ======  ======  ======
 Configuration                 Verdict     Setup SS (43)     Hold (43)       Power   Std     Drop    Wall
 ============================  ==========  ================  ==============  ======  ======  ======  ======
 ``spree_oc``                  PASS        +150.7 (+164.3)   +9.7 (+9.7)     58.87   16.41   0.81%   2435 s
 ``spree_oc_eco``              PASS        +148.1 (+163.2)   +10.6 (+10.1)   59.21   16.74   0.82%   2567 s
-``spree_oc_938``              not done
+``spree_oc_938``              PASS        +99.4 (+98.7)     +10.3 (+10.7)   69.38   19.74   0.96%   3082 s
 ``spree_oc_938_at_800``       PASS        +183.4 (+187.6)   +10.3 (+10.7)   59.26   16.80   0.81%   2874 s
-``spree_oc_compact``          not done
+``spree_oc_compact``          PASS        +80.1 (+75.0)     +10.7 (+9.3)    68.75   19.11   0.59%   2462 s
 ``spree_oc_compact_at_800``   PASS        +175.4 (+159.0)   +10.7 (+9.3)    58.72   16.25   0.50%   2376 s
 ``spree_oc_w32``              PASS        +68.9 (+97.1)     +9.4 (+9.2)     56.81   17.81   0.51%   2064 s
 ``spree_oc_w32_at_800``       PASS        +162.9 (+181.1)   +9.4 (+9.2)     48.58   15.26   0.44%   2719 s
@@ -136,11 +139,10 @@ warps and for revision 1.
 Not run
 -------
 
-At the commit of this record the whole runs of ``spree_oc_938`` and
-``spree_oc_compact`` and the own checks of the grade, compact and low-power
-groups had not finished, so the grade and the compact layout at 1.066 ns, the
-SLVT shares, the low-power spare reach, the margins by class and the port
-timing by group were not measured on these layouts. ``runs/signoff.csv``
-holds run 44's rows for the ten finished runs and run 43's for the other two.
+At the commit of this record the own checks of the grade, compact and
+low-power groups had not finished, so the SLVT shares, the low-power spare
+reach and the clock reports of those layouts were not measured, and the
+margins by class and the port timing by group were not run.
+``runs/signoff.csv`` holds run 44's rows for all twelve runs.
 The integration notes and the specification outside the register port's
 sections keep run 43's figures. No release run on a fresh clone followed.

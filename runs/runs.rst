@@ -25,8 +25,7 @@ and run 42 is release 1.6, its row giving the low-power layout's setup and
 area and the worst hold over its twelve whole runs. Run 43 rebuilt every
 layout on the mended RTL, and its row gives the same figures for those
 layouts. Run 44 rebuilt every layout on the register port's reset mend, and
-its row gives the same figures over the ten whole runs that had finished at
-its record's commit. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
+its row gives the same figures for those layouts. Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 10% on
 the macros, and 35 ps uncertainty. Hold is the worst over SS and FF in both
 modes. Cells exclude taps and fill. Area is the standard-cell area. Figures
 that touch the register file macros rest on its typical-only Liberty and are
@@ -77,7 +76,7 @@ Run   What                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Ov
 41    low-power own checks        own checks   +54 (1)   0         +9.9       0         M3 41.3%    0      9,007      64,883  ``41_lp_checks.rst``
 42    release 1.6, all twelve     sign-off     +54 (1)   0         +8.4       0         M3 41.3%    0      9,007      64,883  ``42_release_1_6.rst``
 43    mended RTL, all twelve      sign-off     +70 (1)   0         +9.2       0         M3 41.5%    0      8,973      63,840  ``43_register_port_mend.rst``
-44    reset mend, ten of twelve   sign-off     +93 (1)   0         +9.4       n.r.      n.r.        0      8,966      64,297  ``44_register_port_reset_mend.rst``
+44    reset mend, all twelve      sign-off     +93 (1)   0         +9.4       n.r.      n.r.        0      8,966      64,297  ``44_register_port_reset_mend.rst``
 ====  ==========================  ===========  ========  ========  =========  ========  ==========  =====  =========  ======  ====================================
 
 (1) No failing endpoint. The figure is the worst setup slack.

@@ -16,19 +16,19 @@ spree_oc,timed_endpoints,57864
 spree_oc,wire_length_um,783766
 spree_oc_938,bench_dispatch_ipc,0.7516
 spree_oc_938,bench_uncontended_latency_cycles,6
-spree_oc_938,cell_area_um2,8784.64
+spree_oc_938,cell_area_um2,8832.35
 spree_oc_938,core_area_um2,41862.6
 spree_oc_938,die_area_um2,42769.3
 spree_oc_938,excepted_endpoints,322
 spree_oc_938,exceptions,16
-spree_oc_938,hold_slack_ns,0.010669
+spree_oc_938,hold_slack_ns,0.010349
 spree_oc_938,max_delays_ns,11.066
 spree_oc_938,period_ns,1.066
-spree_oc_938,power_mw,69.1107
-spree_oc_938,setup_slack_ns,0.098687
-spree_oc_938,synth_cells,50152
-spree_oc_938,timed_endpoints,57860
-spree_oc_938,wire_length_um,781824
+spree_oc_938,power_mw,69.3773
+spree_oc_938,setup_slack_ns,0.099436
+spree_oc_938,synth_cells,50159
+spree_oc_938,timed_endpoints,57864
+spree_oc_938,wire_length_um,803034
 spree_oc_938_at_800,bench_dispatch_ipc,0.7478
 spree_oc_938_at_800,bench_uncontended_latency_cycles,6
 spree_oc_938_at_800,cell_area_um2,8832.35
@@ -46,19 +46,19 @@ spree_oc_938_at_800,timed_endpoints,57864
 spree_oc_938_at_800,wire_length_um,803034
 spree_oc_compact,bench_dispatch_ipc,0.7516
 spree_oc_compact,bench_uncontended_latency_cycles,6
-spree_oc_compact,cell_area_um2,8794.35
+spree_oc_compact,cell_area_um2,8761.18
 spree_oc_compact,core_area_um2,30947
 spree_oc_compact,die_area_um2,31722.4
 spree_oc_compact,excepted_endpoints,322
 spree_oc_compact,exceptions,16
-spree_oc_compact,hold_slack_ns,0.009274
+spree_oc_compact,hold_slack_ns,0.010671
 spree_oc_compact,max_delays_ns,11.066
 spree_oc_compact,period_ns,1.066
-spree_oc_compact,power_mw,68.8379
-spree_oc_compact,setup_slack_ns,0.074977
-spree_oc_compact,synth_cells,50152
-spree_oc_compact,timed_endpoints,57860
-spree_oc_compact,wire_length_um,724762
+spree_oc_compact,power_mw,68.7451
+spree_oc_compact,setup_slack_ns,0.080105
+spree_oc_compact,synth_cells,50159
+spree_oc_compact,timed_endpoints,57864
+spree_oc_compact,wire_length_um,728885
 spree_oc_compact_at_800,bench_dispatch_ipc,0.7478
 spree_oc_compact_at_800,bench_uncontended_latency_cycles,6
 spree_oc_compact_at_800,cell_area_um2,8761.18
