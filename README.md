@@ -80,7 +80,7 @@ Open:
 - The integration notes and the specification, outside the register port's sections, still give run 43's figures of the layouts before the reset mend; run 44's are in `runs/44_register_port_reset_mend.rst` and `runs/signoff.csv`.
 - The layouts of run 44 have passed no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before both mends.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
-- Hold at SS and FF is +9.4 to +10.7 ps in the finished runs of run 44, under the repair's 12 ps target.
+- Hold at SS and FF is +9.4 to +10.7 ps in the layouts of run 44, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
 - `clk_core` to `dispatch_valid` is 472.2 ps at SS in the ECO database's views and 450.1 ps at 32 warps and in revision 1's (run 44), within budget; the compact views' figure of run 43 (530.6 ps, 399.6 ps before the first mend) was not measured again at this commit. A top that wants less must ask (Spree-OC Integration Notes, Sections 12.6 and 13.7). The 800 MHz database's clock report gives a mean register latency of 303.1 ps at SS (run 44), against 330.2 ps in release 1.6, so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
