@@ -139,10 +139,10 @@ warps and for revision 1.
 Not run
 -------
 
-At the commit of this record the own checks of the grade, compact and
-low-power groups had not finished, so the SLVT shares, the low-power spare
-reach and the clock reports of those layouts were not measured, and the
-margins by class and the port timing by group were not run.
+All 44 own checks passed, ``clock-report-rev1`` after its count was set.
+SLVT shares are 0.24% (800 MHz and ECO) to 0.65% (low-power), the low-power
+spare reach 18.06 um. The margins by class and the port timing by group were
+not run.
 ``runs/signoff.csv`` holds run 44's rows for all twelve runs.
 The integration notes and the specification outside the register port's
 sections keep run 43's figures. No release run on a fresh clone followed.

@@ -25,9 +25,7 @@ compact outline and the 32-warp derivative. The low-power layout `spree_oc_lp`
 is the compact outline with 16 warps. Timing that touches the macros rests on
 their typical-only Liberty and is an estimate. The figures come from run 44,
 which rebuilt every layout from the RTL of commit `3fb9b21` and judged it with
-the twelve whole sign-off runs and the project's own checks, except where a
-cell says otherwise: the runs and checks that had not finished at this commit
-keep run 43's figures of the layouts before the mend, marked so. The 937.5 MHz
+the twelve whole sign-off runs and the project's own checks. The 937.5 MHz
 grade and the base 32-warp derivative are in `doc/results.rst`.
 
 | Target | Limit (800 MHz) | ECO | Compact layout | Low-power layout | Metal revision 1 |
@@ -38,16 +36,16 @@ grade and the base 32-warp derivative are in `doc/results.rst`.
 | Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 | +148.1 ps | +80.1 ps (+175.4 ps at 1.25 ns) | +92.6 ps (+176.6 ps at 1.25 ns) | +68.9 ps (+163.5 ps at 1.25 ns) |
 | Hold at SS and FF, 10 ps uncertainty | >= 0 | +10.6 ps | +10.7 ps | +10.5 ps | +9.4 ps |
 | Port budgets from the mean clock arrival | as specified | met, port skew 14.0 ps in sign-off's report | met, 13.4 ps | met, 15.0 ps | met, 11.0 ps |
-| SLVT share of cells | <= 35% | 0.35% (run 43, not measured again) | 0.51% (run 43, not measured again) | 1.90% (run 43, not measured again) | 0.52% (run 43, not measured again) |
+| SLVT share of cells | <= 35% | 0.24% | 0.27% | 0.65% | 0.48%, the base's cells |
 | Outline aspect, height over width | 1.3 to 1.6 | 1.50 | 1.40 | 1.40, the compact core | 1.40 |
 | Die area | <= 42,770 um2, or <= 31,800 um2 compact and 32-warp | 42,769 um2 | 31,722 um2 | 31,722 um2 | 29,559 um2 |
 | Static IR drop per rail | <= 3%, or <= 1.5% compact and 32-warp | 0.82% | 0.59%, 0.50% at 800 MHz | 0.57%, 0.49% at 800 MHz | 0.51%, 0.44% at 800 MHz |
 | Power, workload at TT | reported | 59.2 mW (1.10 mW leakage) | 68.7 mW (1.10 mW leakage), 58.7 mW at 800 MHz | 68.3 mW (1.11 mW leakage), 58.3 mW at 800 MHz | 56.8 mW (0.59 mW leakage), 48.6 mW at 800 MHz |
 | Standard-cell power at TT (power less macros) | <= 85% of release 1.6's compact layout: 16.46 mW at 1.066 ns, 14.00 mW at 1.25 ns (low-power layout only); reported for the others | 16.74 mW | 19.11 mW, 16.25 mW at 1.25 ns | **18.64 mW, 15.86 mW at 1.25 ns, missed, pending** | 17.81 mW, 15.26 mW at 1.25 ns |
 | Cells (estimate) | about 50,000 | 61,408 placed, 50,047 after synthesis | 62,491 placed, 50,159 after synthesis | 64,297 placed (680 spares), 50,850 after synthesis | the base's 63,633 placed, 0 added, removed, resized or moved |
-| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 (run 43, not checked again) | 0 (run 43, not checked again) | 0 |
-| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | none | none | 40 islands of 17 cells, farthest point 19.25 um | 5 used in 2 islands, 41 islands whole, farthest point 26.99 um from one |
-| Clock skew at SS | reported | 31.5 ps in sign-off's report | 26.0 ps, 10.0 ps over the macros (run 43, not measured again) | 30.8 ps, 32.7 ps over all registers and 11.2 ps over the macros (run 43, not measured again) | 31.1 ps, 1.9 ps over the macros, clock wiring unchanged |
+| Banned cells of the kit update | 0 after the ECO, and in the grade | 0 | 0 | 0 | 0 |
+| Spare cells in the base layers | every point of the rows within 20 um of wire of an island | none | none | 40 islands of 17 cells, farthest point 18.06 um | 5 used in 2 islands, 41 islands whole, farthest point 26.99 um from one |
+| Clock skew at SS | reported | 31.5 ps in sign-off's report | 27.8 ps, 12.0 ps over the macros | 31.8 ps, 11.1 ps over the macros | 31.1 ps, 1.9 ps over the macros, clock wiring unchanged |
 
 ## State
 
@@ -76,7 +74,7 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 
 Open:
 
-- Run 44's twelve whole runs finished (ten SIGNOFF PASS, the two low-power runs SIGNOFF OPEN on their power goal alone), and the own checks of the 800 MHz, ECO, 32-warp and revision 1 groups passed; those of the grade, compact and low-power groups had not finished at this commit.
+- Run 44's twelve whole runs finished (ten SIGNOFF PASS, the two low-power runs SIGNOFF OPEN on their power goal alone), and all 44 own checks passed.
 - The integration notes and the specification, outside the register port's sections, still give run 43's figures of the layouts before the reset mend; run 44's are in `runs/44_register_port_reset_mend.rst` and `runs/signoff.csv`.
 - The layouts of run 44 have passed no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before both mends.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
