@@ -478,8 +478,9 @@ findings are listed below.
    * - 33
      - The register count was wrong. Bits 15:5 of ``read_data`` and
        ``cfg_rdata`` were taken to have no register, but synthesis keeps
-       every RTL register. The clock report counts 31 ``clk_cfg`` registers
-       in the 16-warp level, 16 of them ``cfg_rdata``.
+       every RTL register. The clock report counted 31 ``clk_cfg``
+       registers in the 16-warp level, 16 of them ``cfg_rdata`` (32 since
+       ``taken_write``, finding 45).
      - low
      - fixed
      - Bits 15:5 are registers that always load 0.

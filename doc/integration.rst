@@ -20,15 +20,15 @@ database, and the hold figures of Section 8 from that of the frozen layout,
 whose input hold the ECO's exceeds by up to 0.9 ps. No figure in these notes
 replaces the sign-off report.
 
-Every layout was rebuilt on the register port of commit ``814651b``, which
-loads ``cfg_rdata`` exactly when ``cfg_ack`` rises for a read, and judged again
-(run 44 of the run records). The ports, pins, outlines, budgets and chains of
-these notes hold for the rebuilt layouts, and every finished whole run passes
-every budget in sign-off. The figures of these notes are still run 43's, of
-the layouts before that rebuild; run 44's are in its run record. The mean register latency of the 800 MHz database fell by 30 ps in the
-rebuild (Section 4), and the compact database's delay from ``clk_core`` to
-``dispatch_valid`` rose by 131 ps at SS (Section 12.6), so a top built against
-the layouts before it must balance and time again.
+Every delivered layout is built from the RTL of commit ``3fb9b21`` and was
+judged by the whole sign-off runs of run 44 of the run records, in which
+every budget of every layout passes. The figures of these notes are run 44's,
+from its sign-off reports as its run record and ``runs/signoff.csv`` keep
+them. A figure that run 44 did not measure, or whose report its record does
+not keep, is not given: the place where it would stand says so and names
+the project's script that measures it on the delivered database. A top built
+or timed against an earlier release must balance its clock tree and time
+again (Section 4).
 
 2. Hand-off views
 =================
@@ -201,38 +201,41 @@ Each clock enters at one pin and has its own tree inside the block. The
 register file macros are clocked from an early tap of the ``clk_core`` tree,
 which lets their inputs meet the macros' hold time without delay buffers (the
 Spree-OC specification, Section 8). The clock arrival at the block's sinks,
-counted from the clock pin, is listed below for the ECO database, from the
-clock report on the parasitics of its sign-off run (run 43).
+counted from the clock pin, is measured by the clock report
+(``scripts/clock_report.tcl``, ``make clock-report``) on the parasitics of a
+whole sign-off run. In run 44 it gave, for the 800 MHz layout on the installed
+kit's Liberty at SS, the figures below over the 12,940 registers on
+``clk_core``. The ECO database holds the same layout and clock tree, timed
+with the kit update's Liberty and extraction rules, and sign-off gives its
+clock skew at SS.
 
-======  ============  =========  ======  =========  =========  =========  ==========
-Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
-======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  286.2 ps   300.3 ps   315.4 ps   29.2 ps
-SS      ``clk_core``  macros     8       227.7 ps   233.7 ps   242.0 ps   14.3 ps
-SS      ``clk_cfg``   registers  31      39.1 ps    39.5 ps    40.0 ps    0.9 ps
-TT      ``clk_core``  registers  12,940  212.2 ps   223.2 ps   233.7 ps   21.4 ps
-TT      ``clk_core``  macros     8       172.8 ps   178.3 ps   186.3 ps   13.5 ps
-TT      ``clk_cfg``   registers  31      28.3 ps    28.7 ps    29.2 ps    1.0 ps
-FF      ``clk_core``  registers  12,940  168.9 ps   179.2 ps   189.5 ps   20.6 ps
-FF      ``clk_core``  macros     8       141.5 ps   146.5 ps   153.9 ps   12.4 ps
-FF      ``clk_cfg``   registers  31      22.3 ps    22.8 ps    23.3 ps    1.0 ps
-======  ============  =========  ======  =========  =========  =========  ==========
+=================================  ===================  ===========
+Figure at SS                       Layout               Run 44
+=================================  ===================  ===========
+Mean register latency, clk_core    800 MHz, installed   303.1 ps
+Skew over the registers            800 MHz, installed   33.9 ps
+Clock skew in sign-off's report    ECO                  31.5 ps
+=================================  ===================  ===========
+
+The ECO database's own clock arrival, the arrival at TT and FF, and the
+arrival at the macros and on ``clk_cfg`` were not measured on the delivered
+layout: run 44's record keeps only the figures above. The clock report on
+the ECO run's parasitics, with that run's Liberty at each corner, gives them.
 
 The port budgets of the Spree-OC specification, Section 14, count from the
 mean clock arrival at the block's registers. The top-level tree must reach the
 block's ``clk_core`` pin ahead of the neighbours' registers by the block's
-mean register latency at each corner (300 ps at SS, 223 ps at TT and 179 ps at
-FF, against 330, 245 and 197 ps in the layout before the mend of run 11, so a
-top balanced to that layout must balance again), so that the block's
-registers are clocked together with the neighbours' registers that talk to
-it. The macros' tap arrives 67 ps ahead of the mean register at SS, 45 ps at
-TT and 33 ps at FF. It is internal to the block,
-needs no pin or balancing at the top, and must never be taken as the block's
-latency. A top balanced to the macros' arrival would clock its own launching
-registers that much early and miss hold at the block's inputs by far more than
-their slack (Section 8).
+mean register latency at each corner (303.1 ps at SS on the installed kit's
+Liberty, and the ECO run's figure for the ECO database), so that the
+block's registers are clocked together with the neighbours' registers that
+talk to it. The macros are clocked from an earlier tap, which arrives ahead
+of the mean register. That tap is internal to the block, needs no pin or
+balancing at the top, and must never be taken as the block's latency. A top
+balanced to the macros' arrival would clock its own launching registers that
+much early and miss hold at the block's inputs by far more than their slack
+(Section 8).
 
-``clk_cfg`` has a small tree of 31 registers and needs balancing only against
+``clk_cfg`` has a small tree of 32 registers and needs balancing only against
 the register-port requester. The clock uncertainty is 35 ps for setup and 10
 ps for hold. In scan shift both clocks run at 10 ns with ``scan_en`` high.
 Both clocks must run while their resets are asserted, because the flops reset
@@ -259,14 +262,14 @@ The specification's static drop limit of 3% of the supply covers the whole
 path from the chip's supply to the cells, so it is shared between the levels.
 The block's share is its own drop, measured with all M7 supply pins held at
 the supply and 3 mW added for each register file macro. The signed-off ECO
-database dropped 0.87% (6.10 mV at 0.70 V) at 59.1 mW of workload power (run
-43). The chip's share is what remains, as listed below.
+database dropped 0.82% (5.74 mV at 0.70 V) at 59.21 mW of workload power in
+sign-off's report (run 44). The chip's share is what remains, as listed below.
 
 =======================================  ===========  ==========
 Part of the drop                         Share        At 0.70 V
 =======================================  ===========  ==========
-Block, from the M7 pins to the cells     0.87%        6.10 mV
-Chip, from its supply to the M7 pins     2.13%        14.90 mV
+Block, from the M7 pins to the cells     0.82%        5.74 mV
+Chip, from its supply to the M7 pins     2.18%        15.26 mV
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========
 
@@ -279,8 +282,10 @@ a fixed figure for each macro (3 mW for a 64x256 at 800 MHz, 3.52 mW at
 937.5 MHz, and for a 256x256 its bank's two 64x256 figures, 6 mW and
 7.04 mW). The macro Liberty adds its own clock and access energy on the
 workload run, which is the same for a clock edge of either macro and is a
-placeholder. The parts, from the whole sign-off runs of run 43 at TT, are
-listed below.
+placeholder. The parts, from the whole sign-off runs of run 44 at TT, are
+listed below. Sign-off reports the workload power and the standard cells'
+share of it, so the macro power is their difference, good to 0.01 mW, and
+the Liberty's own part is what remains of it after the added figure.
 
 ===========================  ==========  ======  ================  ===============  ============
 Database                     Clock       Macros  Added figure      Liberty's own    Macro power
@@ -288,11 +293,13 @@ Database                     Clock       Macros  Added figure      Liberty's own
 Frozen, 800 MHz              1.25 ns     8       8 x 3 = 24.00     18.46 mW         42.46 mW
 ECO                          1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
 937.5 MHz grade              1.066 ns    8       8 x 3.52 = 28.16  21.48 mW         49.64 mW
-Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.46 mW         42.46 mW
 Compact outline              1.066 ns    8       28.16 mW          21.48 mW         49.64 mW
 Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
-32-warp derivative           1.066 ns    4       4 x 7.04 = 28.16  10.82 mW         38.98 mW
-Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00     9.30 mW          33.30 mW
+32-warp derivative           1.066 ns    4       4 x 7.04 = 28.16  10.84 mW         39.00 mW
+Same, 800 MHz limits         1.25 ns     4       4 x 6 = 24.00     9.32 mW          33.32 mW
+Low-power layout             1.066 ns    8       28.16 mW          21.48 mW         49.64 mW
+Same, 800 MHz limits         1.25 ns     8       24.00 mW          18.47 mW         42.47 mW
 ===========================  ==========  ======  ================  ===============  ============
 
 The added figures are in mW. Every database adds the same total for its
@@ -380,28 +387,20 @@ Liberty models give.
 The port budgets give every input a minimum delay of 0, counted from the mean
 register clock arrival of Section 4. The top must meet that at every corner,
 so no input may change before the mean clock arrival at the block's registers.
-The worst hold slack of the block's input paths at FF, on top of that minimum,
-is listed below for each input group. It is the block's margin for the
-difference between the top's timing and the block's own, and it is not there
-for the top to spend. A top timed with the Liberty models sees the same checks
-as hold constraints on the input pins, against ``clk_core`` or ``clk_cfg`` at
-the pin.
+The hold slack of the block's input paths on top of that minimum is the
+block's margin for the difference between the top's timing and the block's
+own, and it is not there for the top to spend. A top timed with the Liberty
+models sees the same checks as hold constraints on the input pins, against
+``clk_core`` or ``clk_cfg`` at the pin.
 
-==================  ===========  ==============  =========================
-Inputs              Clock        Slack at FF     Worst port
-==================  ===========  ==============  =========================
-``issue_*``         clk_core     +14.6 ps        ``issue_dst_bank[0]``
-``alu_wb_*``        clk_core     +14.1 ps        ``alu_wb_data[238]``
-``load_*``          clk_core     +15.6 ps        ``load_data[39]``
-``dispatch_ready``  clk_core     +27.6 ps        ``dispatch_ready``
-``cfg_*``           clk_cfg      +16.5 ps        ``cfg_req``
-``scan_in``         both         +23.0 ps        ``scan_in[8]``
-==================  ===========  ==============  =========================
+The worst hold slack of each input group was not measured on the delivered
+layouts: the port timing by group (``scripts/port_timing.py``,
+``make port-timing`` on a whole run's folder) was not run in run 44. Sign-off's
+worst hold slack over every path of the block, at SS and FF and in both
+modes, is +9.7 ps in the frozen layout and +10.6 ps in the ECO database
+(run 44), so no input path of either holds less.
 
-The figures are from the sign-off run of the frozen layout in run 43 of the
-run records (``scripts/port_timing.py``), in the ``func`` mode and for
-``scan_in`` in the ``shift`` mode. The inputs have more slack at TT and
-SS. The resets have no hold check, because they are asynchronous and
+The resets have no hold check, because they are asynchronous and
 synchronized inside the block, and ``scan_en`` is held constant in both
 modes.
 
@@ -412,9 +411,10 @@ The block has full scan in 9 chains. Chains 0 to 7 are on ``clk_core`` and
 chain 8 on ``clk_cfg``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en``
 selects shift for all chains and opens all clock gates. It must be 0 in
 functional mode, where ``scan_in`` is not used. The chains shift at 100 MHz.
-In the frozen layout, chains 0 to 7 hold 1,617 or 1,618 flops each and chain
-8 holds 31, so a full load takes 1,618 shift cycles. The delivered netlist
-gives the final lengths. The register file macros are not on the chains.
+In the frozen layout, chains 0 to 7 hold 1,617 or 1,618 flops each and
+chain 8 holds the 32 ``clk_cfg`` registers, so a full load takes 1,618 shift
+cycles. The delivered netlist gives the final lengths. The register file
+macros are not on the chains.
 Their enables (``ce_in`` and ``we_in``) are not blocked in shift, so the
 register file is not kept through a shift and holds no defined contents after
 it.
@@ -464,39 +464,28 @@ outline and grid checks and sign-off's frozen check show. The GPU's
 floorplan therefore does not change between the parts.
 
 The grade's database was judged twice by whole sign-off runs: at its own
-limits, and at the 800 MHz limits with the kit update's corners (run 43 of
-the run records, on the mended register port, after runs 14 and 15 on the
-layout before it). Both passed, so the one database serves both parts. The
-figures below are from run 43 at the grade's limits unless they say
-otherwise. The ECO
-database of Sections 2 to 10 stays signed off for the 800 MHz part.
+limits, and at the 800 MHz limits with the kit update's corners (run 44 of
+the run records). Both passed, so the one database serves both parts. The
+figures below are from run 44 at the grade's limits unless they say
+otherwise. The ECO database of Sections 2 to 10 stays signed off for the
+800 MHz part.
 
 11.2 Clocking
 -------------
 
-The clock arrival at the block's sinks in the grade's database, counted from
-the clock pin, from the clock report on the parasitics of run 43:
-
-======  ============  =========  ======  =========  =========  =========  ==========
-Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
-======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  293.2 ps   307.4 ps   322.5 ps   29.2 ps
-SS      ``clk_core``  macros     8       223.8 ps   228.4 ps   233.5 ps   9.7 ps
-SS      ``clk_cfg``   registers  31      39.1 ps    39.5 ps    39.9 ps    0.8 ps
-TT      ``clk_core``  registers  12,940  217.1 ps   228.1 ps   241.9 ps   24.8 ps
-TT      ``clk_core``  macros     8       169.1 ps   173.6 ps   178.8 ps   9.7 ps
-TT      ``clk_cfg``   registers  31      28.2 ps    28.6 ps    29.0 ps    0.8 ps
-FF      ``clk_core``  registers  12,940  172.2 ps   182.6 ps   195.8 ps   23.6 ps
-FF      ``clk_core``  macros     8       138.1 ps   142.3 ps   147.2 ps   9.1 ps
-FF      ``clk_cfg``   registers  31      22.1 ps    22.6 ps    23.0 ps    0.8 ps
-======  ============  =========  ======  =========  =========  =========  ==========
+The clock arrival at the block's sinks in the grade's database was not
+measured on the delivered layout. The grade's clock report
+(``make clock-report-938``) ran in run 44's own checks and found the
+registers of each clock, but run 44's record does not keep its figures.
+Sign-off timed every path on the grade's own tree: the worst setup slack at SS
+is +99.4 ps at 1.066 ns and +183.4 ps at the 800 MHz limits, and the worst
+hold slack +10.3 ps.
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 307.4 ps at SS, 228.1 ps at
-TT and 182.6 ps at FF in this database, against 300, 223 and 179 ps in the
-ECO database. A top that takes this database in its 800 MHz part balances to
-these figures too. The macros' tap arrives 79 ps ahead of the mean register
-at SS. As in Section 4, it is internal to the block.
+registers by the block's mean register latency at each corner, which the
+grade's clock report gives; a top that takes this database in its 800 MHz
+part balances to the same figures. As in Section 4, the macros' earlier tap
+is internal to the block.
 
 11.3 Port timing
 ----------------
@@ -504,40 +493,23 @@ at SS. As in Section 4, it is internal to the block.
 Each core-clock port keeps its share of the period: issue 427 ps, ALU
 writeback 533 ps, load return 580 ps and dispatch 478 ps, counted from the
 mean register clock arrival, with minimum delays of 0. The register port and
-the shift mode keep their budgets. The worst setup slack at SS and hold slack
-at FF of each port group, in the ``func`` mode and for the scan ports in the
-``shift`` mode (``scripts/port_timing.py`` on run 43), are listed below.
-
-==================  ======  ==========  =======================  =========  ============================
-Ports               Dir.    Setup SS    Worst port               Hold FF    Worst port
-==================  ======  ==========  =======================  =========  ============================
-``issue_*``         in      +333.3 ps   ``issue_src_index[4]``   +13.2 ps   ``issue_src_bank[1]``
-``alu_wb_*``        in      +115.6 ps   ``alu_wb_valid``         +15.8 ps   ``alu_wb_data[128]``
-``load_*``          in      +103.6 ps   ``load_valid``           +13.5 ps   ``load_data[126]``
-``dispatch_ready``  in      +140.3 ps   ``dispatch_ready``       +25.2 ps   ``dispatch_ready``
-``cfg_*``           in      +5.842 ns   ``cfg_wdata[4]``         +16.8 ps   ``cfg_req``
-``scan_in``         in      +5.712 ns   ``scan_in[3]``           +14.5 ps   ``scan_in[2]``
-``issue_ready``     out     +376.9 ps   ``issue_ready``          +91.6 ps   ``issue_ready``
-``load_ready``      out     +196.7 ps   ``load_ready``           +101.4 ps  ``load_ready``
-``dispatch_*``      out     +259.5 ps   ``dispatch_mask[6]``     +46.8 ps   ``dispatch_src2_data[154]``
-``cfg_*``           out     +5.797 ns   ``cfg_rdata[3]``         +51.3 ps   ``cfg_rdata[6]``
-``scan_out``        out     +5.623 ns   ``scan_out[5]``          +63.4 ps   ``scan_out[8]``
-==================  ======  ==========  =======================  =========  ============================
-
-The hold figures at the inputs are the block's margin for the difference
-between the top's timing and its own, as in Section 8, and are not there for
-the top to spend. A group's figure is the worst among the endpoints whose
-worst path starts at one of its ports.
+the shift mode keep their budgets. The worst slack of each port group was not
+measured on the delivered layout: the port timing by group
+(``make port-timing-938``) was not run in run 44. Sign-off's worst slack over
+every path, +99.4 ps of setup at SS and +10.3 ps of hold, bounds every
+group from below, and the hold at the inputs is the block's margin for the
+difference between the top's timing and its own, as in Section 8, not there
+for the top to spend.
 
 11.4 Power and drop
 -------------------
 
-On the workload run at 1.066 ns, the grade's database takes 69.11 mW at TT,
-of which 1.11 mW is leakage and 49.64 mW the macros, with 3.52 mW for each
-macro at this clock. The ECO database takes 59.12 mW at 800 MHz. The static
-drop of the grade is 1.05% (7.33 mV at 0.70 V) on VSS and 0.94% (6.57 mV) on
-VDD, so the chip's share of the 3% limit at this grade is 1.95% (13.67 mV).
-The supply pins and straps are those of Section 5.
+On the workload run at 1.066 ns, the grade's database takes 69.38 mW at TT,
+of which 49.64 mW is the macros, with 3.52 mW for each macro at this clock
+(run 44; its leakage was not kept). The ECO database takes 59.21 mW at
+800 MHz. The static drop of the grade in sign-off's report is 0.96% (6.72 mV
+at 0.70 V), so the chip's share of the 3% limit at this grade is 2.04%
+(14.28 mV). The supply pins and straps are those of Section 5.
 
 11.5 Views
 ----------
@@ -545,8 +517,9 @@ The supply pins and straps are those of Section 5.
 ``make views-938`` writes the views of Section 2.1 from the grade's database
 into ``build/views/938``, with its own functional constraints, and
 ``make check-views-938`` checks them as in Section 2.1, with every pin held to
-its place in the ECO database. Its delay from ``clk_core`` to
-``dispatch_valid`` is 545.5 ps at SS, 389.2 ps at TT and 298.6 ps at FF.
+its place in the ECO database. The check passed in run 44, so the delay from
+``clk_core`` to ``dispatch_valid`` falls from SS to TT to FF; its value in
+these views was not kept.
 
 12. Compact outline
 ===================
@@ -558,12 +531,11 @@ The compact database is the same block in a die of 150.822 x 210.330 um,
 31,722 um2 against the released 42,769 um2 (the Spree-OC specification,
 Section 19). It is built on the kit update at 1.066 ns, and whole sign-off
 runs passed it at the 937.5 MHz limits with the block's 1.5% drop share
-and at the 800 MHz limits (run 43 of the run records, on the mended register
-port, after runs 19 and 20 on the layout before it). The one
+and at the 800 MHz limits (run 44 of the run records). The one
 database therefore serves both parts of the GPU. Its ports, their sides and
 their order along each side are those of Sections 3 and 11, which sign-off's
 frozen check and the project's pin-order check show. The pin positions, the
-supply straps and the views are its own. The figures below are from run 43
+supply straps and the views are its own. The figures below are from run 44
 unless they name another run.
 
 12.2 Outline and pins
@@ -595,64 +567,38 @@ the compact database, in the format of Section 3, is written with its views
 12.3 Clocking
 -------------
 
-The clock arrival at the block's sinks, counted from the clock pin, from the
-clock report on the parasitics of run 43, is listed below.
-
-======  ============  =========  ======  =========  =========  =========  ==========
-Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
-======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  12,940  283.9 ps   295.9 ps   311.0 ps   27.1 ps
-SS      ``clk_core``  macros     8       210.0 ps   215.4 ps   220.0 ps   10.0 ps
-SS      ``clk_cfg``   registers  31      39.6 ps    40.0 ps    40.6 ps    1.0 ps
-TT      ``clk_core``  registers  12,940  210.7 ps   219.3 ps   233.1 ps   22.3 ps
-TT      ``clk_core``  macros     8       156.9 ps   161.9 ps   166.2 ps   9.4 ps
-TT      ``clk_cfg``   registers  31      28.6 ps    29.0 ps    29.7 ps    1.1 ps
-FF      ``clk_core``  registers  12,940  168.0 ps   175.7 ps   188.4 ps   20.5 ps
-FF      ``clk_core``  macros     8       127.0 ps   131.5 ps   135.4 ps   8.4 ps
-FF      ``clk_cfg``   registers  31      22.5 ps    23.0 ps    23.7 ps    1.1 ps
-======  ============  =========  ======  =========  =========  =========  ==========
+The compact layout's clock report (``make clock-report-compact``) on the
+parasitics of its whole run at 1.066 ns gives, in run 44, a skew of 27.8 ps
+over the 12,940 registers on ``clk_core`` and 12.0 ps over the 8 macros at
+SS. Its mean latencies, the arrival at TT and FF and the arrival on
+``clk_cfg`` (32 registers) were not kept in run 44's record, so they are not
+given here; the same report gives them on the delivered database.
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 295.9 ps at SS, 219.3 ps at TT
-and 175.7 ps at FF, about 11 ps less than in the 937.5 MHz grade's database of
-run 43 (307.4 ps at SS), because the tree spans a smaller die. A top that
-changes from the released database to the compact one must balance its tree
-again.
+registers by the block's mean register latency at each corner, which that
+report gives. The compact tree spans a smaller die than the released one, so
+a top that changes from the released database to the compact one must
+balance its tree again.
 
 12.4 Port timing
 ----------------
 
 The port budgets are those of Section 11.3 at 937.5 MHz and those of the
 Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
-clock arrival. The worst setup slack
-at SS and hold slack at FF of each input group at both clocks, in the
-``func`` mode and for the scan inputs in the ``shift`` mode
-(``scripts/port_timing.py`` on its two whole runs in run 43), are listed below.
-
-==================  ============  ============  =========  ============================
-Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
-                    937.5 MHz     800 MHz
-==================  ============  ============  =========  ============================
-``issue_*``         +355.4 ps     +466.4 ps     +15.2 ps   ``issue_valid``
-``alu_wb_*``        +109.3 ps     +201.3 ps     +15.0 ps   ``alu_wb_data[247]``
-``load_*``          +75.0 ps      +159.0 ps     +13.8 ps   ``load_data[191]``
-``dispatch_ready``  +145.0 ps     +247.0 ps     +28.1 ps   ``dispatch_ready``
-``cfg_*``           +5.844 ns     +5.844 ns     +17.5 ps   ``cfg_req``
-``scan_in``         +5.702 ns     +5.702 ns     +14.2 ps   ``scan_in[0]``
-==================  ============  ============  =========  ============================
-
-Hold at an input is the same at both clocks, because the minimum input delays
-are 0 and count from the same clock arrival. The outputs keep at least
-+224.1 ps of setup at 937.5 MHz (``load_ready``) and +50.9 ps of hold
-(``dispatch_src0_data[121]``).
+clock arrival. The worst slack of each port group was not measured on the
+delivered layout: the port timing by group (``make port-timing-compact`` on
+its two whole runs) was not run in run 44. Sign-off's worst slack over every
+path bounds every group from below: +80.1 ps of setup at SS at 937.5 MHz,
++175.4 ps at 800 MHz, and +10.7 ps of hold at both. Hold at an input is the
+same at both clocks, because the minimum input delays are 0 and count from
+the same clock arrival.
 
 12.5 Power and drop
 -------------------
 
-On the workload run, the compact database takes 68.84 mW at TT at 1.066 ns, of
+On the workload run, the compact database takes 68.75 mW at TT at 1.066 ns, of
 which 1.10 mW is leakage and 49.64 mW the macros (3.52 mW each), and
-58.80 mW at 1.25 ns, of which 1.10 mW is leakage and 42.47 mW the macros
-(3 mW each).
+58.72 mW at 1.25 ns, of which 42.47 mW is the macros (3 mW each) (run 44).
 
 The block's share of the 3% static drop limit is fixed at 1.5% of the supply
 on each rail, and the chip keeps the other 1.5%, from its supply to the
@@ -661,13 +607,14 @@ block's M7 pins. The shares and the measured drop are listed below.
 =======================================  ===========  ==========  ==========================
 Part of the drop                         Share        At 0.70 V   Measured
 =======================================  ===========  ==========  ==========================
-Block, from the M7 pins to the cells     1.5%         10.5 mV     0.62% (4.34 mV) on VDD,
-                                                                  0.58% on VSS at 937.5 MHz
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.59% (4.13 mV) at
+                                                                  937.5 MHz (run 44)
 Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========  ==========================
 
-At 800 MHz the block drops 0.53% on VDD and 0.49% on VSS. The chip must hold
+The measured drop is sign-off's figure, the worse of the two rails; run 44's
+record does not keep each rail's. At 800 MHz the block drops 0.50%. The chip must hold
 its own share to 1.5% even where the block drops less, because the block's
 figure is a limit that a later change of the block may use.
 
@@ -689,9 +636,9 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 209.259 um
 database into ``build/views/compact``, with the 937.5 MHz functional
 constraints, and ``make check-views-compact`` checks them, with every pin
 held to its place in the compact database as its whole sign-off run wrote it.
-Its delay from ``clk_core`` to ``dispatch_valid`` is 530.6 ps at SS, 377.8 ps
-at TT and 289.1 ps at FF, against 399.6 ps at SS in the views of the layout
-before the mend (run 21).
+The check passed in run 44, so the delay from ``clk_core`` to
+``dispatch_valid`` in these views falls from SS to TT to FF; its value was
+not measured on the delivered layout.
 
 13. 32-warp derivative
 ======================
@@ -703,11 +650,10 @@ The 32-warp database holds 32 warps in four 256x256 macros (the Spree-OC
 specification, Section 20) in a die of 145.584 x 203.040 um, 29,559 um2. It
 is built on the kit update at 1.066 ns, with spare cell islands in its base
 layers (Section 13.8), and whole sign-off runs passed it at the 937.5 MHz
-limits and at the 800 MHz limits (run 43 of the run records, on the mended
-register port, after run 31 on the layout before it), each with the block's
-1.5% drop share. The one database therefore serves both parts of the GPU. Its
-top is ``spree_oc_w32``, and its views, from ``make views-w32`` into
-``build/views/w32``, carry that name. The figures below are from run 43
+limits and at the 800 MHz limits (run 44 of the run records), each with the
+block's 1.5% drop share. The one database therefore serves both parts of the
+GPU. Its top is ``spree_oc_w32``, and its views, from ``make views-w32`` into
+``build/views/w32``, carry that name. The figures below are from run 44
 unless they name another run.
 Release 1.3's 32-warp database (runs 26 and 27) had no spares and the same
 ports, pins and outline.
@@ -762,67 +708,51 @@ and has 1,506 signal pins and 28 M7 supply straps.
 13.4 Clocking
 -------------
 
-The clock arrival at the block's sinks, counted from the clock pin, from the
-clock report on the parasitics of run 43, is listed below. The register
+The 32-warp clock report (``make clock-report-w32``) on the parasitics of the
+whole run at 1.066 ns gives, in run 44, the figures below at SS. The register
 counts include the 43 spare registers.
 
-======  ============  =========  ======  =========  =========  =========  ==========
-Corner  Clock         Sinks      Count   Least      Mean       Most       Spread
-======  ============  =========  ======  =========  =========  =========  ==========
-SS      ``clk_core``  registers  13,015  288.1 ps   305.7 ps   323.4 ps   35.3 ps
-SS      ``clk_core``  macros     4       218.5 ps   219.0 ps   219.2 ps   0.7 ps
-SS      ``clk_cfg``   registers  34      62.0 ps    63.3 ps    63.8 ps    1.8 ps
-TT      ``clk_core``  registers  13,015  213.0 ps   225.8 ps   240.1 ps   27.0 ps
-TT      ``clk_core``  macros     4       163.6 ps   163.9 ps   164.2 ps   0.7 ps
-TT      ``clk_cfg``   registers  34      45.5 ps    46.5 ps    46.9 ps    1.4 ps
-FF      ``clk_core``  registers  13,015  169.8 ps   180.4 ps   192.6 ps   22.7 ps
-FF      ``clk_core``  macros     4       132.1 ps   132.4 ps   132.8 ps   0.7 ps
-FF      ``clk_cfg``   registers  34      36.2 ps    37.0 ps    37.4 ps    1.2 ps
-======  ============  =========  ======  =========  =========  =========  ==========
+=================================  ===========
+Figure at SS                       Run 44
+=================================  ===========
+Registers on clk_core              13,015
+Mean register latency, clk_core    292.0 ps
+Skew over the registers            31.1 ps
+Skew over the 4 macros             1.9 ps
+Registers on clk_cfg               35
+=================================  ===========
+
+The arrival at TT and FF, the macros' and ``clk_cfg``'s latencies were not
+kept in run 44's record, so they are not given here; the same report gives
+them on the delivered database.
 
 The top's tree must reach the ``clk_core`` pin ahead of the neighbours'
-registers by the block's mean register latency: 305.7 ps at SS, 225.8 ps at TT
-and 180.4 ps at FF, about 5 to 10 ps more than in the compact database
-(Section 12.3). The spare registers of the register port's islands gave
-``clk_cfg`` a buffered tree, so its latency is 63.3 ps at SS against about
-40 ps without them. A top that changes from the released, compact or release 1.3 database
-to this one must balance its trees again.
+registers by the block's mean register latency: 292.0 ps at SS, and at TT
+and FF the report's figures. The spare registers of the register port's
+islands give ``clk_cfg`` a buffered tree. A top that changes from the
+released, compact or release 1.3 database to this one must balance its trees
+again.
 
 13.5 Port timing
 ----------------
 
 The port budgets are those of Section 11.3 at 937.5 MHz and those of the
 Spree-OC specification, Section 14, at 800 MHz, counted from the mean register
-clock arrival. The worst setup slack at SS and hold slack at FF of each input
-group at both clocks, in the ``func`` mode and for the scan inputs in the
-``shift`` mode (``make port-timing-w32`` on run 43), are listed below.
-
-==================  ============  ============  =========  ============================
-Inputs              Setup SS,     Setup SS,     Hold FF    Worst hold port
-                    937.5 MHz     800 MHz
-==================  ============  ============  =========  ============================
-``issue_*``         +331.0 ps     +324.9 ps     +14.3 ps   ``issue_src_valid[2]``
-``alu_wb_*``        +158.5 ps     +250.5 ps     +12.6 ps   ``alu_wb_data[254]``
-``load_*``          +97.1 ps      +181.1 ps     +13.9 ps   ``load_mask[1]``
-``dispatch_ready``  +130.1 ps     +232.1 ps     +21.5 ps   ``dispatch_ready``
-``cfg_*``           +5.839 ns     +5.839 ns     +17.4 ps   ``cfg_req``
-``scan_in``         +5.775 ns     +5.775 ns     +15.0 ps   ``scan_in[8]``
-==================  ============  ============  =========  ============================
-
-Hold at an input is the same at both clocks, because the minimum input delays
-are 0 and count from the same clock arrival. The outputs keep at least
-+193.9 ps of setup at 937.5 MHz (``load_ready``) and +52.0 ps of hold
-(``scan_out[8]``).
+clock arrival. The worst slack of each port group was not measured on the
+delivered layout: the port timing by group (``make port-timing-w32``) was not
+run in run 44. Sign-off's worst slack over every path bounds every group
+from below: +68.9 ps of setup at SS at 937.5 MHz, +162.9 ps at 800 MHz, and
++9.4 ps of hold at both. Hold at an input is the same at both clocks, because
+the minimum input delays are 0 and count from the same clock arrival.
 
 13.6 Power and drop
 -------------------
 
-On the workload run, the 32-warp database takes 56.92 mW at TT at 1.066 ns,
-of which 0.59 mW is leakage and 38.98 mW the macros, and 48.68 mW at
-1.25 ns, of which 0.59 mW is leakage and 33.30 mW the macros. The spare
-registers take clock power like any register, and the other spares do not
-switch. Section 5 gives
-what each macro figure is made of.
+On the workload run, the 32-warp database takes 56.81 mW at TT at 1.066 ns,
+of which 0.59 mW is leakage and 39.00 mW the macros, and 48.58 mW at
+1.25 ns, of which 33.32 mW is the macros (run 44). The spare registers take
+clock power like any register, and the other spares do not switch. Section 5
+gives what each macro figure is made of.
 
 The block's share of the 3% static drop limit is 1.5% of the supply on each
 rail, as for the compact outline, and the chip keeps the other 1.5%. The
@@ -831,13 +761,14 @@ shares and the measured drop are listed below.
 =======================================  ===========  ==========  ==========================
 Part of the drop                         Share        At 0.70 V   Measured
 =======================================  ===========  ==========  ==========================
-Block, from the M7 pins to the cells     1.5%         10.5 mV     0.52% (3.63 mV) on VSS,
-                                                                  0.50% on VDD at 937.5 MHz
+Block, from the M7 pins to the cells     1.5%         10.5 mV     0.51% (3.57 mV) at
+                                                                  937.5 MHz (run 44)
 Chip, from its supply to the M7 pins     1.5%         10.5 mV     the chip's own design
 **Total, the specification's limit**     **3%**       **21 mV**
 =======================================  ===========  ==========  ==========================
 
-At 800 MHz the block drops 0.45% on VSS and 0.43% on VDD. The supply pins are
+The measured drop is sign-off's figure, the worse of the two rails. At
+800 MHz the block drops 0.44%. The supply pins are
 the block's M7 straps, listed below. The straps are vertical and run the
 height of the core. The chip's grid must connect to every M7 strap from M8
 straps that cross it.
@@ -856,13 +787,11 @@ VSS     M7     14      0.544 um   x = 2.808 um  10.8 um   1.071 to 201.969 um
 into ``build/views/w32``, named ``spree_oc_w32``, with the 937.5 MHz
 functional constraints, and ``make check-views-w32`` checks them, with every
 pin held to its place in the database as its whole sign-off run wrote it. Its
-delay from ``clk_core`` to ``dispatch_valid`` is 456.9 ps at SS, 329.4 ps at TT
-and 255.8 ps at FF, against 530.6 ps at SS in the compact database and 464.0 ps
-in the 32-warp views before the mend (run 31). Timing repair stops once the
-budget is met, so the path is not made shorter than it needs, and the dispatch
-outputs keep +216.2 ps of their budget at SS in sign-off. The
-32-warp part takes the views of metal revision 1 (Section 13.9), which
-replace these.
+delay from ``clk_core`` to ``dispatch_valid`` is 450.1 ps at SS (run 44), and
+the check, which passed, holds it falling from SS to TT to FF; the TT and FF
+values were not kept. Timing repair stops once the budget is met, so the path
+is not made shorter than it needs. The 32-warp part takes the views of metal
+revision 1 (Section 13.9), which replace these.
 
 13.8 Spare cells
 ----------------
@@ -872,9 +801,9 @@ spare cells, 731 cells in all (the Spree-OC specification, Section 21). The
 netlist, the DEF, the GDS and the hand-off views include them. Their outputs
 are open and their inputs tied low, so they add no timing arc between ports
 and no load on a port. Each island has one spare register, so the level
-holds 13,015 register clock pins on ``clk_core`` and 34 on ``clk_cfg``, and
+holds 13,015 register clock pins on ``clk_core`` and 35 on ``clk_cfg``, and
 the nine scan chains hold 1,626 or 1,627 registers each on ``clk_core`` and
-34 on ``clk_cfg``, the spares among them. A top that tests the block by scan
+35 on ``clk_cfg``, the spares among them. A top that tests the block by scan
 must shift those lengths. A later logic fix of this database changes only
 metal and vias, and keeps the ports, pins, clocks and chains of the views.
 
@@ -901,16 +830,18 @@ Item                                   Base revision           Metal revision 1
 =====================================  ======================  ================================
 ``IDENT`` and ``REVISION``             0 and 0                 5 and 1
 Masks changed                          --                      V1 to M6, ten in all
-Clock nets with changed wiring         --                      none of 905
+Clock nets with changed wiring         --                      none of 1,064
 Spare islands whole                    43                      41, two with five spares used
 Views                                  ``build/views/w32``     ``build/views/rev1``
 =====================================  ======================  ================================
 
-Both whole sign-off runs of revision 1 passed (run 43), with +97.1 ps of
-setup at SS at 937.5 MHz, +181.1 ps at 800 MHz and +9.2 ps of hold, as in
-the base revision. The clock report gives the mean register latencies of the
-base revision unchanged (305.7 ps on ``clk_core`` and 63.3 ps on ``clk_cfg``
-at SS), and sign-off's port budgets hold.
+Both whole sign-off runs of revision 1 passed (run 44), with +68.9 ps of
+setup at SS at 937.5 MHz, +163.5 ps at 800 MHz and +9.4 ps of hold, against
++68.9 ps, +162.9 ps and +9.4 ps in the base revision, and sign-off's port
+budgets hold. Its clock nets are the base revision's wire for wire, so the
+clock arrival of Section 13.4 holds; revision 1's own clock report ran in run
+44's own checks and found the registers of each clock, and its figures were
+not kept.
 
 ``make views-rev1`` writes the views of Section 2.1 from revision 1's
 database into ``build/views/rev1``, named ``spree_oc_w32``, with the
@@ -919,22 +850,20 @@ with every pin held to its place in the database as its whole sign-off run
 wrote it. ``make compare-views-rev1`` compares them with the base revision's.
 The LEF equals the base revision's, comment lines aside, so a top keeps its
 footprint. The differences of the Liberty and netlist views are listed below
-(run 43). A Liberty arc is listed when a table value moves by more than
-0.5 ps.
+(run 44). The comparison passed with every Liberty arc within 1.47 ps of the
+base revision's; run 44's record keeps the largest difference alone.
 
 ==========  =====================================================================
 View        Difference from the base revision's views
 ==========  =====================================================================
-Liberty     four arcs at each corner, ``clk_cfg`` to ``cfg_rdata[8]`` and
-            ``clk_core`` to ``scan_out[6]``, at most 1.28 ps at SS. One SS
-            table of ``cfg_rdata[3]`` has one input-slew breakpoint fewer
-Netlist     no instance added, removed or remastered. 17 pin bits of the five
-            spares used and two repair cells on other nets, and five new nets
-            (``rev1_*``). The power netlist lists ``VDD`` and ``VSS`` first
+Liberty     every arc within 1.47 ps of the base revision's at every corner, the
+            largest ``clk_core`` to ``scan_out[6]``
+Netlist     no instance added or removed. Twelve signal nets changed, five of
+            them new (``rev1_*``), to the five spares used
 ==========  =====================================================================
 
-The delay from ``clk_core`` to ``dispatch_valid`` in these views is within
-0.5 ps of the base revision's (Section 13.7).
+The delay from ``clk_core`` to ``dispatch_valid`` in these views is 450.1 ps
+at SS, as in the base revision's (Section 13.7).
 
 14. Low-power layout
 ====================
@@ -955,18 +884,19 @@ until a later release closes it (Spree-OC Specification, Section 23).
 -----------------------------
 
 Nothing changes at the pins. The power of each instance at TT on the
-workload is listed below (run 43).
+workload is listed below (run 44).
 
 ==========  ===================  ===================  ==========================
 Period      Compact layout       Low-power layout     Change for 48 instances
 ==========  ===================  ===================  ==========================
-1.066 ns    68.84 mW             68.34 mW             -24.1 mW
-1.25 ns     58.80 mW             58.38 mW             -20.3 mW
+1.066 ns    68.75 mW             68.27 mW             -22.7 mW
+1.25 ns     58.72 mW             58.32 mW             -19.1 mW
 ==========  ===================  ===================  ==========================
 
 The static drop inside the block is 0.57% at 1.066 ns and 0.49% at 1.25 ns.
-The clock arrives at the registers 295.7 ps after ``clk_core`` on average at
-SS, against 295.9 ps in the compact layout, so a top that balances its own tree
-against the block's views reads the latency from them. ``make views-lp``
-writes the views of Section 2.1 into ``build/views/lp``, and
-``make check-views-lp`` checks them.
+The low-power layout's clock report (``make clock-report-lp``) gives a skew
+of 31.8 ps over the registers and 11.1 ps over the macros at SS (run 44); its
+mean register latency was not kept, so a top that balances its own tree
+against the block reads the latency from that report or from the block's
+views. ``make views-lp`` writes the views of Section 2.1 into
+``build/views/lp``, and ``make check-views-lp`` checks them.

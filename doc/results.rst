@@ -44,36 +44,41 @@ limits and at the 800 MHz limits. Metal revision 1 (``make rev1``) patches the
 a frozen table on the base 32-warp database. The low-power layout
 (``make finish-lp``) is the compact outline with ``lp/rtl.patch``.
 
-Run 44 rebuilt every database from the RTL of commit ``3fb9b21``, with the
-register port's reset mend, and its record (``runs/44_register_port_reset_mend.rst``)
-gives its twelve whole runs. The table below is
-still run 43's, of the layouts before that mend. Run 43 rebuilt every
-database from the mended RTL of commit ``d4eabef`` and judged it with the
-twelve whole runs, listed below. Setup and hold are ps,
-power and standard-cell power (Std) mW at TT on the workload. Sections 3 and
-4 give the databases before the mend, each column with its runs and the
-commit of the layout that they judged, and release 1.5's run of its ten on a
-fresh clone of ``e8f9689`` gave the same figures (run 37).
+Every database is built from the RTL of commit ``3fb9b21`` and was judged by
+the twelve whole runs of run 44, listed below. Setup and hold are ps, power
+and standard-cell power (Std) mW at TT on the workload, and the drop is
+sign-off's figure, the worse rail. Sections 3 and 4 give the databases of
+earlier RTL, each column with its runs and the commit of the layout that
+they judged.
 
-============================  ========  ========  ======  ======  ======  ======  ======  ========
-Configuration                 Verdict   Setup SS  Hold    Power   Std     Drop    Skew    Cells
-============================  ========  ========  ======  ======  ======  ======  ======  ========
-``spree_oc``                  PASS      +164.3    +9.7    58.78   16.33   0.86%   29.7    61,941
-``spree_oc_eco``              PASS      +163.2    +10.1   59.12   16.66   0.87%   28.7    61,941
-``spree_oc_938``              PASS      +98.7     +10.7   69.11   19.48   1.05%   27.4    63,311
-``spree_oc_938_at_800``       PASS      +187.6    +10.7   59.03   16.57   0.89%   27.4    63,311
-``spree_oc_compact``          PASS      +75.0     +9.3    68.84   19.20   0.62%   26.0    63,056
-``spree_oc_compact_at_800``   PASS      +159.0    +9.3    58.80   16.33   0.53%   26.0    63,056
-``spree_oc_w32``              PASS      +97.1     +9.2    56.92   17.95   0.52%   33.5    61,481
-``spree_oc_w32_at_800``       PASS      +181.1    +9.2    48.68   15.38   0.45%   33.5    61,481
-``spree_oc_w32_rev1``         PASS      +97.1     +9.2    56.92   17.95   0.52%   33.5    61,481
-``spree_oc_w32_rev1_at_800``  PASS      +181.1    +9.2    48.68   15.38   0.45%   33.5    61,481
-``spree_oc_lp``               OPEN      +69.9     +9.4    68.34   18.70   0.57%   30.8    63,840
-``spree_oc_lp_at_800``        OPEN      +153.9    +9.4    58.38   15.91   0.49%   30.8    63,840
-============================  ========  ========  ======  ======  ======  ======  ======  ========
+============================  ========  ========  ======  ======  ======  ======  ========  ========
+Configuration                 Verdict   Setup SS  Hold    Power   Std     Drop    Placed    Synth.
+============================  ========  ========  ======  ======  ======  ======  ========  ========
+``spree_oc``                  PASS      +150.7    +9.7    58.87   16.41   0.81%   61,408    50,047
+``spree_oc_eco``              PASS      +148.1    +10.6   59.21   16.74   0.82%   61,408    50,047
+``spree_oc_938``              PASS      +99.4     +10.3   69.38   19.74   0.96%   --        50,159
+``spree_oc_938_at_800``       PASS      +183.4    +10.3   59.26   16.80   0.81%   --        50,159
+``spree_oc_compact``          PASS      +80.1     +10.7   68.75   19.11   0.59%   62,491    50,159
+``spree_oc_compact_at_800``   PASS      +175.4    +10.7   58.72   16.25   0.50%   62,491    50,159
+``spree_oc_w32``              PASS      +68.9     +9.4    56.81   17.81   0.51%   63,633    49,450
+``spree_oc_w32_at_800``       PASS      +162.9    +9.4    48.58   15.26   0.44%   63,633    49,450
+``spree_oc_w32_rev1``         PASS      +68.9     +9.4    56.81   17.81   0.51%   63,633    49,328
+``spree_oc_w32_rev1_at_800``  PASS      +163.5    +9.4    48.58   15.26   0.44%   63,633    49,328
+``spree_oc_lp``               OPEN      +92.6     +10.5   68.27   18.64   0.57%   64,297    50,850
+``spree_oc_lp_at_800``        OPEN      +176.6    +10.5   58.32   15.86   0.49%   64,297    50,850
+============================  ========  ========  ======  ======  ======  ======  ========  ========
 
 The two low-power runs are open on their standard-cell power goal alone.
-Skew is sign-off's clock skew at SS in ps, and Cells the placed cells.
+Placed is the count of placed cells and Synth. the cells after synthesis
+(of the resynthesized RTL for revision 1, whose layout keeps the base's
+cells). The ECO changed no instance, so the frozen layout has the ECO's
+placed cells; the grade's placed count was not kept in run 44's record.
+Sign-off's clock skew at SS is 31.5 ps in the ECO database; the clock
+reports give 33.9 ps over the registers of the 800 MHz layout, 27.8 ps
+(12.0 ps over the macros) in the compact layout, 31.1 ps (1.9 ps) at 32 warps
+and 31.8 ps (11.1 ps) in the low-power layout. The dispatch rates are 0.7478
+at 800 MHz and 0.7516 at 1.066 ns for 16 warps, 0.7508 and 0.7474 at 32
+warps, and the uncontended latency is 6 cycles in every run.
 
 The limits are the specification's (the Spree-OC specification, with the
 grade, the compact outline and the 32-warp derivative in Sections 18 to 20).
@@ -316,8 +321,9 @@ each, are in runs 10, 16, 21, 28 and 31.
 
 RTL freeze is at commit ``2fa62ce``, with a die of 169.236 x 252.72 um and a
 core of 167.076 x 250.56 um, which the flow's settings fix. The register port
-mend and the checks' stand-down in scan shift of commit ``ade7ffa`` followed
-it, and every layout was rebuilt on them (run 43).
+mend and the checks' stand-down in scan shift of commit ``ade7ffa`` and the
+register port's reset mend of commit ``814651b`` followed it, and every
+layout was rebuilt on them (run 44).
 
 Closed:
 
@@ -372,40 +378,60 @@ Closed:
   low-power runs open on their power goal alone, 44 own checks passed, the
   view comparison after it matched tables at their common breakpoints, and
   revision 1 names bit 0's two spares (run 43).
+- ``cfg_rdata`` loads exactly when ``cfg_ack`` rises for a read, and the port
+  keeps each request's fields and kind until its acknowledge. The bench
+  resets its requester with the pin, which can fall inside a ``clk_cfg``
+  cycle, and watches ``cfg_rdata`` in every cycle. Every layout was rebuilt
+  from this RTL and judged: ten SIGNOFF PASS, the two low-power runs open on
+  their power goal alone, and all 44 own checks passed (run 44).
 - CI holds every flow through placement to its early sign-off, equivalence,
   scan shift, floorplan and pin order, and every RTL to its bench, coverage,
   mutants and four-state reset run.
 
 Open:
 
-- No release run on a fresh clone has judged the layouts of run 43 or run 44.
-- Run 44's own checks of the grade, compact and low-power groups had not
-  finished at its record's commit.
+- No release run on a fresh clone has judged the layouts of run 44, so no
+  release holds them; release 1.6 holds the layouts before both register
+  port mends.
+- Run 44's record keeps the figures of Section 2, the clock reports' mean
+  register latency at SS of the 800 MHz layout (303.1 ps) and at 32 warps
+  (292.0 ps), their skews, and the views' ``clk_core`` to ``dispatch_valid``
+  delay at SS of the ECO database (472.2 ps) and at 32 warps and for revision
+  1 (450.1 ps). The clock arrival at TT and FF and on the other layouts, the
+  port timing by group, the margins by class and the other views' delays were
+  not kept or not run on the delivered layouts, and the documents say so
+  where each would stand.
+- The 32-warp base and revision 1 have 28.2 ps less setup at SS than the
+  layouts of run 43 (+68.9 ps, passing); not traced.
 - Revision 1 on the rebuilt base changes masks V1 to M6 (ten), because the
-  address nets that it reroutes whole ran up to M6 there, and its patch stage
-  does not weigh pin access, so bit 0's spares are named by hand (run 43).
+  address nets that it reroutes whole run up to M6 there. Its patch stage
+  does not weigh pin access; on the base of run 44 the nearest spares route
+  cleanly, so the build names none.
+- The bench's second case of a register port reset rests on the core side
+  performing the abandoned read, which the bench cannot observe inside the
+  block; it is shown only by the RTL before the mend failing (run 44).
 - The fault of ``read_data`` loaded on writes shows at no output after the
   mend, which rests on reasoning and the bench, not on a proof (run 43).
 - The ECO changed nothing, so its replacement of banned cells was seen to work
   only on planted copies of the layout (run 11).
-- Hold at FF is +10.2 ps on a scan-in link, and +8.4 ps in the compact outline
-  on a macro's write data, which the repair read at +11.9 ps, under its 12 ps
-  target (run 19).
+- Hold at SS and FF is +9.4 to +10.7 ps in the layouts of run 44, under the
+  repair's 12 ps target.
 - The 16-warp layouts have no spare cells, so a logic change to them needs
   every layer (Spree-OC Specification, Section 21).
-- ``clk_core`` to ``dispatch_valid`` is 530.6 ps at SS in the compact views
-  of run 43 (399.6 ps before the mend) and 456.9 ps at 32 warps, within
-  budget. A top that wants less must ask for it
-  (Spree-OC Integration Notes, Section 13.7).
 - The base 32-warp configurations have no frozen table, and the project's
   pin-order check holds their pin order instead (run 24). Revision 1's
   configurations have one.
-- Revision 1's layout was rebuilt and signed off in run 37 but not compared
-  byte for byte with that of runs 33 and 35, whose build the machine's restart
-  took away.
-- Revision 1 reroutes the address nets whole, because the router routes a net
-  that gains a pin whole. The decode and one address net run about 90 um on M2
-  and M3 to the read logic, with +513.4 ps of setup at SS (run 35).
+- The low-power layout misses its standard-cell power target, 18.64 mW
+  against 16.46 mW at 1.066 ns and 15.86 mW against 14.00 mW at 1.25 ns
+  (run 44), after three attempts (run 39); the goal rows stand in
+  ``signoff/pending``.
+- The rule that a power change keeps each path class's margin is not judged
+  on run 44's layouts, whose classes were not measured. On run 43's, the
+  low-power layout's enable class fell short of the compact layout's
+  (run 43).
+- Sign-off's equivalence check settles 16 of 41,892 compare points of the
+  low-power layout, the gated window totals, on 20,000 random cycles, not by
+  proof (run 44).
 - A compact outline at 70% (29,487 um2) passed every check but record at
   937.5 MHz. It was not taken into release 1.2, judged at 800 MHz or given its
   own checks (run 23).

@@ -36,10 +36,11 @@ Core                           166.9 x 250.3 um
 Size                           about 58,800 cells without taps, and 8 macros
 =============================  ==============================================
 
-Every layout was rebuilt on the register port of the interface
-specification, Section 3.3, and signed off in run 43. Sections that name
-earlier runs give the figures of the layouts before that rebuild, and the
-Spree-OC results and history, Section 2, lists those of run 43.
+Every delivered layout is built on the register port of the interface
+specification, Section 3.3, from the RTL of commit ``3fb9b21``, and was
+signed off in run 44, whose figures the Spree-OC results and history,
+Section 2, lists. A figure that names an earlier run is the measurement that
+a decision of the design rests on, made on the layout of that run.
 
 A register is named by ``{warp[3:0], bank[1:0], index[2:0]}``. Inside bank
 ``bank`` its address is ``{warp, index}`` (7 bits). Address bit 6
@@ -1861,8 +1862,8 @@ for the islands within 20 um of a register-port pin, so the tree builder
 gives it a leaf of the tree around it. The scan stitch takes it into a chain
 by location like any other register. The 43 spare registers (40 on
 ``clk_core``, 3 on ``clk_cfg``) make 13,015 register clock pins on
-``clk_core`` and 34 on ``clk_cfg``, and the chains hold 1,626 or 1,627
-registers on ``clk_core`` and 34 on ``clk_cfg``. A fix can therefore use a
+``clk_core`` and 35 on ``clk_cfg``, and the chains hold 1,626 or 1,627
+registers on ``clk_core`` and 35 on ``clk_cfg``. A fix can therefore use a
 spare register without adding a clock-tree sink or breaking a chain, and full
 scan stays whole.
 
@@ -1949,9 +1950,8 @@ Form                   Inputs
 
 Bits 15:5 of ``u_cfg_registers.read_data`` and of ``cfg_rdata`` are
 registers that always load 0, because synthesis keeps every register of the
-RTL. The clock report counts 31 ``clk_cfg`` registers in the 16-warp level,
-16 of them ``cfg_rdata``, and the integration notes time hold at the port's
-outputs to ``cfg_rdata[14]``. ``IDENT`` and ``REVISION`` use bits 4:0 only,
+RTL. The clock report counts 32 ``clk_cfg`` registers in the 16-warp level,
+16 of them ``cfg_rdata``. ``IDENT`` and ``REVISION`` use bits 4:0 only,
 to keep the patch to a few gates.
 
 Of the two constants, only bit 0 at both addresses and bit 2 at address 6 are
@@ -2068,14 +2068,14 @@ shape on a base layer, a moved cell, a missing GDS and an unparsed DEF line.
 Its results on revision 1 are listed below.
 
 ==============================  ======================================================
-Item                            Revision 1 against the base revision (run 43)
+Item                            Revision 1 against the base revision (run 44)
 ==============================  ======================================================
-Masks changed                   V1 to M6, ten in all
-M1                              via landing pads inside the cell pins, mask unchanged
-Cell references and layouts     135,120 and 166, all equal
+Masks changed                   M2, V1, V2, M3, V3, M4, V4, M5, V5 and M6, ten in all
+Layers under M2                 none changed
+Cells                           0 added or removed
 Base, pin and label layers      equal
-Clock nets, wiring unchanged    905 of 905
-Signal nets changed             12 of 62,650, 5 of them new
+Clock nets, wiring unchanged    1,064 of 1,064
+Signal nets changed             12, 5 of them new
 ==============================  ======================================================
 
 22.5 Sign-off and own checks
@@ -2125,48 +2125,48 @@ acknowledge                         write that follows a read abandoned by a
 The whole runs at both limits gave the results below.
 
 =========================  ===================================  ===================================
-Figure                     937.5 MHz limits (run 43)            800 MHz limits (run 43)
+Figure                     937.5 MHz limits (run 44)            800 MHz limits (run 44)
 =========================  ===================================  ===================================
-Status                     SIGNOFF PASS, 30 checks              SIGNOFF PASS, 29 checks
-Setup at SS                +97.1 ps                             +181.1 ps
-Hold at SS and FF          +9.2 ps                              +9.2 ps
-Frozen check               7 of 7 items                         7 of 7 items
+Status                     SIGNOFF PASS                         SIGNOFF PASS
+Setup at SS                +68.9 ps                             +163.5 ps
+Hold at SS and FF          +9.4 ps                              +9.4 ps
+Frozen check               passed                               passed
 Goals                      cells added, removed, resized and    the same
                            moved 0
 Planted faults             3 of 3 caught                        none listed
-Equivalence check          6 of 6 items, 191 s                  6 of 6 items, 240 s
-Power, workload at TT      56.92 mW                             48.68 mW
+Equivalence check          passed                               passed
+Power, workload at TT      56.81 mW                             48.58 mW
 =========================  ===================================  ===================================
 
-Setup, hold and power equal the base revision's (run 43) to the figures
-given, because the patch lies off the worst paths. The equivalence check of
-the hand-patched layout against the fresh resynthesis finished within the
-run's time-out, so ``patience`` stayed at 3.
+Setup at 937.5 MHz, hold and power equal the base revision's (run 44) to the
+figures given, because the patch lies off the worst paths; at the 800 MHz
+limits the setup slack is 0.6 ps above the base revision's +162.9 ps. Run
+44's record does not keep the count of checks of each run, the items of the
+frozen check or the equivalence check's time.
 
 The project's own checks on revision 1 are listed below.
 
 ==========================  ============================================  ==================================
-Check                       What it holds on revision 1                   Result (run 43)
+Check                       What it holds on revision 1                   Result (run 44)
 ==========================  ============================================  ==================================
-Layer comparison            masks changed, base layers equal, every       10 masks, 905 clock nets equal
+Layer comparison            masks changed, base layers equal, every       10 masks, 1,064 clock nets equal
                             clock net's wiring unchanged
-Scan shift simulation       a pattern through each of the nine chains     9 chains in 1,755 cycles
+Scan shift simulation       a pattern through each of the nine chains     passed, 9 chains
                             of the revision's routed netlist
-Clock report                13,015 ``clk_core`` and 34 ``clk_cfg``        both counts, skew 35.3 ps at SS
+Clock report                13,015 ``clk_core`` and 35 ``clk_cfg``        both counts, skew 31.1 ps at SS
                             register clock pins
 Pin-order check             1,506 signal pins in their sides, layers      1,506 pins kept
                             and order
-Banned-cell check           no cell of the kit update's banned classes    0 of 135,120 cells
+Banned-cell check           no cell of the kit update's banned classes    0 banned cells
 Floorplan check             the spares used counted, and the reach of     5 of 731 used, 41 islands whole
                             the islands still whole
-View check and comparison   revision 1's views at SS, TT and FF, and      views pass, LEF equal
-                            their differences from the base revision's
+View check and comparison   revision 1's views at SS, TT and FF, and      views pass, every arc within
+                            their differences from the base revision's    1.47 ps of the base's
 ==========================  ============================================  ==================================
 
 Near a used island the reach of Section 21.3 no longer holds, because the
 island is no longer whole. The floorplan check therefore gives the reach of
-the 41 islands that are still whole, 26.99 um at its farthest point, near
-island ``spare_c0_r06`` (run 43).
+the 41 islands that are still whole, 26.99 um at its farthest point (run 44).
 
 22.6 Later revisions
 --------------------
@@ -2322,31 +2322,30 @@ No macro clock gate was built. Hold is repaired at FF against the project's
 ------------
 
 Both configurations pass every check but the standard-cell power goal, which
-stands open in ``signoff/pending``. The figures of run 43, in which both
-layouts were rebuilt on the mended register port, are listed below against
-the compact layout's.
+stands open in ``signoff/pending``. The figures of the delivered layouts
+(run 44) are listed below against the compact layout's.
 
 ===================================  ===================  ===================
 Figure                               Compact layout       Low-power layout
 ===================================  ===================  ===================
-Standard-cell power at 1.066 ns      19.199 mW            18.696 mW (-2.6%)
-Standard-cell power at 1.25 ns       16.333 mW            15.910 mW (-2.6%)
-Total power at 1.066 and 1.25 ns     68.84 and 58.80 mW   68.34 and 58.38 mW
-Setup at SS, 1.066 and 1.25 ns       +75.0 and +159.0 ps  +69.9 and +153.9 ps
-Hold at SS and FF                    +9.3 ps              +9.4 ps
-Enable class at SS (1.066 ns)        +75.0 ps             +69.9 ps
-Register class at SS (1.066 ns)      +104.8 ps            +105.7 ps
-Macro write hold at FF               +18.6 ps             +18.9 ps
-Static IR drop, 1.066 and 1.25 ns    0.62% and 0.53%      0.57% and 0.49%
-Cells placed, after synthesis        63,056 and 50,152    63,840 and 50,771
+Standard-cell power at 1.066 ns      19.11 mW             18.64 mW (-2.5%)
+Standard-cell power at 1.25 ns       16.25 mW             15.86 mW (-2.4%)
+Total power at 1.066 and 1.25 ns     68.75 and 58.72 mW   68.27 and 58.32 mW
+Setup at SS, 1.066 and 1.25 ns       +80.1 and +175.4 ps  +92.6 and +176.6 ps
+Hold at SS and FF                    +10.7 ps             +10.5 ps
+Static IR drop, 1.066 and 1.25 ns    0.59% and 0.50%      0.57% and 0.49%
+Cells placed, after synthesis        62,491 and 50,159    64,297 and 50,850
 ===================================  ===================  ===================
 
-The target is missed by 2.24 mW at 1.066 ns and 1.91 mW at 1.25 ns, after
+The worst setup slack of each path class (``make margins-compact``,
+``make margins-lp``) and the macro write hold at FF were not measured on
+these layouts, so the rule that a power change keeps each class's margin is
+not judged on them.
+
+The target is missed by 2.18 mW at 1.066 ns and 1.86 mW at 1.25 ns, after
 the three attempts of run 39: input isolation of the gated registers, the
 gates on control state and a macro's write data, and the clock tree, power
 pricing and sizing of the layout. What remains is data that the block must
 move, the port buffers fed by the bench's random port data, and the clock
-tree. The enable class of both layouts is limited by ``load_valid`` into a
-load buffer gate, which the spare islands' deeper clock tree reaches later in
-the low-power layout, and hold at FF by scan-in links, under the project's
-12 ps target. Neither path is touched by a power change.
+tree. Hold at SS and FF stays under the project's 12 ps repair target in
+both layouts.

@@ -146,3 +146,19 @@ not run.
 ``runs/signoff.csv`` holds run 44's rows for all twelve runs.
 The integration notes and the specification outside the register port's
 sections keep run 43's figures. No release run on a fresh clone followed.
+
+Documents
+---------
+
+The machine that held run 44's databases and reports was replaced before the
+documents took its figures, and no layout was built again for them. The
+specification, the integration notes and the results and history now give
+run 44's figures as this record and ``runs/signoff.csv`` keep them. Where a
+document gave a figure that this record does not keep (the clock arrival at
+TT and FF and on the grade, compact and low-power layouts, the ECO
+database's own clock report, port timing by group, margins by class, the
+grade's and compact views' ``clk_core`` to ``dispatch_valid`` delay, each
+rail's drop, leakage of the grade and the grade's placed cells), it now says
+that the figure was not kept or not run and names the script that measures
+it. The macro power of each database is the workload power less the
+standard cells' power of the table above, good to 0.01 mW.

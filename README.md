@@ -75,12 +75,14 @@ RTL freeze is at commit `2fa62ce`, with the register port mend and the checks' s
 Open:
 
 - Run 44's twelve whole runs finished (ten SIGNOFF PASS, the two low-power runs SIGNOFF OPEN on their power goal alone), and all 44 own checks passed.
-- The integration notes and the specification, outside the register port's sections, still give run 43's figures of the layouts before the reset mend; run 44's are in `runs/44_register_port_reset_mend.rst` and `runs/signoff.csv`.
+- The documents give run 44's figures as its record and `runs/signoff.csv` keep them. The clock arrival at TT and FF and on the grade, compact and low-power layouts, the ECO database's own clock report, the port timing by group, the margins by class and the grade's and compact views' `clk_core` to `dispatch_valid` delay were not kept or not run on run 44's layouts, whose databases this machine no longer holds; each document says so where the figure would stand and names the script that measures it.
+- The 32-warp base and revision 1 have 28.2 ps less setup at SS than the layouts of run 43 (+68.9 ps, passing); not traced.
+- The bench's second case of a register port reset rests on the core side performing the abandoned read, which the bench cannot observe inside the block; it is shown only by the RTL before the mend failing (run 44).
 - The layouts of run 44 have passed no release run on a fresh clone, so no release holds them yet; release 1.6 (`v1.6`) holds the layouts before both mends.
 - The ECO changed nothing, so its replacement of banned cells was seen to work only on planted copies (run 11).
 - Hold at SS and FF is +9.4 to +10.7 ps in the layouts of run 44, under the repair's 12 ps target.
 - The released 16-warp layouts have no spare cells, so a logic change needs every layer (Spree-OC Specification, Section 21).
-- `clk_core` to `dispatch_valid` is 472.2 ps at SS in the ECO database's views and 450.1 ps at 32 warps and in revision 1's (run 44), within budget; the compact views' figure of run 43 (530.6 ps, 399.6 ps before the first mend) was not measured again at this commit. A top that wants less must ask (Spree-OC Integration Notes, Sections 12.6 and 13.7). The 800 MHz database's clock report gives a mean register latency of 303.1 ps at SS (run 44), against 330.2 ps in release 1.6, so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
+- `clk_core` to `dispatch_valid` is 472.2 ps at SS in the ECO database's views and 450.1 ps at 32 warps and in revision 1's (run 44), within budget. A top that wants less must ask (Spree-OC Integration Notes, Section 13.7). The 800 MHz layout's clock report gives a mean register latency of 303.1 ps at SS (run 44), so a top balanced or timed against release 1.6 must balance and time again (Section 4 of the notes).
 - The base 32-warp configurations have no frozen table; the pin-order check holds their pin order (run 24). Revision 1's have one.
 - Revision 1 reroutes the address nets whole, because the router routes a net that gains a pin whole. On the rebuilt bases those nets ran up to M6, so the revision changes masks V1 to M6 (ten), against V1 to M3 on release 1.4's base (runs 35, 43 and 44).
 - Revision 1's patch stage does not weigh pin access. On the base of run 44 the nearest spares route cleanly, so the build names none; `eco/rev1/spares.txt`, which named bit 0's two spares on the base of run 43, stays in the tree outside the build and CI, and runs at commit `9b826c6`.
