@@ -638,7 +638,7 @@ constraints, and ``make check-views-compact`` checks them, with every pin
 held to its place in the compact database as its whole sign-off run wrote it.
 The check passed in run 44, so the delay from ``clk_core`` to
 ``dispatch_valid`` in these views falls from SS to TT to FF; its value was
-not measured on the delivered layout.
+not kept in run 44's record.
 
 13. 32-warp derivative
 ======================

@@ -26,7 +26,8 @@ in a die smaller still. The 937.5 MHz, compact and 32-warp layouts also meet
 the 800 MHz limits, so each serves both parts of the GPU. Metal revision 1 of
 the 32-warp derivative reads ``IDENT`` = 5 and ``REVISION`` = 1 at the register
 port's addresses 6 and 7, which read 0 in every other layout, and is built
-from the base revision's spare cells on four new metal and via masks.
+from the base revision's spare cells on ten new metal and via masks, V1 to
+M6.
 
 2. Databases
 ============
